@@ -1,0 +1,274 @@
+Instruction cache interface
+===========================
+
+The instruction cache ``icache`` is a 128 KB, 4-way, virtually indexed and
+physically tagged cache with 64-byte lines. It returns one eight-instruction
+window per cycle on hits and accepts one snoop per cycle. This note gives what
+is seen at the ports and registers, with the cycle numbers and outcomes a
+testbench needs. Cycle *n* of a transfer is the clock cycle *n* cycles after the
+one in which its handshake completes (handshake cycle 0). All signals are
+sampled at the rising edge of their clock.
+
+Addresses
+---------
+
+============== ============ ===================================================
+Field          Bits         Use
+============== ============ ===================================================
+word           VA[5:2]      first word of the window (0 to 15)
+set            VA[11:6]     one of 64 sets in a bank (equal to PA[11:6])
+color          VA[14:12]    selects one of eight banks
+physical tag   PA[39:12]    28 bits, from the ITLB
+line address   PA[39:6]     34 bits: physical tag and set
+============== ============ ===================================================
+
+A physical line can be held in several banks at once (synonyms). Within one bank
+and set a line is held at most once.
+
+Ports
+-----
+
+Core clock ``clk`` domain unless noted. Direction is seen from the cache.
+
+Fetch
+~~~~~
+
+==================== ===== =====================================================
+Port                 Dir   Meaning
+==================== ===== =====================================================
+fetch_req_valid      in    request present
+fetch_req_va[47:0]   in    virtual address of the first instruction
+fetch_req_ready      out   request accepted when both are high; low only in reset
+itlb_hit             in    cycle 1 of the request: translation found
+itlb_ptag[27:0]      in    cycle 1 of the request: PA[39:12]
+fetch_rsp_valid      out   cycle 5 of each accepted request
+fetch_rsp_data[255:0] out  window, word *i* in bits [32i+31:32i]
+fetch_rsp_mask[7:0]  out   bit *i* set when word *i* of the window is valid
+fetch_rsp_replay     out   no window: fetch the same address again later
+==================== ===== =====================================================
+
+Every accepted request gets exactly one response, in request order, in its
+cycle 5. There are three kinds:
+
+* Window: ``fetch_rsp_mask`` is not zero and ``fetch_rsp_replay`` is low. For a
+  request with word *w*, word *i* of the window is word *w+i* of the line and
+  mask bit *i* is set for every *i* with *w+i* at most 15. Words past the end of
+  the line are zero.
+* Replay: ``fetch_rsp_replay`` is high, mask and data are zero. A miss, a
+  conflict with a fill or an invalidation, or a core reset gives a replay.
+* Translation miss: ``itlb_hit`` was low in cycle 1. Mask, data and replay are
+  zero. Nothing is allocated.
+
+``itlb_ptag`` is not read when ``itlb_hit`` is low. The data of a window is the
+data of the line with the physical tag given in cycle 1, as last written by the
+fills of that line. No window of a line is returned in a cycle after the
+response of a snoop that invalidated it, unless the line was filled again by a
+read that the L2 served after that snoop (see the ordering rules below).
+
+Miss requests
+~~~~~~~~~~~~~
+
+======================= ===== ===================================================
+Port                    Dir   Meaning
+======================= ===== ===================================================
+miss_req_valid          out   one request, high for one cycle
+miss_req_id[1:0]        out   fill entry that waits for the line
+miss_req_addr[33:0]     out   line address PA[39:6]
+miss_credit             in    one credit returned per cycle in which it is high
+======================= ===== ===================================================
+
+The cache holds two miss credits after a core reset and sends a request only
+while it holds one. A request is sent in cycle 5 of the fetch that missed, the
+same cycle as that fetch's replay. The L2 must return each credit, and never
+more credits than requests taken.
+
+Fills
+~~~~~
+
+======================= ===== ===================================================
+Port                    Dir   Meaning
+======================= ===== ===================================================
+fill_valid              in    one beat
+fill_id[1:0]            in    entry of the request being answered
+fill_half               in    0: words 0 to 7 of the line, 1: words 8 to 15
+fill_data[255:0]        in    the half line, word *i* in bits [32i+31:32i]
+fill_credit             out   one beat credit granted per cycle in which it is high
+======================= ===== ===================================================
+
+Each request is answered by exactly two beats, one of each half, in either
+order. Beats of different entries may interleave, one beat per cycle at most.
+The L2 sends a beat only while it holds a fill credit, and the first beat of a
+request no earlier than the cycle after ``miss_req_valid``. The cache never
+stalls the fill path. It grants at most one credit a cycle: eight after a
+reset, the first in cycle *r+10* where cycle *r* is the first with ``rst_n``
+high, and one more for every beat it takes, in cycle 2 of the beat or, while
+earlier credits are still waiting, as soon after as it can.
+
+A beat whose ``fill_id`` names no outstanding request is ignored, and so is
+every beat while ``rst_n`` is low.
+
+Two outstanding requests may name the same line (the same line in two banks),
+with different ids. The L2 serves a read that reaches it while its snoop of the
+same line to this cache is unanswered only after that snoop's response.
+
+Snoops
+~~~~~~
+
+======================= ===== ===================================================
+Port                    Dir   Meaning
+======================= ===== ===================================================
+snoop_valid             in    snoop present
+snoop_addr[33:0]        in    line address PA[39:6]
+snoop_ready             out   snoop accepted when both are high; low only in reset
+snoop_rsp_valid         out   cycle 5 of each accepted snoop
+snoop_rsp_hit           out   the line was held in some bank and is now invalid
+======================= ===== ===================================================
+
+A snoop invalidates the line in every bank that holds it. Responses come in
+order, one for each accepted snoop. The response is a hit exactly when some
+bank held the line valid at the snoop's check (cycle 3). A snoop that matches
+only an outstanding fill answers miss, and that fill never makes its line
+valid. The L2 can send one snoop every cycle.
+
+Control (AXI4-Lite, ``ctrl_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave has the usual AXI4-Lite channels with 12-bit addresses and 32-bit
+data: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. The protection signals are
+not implemented.
+
+The write address and the write data are accepted independently, in either
+order or together. The write response follows in the cycle after both are
+held, and the next write is accepted only after the response handshake. A read
+address is accepted when no read response is pending, and the read data is the
+register's value at the edge that completes the address handshake. Address
+bits [1:0] are ignored.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ========================================================
+Port             Dir   Meaning
+================ ===== ========================================================
+clk              in    core clock, 1.176 ns
+ctrl_clk         in    control clock, ``clk`` divided by two, rising edges aligned with ``clk``
+rst_n            in    core reset, active low, synchronous to ``clk``
+ctrl_rst_n       in    control reset, active low, synchronous to ``ctrl_clk``
+scan_en          in    scan shift enable; 0 in functional mode
+scan_in[35:0]    in    scan chain inputs (32 for the banks, 4 for the top)
+scan_out[35:0]   out   scan chain outputs
+================ ===== ========================================================
+
+Control registers
+-----------------
+
+======= ============ ==== =========== =============================================
+Offset  Name         Type Reset       Contents
+======= ============ ==== =========== =============================================
+0x000   ID           RO   0x49430100  block identifier and version
+0x004   CTRL         WO   0           bit 0 FLUSH: writing 1 starts a flush; reads 0
+0x008   STATUS       RO   0           bit 0 FLUSH_BUSY; bits [6:4] ENTRIES, fills outstanding (0 to 4)
+0x010   WINDOWS      RO   0           windows returned
+0x014   REPLAYS      RO   0           replays returned
+0x018   FILLS        RO   0           miss requests sent
+0x01C   SNOOP_HITS   RO   0           snoop responses with hit
+0x020   RACES        RO   0           snoops that matched an outstanding fill
+======= ============ ==== =========== =============================================
+
+The counters count every event in the ``clk`` domain, wrap at 2^32 and are
+cleared by the core reset only. A write takes effect only for byte lanes whose
+``wstrb`` bit is set. A write to CTRL answers OKAY. A write to any other
+address, or a read of an address not in the table, answers SLVERR and changes
+nothing (read data zero).
+
+A flush clears every valid bit in all banks, stops every outstanding fill from
+making its line valid and drops every held line. FLUSH_BUSY is set from the
+cycle in which the write response is valid until the flush is complete. A fetch accepted after
+FLUSH_BUSY has been read as 0 sees no line that was valid before the flush. The
+flush takes effect in the ``clk`` domain; a flush written while the core is in
+reset is dropped, and so is one pending when the control reset is asserted.
+
+Resets
+------
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles, ``ctrl_rst_n`` for at
+least 4 ``ctrl_clk`` cycles. Each reset can be asserted alone, at any time,
+including in the middle of traffic.
+
+Core reset alone (``rst_n``):
+
+* If ``rst_n`` is low in cycle *c*, ``fetch_req_ready`` and ``snoop_ready``
+  are low from cycle *c+2*. If cycle *r* is the first with ``rst_n`` high, both
+  are high from cycle *r+8*, and a request is accepted in that cycle.
+* Every transfer accepted before the readies fell is answered as usual: each
+  fetch whose cycle 5 falls while the reset is in progress gets a replay, and
+  every accepted snoop gets its response (miss once the valid bits are clear).
+* All valid bits, held lines, fill entries, credits and event counters are
+  cleared. Miss requests are not sent while the reset is in progress. The
+  control registers keep their state, except that a pending flush is dropped.
+* The L2 drops every outstanding read and beat of this link while ``rst_n`` is
+  low, and returns no miss credit for requests sent before the reset. The cache
+  starts with two miss credits and grants its fill credits as given above.
+
+Control reset alone (``ctrl_rst_n``):
+
+* All AXI ready and valid outputs are low while the registered ``ctrl_rst_n``
+  is low, and the slave accepts a transfer in the first ``ctrl_clk`` cycle
+  after it rises. A transfer in progress is abandoned.
+* The cache keeps running. Fetches, snoops and fills are not affected, and the
+  event counters keep counting.
+
+Ordering and collisions
+-----------------------
+
+The order is free wherever the table does not fix it. The cycles below count
+from the handshake of the transfer named first.
+
+================================= ==========================================================
+Case                              Outcome
+================================= ==========================================================
+Fetch and snoop, same line        A window of the line may come in the same cycle as the
+                                  response of a snoop that hits it, never later, until
+                                  the line has been filled again.
+Fetch and fill, same bank         A fetch may get a replay while a fill writes a data or
+                                  tag macro of the way it hits. The fill is never delayed.
+Fill and snoop, same line         A snoop that reaches its cycle 1 while a fill of the line
+                                  is outstanding marks the fill. A marked fill still writes
+                                  its data but never makes the line valid; the next fetch
+                                  misses again.
+Fill and flush                    A flush marks every outstanding fill, and its clearing of
+                                  valid bits wins over a fill making its line valid in the
+                                  same cycle.
+Two misses to one set, one bank   The second fetch gets a replay and nothing is allocated
+                                  until the first fill has completed.
+Same line in two banks            Both can miss, allocate and fill with different ids; a
+                                  snoop invalidates both copies and marks both fills.
+Held line invalidated in the      A fetch that would use a held line in the cycle of its
+cycle it is used                  invalidation (snoop, allocation of its way, flush) or later
+                                  gets a replay.
+Repeated fetch of one address     A fetch that follows, in the same bank, a request that
+                                  returned no window reads the cache arrays again, so a
+                                  retried address hits once its line is valid.
+No entry or no miss credit        The fetch gets a replay and nothing is allocated.
+================================= ==========================================================
+
+A line that is fetched again and again, with no snoop or flush of it, is
+returned as a window in the end.
+
+Throughput and latency
+----------------------
+
+=================================== ==================================
+Figure                              Value
+=================================== ==================================
+fetch latency (handshake to data)   5 cycles
+snoop latency (handshake to reply)  5 cycles
+windows per cycle on hits           1
+snoops per cycle                    1, with no back-pressure
+fill beats per cycle                1
+=================================== ==================================

@@ -1,0 +1,234 @@
+Instruction cache plan
+======================
+
+The block is the 128 KB instruction cache of one application core: 4 ways,
+64-byte lines, virtually indexed and physically tagged, with snoop
+invalidation. It is cut into eight identical color banks (``icache_bank``),
+hardened once and placed eight times, and a top (``icache``) that holds the
+fetch pipeline, the snoop unit, the fill unit with its race table, and the
+control registers. What is seen at the ports is specified in the interface
+note (*Instruction cache interface*); this note gives the microarchitecture,
+clocking, floorplan and budgets.
+
+Sizes
+-----
+
+With 4 KB pages, the index VA[11:6] lies inside the page offset and the color
+VA[14:12] lies above it. Bank *i* holds the lines whose virtual address has
+color *i*: 64 sets of ``WAYS`` = 4 ways. Per way, a bank has two
+``fakeram7_64x256`` data macros (words 0 to 7 and 8 to 15 of the line), one
+``fakeram7_64x28`` fetch tag and one ``fakeram7_64x28`` snoop duplicate tag,
+so 16 macros a bank and 128 in the block. Valid bits (64 x 4) and tree
+pseudo-LRU bits (64 x 3) are flops.
+
+========================= ============ ============
+Level                     Module       Instances
+========================= ============ ============
+bank                      icache_bank  8 (``u_bank0`` to ``u_bank7``)
+top                       icache       1
+========================= ============ ============
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (1.176 ns) clocks all cache logic, the SRAMs and both L2 links.
+``ctrl_clk`` (2.352 ns) is ``clk`` divided by two outside the block, with
+aligned rising edges, and clocks only the AXI4-Lite slave and the control
+registers. It is timed as a generated clock of ``clk`` at its port, so every
+path between the two is an ordinary synchronous path: the event counters and
+STATUS are read from ``ctrl_clk`` registers, and the flush request crosses
+as a toggle (see Control registers).
+
+Both resets are synchronous and active low. Flops have no asynchronous reset,
+because no ASAP7 scan flop has one. ``rst_n`` is registered at its pin and
+passed down a six-stage shift register. The top's state is reset from the
+first stage, and each bank registers that stage again at its own pins. The
+readies come from a register whose input is the AND of all stages, so they
+fall two cycles after ``rst_n`` falls and rise eight cycles after it rises,
+when every bank is out of reset. Pipeline valid bits have no reset: with the
+readies low they drain within six cycles. The minimum ``rst_n`` width of 16
+cycles covers both.
+
+Clock gates are ``ICG`` cells behind the wrapper ``clock_gate``, with ``SE`` on
+``scan_en``. Their enables are held high while the logic behind them is in
+reset. The modes are ``func`` (``scan_en`` = 0 by case analysis) and
+``shift`` (both clock pins carry the tester's 10 ns clock).
+
+Fetch pipeline
+--------------
+
+Cycle 0 is the request handshake. The top registers the request at its pins
+and the ITLB tag one cycle later, also at its pins.
+
+===== ============= ============================================================
+Cycle Place         Work
+===== ============= ============================================================
+F0    top           handshake, VA registered at the pins
+F1    top to bank   bank select by VA[14:12]; reuse is marked when the bank's
+                    last request had the same VA[47:6] and returned no failure
+                    since (see Reuse); set, word and reuse sent to the bank's
+                    input register; ITLB tag registered at its pins
+F2    bank          data and fetch tag reads of every way (none on reuse); ITLB
+                    tag sent to the input registers of all banks
+F3    bank          tag compares with valid, one-hot way select into the 512-bit
+                    line register, held-line check on reuse, victim choice
+F4    bank to top   rotate the line register to the window, zero it in other
+                    banks, OR the eight windows into the response register;
+                    the fill unit allocates on a miss
+F5    top           ``fetch_rsp_*`` driven from registers
+===== ============= ============================================================
+
+**Hit rule.** In F3 way *w* hits when its tag equals the ITLB tag, its valid bit
+is set and survives the invalidations applied in that cycle (snoop clear,
+allocation clear, flush), and its fetch tag macro was read in F2. A way whose
+fetch tag macro was busy in F2 (written or lent to a snoop by a fill commit)
+and whose valid bit is set is *unknown*. The request then has one of four
+outcomes, registered for F4:
+
+* window: a way hits and neither data macro of that way was written in F2;
+* miss: no way hits, no way is unknown, and the ITLB hit;
+* replay: anything else with the ITLB hit;
+* none: the ITLB missed.
+
+The line register loads in F3 for every request that is not a reuse, so its
+clock gate is enabled from F2 registers alone and not from the compare.
+
+**Reuse.** The line register is also the held line. A bank keeps one flag,
+``held_ok``, which is set by a request that returns a window in F3 and cleared
+by one that does not, and by the invalidation of the held set and way or a
+flush. A reuse request does no reads and returns a window only if ``held_ok``
+is set, the held line is not invalidated in that cycle, and its tag equals the
+ITLB tag; otherwise it gets a replay and never allocates. In the top, each bank
+keeps the VA of its last request and a valid bit. The bit is cleared in F4 of
+every request of that bank that returns no window (the clear wins over an F1
+update in the same cycle), so a retried address reads the arrays again.
+
+**Window.** The window starting at word *w* holds words *w* to min(*w*+7, 15) of
+the line; the rotate is four levels of 2:1 selection by the bits of *w*. The
+sixth allowed cycle of latency is kept in reserve for a register between the
+rotate and the transport.
+
+Snoop pipeline
+--------------
+
+===== ============= ============================================================
+Cycle Place         Work
+===== ============= ============================================================
+S0    top           handshake, line address registered at the pins
+S1    top to bank   set and tag sent to all banks; the line is compared with
+                    every live fill entry, and a match marks the entry
+S2    bank          snoop tag reads of every way
+S3    bank          tag compares with valid (after this cycle's invalidations)
+S4    bank to top   valid bits of the hit ways clear; the eight hit flags are ORed
+                    into the response register
+S5    top           ``snoop_rsp_*`` driven from registers
+===== ============= ============================================================
+
+The snoop's clear acts in S4: a fetch in F3 in that cycle sees the line
+invalid, and one in F3 a cycle earlier can still return its window, in the
+same cycle as the snoop response.
+
+Fill unit and race table
+------------------------
+
+A fetch miss in F4 allocates an entry {line, bank, set, way, marked, halves}
+when an entry and a miss credit are free, no live entry holds the same bank
+and set, and the core is out of reset. The miss request leaves in F5. The
+allocation command reaches the bank's input register one cycle later and clears
+the victim's valid bit, drops the held line if it is the victim, and makes the
+victim the most recently used way, in cycle F6.
+
+===== ================ =========================================================
+Cycle Place            Work
+===== ================ =========================================================
+B0    top, fill pins   beat registered at the pins
+B1    top to bank      entry looked up by ``fill_id``; data, way, half and set
+                       sent to the fill register of the entry's bank; halves
+                       received updated; credit return registered
+B2    bank             data macro of that way and half written
+===== ================ =========================================================
+
+Once both halves are in, the entry waits for a *commit*. Commits are started
+at most every other cycle, the lowest entry first; a commit started in cycle
+*s* runs as follows.
+
+====== ========== ===============================================================
+Cycle  Place      Work
+====== ========== ===============================================================
+s      top        commit chosen; tag, set and way sent to the bank
+s+1    bank       T1: fetch tag written; the top decides *keep* from the
+                  entry's mark (marks from snoops in S1 up to cycle *s*) and any
+                  flush mark
+s+2    bank       T2: snoop tag written; valid set if *keep* and no flush clear
+                  acts in this cycle; a snoop in S2 reads this way's tag from
+                  the fetch tag macro
+s+3    top        last cycle the entry is live
+====== ========== ===============================================================
+
+A fetch in F2 in T1 or T2 finds the way's fetch tag macro busy and gets a
+replay only if no other way hits. A fetch that read the old fetch tag (F2 at
+*s* or earlier) reaches its allocation check by *s*+2 and finds the entry
+still live, so a line polled every cycle through its fill is allocated once. A
+snoop in S1 at *s*+1 or later reads either the new tag with the new valid bit
+or, at T2, the new tag from the fetch tag macro. Serializing commits keeps one
+commit's T2 (which lends the fetch tag macro) from meeting another's T1 (which
+writes it) in the same bank and way.
+
+A marked fill still writes its data and tags but never sets valid; the next
+fetch of the line misses again.
+
+Control registers
+-----------------
+
+The AXI4-Lite slave and the registers are clocked by ``ctrl_clk``. A write of
+1 to CTRL.FLUSH toggles a request bit. In the ``clk`` domain the flush starts
+in the first cycle *p* in which the request differs from its copy: all live
+entries are marked at the end of *p*, and all banks clear every valid bit and
+drop their held lines in *p*+2, so a commit's *keep* (decided in T1) sees the
+mark before the clear. While either reset is in progress, the copy follows the
+request without starting a flush. The event counters count in the ``clk``
+domain and are read by the slave over the synchronous boundary.
+
+Bank interface
+--------------
+
+Every bank input is registered at the bank's pins; the F4 window leaves from
+the line register through the rotate, and the other outputs from registers.
+
+===================== ===== ========= =============================================
+Port                  Dir   Cycle     Meaning
+===================== ===== ========= =============================================
+req_valid             in    F1        fetch request for this bank
+req_set[5:0]          in    F1        set
+req_word[3:0]         in    F1        first word of the window
+req_reuse             in    F1        reuse of the held line
+tag_hit               in    F2        ITLB hit
+tag_ptag[27:0]        in    F2        ITLB tag
+snp_valid             in    S1        snoop
+snp_set[5:0]          in    S1        set
+snp_tag[27:0]         in    S1        tag
+fill_valid            in    B1        beat for this bank
+fill_way[1:0]         in    B1        way
+fill_half             in    B1        line half
+fill_set[5:0]         in    B1        set
+fill_data[255:0]      in    B1        half line
+commit_valid          in    s         commit for this bank
+commit_way[1:0]       in    s         way
+commit_set[5:0]       in    s         set
+commit_tag[27:0]      in    s         tag
+commit_keep           in    s+1       set valid at T2
+alloc_valid           in    F5        allocation in this bank
+alloc_way[1:0]        in    F5        victim way
+alloc_set[5:0]        in    F5        set
+flush                 in    p+1       clear all valid bits
+win_data[255:0]       out   F4        window, zero unless a window
+win_mask[7:0]         out   F4        window mask, zero unless a window
+ret_hit               out   F4        window
+ret_miss              out   F4        miss
+ret_way[1:0]          out   F4        victim way on a miss
+snp_hit               out   S4        snoop hit in this bank
+===================== ===== ========= =============================================
+
+``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` complete
+the bank's ports. The top's ``scan_in[35:0]`` and ``scan_out[35:0]`` carry the
+banks' chains (bits 4*i* to 4*i*+3 for bank *i*) and the top's own four.
