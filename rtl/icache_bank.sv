@@ -218,18 +218,21 @@ module icache_bank #(
   logic [WAYS-1:0]     f3_live;
   logic [WAYS-1:0]     s3_live;
 
-  function automatic logic [WAYS-1:0] clear_mask(input logic [5:0] set);
-    logic [WAYS-1:0] mask;
-    for (int way = 0; way < WAYS; way++) begin
-      mask[way] = flush_q
-                  || (s4_valid && s4_set == set && s4_hit[way])
-                  || (alloc_valid_q && alloc_set_q == set && alloc_way_q == 2'(way));
-    end
-    return mask;
-  endfunction
+  // Flush, the snoop's S4 clear and the allocation clear all act in this cycle
+  logic [WAYS-1:0] clear_set [64];
 
-  assign f3_clear = clear_mask(f3_set);
-  assign s3_clear = clear_mask(s3_set);
+  always_comb begin
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        clear_set[set][way] = flush_q
+                              || (s4_valid && s4_set == 6'(set) && s4_hit[way])
+                              || (alloc_valid_q && alloc_set_q == 6'(set) && alloc_way_q == 2'(way));
+      end
+    end
+  end
+
+  assign f3_clear = clear_set[f3_set];
+  assign s3_clear = clear_set[s3_set];
   assign f3_live = valid_q[f3_set] & ~f3_clear;
   assign s3_live = valid_q[s3_set] & ~s3_clear;
 
@@ -245,7 +248,6 @@ module icache_bank #(
   logic [5:0]          held_set;
   logic [WAY_BITS-1:0] held_way;
   logic                held_clear;
-  logic [WAYS-1:0]     held_set_clear;
   logic                f3_hit;
   logic                f3_miss;
   logic [WAY_BITS-1:0] victim;
@@ -270,8 +272,7 @@ module icache_bank #(
   assign read_hit = tag_hit_q && |way_hit && !(|(way_hit & f3_data_busy));
   assign read_miss = tag_hit_q && !(|way_hit) && !(|way_unknown);
 
-  assign held_set_clear = clear_mask(held_set);
-  assign held_clear = held_set_clear[held_way];
+  assign held_clear = clear_set[held_set][held_way];
   assign reuse_hit = tag_hit_q && held_ok && !held_clear && held_tag == tag_ptag_q;
 
   assign f3_hit = f3_valid && (f3_reuse ? reuse_hit : read_hit);
@@ -373,20 +374,12 @@ module icache_bank #(
   end
 
   // VALID BITS
-  logic [WAYS-1:0] set_clear [64];
-
-  always_comb begin
-    for (int set = 0; set < 64; set++) begin
-      set_clear[set] = clear_mask(6'(set));
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int set = 0; set < 64; set++) begin
       for (int way = 0; way < WAYS; way++) begin
         if (reset_q) begin
           valid_q[set][way] <= 1'b0;
-        end else if (set_clear[set][way]) begin
+        end else if (clear_set[set][way]) begin
           valid_q[set][way] <= 1'b0;
         end else if (write_valid_q && commit_keep_q && write_set_q == 6'(set) && write_way_q == 2'(way)) begin
           valid_q[set][way] <= 1'b1;

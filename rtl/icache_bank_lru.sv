@@ -60,7 +60,18 @@ module icache_bank_lru #(
     return result;
   endfunction
 
-  assign hit_next = touch(tree_q[hit_set], hit_way);
+  // The hit's update is applied a cycle later, off the F3 compare path
+  logic                    hit_touch_q;
+  logic [5:0]              hit_set_q;
+  logic [LEVELS-1:0]       hit_way_q;
+
+  always_ff @(posedge clk) begin
+    hit_touch_q <= hit_touch && !reset;
+    hit_set_q <= hit_set;
+    hit_way_q <= hit_way;
+  end
+
+  assign hit_next = touch(tree_q[hit_set_q], hit_way_q);
   assign alloc_next = touch(tree_q[alloc_set], alloc_way);
 
   // An allocation wins over a hit in the same set
@@ -70,7 +81,7 @@ module icache_bank_lru #(
         tree_q[set] <= '0;
       end else if (alloc_touch && alloc_set == 6'(set)) begin
         tree_q[set] <= alloc_next;
-      end else if (hit_touch && hit_set == 6'(set)) begin
+      end else if (hit_touch_q && hit_set_q == 6'(set)) begin
         tree_q[set] <= hit_next;
       end
     end
