@@ -1,0 +1,14 @@
+# PLACE AND ROUTE
+# The router runs OpenROAD scripts as they are. Its thread count is pinned, so that runs
+# side by side on the shared machine keep to their share.
+LAYPNR ?= laypnr
+PNR_THREADS ?= 4
+PNR := $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Pictures come from OpenROAD, which reads the DEF that the router writes
+OPENROAD ?= openroad
+PICTURE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
+
+# The router's write_timing_model gave the placed bank clock-to-output arcs of up to 1.4 ns
+# where its own timing reads 0.38 ns, so OpenROAD writes the bank's Liberty from the DEF
+TIMING_MODEL := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
