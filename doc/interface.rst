@@ -33,19 +33,19 @@ Core clock ``clk`` domain unless noted. Direction is seen from the cache.
 Fetch
 ~~~~~
 
-==================== ===== =====================================================
-Port                 Dir   Meaning
-==================== ===== =====================================================
-fetch_req_valid      in    request present
-fetch_req_va[47:0]   in    virtual address of the first instruction
-fetch_req_ready      out   request accepted when both are high; low only in reset
-itlb_hit             in    cycle 1 of the request: translation found
-itlb_ptag[27:0]      in    cycle 1 of the request: PA[39:12]
-fetch_rsp_valid      out   cycle 5 of each accepted request
-fetch_rsp_data[255:0] out  window, word *i* in bits [32i+31:32i]
-fetch_rsp_mask[7:0]  out   bit *i* set when word *i* of the window is valid
-fetch_rsp_replay     out   no window: fetch the same address again later
-==================== ===== =====================================================
+===================== ===== =====================================================
+Port                  Dir   Meaning
+===================== ===== =====================================================
+fetch_req_valid       in    request present
+fetch_req_va[47:0]    in    virtual address of the first instruction
+fetch_req_ready       out   request accepted when both are high; low only in reset
+itlb_hit              in    cycle 1 of the request: translation found
+itlb_ptag[27:0]       in    cycle 1 of the request: PA[39:12]
+fetch_rsp_valid       out   cycle 5 of each accepted request
+fetch_rsp_data[255:0] out   window, word *i* in bits [32i+31:32i]
+fetch_rsp_mask[7:0]   out   bit *i* set when word *i* of the window is valid
+fetch_rsp_replay      out   no window: fetch the same address again later
+===================== ===== =====================================================
 
 Every accepted request gets exactly one response, in request order, in its
 cycle 5. There are three kinds:

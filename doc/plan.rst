@@ -167,9 +167,9 @@ s+3    top        last cycle the entry is live
 
 A fetch in F2 in T1 or T2 finds the way's fetch tag macro busy and gets a
 replay only if no other way hits. A fetch that read the old fetch tag (F2 at
-*s* or earlier) reaches its allocation check by *s*+2 and finds the entry
+*s* or earlier) reaches its allocation check by *s* + 2 and finds the entry
 still live, so a line polled every cycle through its fill is allocated once. A
-snoop in S1 at *s*+1 or later reads either the new tag with the new valid bit
+snoop in S1 at *s* + 1 or later reads either the new tag with the new valid bit
 or, at T2, the new tag from the fetch tag macro. Serializing commits keeps one
 commit's T2 (which lends the fetch tag macro) from meeting another's T1 (which
 writes it) in the same bank and way.
@@ -184,7 +184,7 @@ The AXI4-Lite slave and the registers are clocked by ``ctrl_clk``. A write of
 1 to CTRL.FLUSH toggles a request bit. In the ``clk`` domain the flush starts
 in the first cycle *p* in which the request differs from its copy: all live
 entries are marked at the end of *p*, and all banks clear every valid bit and
-drop their held lines in *p*+2, so a commit's *keep* (decided in T1) sees the
+drop their held lines in *p* + 2, so a commit's *keep* (decided in T1) sees the
 mark before the clear. While either reset is in progress, the copy follows the
 request without starting a flush. The event counters count in the ``clk``
 domain and are read by the slave over the synchronous boundary.

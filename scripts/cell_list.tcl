@@ -10,32 +10,34 @@ proc open_liberty {path} {
     return $channel
 }
 
-# Cells with their output functions and whether they hold state
+# Cells with their output functions and whether they hold state. Only cell headers,
+# functions and state groups are picked out of the text, which skips the tables.
 proc read_cells {path cellsVar} {
     upvar $cellsVar cells
     set channel [open_liberty $path]
+    set content [read $channel]
+    close $channel
+
+    set pattern {\mcell\s*\([^)]*\)|\mfunction\s*:\s*"[^"]*"|\m(?:ff|latch|ff_bank|latch_bank|statetable)\s*\(|\mclock_gating_integrated_cell\s*:}
     set cell ""
     set count 0
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+    foreach item [regexp -all -inline $pattern $content] {
+        if {[regexp {^cell\s*\(\s*"?([^")\s]+)"?\s*\)} $item -> cell]} {
             incr count
             if {![dict exists $cells $cell]} {
                 dict set cells $cell [dict create functions {} sequential 0]
             }
+        } elseif {$cell eq ""} {
             continue
-        }
-        if {$cell eq ""} continue
-        if {[regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+        } elseif {[regexp {^function\s*:\s*"([^"]*)"} $item -> function]} {
             set functions [dict get $cells $cell functions]
             if {$function ni $functions} {
                 dict set cells $cell functions [linsert $functions end $function]
             }
-        } elseif {[regexp {^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(} $line] ||
-                  [regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+        } else {
             dict set cells $cell sequential 1
         }
     }
-    close $channel
     if {$count == 0} {
         error "$path: no cell found"
     }
@@ -169,11 +171,11 @@ proc truth_table {text inputs} {
 
 # STACK HEIGHT
 #
-# An and-or cell is one static CMOS stage (plus an output inverter for AO and OA), built as
-# a series-parallel network for the positive form g of its function (g = f for AO and OA,
-# g = !f for AOI and OAI). Each conducting path of the pull-down network is a minimal set of
-# inputs at 1 that makes g true, and each path of the pull-up network a minimal set at 0 that
-# makes it false. The stack height is the longest such set. Three or more means three
+# An and-or cell is one static CMOS stage (with an output inverter for AO and OA). Its
+# pull-down and pull-up networks are series-parallel, and their conducting paths are the
+# minimal sets of inputs that force the output one way or the other. With the function made
+# positive in every input, these are the minimal sets at 1 that make it true and at 0 that
+# make it false, and the longest of them is the stack height. Three or more means three
 # transistors in series: an AND term of three inputs (AO31, OA211) or three OR'ed terms
 # (AO211, OA31), in either sense, and the three-level A2O1A1 and O2A1O1 forms.
 
@@ -202,7 +204,11 @@ proc stack_height {text} {
             set inverted [expr {$inverted | (1 << $bit)}]
         }
     }
-    set table [lmap row [lsearch -all [lrepeat $rows x] x] { lindex $table [expr {$row ^ $inverted}] }]
+    set positive {}
+    for {set row 0} {$row < $rows} {incr row} {
+        lappend positive [lindex $table [expr {$row ^ $inverted}]]
+    }
+    set table $positive
 
     set longest 0
     for {set row 0} {$row < $rows} {incr row} {
@@ -237,6 +243,7 @@ proc fractional_drive {cell} {
     return [regexp {x[0-9]*p[0-9]+[A-Za-z]*$} [base_name $cell]]
 }
 
+# The families are known by name, their stack height by the function
 proc and_or_family {cell} {
     return [regexp {^(AOI?[0-9]|OAI?[0-9]|A[0-9]O[0-9]|O[0-9]A[0-9])} [base_name $cell]]
 }
@@ -258,7 +265,7 @@ proc reasons {cell properties} {
     if {[and_or_family $cell]} {
         set functions [dict get $properties functions]
         if {[llength $functions] != 1} {
-            error "$cell: expected one output function, found [llength $functions]"
+            error "expected one output function, found [llength $functions]"
         }
         if {[stack_height [lindex $functions 0]] >= 3} {
             lappend found three_high_stack
@@ -316,6 +323,10 @@ set channel [open [file join $output dont_use.txt] w]
 foreach cell $removed {
     puts $channel $cell
 }
+close $channel
+
+set channel [open [file join $output libraries.txt] w]
+puts $channel [join $libraries \n]
 close $channel
 
 # A cell counts under every reason that holds for it
