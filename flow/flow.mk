@@ -1,0 +1,129 @@
+# LAYOUT INPUTS
+FLOW_DIR := build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PNR_LIBS := $(call asap7_libs,LVT RVT SLVT,SS)
+PNR_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+PNR_SC_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+BANK_DIR := $(FLOW_DIR)/icache_bank
+TOP_DIR := $(FLOW_DIR)/icache
+BANK_LEF := $(BANK_DIR)/icache_bank.lef
+BANK_LIB := $(BANK_DIR)/icache_bank_ss.lib
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its file changes, so a stage runs again
+# only when one of its inputs really differs, whatever the file dates say.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+# Arguments: level, stage script, checkpoint written, and the tool if not the router
+define pnr_stage
+	@mkdir -p $(FLOW_DIR)/$(1)/logs
+	@echo "$(1): $(3)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) RESULTS_DIR=$(FLOW_DIR)/$(1) \
+	  TECH_LEF=$(PNR_TECH_LEF) SC_LEF_FILES="$(PNR_SC_LEFS)" \
+	  MACRO_LEF_FILES="$($(1)_MACRO_LEFS)" LIB_FILES="$(PNR_LIBS)" \
+	  MACRO_LIB_FILES="$($(1)_MACRO_LIBS)" DONT_USE_FILE=$(CELL_LIST) \
+	  SDC_FILE=$($(1)_SDC) NETLIST=$($(1)_NETLIST) \
+	  $(if $(4),$(4),$(PNR)) $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+icache_bank_NETLIST := $(BANK_SYNTH_DIR)/synth.v
+icache_bank_SDC := constraints/icache_bank.sdc
+icache_bank_MACRO_LEFS := $(MACRO_LEFS)
+icache_bank_MACRO_LIBS := $(MACRO_LIBS)
+
+icache_NETLIST := $(TOP_SYNTH_DIR)/synth.v
+icache_SDC := constraints/icache.sdc
+icache_MACRO_LEFS := $(BANK_LEF)
+icache_MACRO_LIBS := $(BANK_LIB)
+
+# Every stage reads the libraries and constraints again besides its checkpoint
+FLOW_COMMON := flow/common.tcl
+stage_inputs = $(FLOW_COMMON) $($(1)_SDC) $(CELL_LIST) $($(1)_MACRO_LIBS)
+
+# Stages of one level. Arguments: level, folder
+define level_stages
+$(2)/2_1_floorplan.odb: $(call stamp,$(call stage_inputs,$(1)) flow/$(1)/floorplan.tcl $($(1)_NETLIST) $($(1)_MACRO_LEFS))
+	$$(call pnr_stage,$(1),flow/$(1)/floorplan.tcl,2_1_floorplan)
+
+$(2)/2_2_scan_swap.odb: $(call stamp,$(call stage_inputs,$(1)) flow/scan_swap.tcl $(2)/2_1_floorplan.odb)
+	$$(call pnr_stage,$(1),flow/scan_swap.tcl,2_2_scan_swap)
+
+$(2)/2_3_tapcell.odb: $(call stamp,$(call stage_inputs,$(1)) flow/tapcell.tcl $(2)/2_2_scan_swap.odb)
+	$$(call pnr_stage,$(1),flow/tapcell.tcl,2_3_tapcell)
+
+$(2)/2_4_pdn.odb: $(call stamp,$(call stage_inputs,$(1)) flow/$(1)/pdn.tcl $(2)/2_3_tapcell.odb)
+	$$(call pnr_stage,$(1),flow/$(1)/pdn.tcl,2_4_pdn)
+
+$(2)/3_1_global_place.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_place.tcl $(2)/2_4_pdn.odb)
+	$$(call pnr_stage,$(1),flow/global_place.tcl,3_1_global_place)
+
+$(2)/3_2_scan_stitch.odb: $(call stamp,$(call stage_inputs,$(1)) flow/scan_stitch.tcl $(2)/3_1_global_place.odb)
+	$$(call pnr_stage,$(1),flow/scan_stitch.tcl,3_2_scan_stitch)
+
+$(2)/3_place.odb: $(call stamp,$(call stage_inputs,$(1)) flow/place.tcl $(2)/3_2_scan_stitch.odb)
+	$$(call pnr_stage,$(1),flow/place.tcl,3_place)
+
+$(2)/reports/3_place_timing.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/report.tcl $(2)/3_place.odb)
+	$$(call pnr_stage,$(1),flow/report.tcl,3_place_report)
+
+$(2)/reports/3_place.png: $(call stamp,flow/picture.tcl $(2)/3_place.odb)
+	@echo "$(1): picture"
+	@LEVEL=$(1) RESULTS_DIR=$(2) TECH_LEF=$(PNR_TECH_LEF) \
+	  LEF_FILES="$(PNR_SC_LEFS) $($(1)_MACRO_LEFS)" \
+	  $(PICTURE) flow/picture.tcl > $(2)/logs/picture.log 2>&1 \
+	  || { tail -n 30 $(2)/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call level_stages,icache_bank,$(BANK_DIR)))
+$(eval $(call level_stages,icache,$(TOP_DIR)))
+
+# BANK VIEWS FOR THE TOP
+# Abstract and Liberty of the placed bank. The Liberty comes from OpenROAD, which reads the
+# placed DEF (see tools/README.rst), one corner a session: with several corners loaded, every
+# view would take the slow corner's clock-to-output.
+MODEL_CORNERS := ss tt ff
+BANK_MODELS := $(foreach corner,$(MODEL_CORNERS),$(BANK_DIR)/icache_bank_$(corner).lib)
+model_libs = $(call asap7_libs,LVT RVT SLVT,$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)))
+
+$(BANK_LEF): $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/abstract.tcl $(BANK_DIR)/3_place.odb)
+	$(call pnr_stage,icache_bank,flow/icache_bank/abstract.tcl,abstract)
+
+$(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/timing_model.tcl $(BANK_DIR)/3_place.odb)
+	@echo "icache_bank: timing model $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=icache_bank RESULTS_DIR=$(BANK_DIR) \
+	  TECH_LEF=$(PNR_TECH_LEF) SC_LEF_FILES="$(PNR_SC_LEFS)" MACRO_LEF_FILES="$(MACRO_LEFS)" \
+	  LIB_FILES="$(call model_libs,$*)" MACRO_LIB_FILES="$(MACRO_LIBS)" \
+	  DONT_USE_FILE=$(CELL_LIST) SDC_FILE=$(icache_bank_SDC) MODEL_CORNER=$* \
+	  $(TIMING_MODEL) flow/icache_bank/timing_model.tcl > $(BANK_DIR)/logs/timing_model_$*.log 2>&1 \
+	  || { tail -n 30 $(BANK_DIR)/logs/timing_model_$*.log; exit 1; }
+
+# TARGETS
+.PHONY: floorplan-bank place-bank bank-views floorplan-top place-top
+
+floorplan-bank: $(BANK_DIR)/2_4_pdn.odb
+place-bank: $(BANK_DIR)/3_place.odb $(BANK_DIR)/reports/3_place_timing.rpt $(BANK_DIR)/reports/3_place.png
+bank-views: $(BANK_LEF) $(BANK_MODELS)
+floorplan-top: $(TOP_DIR)/2_4_pdn.odb
+place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt $(TOP_DIR)/reports/3_place.png
+
+# PLACED NETLISTS AGAINST THE RTL
+# After scan, repair and legalization, with scan_en held at 0 and the chain outputs left out
+.PHONY: equiv-place-bank equiv-place-top
+
+equiv-place-bank: $(BANK_DIR)/3_place.odb
+	$(call prove,icache_bank,$(BANK_DIR)/3_place.v,,$(BANK_RTL),clk,$(MACRO_LIBS),,$(BANK_DIR)/equiv)
+
+equiv-place-top: $(TOP_DIR)/3_place.odb
+	$(call prove,icache,$(TOP_DIR)/3_place.v,,$(TOP_RTL),clk ctrl_clk,,icache_bank,$(TOP_DIR)/equiv)

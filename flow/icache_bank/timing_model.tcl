@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+# DESIGN
+read_physical_libraries
+read_libraries
+read_def [file join $results_dir 3_place.def]
+
+# CONSTRAINTS
+# The SDC is read without its set_driving_cell lines: the model would add the driver's delay
+# into every arc from the clock pin, and the top would see hold 23 ps too kindly
+set channel [open $::env(SDC_FILE) r]
+set constraints [read $channel]
+close $channel
+regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
+set corner $::env(MODEL_CORNER)
+set model_sdc [file join $results_dir icache_bank_model_$corner.sdc]
+set channel [open $model_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+set ::SIGNOFF_MODE func
+read_sdc $model_sdc
+source [file join $platform setRC.tcl]
+set_layers
+estimate_parasitics -placement
+
+# VIEW
+# The corner is that of the Liberty read; clocks stay ideal until the bank has its tree
+write_timing_model -library_name icache_bank_$corner -cell_name icache_bank \
+    [file join $results_dir icache_bank_$corner.lib]

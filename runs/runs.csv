@@ -1,0 +1,22 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,die_um2,record,change
+place-bank-1,icache_bank,placed,94.1,0,,,,27030.6,place-bank.rst,first outline 176.256 x 153.36 um with 21 um channels
+place-bank-2,icache_bank,placed,76.7,0,-5.3,21766,,27792.0,place-bank.rst,height 157.68 um from the placed cell area
+place-bank-3,icache_bank,placed,77.5,0,-5.7,1454,,28745.7,place-bank.rst,channels 24 um
+place-bank-4,icache_bank,placed,86.5,0,-3.5,17,,29358.8,place-bank.rst,channels 26 um
+place-bank-5,icache_bank,placed,103.1,0,-5.5,2335,,27750.1,place-bank.rst,26 um channels at 149.04 um for 54%
+place-bank-6,icache_bank,placed,82.0,0,-11.5,19,,27750.1,place-bank.rst,second netlist
+place-bank-7,icache_bank,placed,80.2,0,-11.2,44,,27750.1,place-bank.rst,chains start next to their ports
+place-bank-8,icache_bank,placed,77.2,0,-11.4,77,,27750.1,place-bank.rst,legalization without improvement
+place-bank-9,icache_bank,placed,76.8,0,-7.1,38,,27750.1,place-bank.rst,placer and repair on OpenROAD options only
+place-bank-10,icache_bank,placed,66.4,0,-5.7,216,,27750.1,place-bank.rst,rows short of the north and south edges; data macros 2.16 um lower
+place-bank-11,icache_bank,placed,57.1,0,-10.0,20,,27750.1,place-bank.rst,north macros at the die edge again
+place-top-1,icache,placed,-875.3,-22863.4,-6.7,,,282876.8,place-top.rst,752 x 376 um with the router's bank model
+place-top-2,icache,placed,40.9,0,-6.0,,,282876.8,place-top.rst,bank Liberty from OpenROAD
+place-top-3,icache,placed,-5.8,-5.8,-5.8,554,,313432.4,place-top.rst,791.856 x 395.82 um for the 26 um bank
+place-top-4,icache,placed,41.7,0,-5.8,587,,313432.4,place-top.rst,chains start next to their ports
+place-top-5,icache,placed,13.5,0,-6.0,581,,313432.4,place-top.rst,spine M5 to M8 cuts at the wider pitch
+place-top-6,icache,placed,63.8,0,-6.0,100,,313432.4,place-top.rst,legalization without improvement
+place-top-7,icache,placed,25.7,0,-5.9,97,,313432.4,place-top.rst,placer and repair on OpenROAD options only
+place-top-8,icache,placed,85.6,0,-5.8,516,,313432.4,place-top.rst,bank scan pins on the nearer side edge
+place-top-9,icache,placed,108.0,0,-5.9,545,,313432.4,place-top.rst,rows one row short of the north and south edges
+place-top-10,icache,placed,121.4,0,-5.8,625,,313432.4,place-top.rst,bank with its north macros at the die edge
