@@ -149,7 +149,8 @@ module icache_fill (
   logic       live_q2;
   logic       grant;
 
-  assign grant = owed_q != 4'd0 && live_q2;
+  // A beat's own credit leaves in its cycle 2 unless earlier ones are still waiting
+  assign grant = (owed_q != 4'd0 || beat_taken) && live_q2;
 
   always_ff @(posedge clk) begin
     live_q1 <= live_next;
