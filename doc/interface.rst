@@ -127,8 +127,9 @@ snoop_rsp_hit           out   the line was held in some bank and is now invalid
 A snoop invalidates the line in every bank that holds it. Responses come in
 order, one for each accepted snoop. The response is a hit exactly when some
 bank held the line valid at the snoop's check (cycle 3). A snoop that matches
-only an outstanding fill answers miss, and that fill never makes its line
-valid. The L2 can send one snoop every cycle.
+only an outstanding fill answers miss and marks it (see the ordering rules),
+so that fill never makes its line valid. The L2 can send one snoop every
+cycle.
 
 Control (AXI4-Lite, ``ctrl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,10 +238,12 @@ Fetch and snoop, same line        A window of the line may come in the same cycl
                                   the line has been filled again.
 Fetch and fill, same bank         A fetch may get a replay while a fill writes a data or
                                   tag macro of the way it hits. The fill is never delayed.
-Fill and snoop, same line         A snoop that reaches its cycle 1 while a fill of the line
-                                  is outstanding marks the fill. A marked fill still writes
-                                  its data but never makes the line valid; the next fetch
-                                  misses again.
+Fill and snoop, same line         A snoop whose cycle 1 falls while a fill of the line is
+                                  outstanding, up to cycle 2 of its last beat, marks the
+                                  fill. A marked fill still writes its data but never makes
+                                  the line valid; the next fetch misses again. A later snoop
+                                  marks the fill or hits the line once the fill has made it
+                                  valid; either way the line is invalid after its response.
 Fill and flush                    A flush marks every outstanding fill, and its clearing of
                                   valid bits wins over a fill making its line valid in the
                                   same cycle.

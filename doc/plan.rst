@@ -189,6 +189,26 @@ mark before the clear. While either reset is in progress, the copy follows the
 request without starting a flush. The event counters count in the ``clk``
 domain and are read by the slave over the synchronous boundary.
 
+Rules fixed by the protocol models
+----------------------------------
+
+Writing the protocol models (see *Protocol models*) settled these rules:
+
+* An invalidation that acts in cycle c is seen by the F3 and S3 compares of
+  cycle c. A valid bit set at T2 is seen from T2 + 1, with no bypass.
+* Marks from a snoop in S1, or from a flush, are written at the end of their
+  cycle, and *keep* is the entry's mark as seen in T1. A flush marks only the
+  entries live in its cycle p; an entry allocated in F4 of cycle p is not
+  marked, since its read leaves after the flush.
+* A commit can start in the B2 cycle of the second half, and T1 and T2 of two
+  commits never meet in one cycle, because commits start at most every other
+  cycle across the block.
+* The L2 takes a read in F5. A snoop of the line in S1 to S4 holds the read
+  until the snoop's response, which is where the L2's write lands.
+* ``rst_n`` stays low until every message sent before it has been dropped, and
+  the L2 is out of reset before the first fill credit (r + 10) and the first
+  miss request (r + 13).
+
 Bank interface
 --------------
 
