@@ -2,7 +2,9 @@ Protocol models
 ===============
 
 The fill, snoop and fetch protocol of the instruction cache is checked with
-two Murphi models before the fill and snoop units are written. The link model
+two Murphi models. They were written from the plan at the same time as the
+first RTL of the fill and snoop units, not before it, and passed on the plan
+as written, so that RTL needed no change from them. The link model
 (``model/link.m``) holds the messages between the cache and the L2. The
 pipeline model (``model/pipe.m``) holds one bank and the top's fetch, fill and
 snoop logic cycle by cycle. ``make model`` (``model/model.mk``) generates each
