@@ -111,6 +111,33 @@ Two outstanding requests may name the same line (the same line in two banks),
 with different ids. The L2 serves a read that reaches it while its snoop of the
 same line to this cache is unanswered only after that snoop's response.
 
+Replacement
+~~~~~~~~~~~
+
+A fetch that misses allocates a way of its bank and set (when an entry and a
+miss credit are free and no other fill holds that bank and set). The way is
+the lowest-numbered way whose line is not valid in the fetch's cycle 3, else
+the way chosen by a tree pseudo-LRU of three bits per set, all zero after a
+core reset:
+
+* bit 0 names the older pair: ways 0 and 1 (0) or ways 2 and 3 (1);
+* bit 1 names the older way of the first pair: way 0 (0) or way 1 (1);
+* bit 2 names the older way of the second pair: way 2 (0) or way 3 (1).
+
+A use of way *w* sets bit 0 to the other pair and the bit of *w*'s pair to the
+other way. A window read from the arrays is a use of its way, seen by misses
+whose cycle 3 is the fetch's cycle 5 or later; a window from the held line (a
+reuse) is not a use. An allocation is a use of the victim, seen from the
+fetch's cycle 7. Where an allocation's use and a window's use of one set land
+in the same cycle (the allocating fetch's cycle 6, the window's cycle 4), the
+allocation's is kept and the window's is lost.
+
+The victim's old line is invalid from cycle 6 of the fetch that allocated it:
+a fetch whose cycle 3 falls in that cycle or later misses (and gets a replay
+while the fill holds its set), and a snoop whose cycle 3 falls there answers
+miss. Before that the line is still held and can return windows and snoop
+hits.
+
 Snoops
 ~~~~~~
 
@@ -144,11 +171,12 @@ data: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
 not implemented.
 
 The write address and the write data are accepted independently, in either
-order or together. The write response follows in the cycle after both are
-held, and the next write is accepted only after the response handshake. A read
-address is accepted when no read response is pending, and the read data is the
-register's value at the edge that completes the address handshake. Address
-bits [1:0] are ignored.
+order or together. If the later of the two handshakes is in ``ctrl_clk`` cycle
+*k*, the write response is valid from cycle *k+2*, and the next write is
+accepted only after the response handshake. A read address is accepted when
+no read response is pending; if its handshake is in cycle *k*, the read data is
+valid from cycle *k+1* and is the register's value at the edge that ends cycle
+*k*. Address bits [1:0] are ignored.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
