@@ -1,0 +1,44 @@
+# Brookite-IC instruction cache: build, checks and hand-off views
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS ?= 4
+
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: help ci lock design-check bench early floorplan-check signoff clean
+
+help:
+	@echo "make ci          checks run on every landing (README)"
+	@echo "make bench       the testbench on the RTL"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
+
+# SIGN-OFF GROUPS RUN IN CI
+lock:
+	signoff lock
+
+design-check:
+	signoff run signoff/icache.toml --only lock,design,bench,mutants
+	signoff run signoff/icache_bank.toml --only lock,design,bench,mutants
+
+bench:
+	signoff run signoff/icache.toml --only design,bench
+
+early: place-bank place-top
+	signoff run signoff/icache_bank.toml --early $(BUILD)/flow/icache_bank/3_place.def
+	signoff run signoff/icache.toml --early $(BUILD)/flow/icache/3_place.def
+
+floorplan-check: place-bank place-top
+	scripts/check_floorplan.py --level icache_bank $(BUILD)/flow/icache_bank
+	scripts/check_floorplan.py --level icache $(BUILD)/flow/icache
+
+ci: check-cell-list design-check place-bank equiv-place-bank place-top early floorplan-check
+
+clean:
+	rm -rf $(BUILD)/*
