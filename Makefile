@@ -30,7 +30,7 @@ design-check:
 bench:
 	signoff run signoff/icache.toml --only design,bench
 
-early: place-bank place-top
+early: place-bank place-top bank-views
 	signoff run signoff/icache_bank.toml --early $(BUILD)/flow/icache_bank/3_place.def
 	signoff run signoff/icache.toml --early $(BUILD)/flow/icache/3_place.def
 
