@@ -117,6 +117,12 @@ placement. We did not change the RTL. Two changes would take it out of F3:
   forward a pending touch to the victim choice when the sets match. The
   allocation's touch already acts in F6.
 
+Both items were taken up at once (commit 46271ef): the clears became a
+combinational array and the hit's touch of the tree is applied a cycle later,
+without forwarding, since the tree only steers the victim choice. The second
+synthesis gave 10,589 cells and the placed bank met the clock (see the bank's
+placement record).
+
 Bank: clear mask reads module signals
 -------------------------------------
 
@@ -144,6 +150,17 @@ plan, so we take no action.
 The banks are black boxes here, with outputs assumed at 0.4 of the period and
 inputs needed at 0.6, until the bank's timing views exist. The F4 window path
 across the top is therefore not yet timed.
+
+Ways per bank
+-------------
+
+``WAYS`` may be 2, 3 or 4 with throughput unchanged, and is set to come
+nearest 19,000 cells a bank. At four ways, the top of its range, the bank
+synthesizes to 9,548 cells, half the estimate; fewer ways would take it
+further away. We keep ``WAYS`` = 4. The estimate holds scan, the clock tree,
+hold buffers and repair as well, which the placed and routed bank adds (see
+the bank's placement and routing records). Cells were not added to reach a
+count.
 
 Equivalence and early sign-off
 ------------------------------
