@@ -154,8 +154,9 @@ across the top is therefore not yet timed.
 Ways per bank
 -------------
 
-``WAYS`` may be 2, 3 or 4 with throughput unchanged, and is set to come
-nearest 19,000 cells a bank. At four ways, the top of its range, the bank
+The specification allows 2 to 4 ways a bank with throughput unchanged, the
+way count being set to come nearest 19,000 cells a bank. The RTL's ``WAYS``
+takes 2 or 4, since the tree pseudo-LRU needs a power of two. At four ways, the top of its range, the bank
 synthesizes to 9,548 cells, half the estimate; fewer ways would take it
 further away. We keep ``WAYS`` = 4. The estimate holds scan, the clock tree,
 hold buffers and repair as well, which the placed and routed bank adds (see
