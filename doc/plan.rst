@@ -19,7 +19,9 @@ color *i*: 64 sets of ``WAYS`` = 4 ways. Per way, a bank has two
 ``fakeram7_64x256`` data macros (words 0 to 7 and 8 to 15 of the line), one
 ``fakeram7_64x28`` fetch tag and one ``fakeram7_64x28`` snoop duplicate tag,
 so 16 macros a bank and 128 in the block. Valid bits (64 x 4) and tree
-pseudo-LRU bits (64 x 3) are flops.
+pseudo-LRU bits (64 x 3) are flops. The RTL parameter ``WAYS`` takes 2 or 4,
+since the tree needs a power of two; four ways, the top of the allowed range,
+still come to half the estimated 19,000 cells a bank at first synthesis.
 
 ========================= ============ ============
 Level                     Module       Instances
