@@ -10,6 +10,8 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 include model/model.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 .PHONY: help ci lock design-check bench early floorplan-check signoff clean
 
@@ -17,6 +19,7 @@ help:
 	@echo "make ci          checks run on every landing (README)"
 	@echo "make bench       the testbench on the RTL"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make own-checks  scan shift, outputs known after reset, Vt mix and excluded cells"
 	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
 
 # SIGN-OFF GROUPS RUN IN CI
