@@ -161,6 +161,7 @@ module icache (
 
   icache_fill u_fill (
     .clk             (clk),
+    .rst_n           (rst_n),
     .reset           (reset),
     .live_next       (live_next),
     .scan_en         (scan_en),

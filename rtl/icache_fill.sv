@@ -1,6 +1,7 @@
 // Fill unit: race table, miss requests and credits, fill beats and tag commits.
 module icache_fill (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset,
   input  logic         live_next,
   input  logic         scan_en,
@@ -89,11 +90,12 @@ module icache_fill (
     end
   end
 
+  // Nothing leaves on the link from the first cycle of a core reset
   always_ff @(posedge clk) begin
-    miss_req_valid <= allocate;
+    miss_req_valid <= allocate && rst_n;
     miss_req_id <= free_entry;
     miss_req_addr <= miss_line;
-    fill_event <= allocate;
+    fill_event <= allocate && rst_n;
     for (int bank = 0; bank < 8; bank++) begin
       alloc_valid[bank] <= allocate && miss_bank == 3'(bank);
     end
@@ -116,7 +118,7 @@ module icache_fill (
   );
 
   always_ff @(posedge clk) begin
-    beat_valid_q <= fill_valid;
+    beat_valid_q <= fill_valid && rst_n;
     beat_id_q <= fill_id;
     beat_half_q <= fill_half;
   end
@@ -155,7 +157,7 @@ module icache_fill (
   always_ff @(posedge clk) begin
     live_q1 <= live_next;
     live_q2 <= live_q1;
-    fill_credit <= grant;
+    fill_credit <= grant && rst_n;
     if (reset) begin
       owed_q <= 4'(FILL_CREDITS);
     end else begin
