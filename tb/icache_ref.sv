@@ -63,6 +63,8 @@ module icache_ref
     longint      handshake;
     bit          tlb_hit;
     logic [27:0] ptag;
+    int          serial;
+    int          previous;            // serial of the bank's fetch before it
   } fetch_t;
 
   typedef struct {
@@ -293,8 +295,451 @@ module icache_ref
     return 0;
   endfunction
 
+  // REPLACEMENT MODEL
+  // Each way of each bank and set holds a line and a valid state that applies
+  // to F3 compares from cycle since on, with the state and line before it.
+  // A state that the ports do not fix (a fill not yet seen as a window, a
+  // flush in progress) is MAYBE, and a set whose victim could not be
+  // predicted is lost until the next core reset or flush.
+  localparam int WAY_INVALID = 0;
+  localparam int WAY_VALID   = 1;
+  localparam int WAY_MAYBE   = 2;
+
+  localparam int TOUCH_USE      = 0;
+  localparam int TOUCH_ALLOCATE = 1;
+  localparam int TOUCH_REUSE    = 2;   // a window that may have come from the held line
+
+  typedef struct {
+    logic [33:0] line;
+    logic [33:0] old_line;
+    int          state;
+    int          earlier;
+    longint      since;
+    int          fill_key;
+    longint      alloc;
+  } way_t;
+
+  typedef struct {
+    longint land;                      // cycle at whose end the tree bits change
+    int     kind;
+    int     way;
+  } touch_t;
+
+  way_t     ways[8][64][4];
+  bit       set_lost[8][64];
+  bit [2:0] tree_bits[8][64];
+  bit [2:0] tree_known[8][64];
+  touch_t   touches[8][64][$];
+  longint   bank_beats[8][$];
+  int       last_fetch_serial[8]  = '{default: -1};
+  int       fetch_serial          = 0;
+  int       fetch_kind[int];
+  logic [41:0] fetch_line_va[int];
+  longint   fetch_cycle[int];
+
+  // Victim of the last allocation in each bank, for the tests
+  logic [33:0] victim_line[8];
+  bit          victim_held[8];
+  longint      victim_cycle[8]     = '{default: -1};
+  longint      victims_predicted   = 0;
+  longint      victims_unknown     = 0;
+  longint      replacement_checks  = 0;
+
+  bit replacement_trace = 0;
+  initial replacement_trace = $test$plusargs("trace");
+
+  function automatic int way_state_at(int b, int s, int w, longint t);
+    return t >= ways[b][s][w].since ? ways[b][s][w].state : ways[b][s][w].earlier;
+  endfunction
+
+  // Way that holds a line for compares in cycle t, or -1
+  function automatic int way_of(int b, int s, logic [33:0] line, longint t);
+    for (int w = 0; w < 4; w++) begin
+      if (t >= ways[b][s][w].since ? ways[b][s][w].line == line : ways[b][s][w].old_line == line) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void set_way_state(int b, int s, int w, int state, longint t);
+    if (replacement_trace) begin
+      $display("%0d   bank %0d set %0d way %0d line %h: state %0d from %0d", cycle, b, s, w, ways[b][s][w].line, state, t);
+    end
+    if (t > ways[b][s][w].since) begin
+      ways[b][s][w].earlier   = ways[b][s][w].state;
+      ways[b][s][w].old_line = ways[b][s][w].line;
+    end
+    ways[b][s][w].state = state;
+    ways[b][s][w].since = t;
+  endfunction
+
+  function automatic void clear_set_model(int b, int s, int state, longint t, bit lose_tree);
+    for (int w = 0; w < 4; w++) begin
+      ways[b][s][w].line     = '1;
+      ways[b][s][w].old_line = '1;
+      ways[b][s][w].state    = state;
+      ways[b][s][w].earlier   = state;
+      ways[b][s][w].since    = t;
+      ways[b][s][w].fill_key = -1;
+      ways[b][s][w].alloc    = -1;
+    end
+    set_lost[b][s] = 0;
+    touches[b][s].delete();
+    if (lose_tree) begin
+      tree_known[b][s] = 3'b000;
+    end
+  endfunction
+
+  function automatic void lose_set(int b, int s);
+    clear_set_model(b, s, WAY_MAYBE, cycle, 1);
+    set_lost[b][s] = 1;
+  endfunction
+
+  // A use of way w points bit 0 at the other pair and the pair's bit at the other way
+  function automatic void apply_touch(ref bit [2:0] bits, ref bit [2:0] known, input int w, input int kind);
+    bit [2:0] next;
+    bit [2:0] mask;
+    next    = bits;
+    next[0] = w < 2;
+    mask    = 3'b001;
+    if (w < 2) begin
+      next[1] = w == 0;
+      mask[1] = 1;
+    end else begin
+      next[2] = w == 2;
+      mask[2] = 1;
+    end
+    if (kind == TOUCH_REUSE) begin
+      if ((known & mask) != mask || (next & mask) != (bits & mask)) begin
+        known = known & ~mask;
+      end
+      return;
+    end
+    bits  = next;
+    known = known | mask;
+  endfunction
+
+  // Tree bits as seen by a victim choice in cycle t. Where a window's use
+  // and an allocation land in one cycle the window's is lost.
+  function automatic void tree_at(int b, int s, longint t, output bit [2:0] bits, output bit [2:0] known);
+    touch_t list[$];
+    bits  = tree_bits[b][s];
+    known = tree_known[b][s];
+    list  = touches[b][s];
+    foreach (list[i]) begin
+      bit lost_use;
+      if (list[i].land >= t) break;
+      lost_use = 0;
+      if (list[i].kind != TOUCH_ALLOCATE) begin
+        foreach (list[j]) begin
+          if (list[j].land == list[i].land && list[j].kind == TOUCH_ALLOCATE) lost_use = 1;
+        end
+      end
+      if (!lost_use) apply_touch(bits, known, list[i].way, list[i].kind);
+    end
+  endfunction
+
+  function automatic void add_touch(int b, int s, longint land, int kind, int w);
+    int      at;
+    longint  cutoff;
+    bit [2:0] bits;
+    bit [2:0] known;
+    at = touches[b][s].size();
+    while (at > 0 && touches[b][s][at - 1].land > land) at--;
+    touches[b][s].insert(at, '{land: land, kind: kind, way: w});
+
+    // Fold old touches into the stored bits
+    cutoff = cycle - 40;
+    if (touches[b][s].size() > 8 && touches[b][s][0].land < cutoff) begin
+      tree_at(b, s, cutoff, bits, known);
+      tree_bits[b][s]  = bits;
+      tree_known[b][s] = known;
+      while (touches[b][s].size() > 0 && touches[b][s][0].land < cutoff) begin
+        void'(touches[b][s].pop_front());
+      end
+    end
+  endfunction
+
+  // No beat into the bank near the fetch, so no fill write or commit can collide with it
+  function automatic bit bank_quiet(int b, longint f);
+    foreach (bank_beats[b][i]) begin
+      if (bank_beats[b][i] >= f - 16 && bank_beats[b][i] <= f + 3) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A fill that completed unmarked has made its line valid by the time the
+  // next allocation in its set is taken.
+  function automatic bit fill_settled(int key, logic [33:0] line, longint t);
+    fill_t   f;
+    longint  times[$];
+    if (key < 0 || !fills.exists(key)) return 0;
+    f = fills[key];
+    if (f.halves != 2'b11 || f.done >= t || f.kill_snoop != NEVER || f.kill_flush != NEVER || f.kill_reset != NEVER) begin
+      return 0;
+    end
+    if (snoop_times.exists(line)) begin
+      times = snoop_times[line];
+      foreach (times[i]) begin
+        if (times[i] >= f.request - 8) return 0;
+      end
+    end
+    foreach (flushes[i]) begin
+      if (flushes[i].written >= f.request - 8) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Whether a fetch read the arrays: it did unless it may have been a reuse
+  // of the held line, which needs the bank's previous fetch to have the
+  // same line address and not to have answered without a window before it.
+  function automatic bit maybe_reuse(int b, int serial, int previous, longint handshake);
+    if (previous < 0 || !fetch_line_va.exists(previous)) return 0;
+    if (fetch_line_va[previous] != fetch_line_va[serial]) return 0;
+    if (fetch_kind.exists(previous) && fetch_kind[previous] != RSP_WINDOW &&
+        handshake >= fetch_cycle[previous] + 4) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit flush_open();
+    foreach (flushes[i]) begin
+      if (flushes[i].done == NEVER) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void replacement_window(int b, logic [33:0] line, longint handshake, bit reuse);
+    int s;
+    int w;
+    s = int'(line[5:0]);
+    if (set_lost[b][s]) return;
+    w = way_of(b, s, line, handshake + 3);
+    if (w < 0) begin
+      fail($sformatf("window of line %h in bank %0d, which the replacement model does not hold in set %0d",
+                     line, b, s));
+      return;
+    end
+    if (way_state_at(b, s, w, handshake + 3) == WAY_INVALID) begin
+      fail($sformatf("window of line %h from bank %0d set %0d way %0d, invalid there since cycle %0d",
+                     line, b, s, w, ways[b][s][w].since));
+      return;
+    end
+    replacement_checks++;
+    if (way_state_at(b, s, w, handshake + 3) == WAY_MAYBE && handshake + 3 >= ways[b][s][w].since && !flush_open()) begin
+      set_way_state(b, s, w, WAY_VALID, handshake + 3);
+    end
+    add_touch(b, s, handshake + 4, reuse ? TOUCH_REUSE : TOUCH_USE, w);
+  endfunction
+
+  function automatic void replacement_replay(int b, logic [33:0] line, longint handshake, bit reuse);
+    int s;
+    int w;
+    s = int'(line[5:0]);
+    if (set_lost[b][s] || reuse || !bank_quiet(b, handshake) || reset_replay_cycle(cycle)) return;
+    w = way_of(b, s, line, handshake + 3);
+    if (w >= 0 && way_state_at(b, s, w, handshake + 3) == WAY_VALID && ways[b][s][w].since <= handshake) begin
+      fail($sformatf("replay of line %h, valid in bank %0d set %0d way %0d with no fill in the bank",
+                     line, b, s, w));
+    end
+  endfunction
+
+  function automatic void replacement_allocate(int b, logic [33:0] line, longint handshake, int key);
+    int       s;
+    int       w;
+    int       victim;
+    bit       certain;
+    longint   t;
+    s = int'(line[5:0]);
+    t = handshake + 3;
+    if (set_lost[b][s]) begin
+      victims_unknown++;
+      return;
+    end
+
+    // The line itself was not valid in the fetch's cycle 3
+    w = way_of(b, s, line, t);
+    if (w >= 0) begin
+      if (way_state_at(b, s, w, t) == WAY_VALID) begin
+        fail($sformatf("miss of line %h in bank %0d, valid there in way %0d", line, b, w));
+      end
+      if (t >= ways[b][s][w].since) begin
+        set_way_state(b, s, w, WAY_INVALID, t);
+      end
+    end
+
+    certain = choose_victim(b, s, t, victim);
+    if (!certain) begin
+      victims_unknown++;
+      victim_cycle[b] = -1;
+      lose_set(b, s);
+      return;
+    end
+
+    // The old line is invalid from cycle 6 of the fetch, the new one waits for its fill
+    victims_predicted++;
+    if (replacement_trace) $display("%0d   bank %0d set %0d victim way %0d for %h", cycle, b, s, victim, line);
+    victim_held[b]  = way_state_at(b, s, victim, t) == WAY_VALID;
+    victim_line[b]  = ways[b][s][victim].line;
+    victim_cycle[b] = cycle;
+    set_way_state(b, s, victim, WAY_MAYBE, handshake + 6);
+    ways[b][s][victim].line     = line;
+    ways[b][s][victim].fill_key = key;
+    ways[b][s][victim].alloc    = cycle;
+    add_touch(b, s, handshake + 6, TOUCH_ALLOCATE, victim);
+  endfunction
+
+  // Lowest invalid way, else the tree
+  function automatic bit choose_victim(int b, int s, longint t, output int victim);
+    bit       certain;
+    bit [2:0] bits;
+    bit [2:0] known;
+    victim  = -1;
+    certain = 1;
+    for (int i = 0; i < 4; i++) begin
+      int state;
+      state = way_state_at(b, s, i, t);
+      if (state == WAY_MAYBE && t >= ways[b][s][i].since && fill_settled(ways[b][s][i].fill_key, ways[b][s][i].line, t)) begin
+        set_way_state(b, s, i, WAY_VALID, ways[b][s][i].since);
+        state = WAY_VALID;
+      end
+      if (state == WAY_INVALID) begin
+        victim = i;
+        break;
+      end
+      if (state == WAY_MAYBE) begin
+        certain = 0;
+        break;
+      end
+    end
+    if (certain && victim < 0) begin
+      tree_at(b, s, t, bits, known);
+      if (!known[0] || !known[bits[0] ? 2 : 1]) begin
+        certain = 0;
+      end else begin
+        victim = bits[0] ? 2 + int'(bits[2]) : int'(bits[1]);
+      end
+    end
+    return certain;
+  endfunction
+
+  // Line that a miss in the set would evict next, for the tests
+  function automatic bit next_victim(int b, int s, output logic [33:0] line);
+    int victim;
+    line = '1;
+    if (set_lost[b][s] || !choose_victim(b, s, cycle + 100, victim)) return 0;
+    line = ways[b][s][victim].line;
+    return 1;
+  endfunction
+
+  // Snoop check in cycle 3 and clear from cycle 4, both applied at the
+  // response so that every earlier snoop of the line has been applied
+  function automatic void replacement_snoop_check(logic [33:0] line, longint handshake);
+    int  s;
+    int  w;
+    bit  held;
+    bit  open;
+    s    = int'(line[5:0]);
+    held = 0;
+    open = 0;
+    for (int b = 0; b < 8; b++) begin
+      if (set_lost[b][s]) begin
+        open = 1;
+        continue;
+      end
+      w = way_of(b, s, line, handshake + 3);
+      if (w < 0) continue;
+      case (way_state_at(b, s, w, handshake + 3))
+        WAY_VALID: held = 1;
+        WAY_MAYBE: open = 1;
+        default: ;
+      endcase
+    end
+    if (held && !snoop_rsp_hit) begin
+      fail($sformatf("snoop of %h missed, the replacement model holds it valid", line));
+    end
+    if (!held && !open && snoop_rsp_hit && !reset_replay_cycle(cycle)) begin
+      fail($sformatf("snoop of %h hit, the replacement model holds it invalid in every bank", line));
+    end
+  endfunction
+
+  function automatic void replacement_snoop(logic [33:0] line, longint handshake);
+    int s;
+    int w;
+    s = int'(line[5:0]);
+    for (int b = 0; b < 8; b++) begin
+      if (set_lost[b][s]) continue;
+      w = way_of(b, s, line, handshake + 4);
+      if (w < 0) continue;
+      if (handshake + 4 < ways[b][s][w].since) begin
+        set_way_state(b, s, w, WAY_MAYBE, ways[b][s][w].since);
+        continue;
+      end
+      if (ways[b][s][w].state == WAY_MAYBE && ways[b][s][w].alloc > handshake) continue;
+      set_way_state(b, s, w, WAY_INVALID, handshake + 4);
+    end
+  endfunction
+
+  function automatic void replacement_flush_written(longint t);
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 64; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          set_way_state(b, s, w, WAY_MAYBE, t);
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit fill_after(int b, int s, longint t);
+    foreach (fills[key]) begin
+      if (fills[key].bank == b && int'(fills[key].line[5:0]) == s && fills[key].request >= t - 2) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void replacement_flush_done(longint written, longint t);
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 64; s++) begin
+        if (set_lost[b][s] && !fill_after(b, s, written)) begin
+          clear_set_model(b, s, WAY_INVALID, t, 1);
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (ways[b][s][w].alloc < written) begin
+            set_way_state(b, s, w, WAY_INVALID, t);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void replacement_reset(bit released);
+    for (int b = 0; b < 8; b++) begin
+      bank_beats[b].delete();
+      for (int s = 0; s < 64; s++) begin
+        if (released) begin
+          clear_set_model(b, s, WAY_INVALID, cycle, 0);
+          tree_bits[b][s]  = 3'b000;
+          tree_known[b][s] = 3'b111;
+        end else begin
+          lose_set(b, s);
+        end
+      end
+    end
+  endfunction
+
+  initial begin
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 64; s++) begin
+        lose_set(b, s);
+      end
+    end
+  end
+
   // RESET EVENTS
   function automatic void core_reset_start();
+    replacement_reset(0);
     foreach (fills[key]) begin
       if (fills[key].kill_reset == NEVER) begin
         fills[key].kill_reset = cycle;
@@ -313,6 +758,7 @@ module icache_ref
   endfunction
 
   function automatic void core_reset_end();
+    replacement_reset(1);
     foreach (fills[key]) begin
       if (fills[key].kill_reset != NEVER && fills[key].reset_end == NEVER) begin
         fills[key].reset_end = cycle;
@@ -336,6 +782,7 @@ module icache_ref
     int unsigned word;
     int unsigned current;
     int          found;
+    bit          reuse;
     f    = fetches.pop_front();
     bank = int'(va_bank(f.va));
     word = va_word(f.va);
@@ -346,6 +793,9 @@ module icache_ref
     if (cycle - f.handshake != 5) begin
       fail($sformatf("fetch of va %h answered %0d cycles after its handshake", f.va, cycle - f.handshake));
     end
+
+    reuse = maybe_reuse(bank, f.serial, f.previous, f.handshake);
+    fetch_kind[f.serial] = fetch_rsp_replay ? RSP_REPLAY : (fetch_rsp_mask != 0 ? RSP_WINDOW : RSP_TLBMISS);
 
     if (!f.tlb_hit) begin
       last_rsp_kind = RSP_TLBMISS;
@@ -372,6 +822,9 @@ module icache_ref
       end
       if (strict_hits) begin
         fail($sformatf("replay of va %h (line %h) where only hits are expected", f.va, line));
+      end
+      if (!miss_req_valid) begin
+        replacement_replay(bank, line, f.handshake, reuse);
       end
       return;
     end
@@ -411,6 +864,7 @@ module icache_ref
       return;
     end
     last_window[{3'(bank), line}] = cycle;
+    replacement_window(bank, line, f.handshake, reuse);
   endfunction
 
   // MISS REQUEST
@@ -466,6 +920,7 @@ module icache_ref
     fill_serial++;
     bank_set = bank * 64 + int'(line[5:0]);
     alloc_times[bank_set].push_back(cycle);
+    replacement_allocate(bank, line, f.handshake, fill_serial - 1);
     count[CNT_FILLS]++;
     miss_requests_total++;
   endfunction
@@ -507,6 +962,8 @@ module icache_ref
       entry_fill[fill_id] = -1;
     end
     credit_ready.push_back(cycle + 2);
+    bank_beats[fills[key].bank].push_back(cycle);
+    if (bank_beats[fills[key].bank].size() > 8) void'(bank_beats[fills[key].bank].pop_front());
     beats_total++;
   endfunction
 
@@ -524,6 +981,8 @@ module icache_ref
     if (cycle - s.handshake != 5) begin
       fail($sformatf("snoop of %h answered %0d cycles after its handshake", s.line, cycle - s.handshake));
     end
+    replacement_snoop_check(s.line, s.handshake);
+    replacement_snoop(s.line, s.handshake);
     for (int b = 0; b < 8; b++) begin
       if (certain_valid(b, s.line, s.handshake + 3, s.handshake)) begin
         snoops_certain++;
@@ -601,6 +1060,7 @@ module icache_ref
       end
       flushes[i].done = cycle;
       if (!flushes[i].dropped) begin
+        replacement_flush_done(flushes[i].written, cycle);
         foreach (fills[key]) begin
           if (fills[key].request < flushes[i].written && fills[key].kill_flush == NEVER) begin
             fills[key].kill_flush = cycle;
@@ -783,6 +1243,7 @@ module icache_ref
         record.done     = NEVER;
         record.dropped  = in_reset || (episodes.size() > 0 && cycle < episodes[$].high + 12);
         flushes.push_back(record);
+        replacement_flush_written(cycle);
       end
     end
 
@@ -942,7 +1403,17 @@ module icache_ref
         snoops_accepted++;
       end
       if (fetch_req_valid && fetch_req_ready) begin
-        fetches.push_back('{va: fetch_req_va, handshake: cycle, tlb_hit: 0, ptag: '0});
+        fetches.push_back('{va: fetch_req_va, handshake: cycle, tlb_hit: 0, ptag: '0, serial: fetch_serial,
+                            previous: last_fetch_serial[va_bank(fetch_req_va)]});
+        last_fetch_serial[va_bank(fetch_req_va)] = fetch_serial;
+        fetch_line_va[fetch_serial] = fetch_req_va[47:6];
+        fetch_cycle[fetch_serial]   = cycle;
+        if (fetch_line_va.exists(fetch_serial - 256)) begin
+          fetch_line_va.delete(fetch_serial - 256);
+          fetch_cycle.delete(fetch_serial - 256);
+          fetch_kind.delete(fetch_serial - 256);
+        end
+        fetch_serial++;
         fetches_accepted++;
       end
 

@@ -216,6 +216,8 @@ module icache_tb;
   int          fetch_tickets = 0;
   bit          tlb_answer    = 0;
   logic [47:0] tlb_va        = '0;
+  int          tlb_ticket    = 0;
+  logic [27:0] ticket_ptag[int];   // translation for one request only
 
   function automatic int fetch(logic [47:0] va);
     fetch_queue.push_back('{va: va, ticket: fetch_tickets});
@@ -254,6 +256,7 @@ module icache_tb;
   longint miss_seen_cycle[logic [33:0]];
   int     miss_seen_count[logic [33:0]];
   int     beat_ids[$];
+  longint beat_cycles[$];
 
   // SAMPLING
   always @(posedge clk) begin
@@ -268,6 +271,7 @@ module icache_tb;
       fetch_inflight.push_back(item.ticket);
       tlb_answer = 1;
       tlb_va     = item.va;
+      tlb_ticket = item.ticket;
     end
     if (snoop_rsp_valid && snoop_inflight.size() > 0) begin
       snoop_result[snoop_inflight.pop_front()] = snoop_rsp_hit;
@@ -286,6 +290,7 @@ module icache_tb;
     end
     if (fill_valid && rst_n) begin
       beat_ids.push_back(int'(fill_id));
+      beat_cycles.push_back(cycle);
     end
   end
 
@@ -302,7 +307,7 @@ module icache_tb;
     end
     if (tlb_answer && !page_missing.exists(tlb_va[47:12])) begin
       itlb_hit  = 1'b1;
-      itlb_ptag = translate(tlb_va[47:12]);
+      itlb_ptag = ticket_ptag.exists(tlb_ticket) ? ticket_ptag[tlb_ticket] : translate(tlb_va[47:12]);
     end else begin
       itlb_hit  = tlb_answer ? 1'b0 : 1'($urandom);
       itlb_ptag = 28'($urandom);
@@ -1316,6 +1321,78 @@ module icache_tb;
     drain();
     drain_fills();
     check_counters_quiet();
+    reset_after_request();
+  endtask
+
+  // Core reset from the cycle after a miss request. The old read is
+  // dropped, two new misses may go out from r+13, the eight fill credits
+  // come at r+10 to r+17, and eight beats back to back each return a credit
+  // in their cycle 2.
+  task automatic reset_after_request();
+    logic [47:0] old_miss;
+    logic [47:0] first;
+    logic [47:0] lines[$];
+    longint      released;
+    int          kind;
+    int          tries;
+    int          first_beat;
+
+    l2_defaults();
+    old_miss = make_va(page_of(10, 4, 2), 43, 0);
+    step(12);
+    void'(fetch(old_miss));
+    step();
+    at_cycle(cycle + 5);
+    core_reset(16);
+    @(posedge clk);
+    released = cycle;
+    first = make_va(page_of(10, 5, 3), 44, 0);
+    at_cycle(released + 7);
+    void'(fetch(first));
+    drain();
+    if (!(miss_seen_cycle.exists(line_of(first)) && miss_seen_cycle[line_of(first)] == released + 13)) begin
+      fail("first miss after a core reset in the cycle after a request not sent at r+13");
+    end
+    drain_fills();
+
+    l2.hold_beats = 1;
+    for (int bank = 4; bank < 8; bank++) begin
+      lines.push_back(make_va(page_of(10, 6, bank), 45, 0));
+      fetch_until_request(lines[$], 100);
+    end
+    l2.latency_min  = 0;
+    l2.latency_max  = 0;
+    l2.beat_gap_max = 0;
+    step(4);
+    first_beat = beat_cycles.size();
+    l2.hold_beats = 0;
+    drain_fills();
+    if (beat_cycles.size() - first_beat != 8 || beat_cycles[$] - beat_cycles[first_beat] != 7) begin
+      fail($sformatf("eight held beats did not come back to back (%0d beats)", beat_cycles.size() - first_beat));
+    end
+    foreach (lines[i]) begin
+      fetch_once(lines[i], kind);
+      if (kind != RSP_WINDOW) fail($sformatf("va %h filled by back-to-back beats answered kind %0d", lines[i], kind));
+    end
+    retry_until_window(old_miss, 1, 300, tries);
+    l2_defaults();
+    beat_in_first_reset_cycle();
+  endtask
+
+  // A beat in the first cycle with rst_n low is ignored, so it earns no
+  // fill credit.
+  task automatic beat_in_first_reset_cycle();
+    logic [47:0] va;
+    va = make_va(page_of(10, 7, 1), 46, 0);
+    l2_fixed(1);
+    step(12);
+    void'(fetch(va));
+    step();
+    at_cycle(cycle + 6);
+    core_reset(16);
+    step(30);
+    drain_fills();
+    l2_defaults();
   endtask
 
   // REVIEW CASES: TWO-LINE LOOP
@@ -1446,6 +1523,85 @@ module icache_tb;
     end
   endtask
 
+  // Snoop with its handshake in cycle 3 to 12 after the miss request of a
+  // fill whose beats come in cycles 6 and 7. Up to cycle 8 its cycle 1 falls
+  // before cycle 2 of the last beat, so it marks the fill and answers miss.
+  // Later it may mark or hit, and either way the line is invalid after it.
+  task automatic fill_snoop_table();
+    logic [47:0] va;
+    logic [33:0] line;
+    longint      request;
+    int          ticket;
+    int          kind;
+    int          tries;
+    bit          hit;
+    for (int h = 3; h <= 12; h++) begin
+      va   = make_va(page_of(18, h, h % 8), 30 + h, 0);
+      line = line_of(va);
+      l2_fixed(5);
+      step(12);
+      fetch_until_request(va, 100);
+      request = miss_seen_cycle[line];
+      at_cycle(request + h - 1);
+      ticket = snoop(line);
+      wait_snoop(ticket, hit);
+      if (h <= 8 && hit) begin
+        fail($sformatf("snoop in cycle %0d of a fill hit its line", h));
+      end
+      if (beat_cycles.size() < 2 || beat_cycles[$] != request + 7 || beat_cycles[$ - 1] != request + 6) begin
+        fail($sformatf("beats of the fill not in cycles 6 and 7 of its request (snoop in cycle %0d)", h));
+      end
+      fetch_once(va, kind);
+      if (kind == RSP_WINDOW) begin
+        fail($sformatf("window of a line after the response of its snoop in cycle %0d of the fill", h));
+      end
+      drain_fills();
+      retry_until_window(va, 1, 300, tries);
+      if (h <= 8 && miss_seen_count[line] < 2) begin
+        fail($sformatf("fill marked by a snoop in cycle %0d made its line valid", h));
+      end
+    end
+    l2_defaults();
+  endtask
+
+  // Fetch miss at cycle t and a snoop of the line at t+1 to t+4, while the
+  // L2 writes new data. The read waits behind the snoop and brings the new
+  // data. Snoops before t+4 come before the fill is outstanding and do not
+  // mark it, so the line becomes valid from the one request.
+  task automatic miss_then_snoop();
+    logic [47:0] va;
+    logic [33:0] line;
+    longint      start;
+    int          fetch_ticket;
+    int          snoop_ticket;
+    int          kind;
+    int          tries;
+    bit          hit;
+    for (int k = 1; k <= 4; k++) begin
+      va   = make_va(page_of(18, 20 + k, k + 2), 44 + k, 0);
+      line = line_of(va);
+      l2_fixed(3);
+      step(12);
+      fetch_ticket = fetch(va);
+      step();
+      start = cycle;
+      step(k - 1);
+      snoop_ticket = snoop(line);
+      wait_fetch(fetch_ticket, kind);
+      wait_snoop(snoop_ticket, hit);
+      if (kind != RSP_REPLAY || !miss_seen_cycle.exists(line) || miss_seen_cycle[line] != start + 5) begin
+        fail($sformatf("fetch of a cold line was not a miss with its request in cycle 5 (snoop at t+%0d)", k));
+      end
+      if (hit) fail($sformatf("snoop at t+%0d of a line being filled hit", k));
+      drain_fills();
+      retry_until_window(va, 1, 300, tries);
+      if (k <= 3 && miss_seen_count[line] != 1) begin
+        fail($sformatf("snoop at t+%0d marked the fill requested at t+5 (%0d requests)", k, miss_seen_count[line]));
+      end
+    end
+    l2_defaults();
+  endtask
+
   task automatic test_review_fill();
     logic [47:0] hits[$];
     logic [47:0] others[$];
@@ -1462,6 +1618,9 @@ module icache_tb;
     poll_through_fill(make_va(page_of(13, 1, 1), 8, 5), 0, 2);
     poll_through_fill(make_va(page_of(13, 2, 2), 9, 15), 3, 0);
     l2_defaults();
+
+    fill_snoop_table();
+    miss_then_snoop();
 
     // Snoop in flight when a fill completes
     for (int offset = -7; offset <= 6; offset++) begin
@@ -1595,7 +1754,56 @@ module icache_tb;
       end
     end
     drain_fills();
+    remap_while_polling();
     check_counters_quiet();
+  endtask
+
+  // One fetch of VA X translated to B, then X translated to A every cycle.
+  // B's fill holds the set, so A is replayed until it completes, then
+  // misses, fills and returns a window. The limit is in cycles, not tries.
+  task automatic remap_while_polling();
+    logic [47:0] va;
+    logic [27:0] tag_a;
+    logic [27:0] tag_b;
+    logic [33:0] line_a;
+    logic [33:0] line_b;
+    longint      requests;
+    int          tickets[$];
+    int          ticket;
+    bit          done;
+    longint      start;
+
+    va     = make_va(page_of(16, 9, 6), 11, 4);
+    tag_a  = {1'b0, 27'($urandom)};
+    tag_b  = {1'b0, 27'($urandom)};
+    line_a = make_line(tag_a, 11);
+    line_b = make_line(tag_b, 11);
+    requests = scoreboard.miss_requests_total;
+    l2_defaults();
+    ticket = fetch(va);
+    ticket_ptag[ticket] = tag_b;
+    done  = 0;
+    start = cycle;
+    while (!done) begin
+      ticket = fetch(va);
+      ticket_ptag[ticket] = tag_a;
+      tickets.push_back(ticket);
+      step();
+      foreach (tickets[i]) begin
+        if (fetch_result.exists(tickets[i]) && fetch_result[tickets[i]] == RSP_WINDOW) done = 1;
+      end
+      if (cycle - start < 20) continue;
+      if (cycle - start > 400) begin
+        fail("VA polled with a new translation gets no window");
+        break;
+      end
+    end
+    drain();
+    if (scoreboard.miss_requests_total - requests != 2 || miss_seen_count[line_a] != 1 || miss_seen_count[line_b] != 1) begin
+      fail($sformatf("remap while polling sent %0d miss requests (A %0d, B %0d), expected one for each line",
+                     scoreboard.miss_requests_total - requests, miss_seen_count[line_a], miss_seen_count[line_b]));
+    end
+    drain_fills();
   endtask
 
   // SWEEP OF EVERY SET AND WAY
@@ -1728,6 +1936,128 @@ module icache_tb;
     check_counters_quiet();
   endtask
 
+  // REPLACEMENT ORDER
+  // Every bank holds four lines in set 9 and four in set 13, which differs
+  // from it in bit 2. Each round uses the lines of both sets in an order of
+  // its own, then one miss in one set evicts the line that the reference
+  // model predicts. The old lines are fetched and the victim is snooped
+  // around cycle 6 of the miss while the L2 holds the fill's beats.
+  localparam int REPLACE_ROUNDS = 6;
+
+  function automatic int order_of(int seed, int position);
+    int orders[6][4];
+    orders = '{'{0, 1, 2, 3}, '{3, 1, 0, 2}, '{2, 0, 3, 1}, '{1, 3, 2, 0}, '{0, 2, 1, 3}, '{3, 2, 0, 1}};
+    return orders[seed % 6][position];
+  endfunction
+
+  task automatic replace_round(logic [47:0] held[2][4], int bank, int round, output logic [47:0] updated[2][4]);
+    logic [47:0] fresh;
+    logic [33:0] victim;
+    int          side;
+    int          hole;
+    int          delay;
+    int          ticket;
+    int          tries;
+    bit          hit;
+    bit          known;
+    longint      start;
+    longint      request;
+
+    updated = held;
+    side    = round % 2;
+    hole    = round % 3 == 2 ? (round + bank) % 4 : -1;
+    delay   = (round + bank) % 4;
+
+    // An invalid way is taken before the tree's choice
+    if (hole >= 0) begin
+      ticket = snoop(line_of(held[side][hole]));
+      wait_snoop(ticket, hit);
+      if (!hit) fail($sformatf("snoop of held va %h missed", held[side][hole]));
+    end
+
+    // Uses in both sets, with one reuse of the held line
+    for (int i = 0; i < 4; i++) begin
+      int way;
+      way = order_of(round + bank, i);
+      if (!(hole >= 0 && way == hole)) void'(fetch(held[side][way]));
+      step();
+      way = order_of(round + bank + 3, i);
+      void'(fetch(held[1 - side][way]));
+      if (i == 2) void'(fetch(held[1 - side][way]));
+      step();
+    end
+    drain();
+
+    // Miss with the beats held, then the old lines and a snoop of the victim
+    known = scoreboard.next_victim(bank, va_set(held[side][0]), victim);
+    if (!known) fail($sformatf("replacement model cannot name the victim in bank %0d", bank));
+    fresh = make_va(page_of(21, 64 + round * 8 + bank, bank), va_set(held[side][0]), 0);
+    l2.hold_beats = 1;
+    start = cycle;
+    void'(fetch(fresh));
+    step(3);
+    for (int i = 0; i < 4; i++) begin
+      void'(fetch(held[side][order_of(round + bank + 1, i)]));
+      if (i == delay) void'(snoop(victim));
+      step();
+    end
+    drain();
+    request = miss_seen_cycle.exists(line_of(fresh)) ? miss_seen_cycle[line_of(fresh)] : -1;
+    if (request != start + 6) begin
+      fail($sformatf("miss of va %h sent its request in cycle %0d, expected %0d", fresh, request, start + 6));
+    end
+    if (scoreboard.victim_cycle[bank] != request || scoreboard.victim_line[bank] != victim) begin
+      fail($sformatf("allocation in bank %0d did not take the predicted victim %h", bank, victim));
+    end
+    l2.hold_beats = 0;
+    drain_fills();
+    retry_until_window(fresh, 1, 300, tries);
+    foreach (held[side][i]) begin
+      if (line_of(held[side][i]) == victim) updated[side][i] = fresh;
+    end
+  endtask
+
+  task automatic test_replace();
+    logic [47:0] held[8][2][4];
+    logic [47:0] all[$];
+    logic [47:0] updated[2][4];
+    longint      unknown_before;
+
+    l2_fixed(2);
+    l2.credit_delay_max = 2;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int way = 0; way < 4; way++) begin
+          held[bank][side][way] = make_va(page_of(21, side * 4 + way, bank), side ? 13 : 9, 0);
+          all.push_back(held[bank][side][way]);
+        end
+      end
+    end
+    warm_together(all);
+
+    unknown_before = scoreboard.victims_unknown;
+    for (int round = 0; round < REPLACE_ROUNDS; round++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        replace_round(held[bank], bank, round, updated);
+        held[bank] = updated;
+      end
+    end
+    if (scoreboard.victims_unknown != unknown_before) begin
+      fail($sformatf("%0d victims the replacement model could not predict", scoreboard.victims_unknown - unknown_before));
+    end
+
+    // Every line left in the two sets is still valid
+    all.delete();
+    foreach (held[bank, side, way]) all.push_back(held[bank][side][way]);
+    scoreboard.strict_hits = 1;
+    foreach (all[i]) void'(fetch(all[i]));
+    drain();
+    scoreboard.strict_hits = 0;
+    drain_fills();
+    check_counters_quiet();
+    l2_defaults();
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -1752,7 +2082,10 @@ module icache_tb;
     case (test_name)
       "workload":    test_workload();
       "random":      test_random();
-      "fills":       test_fills();
+      "fills": begin
+        test_replace();
+        test_fills();
+      end
       "flush":       test_flush();
       "resets":      test_resets();
       "review_loop": test_review_loop();
@@ -1769,6 +2102,8 @@ module icache_tb;
              scoreboard.tlb_misses_total, scoreboard.miss_requests_total, scoreboard.beats_total,
              scoreboard.snoops_accepted, scoreboard.snoop_hits_total, scoreboard.snoops_certain, scoreboard.races_total,
              scoreboard.flushes.size());
+    $display("replacement: %0d victims predicted, %0d unknown, %0d windows checked",
+             scoreboard.victims_predicted, scoreboard.victims_unknown, scoreboard.replacement_checks);
     $display("FIGURE fetch_latency_cycles %0d", scoreboard.fetch_latency_max);
     $display("FIGURE snoop_latency_cycles %0d", scoreboard.snoop_latency_max);
     $display("FIGURE cycles %0d", cycle);
