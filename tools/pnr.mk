@@ -5,6 +5,10 @@ LAYPNR ?= laypnr
 PNR_THREADS ?= 4
 PNR := $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 
+# The router's tree builder trades skew for slack unless its own -max_skew bounds it. The
+# tree script passes these words on to clock_tree_synthesis as they stand.
+CTS_ARGS ?= -max_skew 30
+
 # Pictures come from OpenROAD, which reads the DEF that the router writes
 OPENROAD ?= openroad
 PICTURE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
