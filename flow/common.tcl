@@ -15,10 +15,21 @@ proc set_layers {} {
 }
 
 # LIBRARIES
-# Standard cells come first, since the first Liberty file sets the units of the SDC
+# Standard cells come first, since the first Liberty file sets the units of the SDC. From the
+# clock tree on, the fast corner is loaded beside the slow one, so that hold is repaired at both.
 proc read_libraries {} {
+    if {![info exists ::env(FAST_LIB_FILES)] || $::env(FAST_LIB_FILES) eq ""} {
+        foreach library [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+            read_liberty $library
+        }
+        return
+    }
+    define_corners ss ff
     foreach library [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-        read_liberty $library
+        read_liberty -corner ss $library
+    }
+    foreach library [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)] {
+        read_liberty -corner ff $library
     }
 }
 
@@ -37,13 +48,25 @@ proc read_dont_use {} {
         error "empty dont-use list $::env(DONT_USE_FILE)"
     }
     set_dont_use $cells
+
+    # The top's repairs buffer wires of up to a millimetre and took SLVT buffers for them until
+    # 44% of its cells were SLVT, over the 35% allowed. Its buffers and inverters are LVT and RVT.
+    if {$::level eq "icache"} {
+        set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+    }
 }
 
-# The SDC reads its mode from SIGNOFF_MODE; layout is done in functional mode
+# The SDC reads its mode from SIGNOFF_MODE; layout is done in functional mode. Once the
+# tree is built, the port budgets count from the registers' mean clock arrival.
 proc read_constraints {} {
     set ::SIGNOFF_MODE func
     read_sdc $::env(SDC_FILE)
     source [file join $::platform setRC.tcl]
+
+    # The platform estimates clock wires at 51 ohm/um, the tree is routed on M5 at 19
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_wire_rc -clock -layer M5
+    }
 
     # The platform gives M8 and M9 no resistance; these are the extraction rules' values
     if {$::level eq "icache"} {
@@ -53,7 +76,9 @@ proc read_constraints {} {
 }
 
 # CHECKPOINTS
+# Every checkpoint from the clock tree on has propagated clocks
 proc read_checkpoint {name} {
+    set ::clock_tree_built [string match {[4-6]_*} $name]
     read_libraries
     read_db [file join $::results_dir $name.odb]
     read_constraints
@@ -64,4 +89,49 @@ proc read_checkpoint {name} {
 proc write_checkpoint {name} {
     write_db [file join $::results_dir $name.odb]
     write_def [file join $::results_dir $name.def]
+}
+
+# SUMMARY
+# One line a figure, which the run table takes up. Cell area counts the taps, cell counts
+# and flavours do not, and neither counts fillers.
+proc write_summary {stage} {
+    set block [ord::get_db_block]
+    set core [[$block getCoreArea] area]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set taps 0
+    set flavours [dict create LVT 0 RVT 0 SLVT 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} continue
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match TAPCELL* [$master getName]]} {
+            incr taps
+            continue
+        }
+        incr cells
+        regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour
+        dict incr flavours [dict get {L LVT R RVT SL SLVT} $flavour]
+    }
+    set units [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set summary [open [file join $::reports_dir ${stage}_summary.txt] w]
+    puts $summary [format "wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    puts $summary [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+    puts $summary [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    puts $summary [format "core_um2 %.1f" [expr {$core / $units}]]
+    puts $summary [format "cell_um2 %.1f" [expr {$cell_area / $units}]]
+    puts $summary [format "macro_um2 %.1f" [expr {$macro_area / $units}]]
+    puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core}]]
+    puts $summary "cells $cells"
+    puts $summary "taps $taps"
+    dict for {flavour count} $flavours {
+        puts $summary [format "%s_pct %.1f" [string tolower $flavour] [expr {100.0 * $count / $cells}]]
+    }
+    close $summary
 }

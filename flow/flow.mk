@@ -2,6 +2,7 @@
 FLOW_DIR := build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PNR_LIBS := $(call asap7_libs,LVT RVT SLVT,SS)
+PNR_FAST_LIBS := $(call asap7_libs,LVT RVT SLVT,FF)
 PNR_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
 PNR_SC_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -9,6 +10,8 @@ BANK_DIR := $(FLOW_DIR)/icache_bank
 TOP_DIR := $(FLOW_DIR)/icache
 BANK_LEF := $(BANK_DIR)/icache_bank.lef
 BANK_LIB := $(BANK_DIR)/icache_bank_ss.lib
+BANK_FAST_LIB := $(BANK_DIR)/icache_bank_ff.lib
+BANK_GDS := $(BANK_DIR)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file changes, so a stage runs again
@@ -25,7 +28,10 @@ $(STAMP_DIR)/%.md5: % FORCE
 FORCE:
 
 # STAGES
-# Arguments: level, stage script, checkpoint written, and the tool if not the router
+# Arguments: level, stage script, checkpoint written, and the tool if not the router. From the
+# clock tree on, stages also read the fast corner's libraries.
+clocked_stage = $(filter 4_% 5_% 6_%,$(1))
+
 define pnr_stage
 	@mkdir -p $(FLOW_DIR)/$(1)/logs
 	@echo "$(1): $(3)"
@@ -33,6 +39,9 @@ define pnr_stage
 	  TECH_LEF=$(PNR_TECH_LEF) SC_LEF_FILES="$(PNR_SC_LEFS)" \
 	  MACRO_LEF_FILES="$($(1)_MACRO_LEFS)" LIB_FILES="$(PNR_LIBS)" \
 	  MACRO_LIB_FILES="$($(1)_MACRO_LIBS)" DONT_USE_FILE=$(CELL_LIST) \
+	  FAST_LIB_FILES="$(if $(call clocked_stage,$(3)),$(PNR_FAST_LIBS))" \
+	  FAST_MACRO_LIB_FILES="$(if $(call clocked_stage,$(3)),$($(1)_FAST_MACRO_LIBS))" \
+	  CTS_ARGS="$(CTS_ARGS)" \
 	  SDC_FILE=$($(1)_SDC) NETLIST=$($(1)_NETLIST) \
 	  $(if $(4),$(4),$(PNR)) $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
@@ -42,15 +51,19 @@ icache_bank_NETLIST := $(BANK_SYNTH_DIR)/synth.v
 icache_bank_SDC := constraints/icache_bank.sdc
 icache_bank_MACRO_LEFS := $(MACRO_LEFS)
 icache_bank_MACRO_LIBS := $(MACRO_LIBS)
+icache_bank_FAST_MACRO_LIBS := $(MACRO_LIBS)
+icache_bank_MACRO_GDS :=
 
 icache_NETLIST := $(TOP_SYNTH_DIR)/synth.v
 icache_SDC := constraints/icache.sdc
 icache_MACRO_LEFS := $(BANK_LEF)
 icache_MACRO_LIBS := $(BANK_LIB)
+icache_FAST_MACRO_LIBS := $(BANK_FAST_LIB)
+icache_MACRO_GDS := $(BANK_GDS)
 
 # Every stage reads the libraries and constraints again besides its checkpoint
 FLOW_COMMON := flow/common.tcl
-stage_inputs = $(FLOW_COMMON) $($(1)_SDC) $(CELL_LIST) $($(1)_MACRO_LIBS)
+stage_inputs = $(FLOW_COMMON) $($(1)_SDC) $(CELL_LIST) $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
 
 # Stages of one level. Arguments: level, folder
 define level_stages
@@ -79,28 +92,72 @@ $(2)/reports/3_place_timing.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/rep
 	$$(call pnr_stage,$(1),flow/report.tcl,3_place_report)
 
 $(2)/reports/3_place.png: $(call stamp,flow/picture.tcl $(2)/3_place.odb)
-	@echo "$(1): picture"
-	@LEVEL=$(1) RESULTS_DIR=$(2) TECH_LEF=$(PNR_TECH_LEF) \
-	  LEF_FILES="$(PNR_SC_LEFS) $($(1)_MACRO_LEFS)" \
-	  $(PICTURE) flow/picture.tcl > $(2)/logs/picture.log 2>&1 \
-	  || { tail -n 30 $(2)/logs/picture.log; exit 1; }
+	$$(call picture,$(1),3_place)
+
+$(2)/4_cts.odb: $(call stamp,$(call stage_inputs,$(1)) flow/cts.tcl $(2)/3_place.odb)
+	$$(call pnr_stage,$(1),flow/cts.tcl,4_cts)
+
+$(2)/5_1_grt.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_route.tcl $(2)/4_cts.odb)
+	$$(call pnr_stage,$(1),flow/global_route.tcl,5_1_grt)
+
+$(2)/5_2_route.odb: $(call stamp,$(call stage_inputs,$(1)) flow/detail_route.tcl $(2)/5_1_grt.odb)
+	$$(call pnr_stage,$(1),flow/detail_route.tcl,5_2_route)
+
+$(2)/6_1_fill.odb: $(call stamp,$(call stage_inputs,$(1)) flow/fill.tcl $(2)/5_2_route.odb)
+	$$(call pnr_stage,$(1),flow/fill.tcl,6_1_fill)
+
+$(2)/6_final.odb: $(call stamp,$(call stage_inputs,$(1)) flow/final.tcl $(2)/6_1_fill.odb)
+	$$(call pnr_stage,$(1),flow/final.tcl,6_final)
+
+$(2)/6_final.def $(2)/6_final.v: $(2)/6_final.odb ;
+
+$(2)/6_final.gds: $(call stamp,flow/gds.py $(2)/6_final.odb $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS))
+	@echo "$(1): GDS"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(2)/6_final.def -rd gds_file=$$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(PNR_TECH_LEF) $(PNR_SC_LEFS) $($(1)_MACRO_LEFS)" \
+	  -rd layout_files="$(CELL_GDS) $($(1)_MACRO_GDS)" > $(2)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(2)/logs/gds.log; rm -f $$@; exit 1; }
+
+$(2)/reports/6_final.png: $(call stamp,flow/picture.tcl $(2)/6_final.odb)
+	$$(call picture,$(1),6_final)
 endef
+
+# PICTURES
+# Arguments: level, stage
+define picture
+	@echo "$(1): picture of $(2)"
+	@LEVEL=$(1) RESULTS_DIR=$(FLOW_DIR)/$(1) STAGE=$(2) TECH_LEF=$(PNR_TECH_LEF) \
+	  LEF_FILES="$(PNR_SC_LEFS) $($(1)_MACRO_LEFS)" \
+	  $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/$(1)/logs/picture_$(2).log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/$(1)/logs/picture_$(2).log; exit 1; }
+endef
+
+# The GDS merge is KLayout's, with the platform's layer map and the cells' own layouts
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call level_stages,icache_bank,$(BANK_DIR)))
 $(eval $(call level_stages,icache,$(TOP_DIR)))
 
 # BANK VIEWS FOR THE TOP
-# Abstract and Liberty of the placed bank. The Liberty comes from OpenROAD, which reads the
-# placed DEF (see tools/README.rst), one corner a session: with several corners loaded, every
-# view would take the slow corner's clock-to-output.
+# Abstract, Liberty, netlist and SPEF of the routed bank. The Liberty comes from OpenROAD, which
+# reads the routed DEF and the router's SPEF (see tools/README.rst), one corner a session: with
+# several corners loaded, every view would take the slow corner's clock-to-output.
 MODEL_CORNERS := ss tt ff
 BANK_MODELS := $(foreach corner,$(MODEL_CORNERS),$(BANK_DIR)/icache_bank_$(corner).lib)
 model_libs = $(call asap7_libs,LVT RVT SLVT,$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)))
 
-$(BANK_LEF): $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/abstract.tcl $(BANK_DIR)/3_place.odb)
+# The final stage writes one SPEF a corner. ASAP7 has a single set of extraction rules, so the
+# three hold the same extraction under the corner names that the views use.
+level_spefs = $(foreach corner,$(MODEL_CORNERS),$(FLOW_DIR)/$(1)/$(1)_$(corner).spef)
+$(call level_spefs,icache_bank): $(BANK_DIR)/6_final.odb ;
+$(call level_spefs,icache): $(TOP_DIR)/6_final.odb ;
+
+$(BANK_LEF): $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/abstract.tcl $(BANK_DIR)/6_final.odb)
 	$(call pnr_stage,icache_bank,flow/icache_bank/abstract.tcl,abstract)
 
-$(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/timing_model.tcl $(BANK_DIR)/3_place.odb)
+$(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/timing_model.tcl $(BANK_DIR)/6_final.odb)
 	@echo "icache_bank: timing model $*"
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=icache_bank RESULTS_DIR=$(BANK_DIR) \
 	  TECH_LEF=$(PNR_TECH_LEF) SC_LEF_FILES="$(PNR_SC_LEFS)" MACRO_LEF_FILES="$(MACRO_LEFS)" \
@@ -110,13 +167,32 @@ $(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,
 	  || { tail -n 30 $(BANK_DIR)/logs/timing_model_$*.log; exit 1; }
 
 # TARGETS
-.PHONY: floorplan-bank place-bank bank-views floorplan-top place-top
+.PHONY: floorplan-bank place-bank cts-bank route-bank gds-bank views-bank bank-views signoff-bank
+.PHONY: floorplan-top place-top cts-top route-top gds-top views-top signoff-top
 
 floorplan-bank: $(BANK_DIR)/2_4_pdn.odb
 place-bank: $(BANK_DIR)/3_place.odb $(BANK_DIR)/reports/3_place_timing.rpt $(BANK_DIR)/reports/3_place.png
-bank-views: $(BANK_LEF) $(BANK_MODELS)
+cts-bank: $(BANK_DIR)/4_cts.odb
+route-bank: $(BANK_DIR)/6_final.odb $(BANK_DIR)/reports/6_final.png
+gds-bank: $(BANK_GDS)
+views-bank bank-views: $(BANK_LEF) $(BANK_MODELS) $(BANK_DIR)/6_final.v $(call level_spefs,icache_bank)
+
 floorplan-top: $(TOP_DIR)/2_4_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt $(TOP_DIR)/reports/3_place.png
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.png
+gds-top: $(TOP_DIR)/6_final.gds
+views-top: $(TOP_DIR)/6_final.v $(call level_spefs,icache)
+
+# SIGN-OFF
+# One whole run at a time, each level into its own folder under build/signoff
+signoff-bank: route-bank gds-bank views-bank
+	signoff run signoff/icache_bank.toml
+
+signoff-top: route-top gds-top views-top
+	signoff run signoff/icache.toml
+
+signoff: signoff-bank signoff-top
 
 # PLACED NETLISTS AGAINST THE RTL
 # After scan, repair and legalization, with scan_en held at 0 and the chain outputs left out

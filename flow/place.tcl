@@ -9,6 +9,9 @@ estimate_parasitics -placement
 # more behind it.
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
+
+# Every port gets a buffer of its own at its pin, which sign-off asks of each switching port
+buffer_ports
 repair_design
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin 0

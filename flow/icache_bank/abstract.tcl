@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
-read_checkpoint 3_place
+read_checkpoint 6_final
 
 # ABSTRACT
 # Every layer that the bank uses is closed, up to its M5 straps, which stay as the supply

@@ -41,7 +41,11 @@ set column_x [list 0.0 \
                   [expr {$width - 2 * $data_width - $channel_width}] \
                   [expr {$width - $data_width}]]
 set column_orient {MY R0 MY R0}
-set south_row_y [expr {$height - 2 * $data_height}]
+
+# The rows are three M4 tracks apart. Abutted, the router's wires to the lowest pin of each
+# north macro broke M4 spacing to the obstruction of the macro below.
+set row_gap 0.144
+set south_row_y [expr {$height - 2 * $data_height - $row_gap}]
 
 # Macros are placed through the database, because place_macro keeps a macro inside the core
 # and the north row reaches past it to the die's edge. A strip left free above the macros
@@ -57,7 +61,7 @@ set placed 0
 foreach inst [$block getInsts] {
     if {![regexp {g_way\\?\[(\d)\\?\]\.g_half\\?\[(\d)\\?\]\.u_data} [$inst getName] -> way half]} continue
     set column [expr {2 * $half + $way / 2}]
-    set y [expr {$south_row_y + ($way % 2) * $data_height}]
+    set y [expr {$south_row_y + ($way % 2) * ($data_height + $row_gap)}]
     place_block $inst [lindex $column_x $column] $y [lindex $column_orient $column]
     incr placed
 }
@@ -106,7 +110,14 @@ if {[llength $fill] + [llength $control] + [llength $results] != [llength [get_p
 set_io_pin_constraint -pin_names $fill -region bottom:2-[expr {0.4 * $width}]
 set_io_pin_constraint -pin_names $control -region bottom:[expr {0.4 * $width}]-[expr {0.6 * $width}]
 set_io_pin_constraint -pin_names $results -region bottom:[expr {0.6 * $width}]-[expr {$width - 2}]
+
+# The grid's M5 strap pairs (pitch 5.4 um from 1.5 um, 0.312 um wide) run down to the south
+# edge, so pins keep 0.3 um clear of each pair. Pins on the straps shorted them at routing.
+set strap_gaps {}
+for {set x 1.5} {$x < $width} {set x [expr {$x + 5.4}]} {
+    lappend strap_gaps -exclude bottom:[expr {$x - 0.3}]-[expr {$x + 0.612}]
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude top:*
+    -exclude left:* -exclude right:* -exclude top:* {*}$strap_gaps
 
 write_checkpoint 2_1_floorplan

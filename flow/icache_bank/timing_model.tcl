@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 # DESIGN
 read_physical_libraries
 read_libraries
-read_def [file join $results_dir 3_place.def]
+read_def [file join $results_dir 6_final.def]
 
 # CONSTRAINTS
 # The SDC is read without its set_driving_cell lines: the model would add the driver's delay
@@ -18,12 +18,12 @@ set channel [open $model_sdc w]
 puts -nonewline $channel $constraints
 close $channel
 set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
 read_sdc $model_sdc
-source [file join $platform setRC.tcl]
-set_layers
-estimate_parasitics -placement
+read_spef [file join $results_dir icache_bank_$corner.spef]
 
 # VIEW
-# The corner is that of the Liberty read; clocks stay ideal until the bank has its tree
+# The corner is that of the Liberty read. Clocks are propagated, so the arcs and the clock
+# pin's tree delays hold the routed tree.
 write_timing_model -library_name icache_bank_$corner -cell_name icache_bank \
     [file join $results_dir icache_bank_$corner.lib]

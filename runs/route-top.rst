@@ -1,0 +1,122 @@
+Top clock tree and routing
+==========================
+
+The placed top was taken through the clock tree, global and detailed routing,
+fill and extraction, with the eight banks as hardened blocks: the routed
+bank's abstract, its Liberty at SS and FF, and its GDS for the merge. Signals
+are routed on M2 to M7. M8 and M9 carry the supply grid, which joins each
+bank's M5 straps. Timing is at SS and FF, as in the bank.
+
+.. code-block:: sh
+
+   make route-top gds-top views-top
+
+From placement to views the top takes about six minutes on four threads, 43 s
+of it in detailed routing and about two minutes in the GDS merge (326 MB with
+the eight banks).
+
+Result
+------
+
+=============================== ===================================================
+Figure                          Routed top
+=============================== ===================================================
+WNS / TNS (setup, router)       -6.7 ps / -6.7 ps (``scan_out[35]``, below)
+worst hold (router)             +27.6 ps
+clock tree of ``clk``           17 levels, 114 leaf buffers, 554 ps (bank pins) to
+                                888 ps (registers) at SS
+clock tree of ``ctrl_clk``      57 registers, 35 delay buffers at the port
+hold buffers                    about 5,560 (tree stage 4,515, global route 1,042)
+global route                    697 tracks over the 25% reserve on 688 gcell edges,
+                                all with free tracks, worst 108%
+router violations               0
+cells / taps                    21,581 / 17,193
+utilization                     72.0% of the core (banks, cells, taps)
+LVT / RVT / SLVT                41.8% / 50.9% / 7.3%
+=============================== ===================================================
+
+.. image:: route-top.png
+
+Clock trees
+-----------
+
+The tree of ``clk`` is balanced to the banks' clock pins, whose views carry
+the bank's own tree as ``max_clock_tree_path`` (295 ps at SS). The builder
+clocks the bank pins about 300 ps ahead of the top's registers, so that the
+bank's registers and the top's meet, and the top's registers end up near 870
+ps at SS. No bank input then needs hold repair in bulk.
+
+``ctrl_clk`` enters at a port of its own, edge-aligned with ``clk``, and its
+57 registers got a tree of 74 ps. Paths between the two clocks then saw the
+whole difference as skew:
+
+.. code-block:: text
+
+   Startpoint: scan_in[35] (input port clocked by clk)
+   Endpoint: u_ctrl.s_axi_rdata[5]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by ctrl_clk)
+   worst slack max -515.58
+
+and hold repair strung up to 16 buffers on paths such as ``u_ctrl.seen_q``
+to ``u_fill.marked_q``. The tree stage now puts a chain of BUFx2 at the
+``ctrl_clk`` port, one buffer at a time, until the mean arrival at its
+registers reaches that of ``clk`` at SS:
+
+.. code-block:: text
+
+   clock tree: ctrl_clk delayed by 35 buffers to 869.0 ps, clk at 869.3 ps
+
+Repairs
+-------
+
+The repairs after the tree and on the global routes are those of the bank,
+with three changes at the top.
+
+- ``repair_design`` on the global routes inserted 14,274 buffers on 12,525
+  nets, most over the banks, where no slew or load limit was broken (the
+  router's own buffering, see the tools' notes). Setup then read -155 ps
+  after repair. The top's global-route stage repairs timing alone.
+- Port buffers and the repairs took SLVT buffers, up to 43.7% of the top's
+  cells against the 35% allowed. SLVT buffers and inverters are barred at
+  the top, which gave 7.9%.
+- The first sign-off of the top missed hold at FF by 12.3 ps on 66 input
+  registers (``fill_data[95]`` to ``u_fill.beat_data_q[95]``), which the
+  router had read at +10 ps. The top's hold margin is 35 ps instead of 12,
+  for about 1,800 more hold buffers.
+
+=========================================== ======== ======== ======= ======
+Top run                                     WNS (ps) hold(ps) SLVT    cells
+=========================================== ======== ======== ======= ======
+first route, ``ctrl_clk`` 600 ps early      -339.3   +11.8
+``ctrl_clk`` delayed, repair_design at GRT  -155.0   +11.8
+timing-only repair on global routes         +82.2    -1.0     43.7%   18,421
+SLVT buffers barred, routed bank views      -4.6     +10.1    7.9%    19,744
+hold margin 35 ps                           -6.7     +27.6    7.3%    21,581
+=========================================== ======== ======== ======= ======
+
+The first two rows are at global route, after repair. The others are the
+router's figures after extraction.
+
+The worst path is the last flop of the top's ``ctrl_clk`` chain to its scan
+output, ``u_ctrl.s_axi_rdata[19]`` to ``scan_out[35]``, which has the
+functional budget of 470 ps. Its register is clocked 78 ps after the mean of
+``clk``. Sign-off, on its own extraction, met setup there (see the top's
+sign-off record).
+
+Power sources
+-------------
+
+The sign-off configuration feeds each rail at bumps on a 43.2 um grid, the
+two rails staggered by half a pitch. Each bump is a 16 um pad over one M9
+strap of its rail, given as three feed points 6 um apart on that strap: 171
+bumps for VDD and 144 for VSS.
+
+Open
+----
+
+- The top's tree is deep (17 levels, about 870 ps), because the banks'
+  registers sit 295 ps behind their pins. The early and late derates on that
+  depth cost about 90 ps of hold at the ports, which is where most of the
+  hold buffers went.
+- The ``ctrl_clk`` chain is matched at SS only; FF relies on hold repair.
+- Placement now depends on the routed bank's views, so ``make place-top``
+  routes the bank first.

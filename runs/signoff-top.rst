@@ -1,0 +1,112 @@
+Top sign-off
+============
+
+The routed top was run through the whole sign-off after the bank's runs, with
+the eight banks as hardened blocks (the routed bank's LEF, Liberty and GDS)
+and the supply fed at bumps on the M9 straps. The run used four cores and
+about 17 GB, and took 121 minutes, most of it in the DRC deck's windows, the
+mutants and the routing check's tiles.
+
+.. code-block:: sh
+
+   make signoff-top
+
+Run 1
+-----
+
+Run 1 was made on the top of the third row of the routing record's table
+(SLVT buffers barred, routed bank views, hold margin 12 ps).
+
+=================================== ==================================================
+Check                               Result
+=================================== ==================================================
+design, RTL, equivalence            pass
+bench, coverage, gatesim            pass (15, 3 and 22 items)
+placement, LVS, grid, macros        pass
+crossings, clocks, SDC              pass (clocks 16 of 16 items)
+constrained, exceptions, corners    pass
+electrical, parasitics, power       pass
+routing                             pass (6 of 6 items)
+IR drop                             pass: VDD 4.9 mV (0.70%), VSS 8.1 mV (1.16%), bar 2.5%
+slack                               28 of 30: hold at FF missed, func and shift
+structure                           40 unread inputs without an ``[[allow]]`` entry
+DRC                                 M6.W.2, 1,389 markers (below)
+levels, record                      no passing bank run on this GDS, no recorded row
+mutants                             control 13 of 20 caught, bar 14
+=================================== ==================================================
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed
+         fail hold/func/FF: -0.012282 ns (at least 0), fill_data[95] to
+         u_fill.beat_data_q[95]$_DFF_P_/D; 66 of 6269 endpoints miss, by 0.17 ns in all
+
+Setup was met in both modes at every corner, +9.4 ps at SS (``u_bank0`` to
+``u_fetch.fetch_rsp_data[117]``, the window's way across the top) and +281.5
+ps at FF. Hold was met at SS (+20.1 ps) and TT.
+The 66 hold misses are input registers of the fill beat, whose budgets count
+from the mean clock arrival of a tree about 870 ps deep. The router read them
+at +10 ps. The top's hold margin is now 35 ps (routing record, last row).
+
+The structure and mutants misses are the RTL's and the testbench's.
+
+The drop was computed with the supply fed at the 513 VDD and 432 VSS feed
+points of the bumps (three points on the M9 strap under each pad). The top's
+own power was 12.1 mW. The run took 121 minutes, and ended in FAIL with three
+more misses:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M6.W.2: 1389 of 'Max. vertical width of M6 : 640nm' at (465.90, 70.47)
+         in icache, (471.30, 70.47) in icache, (466.09, 73.67) in icache and 1386 more
+   FAIL  levels       0 of 1 items passed
+         fail icache_bank: no run of its own has judged this GDS
+   ERROR record       runs/signoff.csv has no row for icache
+
+- The M6 markers lie in the spine, under the M8 straps. The grid's via stacks
+  from the M5 straps to the M8 straps leave M6 landing shapes as tall as the
+  1.6 um M8 strap, over the 0.64 um that M6 allows across its direction. The
+  stacks need fewer rows of cuts per array (``add_pdn_connect`` limits), then
+  a new route and DRC. The deck sampled 640 of the 3,200 windows.
+- The levels check needs a whole passing run of the bank on the bank's
+  current GDS.
+
+Run 2
+-----
+
+Run 2 was a partial run (``--only`` slack, electrical, clocks, corners and
+parasitics, into ``build/signoff/icache_check``) on the top with the 35 ps
+hold margin, made while run 1 was still in its DRC windows.
+
+=========== ============ ============ ============ ============
+Run         setup SS     hold SS      setup FF     hold FF
+=========== ============ ============ ============ ============
+1           +9.4 ps      +20.1 ps     +281.5 ps    -12.3 ps
+2           -5.0 ps      +45.4 ps     +279.0 ps    -5.0 ps
+=========== ============ ============ ============ ============
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004984 ns (at least 0), u_bank0/win_data[158] to
+        u_fetch.fetch_rsp_data[158]$_SDFF_PP0_/D; 1 of 6269 endpoints miss
+   fail hold/func/FF: -0.005036 ns (at least 0), fill_id[1] to
+        u_fill.beat_id_q[1]$_DFF_P_/D; 5 of 6269 endpoints miss
+
+The hold misses fell from 66 endpoints to 5, all on the fill beat's input
+registers, but the router read those at +27.6 ps or better, so the gap
+between the router and sign-off there is over 30 ps and a larger margin is no
+cure. Setup at SS on the window path moved from +9.4 to -5.0 ps with the
+1,800 extra hold buffers in the spine.
+
+Open
+----
+
+- Hold at FF on the fill beat's input registers (5 endpoints, -5.0 ps) and
+  setup at SS on one window bit (-5.0 ps). The next step is to time the
+  routed top with sign-off's own SPEF and mend the few endpoints by hand
+  (``insert_buffer`` on the input nets, sizing on the window path), rather
+  than to raise the margin again.
+- M6.W.2 at the grid's M5 to M8 via stacks (1,389 markers).
+- A whole run on the top once timing and DRC are met, with ``--record``.
+- The levels check needs a passing whole run of the bank on its current GDS.
