@@ -191,6 +191,74 @@ mark before the clear. While either reset is in progress, the copy follows the
 request without starting a flush. The event counters count in the ``clk``
 domain and are read by the slave over the synchronous boundary.
 
+Floorplan
+---------
+
+**Bank.** The eight data macros (33.25 x 46.8 um, pins on one edge on M4) sit
+in two rows of four columns on the north side. Each pair of columns faces a
+channel, the west column mirrored (MY) so that its pins face east: the west
+channel holds half 0 of all four ways and the east channel half 1, so each
+channel does its own 4:1 way select. The tag macros stand in stacks of two
+below the columns, fetch tags on the inner sides next to the compares. The
+port registers, compares, line register and rotate fill the south band, and
+every pin is on the south edge on M5, facing the top's spine. The bank is
+routed on M1 to M5, with its power grid on M5 straps that the top joins from
+above.
+
+============================== ================== ==========================================
+Quantity                       Value              Derivation
+============================== ================== ==========================================
+channel width                  26 um              21 um overflowed global routing at the west
+                                                  channel's lower SRAM pins; 24 um was marginal
+width                          186.192 um         four columns of 33.25 um and two channels
+height                         149.04 um          54% routed over 13,151 um2 of macros, about
+                                                  1,800 um2 of cells, taps, hold buffers and tree
+outline                        27,750 um2         routed utilization 54.4%
+============================== ================== ==========================================
+
+The plan's first outline (176 x 166 um) assumed 2,600 um2 of cells. The first
+synthesis gave 875 um2, so the height was set from the placed area.
+
+**Top.** The top is a 2:1 rectangle of 791.856 x 395.82 um. The banks stand in
+two rows of four (south row 0 to 3 west to east, north row 4 to 7), all
+unflipped with their pins on their south edges, with 12 um channels. Four
+banks and three channels set the width; the 2:1 outline then leaves a spine
+of 79.92 um along the south edge, three times what its logic needs, because
+the banks came out wider and lower than planned. The fill unit sits at the
+west end of the spine, the snoop unit and race table in the middle and the
+fetch pipeline and response register at the east end, each next to its pins.
+The wide interfaces leave on the south edge in the spine's order, west to
+east: fill and credits, miss requests, snoops and responses, ITLB tag, fetch
+requests, fetch data, with ``clk``, ``rst_n`` and ``scan_en`` between the
+snoop and ITLB groups. AXI4-Lite with ``ctrl_clk`` and ``ctrl_rst_n`` uses the
+west edge beside the spine, and the scan chain pins the side edge nearer
+their bank's column. Signals
+route on M1 to M7 (the banks are crossed on M6 and M7), and M8 and M9 carry
+the top's power grid.
+
+Budgets
+-------
+
+**Timing.** Every top port is registered at its pin, and every output comes
+from a register next to it. The bank's inputs are registered at its pins, so
+they get 800 ps of the 1,176 ps cycle for the top's logic and the transport.
+The window outputs leave the bank from the line register through the
+four-level rotate and must reach the top's response register, up to about
+1,000 um away, in the same cycle; the bank keeps 600 ps of output budget for
+that, its own path being the line register's clock-to-output and the rotate.
+The bank's registered outputs get 900 ps.
+
+**Power.** The SRAMs dominate: 3 mW for each 64x256 macro and 0.4 mW for each
+64x28, about 27 mW a bank. The 3% static drop per rail is shared as 0.5% for
+the bank (from its M5 pins) and 2.5% for the top. The top is fed at bumps on a
+43.2 um grid for each rail, staggered between the rails, and each 16 um pad
+is modelled as three feed points on the M9 strap of its rail under it.
+
+**Cells.** No fractional drive, no and-or or or-and cell with a three-high
+stack, no SLVT flop, latch or clock gate in any database, and SLVT at most 35%
+of the instances of each level. ``scripts/cell_list.tcl`` builds the list from
+the installed Liberty at build time.
+
 Rules fixed by the protocol models
 ----------------------------------
 
