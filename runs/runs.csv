@@ -24,15 +24,15 @@ route-bank-1,icache_bank,cts,31.7,0,-249.4,,,27750.1,route-bank.rst,SRAM clock p
 route-bank-2,icache_bank,global route failed,37.2,0,12.0,,,27750.1,route-bank.rst,SRAMs on buffers of their own at the leaves' depth; 3074 hold buffers
 route-bank-3,icache_bank,routed,18.8,0,6.6,32,95,27750.1,route-bank.rst,SRAM buffers fed two levels above the leaves
 route-bank-4,icache_bank,routed,29.8,0,-2.9,666,4,27750.1,route-bank.rst,pins clear of the M5 straps
-signoff-bank-1,icache_bank,signed off (FAIL),9.6,0,15.0,666,4,27750.1,signoff-bank.rst,first whole sign-off
+signoff-bank-1,icache_bank,sign-off run failed,9.6,0,15.0,666,4,27750.1,signoff-bank.rst,first whole sign-off
 route-bank-5,icache_bank,routed,47.4,0,4.1,650,0,27750.1,route-bank.rst,macro rows 0.144 um apart; port buffers; timing-only repair on global routes
-signoff-bank-2,icache_bank,signed off (FAIL),68.0,0,5.4,650,0,27750.1,signoff-bank.rst,second whole sign-off
+signoff-bank-2,icache_bank,sign-off run failed,68.0,0,5.4,650,0,27750.1,signoff-bank.rst,second whole sign-off
 route-bank-6,icache_bank,routed,27.2,0,9.6,677,0,27750.1,route-bank.rst,slew and load repaired on the bank's global routes
-signoff-bank-3,icache_bank,signed off (partial),61.9,0,8.3,677,0,27750.1,signoff-bank.rst,timing and layout checks only; IR drop 0.705%
+signoff-bank-3,icache_bank,partial sign-off run,61.9,0,8.3,677,0,27750.1,signoff-bank.rst,timing and layout checks only; IR drop 0.705%
 route-top-1,icache,global route,-339.3,-4761.1,11.8,609,,313432.4,route-top.rst,first route; ctrl_clk registers 600 ps ahead of clk
 route-top-2,icache,global route,-155.0,-14875.9,11.8,,,313432.4,route-top.rst,ctrl_clk delayed to the mean arrival of clk; repair_design on global routes added 14274 buffers
 route-top-3,icache,routed,82.2,0,-1.0,591,0,313432.4,route-top.rst,timing-only repair on global routes; port buffers
 route-top-4,icache,routed,-4.6,-4.6,10.1,773,0,313432.4,route-top.rst,SLVT buffers barred at the top; routed bank views
-signoff-top-1,icache,signed off (FAIL),9.4,0,-12.3,773,1389,313432.4,signoff-top.rst,first whole sign-off; hold at FF on 66 input registers; M6.W.2 at the grid via stacks
+signoff-top-1,icache,sign-off run failed,9.4,0,-12.3,773,1389,313432.4,signoff-top.rst,first whole sign-off; hold at FF on 66 input registers; M6.W.2 at the grid via stacks
 route-top-5,icache,routed,-6.7,-6.7,27.6,697,0,313432.4,route-top.rst,hold margin 35 ps at the top
-signoff-top-2,icache,signed off (partial),-5.0,-5.0,-5.0,697,,313432.4,signoff-top.rst,timing checks only; hold margin 35 ps
+signoff-top-2,icache,partial sign-off run,-5.0,-5.0,-5.0,697,,313432.4,signoff-top.rst,timing checks only; hold margin 35 ps
