@@ -83,7 +83,7 @@ var
   fill_credits: fill_t;
   writing: array [line_t] of boolean;    -- snoop sent, response not yet back
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_entry(e: entry_t);
 begin

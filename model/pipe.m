@@ -132,7 +132,7 @@ var
 
   progress: boolean;                      -- A fetched every cycle, L2 prompt
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_fetch(var f: fetch_t);
 begin
