@@ -48,7 +48,8 @@ names = [
 reason = "instructions are word aligned, so the fetch address's byte offset is unused; the slave takes word accesses and CTRL has one writable bit (FLUSH, byte lane 0), so the other address, data and strobe bits are not read"
 
 # Bumps on a 43.2 um grid for each rail, staggered between the rails. Each 16 um pad is
-# fed as three points on the M9 strap of its rail that runs under it.
+# fed as three points on the M9 strap of its rail that runs under it. The table below is
+# the output of scripts/bump_sources.py.
 [power]
 sources.VDD = [
     ["M9", 8.6, 15.6], ["M9", 8.6, 21.6], ["M9", 8.6, 27.6],
