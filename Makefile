@@ -27,8 +27,8 @@ lock:
 	signoff lock
 
 design-check:
-	signoff run signoff/icache.toml --only lock,design,bench,mutants
-	signoff run signoff/icache_bank.toml --only lock,design,bench,mutants
+	signoff run signoff/icache.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/icache_bank.toml --only lock,design,bench,mutants,coverage
 
 bench:
 	signoff run signoff/icache.toml --only design,bench

@@ -45,7 +45,7 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the restricted cell-list check, the sign-off command's lock, design,
-bench and mutant checks on both levels, the flow of both levels through
+bench, mutant and coverage checks on both levels, the flow of both levels through
 placement with equivalence of the placed bank, the early sign-off check of
 both placed levels, and the floorplan check. Outside CI:
 
@@ -78,6 +78,10 @@ step, their versions and how they are called are in
 | `tools/` | all that names the synthesis, layout, simulation and equivalence tools |
 
 ## Status
+
+RTL freeze is declared at commit 12b52bc, the last change to `rtl/`. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 Closed: specification and design review, protocol models, RTL of both
 levels, testbench (100% line and branch coverage, mutant bars met on the top's
