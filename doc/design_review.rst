@@ -66,8 +66,8 @@ Limits, errors and mode changes
    * - L2
      - A core reset empties the pipelines while six snoops are accepted and unanswered.
      - high
-     - The readies fall from the reset pin register; pipeline vali bits have no reset and drain, so every accepted transfer is answered (fetches with a replay).
-     - d  bench ``resets``
+     - The readies fall from the reset pin register; pipeline valid bits have no reset and drain, so every accepted transfer is answered (fetches with a replay).
+     - bench ``resets``
    * - L3
      - Four fills completing in four cycles hold ``snoop_ready`` low for four cycles: a snoop waits nine cycles.
      - high
@@ -122,8 +122,8 @@ Second review and design work
    * - R1
      - A fill's snoop tag write masks way *w* for a snoop of another set: the macro holds all 64 sets, so a valid line there is neither hit nor invalidated.
      - high
-     - Tags are committed in two cycles: fetch tag at T1, snoop ta at T2, when the snoop reads way *w* from the fetch tag macro. No back-pressure, and every compare is exact.
-     - g  bench ``review_fill``; model (two sets share a way's macros)
+     - Tags are committed in two cycles: fetch tag at T1, snoop tag at T2, when the snoop reads way *w* from the fetch tag macro. No back-pressure, and every compare is exact.
+     - bench ``review_fill`` and ``fills``; model (two sets share a way's macros)
    * - R2
      - A retried fetch of one address is marked as reuse against its own replayed predecessor and replays forever (after a miss, an ITLB miss, a snoop or flush of the held line, or a remap).
      - high
