@@ -74,6 +74,13 @@ Vt mix          bank DEF with every RVT cell made SLVT        95.7% SLVT and 1,4
 Vt mix          missing DEF                                   cannot read, exit 1
 =============== ============================================= =====================================================
 
+Two earlier checks were seen to fail the same way. ``make check-cell-list``
+with an expectation file that listed AO21x1 in place of AOI211x1 exited 2
+with the difference, and a test cell whose AO21 function held an XOR was
+refused as no and-or form. ``scripts/check_floorplan.py`` exited 1 on a bank
+DEF with one data macro turned to R180, on one with ``fill_data[7]`` moved to
+the north edge, and on a top DEF with a ``fetch_rsp`` pin moved west.
+
 Not checked: both simulations run without delays, so they show connectivity
 and X behaviour, not shift timing. A missing final database is not read by
 the Vt count; the placed one must exist.
