@@ -180,7 +180,13 @@ report_worst_slack -min
 # sign-off read hold at the input registers 22 ps worse than the router did at FF, so its
 # margin is 35 ps.
 set hold_margin [dict get {icache_bank 12 icache 35} $level]
+
+# scan_en's case analysis is lifted for the slew and load repair, as at placement: its buffer
+# tree was sized on placement's wire estimates and came out of routing 80 ps over the slew limit
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
 repair_design
+set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
 detailed_placement

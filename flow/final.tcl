@@ -12,7 +12,11 @@ extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 foreach corner {ss tt ff} {
     write_spef [file join $results_dir ${level}_$corner.spef]
 }
-read_spef [file join $results_dir ${level}_ss.spef]
+# Each loaded corner reads the extraction for itself, so that the fast corner's figures
+# are timed on it too
+foreach corner {ss ff} {
+    read_spef -corner $corner [file join $results_dir ${level}_$corner.spef]
+}
 
 # TIMING AT SS AND FF
 foreach corner {ss ff} {

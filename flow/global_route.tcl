@@ -16,7 +16,10 @@ report_worst_slack -min
 # buffered 9,000 nets over the banks that broke no limit (see tools/README.rst).
 global_route -start_incremental
 if {$level eq "icache_bank"} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
     repair_design
+    set_case_analysis 0 $scan_enable
 }
 set hold_margin [dict get {icache_bank 12 icache 35} $level]
 repair_timing -setup -setup_margin 5

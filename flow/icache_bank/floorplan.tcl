@@ -77,6 +77,25 @@ set tag_width 14.63
 set tag_height 6.0
 set tag_top_y [expr {$south_row_y - 2.16 - $tag_height}]
 set tag_pitch 6.96
+
+# The checker of static drop takes a macro's current at its centre, which the tag macros reach
+# over their 0.096 um M4 supply rails from the nearest M5 straps. With each tag centred under a
+# pair of the grid's straps (VSS from 1.44 um and VDD from 1.632 um, 0.12 um wide, every
+# 5.4 um; see the grid script), the rails carry it a tenth of a micron instead of up to 2.7 um,
+# which dropped 0.705% of the supply against the 0.5% allowed. A tag moves to the pair centre
+# on the side away from its channel, or toward the channel where that is under 1 um.
+set strap_pair_x 1.596
+set strap_pitch 5.4
+proc strap_centred {x width toward} {
+    set centre [expr {$x + $width / 2.0}]
+    set below [expr {$::strap_pair_x + floor(($centre - $::strap_pair_x) / $::strap_pitch) * $::strap_pitch}]
+    set above [expr {$below + $::strap_pitch}]
+    set near [expr {$toward > 0 ? $above : $below}]
+    set far [expr {$toward > 0 ? $below : $above}]
+    set target [expr {abs($near - $centre) < 1.0 ? $near : $far}]
+    # On the 0.054 um site grid, so that the rows beside it end on a whole site
+    return [expr {round(($target - $width / 2.0) / 0.054) * 0.054}]
+}
 set placed 0
 foreach inst [$block getInsts] {
     if {![regexp {g_way\\?\[(\d)\\?\]\.u_(fetch|snoop)_tag} [$inst getName] -> way kind]} continue
@@ -89,8 +108,12 @@ foreach inst [$block getInsts] {
     if {[lindex $column_orient $column] eq "MY"} {
         set x [expr {$x + $data_width - $tag_width}]
     }
+    # Pins face the channel: east in a mirrored column, west in the others
+    set toward [expr {[lindex $column_orient $column] eq "MY" ? 1 : -1}]
+    set x [strap_centred $x $tag_width $toward]
     set y [expr {$tag_top_y - ($way % 2) * $tag_pitch}]
     place_block $inst $x $y [lindex $column_orient $column]
+    puts [format "floorplan: %s at x %.3f, centre %.3f" [$inst getName] $x [expr {$x + $tag_width / 2.0}]]
     incr placed
 }
 if {$placed != 8} {
