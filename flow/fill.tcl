@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-read_checkpoint 5_2_route
+read_checkpoint $::env(ROUTED_CHECKPOINT)
 
 # FILL
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to routed wires

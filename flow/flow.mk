@@ -29,7 +29,9 @@ FORCE:
 
 # STAGES
 # Arguments: level, stage script, checkpoint written, and the tool if not the router. From the
-# clock tree on, stages also read the fast corner's libraries.
+# clock tree on, stages also read the fast corner's libraries. The top's routed database goes
+# through a timing ECO (5_3_eco) before fill; the bank's, which met timing at sign-off without
+# one, goes to fill as routed.
 clocked_stage = $(filter 4_% 5_% 6_%,$(1))
 
 define pnr_stage
@@ -41,7 +43,7 @@ define pnr_stage
 	  MACRO_LIB_FILES="$($(1)_MACRO_LIBS)" DONT_USE_FILE=$(CELL_LIST) \
 	  FAST_LIB_FILES="$(if $(call clocked_stage,$(3)),$(PNR_FAST_LIBS))" \
 	  FAST_MACRO_LIB_FILES="$(if $(call clocked_stage,$(3)),$($(1)_FAST_MACRO_LIBS))" \
-	  CTS_ARGS="$(CTS_ARGS)" \
+	  CTS_ARGS="$(CTS_ARGS)" ROUTED_CHECKPOINT=$($(1)_ROUTED) \
 	  SDC_FILE=$($(1)_SDC) NETLIST=$($(1)_NETLIST) \
 	  $(if $(4),$(4),$(PNR)) $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
@@ -53,6 +55,7 @@ icache_bank_MACRO_LEFS := $(MACRO_LEFS)
 icache_bank_MACRO_LIBS := $(MACRO_LIBS)
 icache_bank_FAST_MACRO_LIBS := $(MACRO_LIBS)
 icache_bank_MACRO_GDS :=
+icache_bank_ROUTED := 5_2_route
 
 icache_NETLIST := $(TOP_SYNTH_DIR)/synth.v
 icache_SDC := constraints/icache.sdc
@@ -60,6 +63,7 @@ icache_MACRO_LEFS := $(BANK_LEF)
 icache_MACRO_LIBS := $(BANK_LIB)
 icache_FAST_MACRO_LIBS := $(BANK_FAST_LIB)
 icache_MACRO_GDS := $(BANK_GDS)
+icache_ROUTED := 5_3_eco
 
 # Every stage reads the libraries and constraints again besides its checkpoint
 FLOW_COMMON := flow/common.tcl
@@ -103,7 +107,10 @@ $(2)/5_1_grt.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_route.tcl $
 $(2)/5_2_route.odb: $(call stamp,$(call stage_inputs,$(1)) flow/detail_route.tcl $(2)/5_1_grt.odb)
 	$$(call pnr_stage,$(1),flow/detail_route.tcl,5_2_route)
 
-$(2)/6_1_fill.odb: $(call stamp,$(call stage_inputs,$(1)) flow/fill.tcl $(2)/5_2_route.odb)
+$(2)/5_3_eco.odb: $(call stamp,$(call stage_inputs,$(1)) flow/eco.tcl $(2)/5_2_route.odb)
+	$$(call pnr_stage,$(1),flow/eco.tcl,5_3_eco)
+
+$(2)/6_1_fill.odb: $(call stamp,$(call stage_inputs,$(1)) flow/fill.tcl $(2)/$($(1)_ROUTED).odb)
 	$$(call pnr_stage,$(1),flow/fill.tcl,6_1_fill)
 
 $(2)/6_final.odb: $(call stamp,$(call stage_inputs,$(1)) flow/final.tcl $(2)/6_1_fill.odb)

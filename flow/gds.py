@@ -31,5 +31,8 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.ce
 if empty:
     print(f"gds: {len(empty)} cells without shapes: {' '.join(sorted(empty)[:10])}")
 
-layout.write(gds_file)
+# No time stamps, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: {gds_file}, top cell {top.name}, {layout.cells()} cells")
