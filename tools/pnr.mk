@@ -16,3 +16,7 @@ PICTURE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -no_spl
 # The router's write_timing_model gave the placed bank clock-to-output arcs of up to 1.4 ns
 # where its own timing reads 0.38 ns, so OpenROAD writes the bank's Liberty from the DEF
 TIMING_MODEL := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
+
+# The router's extraction read the top's long spine wires up to 33 ps faster than sign-off's,
+# so OpenROAD extracts the routed top for its timing ECO, from the DEF
+EXTRACT := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
