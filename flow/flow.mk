@@ -30,8 +30,8 @@ FORCE:
 # STAGES
 # Arguments: level, stage script, checkpoint written, and the tool if not the router. From the
 # clock tree on, stages also read the fast corner's libraries. The top's routed database goes
-# through a timing ECO (5_3_eco) before fill; the bank's, which met timing at sign-off without
-# one, goes to fill as routed.
+# through a timing ECO (5_3_eco) on parasitics extracted by OpenROAD before fill; the bank's,
+# which met timing at sign-off without one, goes to fill as routed.
 clocked_stage = $(filter 4_% 5_% 6_%,$(1))
 
 define pnr_stage
@@ -107,7 +107,10 @@ $(2)/5_1_grt.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_route.tcl $
 $(2)/5_2_route.odb: $(call stamp,$(call stage_inputs,$(1)) flow/detail_route.tcl $(2)/5_1_grt.odb)
 	$$(call pnr_stage,$(1),flow/detail_route.tcl,5_2_route)
 
-$(2)/5_3_eco.odb: $(call stamp,$(call stage_inputs,$(1)) flow/eco.tcl $(2)/5_2_route.odb)
+$(2)/5_2_route.spef: $(call stamp,$(FLOW_COMMON) flow/extract.tcl $(2)/5_2_route.odb $($(1)_MACRO_LEFS))
+	$$(call pnr_stage,$(1),flow/extract.tcl,5_2_route_extract,$(EXTRACT))
+
+$(2)/5_3_eco.odb: $(call stamp,$(call stage_inputs,$(1)) flow/eco.tcl $(2)/5_2_route.odb $(2)/5_2_route.spef)
 	$$(call pnr_stage,$(1),flow/eco.tcl,5_3_eco)
 
 $(2)/6_1_fill.odb: $(call stamp,$(call stage_inputs,$(1)) flow/fill.tcl $(2)/$($(1)_ROUTED).odb)
@@ -193,13 +196,25 @@ views-top: $(TOP_DIR)/6_final.v $(call level_spefs,icache)
 
 # SIGN-OFF
 # One whole run at a time, each level into its own folder under build/signoff
+# SIGNOFF_ARGS=--record writes a run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-bank: route-bank gds-bank views-bank
-	signoff run signoff/icache_bank.toml
+	signoff run signoff/icache_bank.toml $(SIGNOFF_ARGS)
 
 signoff-top: route-top gds-top views-top
-	signoff run signoff/icache.toml
+	signoff run signoff/icache.toml $(SIGNOFF_ARGS)
 
-signoff: signoff-bank signoff-top
+# The whole hand-off: both levels to GDS and views, both sign-off runs, then the own checks
+# (scan shift, reset from X, Vt mix, floorplan and scan chains, flat timing of the top with its
+# banks). Each part runs even if an earlier one failed, and the target fails if any did.
+SIGNOFF_PARTS := signoff-bank signoff-top own-checks floorplan-check flat-timing
+
+signoff:
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  echo "signoff: every part passed"
 
 # PLACED NETLISTS AGAINST THE RTL
 # After scan, repair and legalization, with scan_en held at 0 and the chain outputs left out

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# DESIGN
+read_physical_libraries
+read_def [file join $results_dir 5_2_route.def]
+
+# EXTRACTION
+# As sign-off extracts: the kit's cut resistances (those of the platform's RC settings) and
+# the rules file's first model
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [file join $results_dir 5_2_route.spef]
