@@ -1,0 +1,24 @@
+name,figure,value
+icache_bank,bench_cycles,4021
+icache_bank,bench_fetch_latency_cycles,5
+icache_bank,bench_fill_snoops_per_cycle,1
+icache_bank,bench_hit_windows_per_cycle,1
+icache_bank,bench_mixed_hit_windows_per_cycle,0.94
+icache_bank,bench_same_bank_hit_windows_per_cycle,0.876
+icache_bank,bench_snoop_latency_cycles,5
+icache_bank,bench_snoops_per_cycle,1
+icache_bank,bench_steady_end_ns,4547.6
+icache_bank,bench_steady_start_ns,539.8
+icache_bank,bench_windows_counted,3037
+icache_bank,cell_area_um2,1865.39
+icache_bank,core_area_um2,27649.5
+icache_bank,die_area_um2,27750.1
+icache_bank,excepted_endpoints,0
+icache_bank,exceptions,2
+icache_bank,hold_slack_ns,0.007947
+icache_bank,period_ns,1.176
+icache_bank,power_mw,69.0971
+icache_bank,setup_slack_ns,0.016679
+icache_bank,synth_cells,10573
+icache_bank,timed_endpoints,11402
+icache_bank,wire_length_um,343566
