@@ -67,3 +67,37 @@ VT_MIX_DEFS ?= $(BANK_DIR)/3_place.def $(wildcard $(BANK_DIR)/6_final.def) \
 
 vt-mix: $(CELL_LIST)
 	tclsh scripts/vt_mix.tcl $(SLVT_LIMIT_PERCENT) $(CELL_LIST) $(VT_MIX_DEFS)
+
+# FLAT TIMING
+# The routed top with its eight routed banks, both netlists and each bank's SPEF by -path,
+# one session for each mode and corner (OpenSTA). The netlists and SPEF files are the ones
+# that the last sign-off run of each level exported and extracted, so a level must have had a
+# run with its layout and parasitics checks first. A miss, a slew or load over its limit, a net
+# without parasitics or a missing file fails it. The sessions run side by side under make -j.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_STA ?= sta -no_init -exit
+FLAT_BANKS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))
+FLAT_FROM ?= build/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_FROM)/icache/layout/final.v
+FLAT_BANK_NETLIST ?= $(FLAT_FROM)/icache_bank/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_FROM)/icache/parasitics/{corner}.spef
+FLAT_BANK_SPEF ?= $(FLAT_FROM)/icache_bank/parasitics/{corner}.spef
+FLAT_SDC ?= constraints/icache.sdc
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(FLAT_DIR)
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS="$(call asap7_libs,LVT RVT SLVT,$(word 2,$(subst _, ,$*)))" \
+	  FLAT_MACRO_LIBS="$(MACRO_LIBS)" FLAT_BANKS="$(FLAT_BANKS)" FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(subst {corner},$(word 2,$(subst _, ,$*)),$(FLAT_TOP_SPEF)) \
+	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  FLAT_BANK_SPEF=$(subst {corner},$(word 2,$(subst _, ,$*)),$(FLAT_BANK_SPEF)) \
+	  FLAT_OUT=$(FLAT_DIR) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  && status=0 || status=$$?; grep '^flat_timing:' $(FLAT_DIR)/$*.log || tail -n 3 $(FLAT_DIR)/$*.log; \
+	  exit $$status
