@@ -120,6 +120,47 @@ FF         110 / 113                166 / 172
 
 The minimum is the SRAMs' early clock, the maximum the registers'.
 
+Tags under the strap pairs
+--------------------------
+
+The static drop at sign-off was 0.705% of the supply at the tag macros, over
+the 0.5% allowed. The checker takes a macro's current at its centre, and a
+tag macro's centre lay up to 2.7 um from its rail's nearest M5 strap, along
+0.096 um M4 supply rails. A fetch tag that happened to lie 0.07 um from a
+strap dropped 2.2 mV (0.31%), the snoop tags 2.64 um away 4.9 mV.
+
+- Halving the strap pitch to 2.7 um overflowed global routing in the west
+  channel (942 nets over 841 tracks), and left too few pin slots on the
+  south edge (670 pins, 637 places). It was dropped.
+- The floorplan now moves each tag macro so that its centre lies under a
+  strap pair (the side away from its channel, or toward it where that is
+  under 1 um), on the site grid. The snoop tags moved 2.7 and 3.3 um away
+  from their channels, the fetch tags 0.2 and 0.8 um.
+
+Sign-off's IR check then read 0.31% on VDD and 0.32% on VSS.
+
+The same runs showed ten scan_en pins at up to 0.40 ns of slew against
+0.32 ns (``rebuffer109/A``): the scan enable's buffer tree had been sized at
+placement, and the later ``repair_design`` calls ran with its case analysis
+in place. The tree and global-route stages now lift it for that repair, as
+placement does, and the electrical check passes.
+
+=============================== ================ ================
+Figure                          before           after
+=============================== ================ ================
+IR drop VDD / VSS (sign-off)    0.705% / 0.70%   0.31% / 0.32%
+setup at SS (sign-off)          +61.9 ps         +16.7 ps
+hold at FF (sign-off)           +8.3 ps          +7.9 ps
+hold buffers                    about 1,050      about 2,000
+cells (router)                  13,974           15,152
+SLVT (router)                   1.6%             5.4%
+=============================== ================ ================
+
+Setup lost 45 ps of its margin and hold repair took twice the buffers. The
+worst setup path at sign-off is now an input of the fill data
+(``fill_data[126]`` to ``fill_data_q[126]``, +16.7 ps); where the time went
+was not traced further. Both still pass at sign-off.
+
 Open
 ----
 

@@ -102,6 +102,41 @@ functional budget of 470 ps. Its register is clocked 78 ps after the mean of
 ``clk``. Sign-off, on its own extraction, met setup there (see the top's
 sign-off record).
 
+Timing ECO
+----------
+
+The routed top now goes through a timing ECO before fill (``5_3_eco``). Its
+first form repaired on the router's own extraction, and missed: sign-off read
+setup at SS -10.9 ps on ``u_bank3/win_data[65]`` to
+``u_fetch.fetch_rsp_data[65]``, where the router had read +5.1 ps. Timed by the
+router on both SPEF files, that one path read:
+
+.. code-block:: text
+
+   router's extraction:    rebuffer26301/Y  75.7 ps   remap18747/Y  69.3 ps   slack +56.3 ps
+   sign-off's extraction:  rebuffer26301/Y 109.2 ps   remap18747/Y  96.7 ps   slack -11.1 ps
+
+The timer agrees with sign-off, the extraction does not: the router reads the
+long wires of the spine up to 33 ps faster. The ECO now reads a SPEF that
+OpenROAD extracts from the routed DEF as sign-off does, repairs setup with a
+10 ps margin and hold with 15 ps, legalizes, takes the wires off every net of
+a new, resized or moved cell and routes those again.
+
+=================================== ============ ============ ========
+Top, current bank views             setup SS     hold FF      cells
+=================================== ============ ============ ========
+before the ECO (sign-off's RC)      -11.06 ps    -2.80 ps     21,384
+after the ECO (sign-off's RC)       +11.15 ps    +24.79 ps    21,786
+=================================== ============ ============ ========
+
+Both rows are the router's timer on an OpenROAD extraction, with both corners
+loaded in one session. The ECO added 402 hold buffers and resized 27 cells,
+and routed 748 nets again with no violations left. Sign-off's whole run on
+this top is in the top's sign-off record.
+
+The grid's M5-to-M8 stacks now take six rows of cuts at most, so their M6
+landing shapes are 0.454 um tall instead of 1.574 um (M6.W.2 allows 0.64 um).
+
 Power sources
 -------------
 

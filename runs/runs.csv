@@ -36,3 +36,6 @@ route-top-4,icache,routed,-4.6,-4.6,10.1,773,0,313432.4,route-top.rst,SLVT buffe
 signoff-top-1,icache,sign-off run failed,9.4,0,-12.3,773,1389,313432.4,signoff-top.rst,first whole sign-off; hold at FF on 66 input registers; M6.W.2 at the grid via stacks
 route-top-5,icache,routed,-6.7,-6.7,27.6,697,0,313432.4,route-top.rst,hold margin 35 ps at the top
 signoff-top-2,icache,partial sign-off run,-5.0,-5.0,-5.0,697,,313432.4,signoff-top.rst,timing checks only; hold margin 35 ps
+route-bank-7,icache_bank,routed,2.8,0,10.1,306,0,27750.1,route-bank.rst,tag macros centred under M5 strap pairs; scan_en repaired after the tree
+signoff-bank-4,icache_bank,sign-off run failed,16.7,0,7.9,306,0,27750.1,signoff-bank.rst,whole run with --record; all checks pass but the record row of the pending list
+route-top-6,icache,routed,11.2,0,24.8,562,0,313432.4,route-top.rst,bank of route-bank-7; grid stacks of six rows; timing ECO; figures on OpenROAD's extraction

@@ -18,7 +18,24 @@ Run                                 setup SS  hold SS   setup FF  hold FF   rout
 1: first routed bank                +9.6 ps   +25.4 ps  +153.6 ps +15.0 ps  4          not run
 2: macro rows apart, port buffers   +68.0 ps  +13.4 ps  +156.6 ps +5.4 ps   0          0.705%
 3: slew repair on global routes     +61.9 ps  +19.9 ps  +141.9 ps +8.3 ps   0          0.705%
+4: tags under strap pairs           +16.7 ps  +18.9 ps  +161.0 ps +7.9 ps   0          0.32%
+5: run 4 again, record row gone     +16.7 ps  +18.9 ps  +161.0 ps +7.9 ps   0          0.32%
 =================================== ========= ========= ========= ========= ========== ========
+
+Runs 4 and 5 are whole runs on the bank of the routing record's section on
+the tags under the strap pairs (commit 9aeee36 and its successors, which
+changed nothing the bank is built from). Run 4 was made with ``--record``,
+which wrote the bank's figures into ``runs/signoff.csv``. Every check passed
+but ``record`` itself, which failed only because the pending list still
+held a row for it:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row icache_bank:record: remove the row
+   SIGNOFF FAIL icache_bank (not signed off): 27 passed; failed: record
+
+The row was removed and the same bank run again (run 5).
 
 Run 3 was a partial run (``--only`` placement, routing, electrical, slack,
 clocks, corners, parasitics, LVS, DRC, power and IR, into
