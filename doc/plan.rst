@@ -203,7 +203,10 @@ in two rows of four columns on the north side. Each pair of columns faces a
 channel, the west column mirrored (MY) so that its pins face east: the west
 channel holds half 0 of all four ways and the east channel half 1, so each
 channel does its own 4:1 way select. The tag macros stand in stacks of two
-below the columns, fetch tags on the inner sides next to the compares. The
+below the columns, fetch tags on the inner sides next to the compares. Each
+tag macro is centred under a VSS/VDD pair of the M5 straps, which stand
+5.4 um apart, because the static drop is taken at a macro's centre and the
+tag macros' M4 supply rails are only 0.096 um wide. The
 port registers, compares, line register and rotate fill the south band, and
 every pin is on the south edge on M5, facing the top's spine. The bank is
 routed on M1 to M5, with its power grid on M5 straps that the top joins from
