@@ -2,17 +2,19 @@ Own checks
 ==========
 
 The project's own checks cover what the sign-off command does not: the scan
-shift through every chain, outputs known after reset from X, and the Vt mix
-and excluded cells of each layout. They ran on the routed databases of
-route-bank-6 and route-top-4 (final netlists, and the placed ones by
-``SCAN_*_NETLIST=...3_place.v``), with four threads.
+shift through every chain, outputs known after reset from X, the Vt mix and
+excluded cells of each layout, and flat timing of the top with its eight
+banks. The first three last ran on the routed databases of route-bank-7 and
+route-top-6 (commit fb1fdae), with four threads, together with the floorplan
+check.
 
 .. code-block:: sh
 
-   make own-checks
+   make own-checks floorplan-check
+   make -j 4 flat-timing
 
-All of them passed, in about two minutes, most of it reading the top's final
-DEF.
+All of them passed. The first line takes under two minutes, most of it
+reading the top's final DEF, and flat timing three.
 
 Scan shift
 ----------
@@ -50,11 +52,53 @@ Fill, tap and decap cells and the macros are counted apart.
 =========== =============== ======== ====== ======= ====== ======== =========
 Level       Database        Cells    LVT    RVT     SLVT   SLVT %   Excluded
 =========== =============== ======== ====== ======= ====== ======== =========
-icache_bank 3_place.def     12,602   536    12,040  26     0.2      0
-icache_bank 6_final.def     13,974   889    12,855  230    1.6      0
-icache      3_place.def     18,155   7,497  9,222   1,436  7.9      0
-icache      6_final.def     19,744   8,873  9,315   1,556  7.9      0
+icache_bank 3_place.def     12,611   540    12,051  20     0.2      0
+icache_bank 6_final.def     15,152   1,798  12,540  814    5.4      0
+icache      3_place.def     18,033   8,188  8,578   1,267  7.0      0
+icache      6_final.def     21,786   8,746  11,674  1,366  6.3      0
 =========== =============== ======== ====== ======= ====== ======== =========
+
+Flat timing
+-----------
+
+The top's and the bank's netlists, as the whole sign-off runs of
+signoff-bank-5 and signoff-top-3 exported them, are linked into one design,
+with the top's SPEF and the bank's SPEF read once for each bank instance by
+``-path``. The top's SDC is read in each mode, with the 10% derates that the
+bank's SDC gives its SRAM macros, and one corner is timed a session. Clocks
+are propagated through the top's tree and the banks' own trees, so the paths
+across each bank's edge are timed on wires of both levels, which the bank's
+Liberty view only summarises.
+
+=========== ============ =========== ========== ==========
+Mode        Corner       Setup       Hold       Result
+=========== ============ =========== ========== ==========
+func        SS           +15.9 ps    +26.6 ps   pass
+func        FF           +303.1 ps   +12.2 ps   pass
+shift       SS           +4841.4 ps  +27.0 ps   pass
+shift       FF           +5431.0 ps  +13.5 ps   pass
+=========== ============ =========== ========== ==========
+
+Every loaded net was annotated. Forty-two drivers had no parasitics and no
+load: the 40 unread inputs listed in the sign-off configuration and two unused
+adder carry outputs. There was no slew or load miss.
+
+Across the top's and the banks' registers and macro pins together, ``clk``
+reaches its sinks between 614 and 818 ps at SS and between 341 and 469 ps at
+FF. The earliest sinks are the tag macros, whose clocks are taken two levels
+above the register leaves on purpose (see the bank's routing record); the
+latest are the banks' fill data registers.
+
+The check was seen to fail on the top of signoff-top-2b, routed with the
+first form of the timing ECO (on the router's own extraction), which sign-off
+had failed at setup by 10.9 ps:
+
+.. code-block:: text
+
+   flat_timing: func SS setup -13.2 ps, hold +26.6 ps, 0 unannotated drivers, 0 slew and 0 load misses: FAIL
+
+Before the loadless drivers were told apart from the rest, it also failed on
+the 42 drivers above, each listed by name.
 
 Damaged inputs
 --------------
