@@ -35,6 +35,9 @@ LVT / RVT / SLVT                6.4% / 92.0% / 1.6%
 The router's own figures come from its extraction of the routed bank. The
 sign-off figures are in the bank's sign-off record.
 
+The table is of route-bank-6. The picture is of route-bank-7, the current
+layout, whose changes are described below.
+
 .. image:: route-bank.png
 
 Clock tree

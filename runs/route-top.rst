@@ -35,6 +35,9 @@ utilization                     72.0% of the core (banks, cells, taps)
 LVT / RVT / SLVT                41.8% / 50.9% / 7.3%
 =============================== ===================================================
 
+The table is of route-top-5. The picture is of route-top-6, the current
+layout, whose changes are described below.
+
 .. image:: route-top.png
 
 Clock trees
