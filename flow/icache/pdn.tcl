@@ -9,28 +9,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 feed the spine and channels. M8 and M9 carry the
-# block's supply over the banks, with straps of 1.6 um every 21.6 um, so that each rail has a
-# strap under every bump site of the 50 um pitch. The signal layers M6 and M7 stay free.
+# block's supply over the banks, so that each rail has an M9 strap under every bump site of
+# the 50 um pitch. The signal layers M6 and M7 stay free. The M8 straps are 0.6 um wide: the
+# stacks from M5 leave M6 landing shapes as tall as the M8 strap, and M6 allows 0.64 um across
+# its direction (M6.W.2). Stacks cut to six rows under 1.6 um straps met that rule but raised
+# the static drop from 1.16% to 5.0%, so the narrower straps come twice as often.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacks from M5 to M8 pass M6 and M7, whose cuts the kit's V6 rule wants further apart
-# than pdngen puts them, and so do the M8 to M9 cuts. A stack as tall as the 1.6 um M8 strap
-# leaves an M6 landing shape of that height, over the 0.64 um that M6 allows across its
-# direction (M6.W.2), so each stack takes six rows of cuts at most.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+# than pdngen puts them, and so do the M8 to M9 cuts
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
 # Each bank's M5 straps are its supply pins, which the top's M8 straps reach by the same stacks
 define_pdn_grid -name banks -macro -voltage_domains CORE -cells icache_bank -halo {2 2 2 2}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 check_power_grid -net VDD
