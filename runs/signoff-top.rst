@@ -99,6 +99,41 @@ between the router and sign-off there is over 30 ps and a larger margin is no
 cure. Setup at SS on the window path moved from +9.4 to -5.0 ps with the
 1,800 extra hold buffers in the spine.
 
+Run 3
+-----
+
+Run 3 was a whole run with ``--record`` (eight cores, 85 minutes) on
+route-top-6: the bank of signoff-bank-5, the grid's M5-to-M8 stacks cut to six
+rows of cuts, and the timing ECO on OpenROAD's extraction. Every check passed
+but the static IR drop:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 4015 s
+         fail drop/VDD: 4.8277 % (at most 2.5), 33.8 mV at u_bank5 (297.083, 277.666)
+         fail drop/VSS: 5.018 % (at most 2.5), 35.1 mV at u_bank7 (692.754, 277.585)
+   PASS  drc          3 of 3 items passed, 5084 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL icache (not signed off): 28 passed; failed: ir
+
+=========== ============ ============ ============ ============
+Mode        setup SS     hold SS      setup FF     hold FF
+=========== ============ ============ ============ ============
+func        +14.1 ps     +59.0 ps     +295.1 ps    +24.8 ps
+shift       +5412.8 ps   +59.0 ps     +5665.5 ps   +24.8 ps
+=========== ============ ============ ============ ============
+
+- Timing was met in both modes at every corner, with the ECO's 10 ps of
+  setup margin nearly all kept (+14.1 ps at SS against the router's +11.2 ps
+  on the same extraction).
+- M6.W.2 is gone: the deck ran on 640 of the 3,200 windows and found no
+  marker outside the rules that stock blocks break.
+- The six-row stacks cut the cuts between M5 and M8 to under a third, and the
+  drop at the north banks rose from 0.70% and 1.16% in run 1 to 4.83% and
+  5.02%. The M8 straps are now 0.6 um wide every 10.8 um with full stacks
+  under them, which keeps the M6 shapes at 0.534 um.
+- The record check wrote the top's figures into ``runs/signoff.csv``.
+
 Open
 ----
 

@@ -1,4 +1,27 @@
 name,figure,value
+icache,bench_cycles,4021
+icache,bench_fetch_latency_cycles,5
+icache,bench_fill_snoops_per_cycle,1
+icache,bench_hit_windows_per_cycle,1
+icache,bench_mixed_hit_windows_per_cycle,0.94
+icache,bench_same_bank_hit_windows_per_cycle,0.876
+icache,bench_snoop_latency_cycles,5
+icache,bench_snoops_per_cycle,1
+icache,bench_steady_end_ns,4547.6
+icache,bench_steady_start_ns,539.8
+icache,bench_windows_counted,3037
+icache,cell_area_um2,3031.47
+icache,core_area_um2,313005
+icache,die_area_um2,313432
+icache,excepted_endpoints,0
+icache,exceptions,2
+icache,hold_slack_ns,0.024794
+icache,period_ns,1.176
+icache,power_mw,564.884
+icache,setup_slack_ns,0.014054
+icache,synth_cells,5190
+icache,timed_endpoints,13308
+icache,wire_length_um,1.25891e+06
 icache_bank,bench_cycles,4021
 icache_bank,bench_fetch_latency_cycles,5
 icache_bank,bench_fill_snoops_per_cycle,1
