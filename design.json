@@ -62,7 +62,8 @@
       "+test=review_loop",
       "+test=review_fill",
       "+test=retry",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=victims"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,7 +51,8 @@
       "+test=review_loop",
       "+test=review_fill",
       "+test=retry",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=victims"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,6 +29,7 @@ module icache_l2
   int half_order       = 0;   // 0 random, 1 half 0 first, 2 half 1 first
   bit hold_beats       = 0;
   bit hold_credits     = 0;
+  bit [3:0] hold_ids   = '0;  // reads of these fill ids send no beats
   bit interleave       = 0;   // never send two beats of one read back to back while another read is ready
 
   // STATE
@@ -145,7 +146,7 @@ module icache_l2
       // BEATS
       if (fill_credits > 0 && !hold_beats) begin
         foreach (reads[i]) begin
-          if (reads[i].served && reads[i].next_at <= cycle + 1) begin
+          if (reads[i].served && reads[i].next_at <= cycle + 1 && !hold_ids[reads[i].id]) begin
             candidates.push_back(i);
           end
         end

@@ -255,6 +255,7 @@ module icache_tb;
   // MISS REQUESTS SEEN
   longint miss_seen_cycle[logic [33:0]];
   int     miss_seen_count[logic [33:0]];
+  int     miss_seen_id[logic [33:0]];
   int     beat_ids[$];
   longint beat_cycles[$];
 
@@ -287,6 +288,7 @@ module icache_tb;
     if (miss_req_valid) begin
       miss_seen_cycle[miss_req_addr] = cycle;
       miss_seen_count[miss_req_addr] = miss_seen_count.exists(miss_req_addr) ? miss_seen_count[miss_req_addr] + 1 : 1;
+      miss_seen_id[miss_req_addr] = int'(miss_req_id);
     end
     if (fill_valid && rst_n) begin
       beat_ids.push_back(int'(fill_id));
@@ -571,6 +573,7 @@ module icache_tb;
     l2.hold_beats       = 0;
     l2.hold_credits     = 0;
     l2.interleave       = 0;
+    l2.hold_ids         = '0;
   endtask
 
   task automatic l2_fixed(int latency);
@@ -1322,6 +1325,7 @@ module icache_tb;
     drain_fills();
     check_counters_quiet();
     reset_after_request();
+    reset_in_commit();
   endtask
 
   // Core reset from the cycle after a miss request. The old read is
@@ -1392,6 +1396,75 @@ module icache_tb;
     core_reset(16);
     step(30);
     drain_fills();
+    l2_defaults();
+  endtask
+
+  // Core reset in the cycles of the tag commit of one fill, while the
+  // entries allocated before it still wait for their beats. The same
+  // entries are then taken again by fills that a snoop marks, and none of
+  // those may make its line valid.
+  task automatic reset_in_commit();
+    logic [47:0] older[$];
+    logic [47:0] marked[$];
+    logic [47:0] last;
+    int          target;
+    int          beats;
+    int          kind;
+    int          tries;
+    int          tickets[$];
+    bit          hit;
+
+    for (int waiting = 1; waiting < 4; waiting++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        l2_defaults();
+        l2_fixed(1);
+        drain_fills();
+
+        // Older entries held, the last one filled
+        older.delete();
+        l2.hold_ids = 4'hF;
+        for (int i = 0; i < waiting; i++) begin
+          older.push_back(make_va(page_of(19, 16 * waiting + 4 * offset + i, i), 8 + i, 0));
+          fetch_until_request(older[i], 100);
+        end
+        last = make_va(page_of(19, 16 * waiting + 4 * offset + 3, 7), 12, 0);
+        fetch_until_request(last, 100);
+        target = miss_seen_id[line_of(last)];
+        l2.hold_ids = ~(4'b0001 << target);
+        beats = 0;
+        while (beats < 2) begin
+          @(posedge clk);
+          if (rst_n && fill_valid && int'(fill_id) == target) beats++;
+        end
+        step(offset);
+        core_reset(16);
+        l2.hold_ids = 4'hF;
+        step(12);
+
+        // Marked fills in the entries below it
+        marked.delete();
+        for (int i = 0; i < waiting; i++) begin
+          marked.push_back(make_va(page_of(19, 100 + 16 * waiting + 4 * offset + i, i + 2), 20 + i, 0));
+          fetch_until_request(marked[i], 100);
+        end
+        tickets.delete();
+        foreach (marked[i]) tickets.push_back(snoop(line_of(marked[i])));
+        foreach (tickets[i]) begin
+          wait_snoop(tickets[i], hit);
+          if (hit) fail($sformatf("snoop of va %h, only being filled, answered hit", marked[i]));
+        end
+        l2.hold_ids = '0;
+        drain_fills();
+        foreach (marked[i]) begin
+          fetch_once(marked[i], kind);
+          if (kind == RSP_WINDOW) begin
+            fail($sformatf("fill of va %h marked by a snoop after a core reset in a commit made its line valid",
+                           marked[i]));
+          end
+        end
+        foreach (marked[i]) retry_until_window(marked[i], 1, 300, tries);
+      end
+    end
     l2_defaults();
   endtask
 
@@ -2058,6 +2131,164 @@ module icache_tb;
     l2_defaults();
   endtask
 
+  // REPLACEMENT IN EVERY SET
+  // Each round uses the four lines of every set of every bank from a chosen
+  // way on, so that the tree names that way, then misses once in the set.
+  // The old line of each victim is snooped while its fill is outstanding
+  // and must answer miss. The chosen way moves on by one every round.
+  logic [47:0] victim_va[logic [33:0]];
+  bit          victim_probes = 0;
+
+  task automatic probe_victims();
+    longint seen[8];
+    foreach (seen[b]) seen[b] = scoreboard.victim_cycle[b];
+    while (victim_probes) begin
+      @(negedge clk);
+      foreach (seen[b]) begin
+        if (scoreboard.victim_cycle[b] != seen[b]) begin
+          seen[b] = scoreboard.victim_cycle[b];
+          if (seen[b] >= 0 && scoreboard.victim_held[b]) void'(snoop(scoreboard.victim_line[b]));
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [47:0] way_va(int bank, int set, int way);
+    logic [33:0] line;
+    line = scoreboard.ways[bank][set][way].line;
+    if (!victim_va.exists(line)) begin
+      errors++;
+      $display("BENCH FAIL cycle %0d: bank %0d set %0d way %0d holds no line of the test", cycle, bank, set, way);
+      if (!scoreboard.keep_going) $error("way holds no line of the test");
+      return make_va(page_of(22, 15, bank), set, 0);
+    end
+    return victim_va[line];
+  endfunction
+
+  // Uses from the chosen way on, repeated in a bank until none of them is replayed
+  task automatic use_set(int set, int round);
+    int tickets[8][4];
+    bit used[8];
+    int left;
+    int kind;
+    int windows;
+    foreach (used[b]) used[b] = 0;
+    for (int pass = 0; pass < 20; pass++) begin
+      left = 0;
+      foreach (used[b]) if (!used[b]) left++;
+      if (left == 0) return;
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (!used[b]) tickets[b][k] = fetch(with_word(way_va(b, set, ((round + set + b) % 4) ^ k), 4 * k + b % 4));
+        end
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (used[b]) continue;
+        windows = 0;
+        for (int k = 0; k < 4; k++) begin
+          wait_fetch(tickets[b][k], kind);
+          if (kind == RSP_WINDOW) windows++;
+        end
+        used[b] = windows == 4;
+      end
+    end
+    fail($sformatf("lines of set %0d are not all returned as windows", set));
+  endtask
+
+  // One miss in the set of every bank, retried until it is allocated
+  task automatic miss_set(int set, int round);
+    logic [47:0] fresh[8];
+    int          tickets[8];
+    bit          allocated[8];
+    int          left;
+    int          kind;
+    longint      start;
+    foreach (fresh[b]) begin
+      fresh[b] = make_va(page_of(22, 4 + round, b), set, 0);
+      victim_va[line_of(fresh[b])] = fresh[b];
+      allocated[b] = 0;
+    end
+    for (int pass = 0; pass < 60; pass++) begin
+      left = 0;
+      foreach (allocated[b]) if (!allocated[b]) left++;
+      if (left == 0) return;
+      start = cycle;
+      foreach (fresh[b]) begin
+        if (!allocated[b]) tickets[b] = fetch(fresh[b]);
+      end
+      foreach (fresh[b]) begin
+        if (allocated[b]) continue;
+        wait_fetch(tickets[b], kind);
+        allocated[b] = miss_seen_cycle.exists(line_of(fresh[b])) && miss_seen_cycle[line_of(fresh[b])] >= start;
+      end
+      step(2);
+    end
+    fail($sformatf("misses in set %0d are not allocated", set));
+  endtask
+
+  task automatic test_victims();
+    logic [47:0] lines[$];
+    int          tickets[$];
+    int          hits;
+    bit          hit;
+    longint      unknown_before;
+
+    l2_fixed(2);
+    l2.credit_delay_max = 2;
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          lines.push_back(make_va(page_of(22, way, bank), set, 0));
+          victim_va[line_of(lines[$])] = lines[$];
+        end
+      end
+    end
+    warm_together(lines);
+
+    unknown_before = scoreboard.victims_unknown;
+    victim_probes = 1;
+    fork
+      probe_victims();
+    join_none
+    for (int round = 0; round < 4; round++) begin
+      for (int set = 0; set < 64; set++) begin
+        use_set(set, round);
+        miss_set(set, round);
+      end
+    end
+    drain();
+    drain_fills();
+    victim_probes = 0;
+    if (scoreboard.victims_unknown != unknown_before) begin
+      fail($sformatf("%0d victims the replacement model could not predict", scoreboard.victims_unknown - unknown_before));
+    end
+
+    // Every line held answers one snoop with a hit, and the next with a miss
+    lines.delete();
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          lines.push_back(way_va(bank, set, way));
+        end
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      tickets.delete();
+      foreach (lines[i]) tickets.push_back(snoop(line_of(lines[i])));
+      hits = 0;
+      foreach (tickets[i]) begin
+        wait_snoop(tickets[i], hit);
+        if (hit) hits++;
+      end
+      if (hits != (pass == 0 ? tickets.size() : 0)) begin
+        fail($sformatf("snoop pass %0d over every way hit %0d of %0d lines", pass, hits, tickets.size()));
+      end
+    end
+    drain_fills();
+    check_counters_quiet();
+    l2_defaults();
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -2092,6 +2323,7 @@ module icache_tb;
       "review_fill": test_review_fill();
       "retry":       test_retry();
       "sweep":       test_sweep();
+      "victims":     test_victims();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
