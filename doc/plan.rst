@@ -239,7 +239,8 @@ east: fill and credits, miss requests, snoops and responses, ITLB tag, fetch
 requests, fetch data, with ``clk``, ``rst_n`` and ``scan_en`` between the
 snoop and ITLB groups. AXI4-Lite with ``ctrl_clk`` and ``ctrl_rst_n`` uses the
 west edge beside the spine, and the scan chain pins the side edge nearer
-their bank's column. Signals
+their bank's column. The top's own chains of ``clk`` end on the east edge, and
+its ``ctrl_clk`` chain on the west edge next to the AXI4-Lite registers. Signals
 route on M1 to M7 (the banks are crossed on M6 and M7), and M8 and M9 carry
 the top's power grid.
 
