@@ -12,13 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # block's supply over the banks, so that each rail has an M9 strap under every bump site of
 # the 50 um pitch. The signal layers M6 and M7 stay free. The M8 straps are 0.6 um wide: the
 # stacks from M5 leave M6 landing shapes as tall as the M8 strap, and M6 allows 0.64 um across
-# its direction (M6.W.2). Stacks cut to six rows under 1.6 um straps met that rule but raised
-# the static drop from 1.16% to 5.0%, so the narrower straps come twice as often.
+# its direction (M6.W.2). Each bank's current comes up through the stacks on its M5 pins, so
+# the narrow straps stand close: the static drop at the banks was 3.69% with a pitch of
+# 10.8 um for each rail, 2.59% with 5.4 um and 1.54% with 2.7 um (VDD, limit 2.5%).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.75 -pitch 2.7 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
