@@ -35,7 +35,7 @@ utilization                     72.0% of the core (banks, cells, taps)
 LVT / RVT / SLVT                41.8% / 50.9% / 7.3%
 =============================== ===================================================
 
-The table is of route-top-5. The picture is of route-top-6, the current
+The table is of route-top-5. The picture is of route-top-7, the current
 layout, whose changes are described below.
 
 .. image:: route-top.png
@@ -139,6 +139,28 @@ this top is in the top's sign-off record.
 
 The grid's M5-to-M8 stacks now take six rows of cuts at most, so their M6
 landing shapes are 0.454 um tall instead of 1.574 um (M6.W.2 allows 0.64 um).
+
+Grid and scan pins of route-top-7
+---------------------------------
+
+The whole run on route-top-6 failed only the static IR drop, after the grid's
+stacks had been cut to six rows (see the top's sign-off record). The M8
+straps are now 0.6 um wide, with full stacks under them, every 2.7 um for
+each rail. The first layout on the new grid missed setup by 61 ps at
+``scan_out[35]``: the ``ctrl_clk`` chain's pins were on the east edge, so its
+last flop's output crossed the whole spine within the 470 ps budget of a
+functional port. That chain's pins now sit on the west edge with the
+AXI4-Lite pins, next to its registers.
+
+========================== ============ ============ ======== =======
+Top                        setup SS     hold FF      cells    IR VDD
+========================== ============ ============ ======== =======
+route-top-6                +11.2 ps     +24.8 ps     21,786   4.83%
+route-top-7                +15.3 ps     +29.2 ps     20,948   1.54%
+========================== ============ ============ ======== =======
+
+Slack is the router's timer on OpenROAD's extraction after the ECO, which
+read within 1.5 ps of sign-off on route-top-6. The IR drop is sign-off's.
 
 Power sources
 -------------

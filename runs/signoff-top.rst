@@ -134,14 +134,38 @@ shift       +5412.8 ps   +59.0 ps     +5665.5 ps   +24.8 ps
   under them, which keeps the M6 shapes at 0.534 um.
 - The record check wrote the top's figures into ``runs/signoff.csv``.
 
+Runs 4 and 5: the M8 strap pitch
+--------------------------------
+
+The bank's current enters the top's grid through the stacks that land on the
+bank's M5 pins, and the checker takes it at the bank's centre. With the M8
+straps at 0.6 um (so that the stacks' M6 shapes stay under 0.64 um), the drop
+at the north banks fell with the straps' pitch. Each figure is a partial run
+(``--only power,ir``, each bank at the 69.1 mW of signoff-bank-5) on a top
+built from a clean checkout:
+
+============================= ============ ========= ===========
+M8 straps of each rail        VDD drop     run       commit
+============================= ============ ========= ===========
+1.6 um every 21.6 um, 6 rows  4.83%        3         db916be
+0.6 um every 10.8 um          3.69%        4a        ad1a75e
+0.6 um every 5.4 um           2.59%        4b        (not kept)
+0.6 um every 2.7 um           1.54%        5         7d3d62a
+============================= ============ ========= ===========
+
+Run 4, a whole run on the 10.8 um grid, was stopped once run 4a showed that
+its IR drop would fail. The 2.7 um grid was kept. M8 carries no signals at the
+top, so its share of M8 (44%) costs no routing.
+
+Run 5 is the partial evidence for the current top: IR drop from the clean
+checkout's build (byte for byte the same GDS as the build area), and
+``--only timing,drc,routing,lvs,grid,macros,placement,levels`` in
+``build/signoff/icache_check3``.
+
 Open
 ----
 
-- Hold at FF on the fill beat's input registers (5 endpoints, -5.0 ps) and
-  setup at SS on one window bit (-5.0 ps). The next step is to time the
-  routed top with sign-off's own SPEF and mend the few endpoints by hand
-  (``insert_buffer`` on the input nets, sizing on the window path), rather
-  than to raise the margin again.
-- M6.W.2 at the grid's M5 to M8 via stacks (1,389 markers).
-- A whole run on the top once timing and DRC are met, with ``--record``.
-- The levels check needs a passing whole run of the bank on its current GDS.
+- A whole run on the current top (run 5's layout), with ``--record``. The
+  hold and setup misses of run 2 were cured by the timing ECO (run 3), M6.W.2
+  by the stacks under narrower straps (run 3), and the levels check passed
+  against the bank's run 5.

@@ -10,9 +10,12 @@ fill unit with its race table, and AXI4-Lite control registers.
 
 ![routed top](runs/route-top.png)
 
-**The design is not signed off.** Both levels have been routed to GDS and the
-bank has been through the whole sign-off run; the misses that remain are
-listed under Status and in `signoff/pending`.
+**The design is not signed off.** The bank passes its whole sign-off run
+(SIGNOFF PASS, signoff-bank-5). The top's last whole run (signoff-top-3)
+passed every check but the static IR drop; its power grid has since been
+changed, and the changed top has passed the IR check and the timing, layout
+and DRC checks in partial runs only. Its next whole run is the open step,
+listed under Status.
 
 ## Targets and results
 
@@ -21,21 +24,22 @@ the files that made them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +61.9 ps SS, hold +8.3 ps FF | signoff-bank-3 (partial, on route-bank-6), commit 234d05b |
-| Core clock, top | 1.176 ns, every mode and corner | setup -5.0 ps SS, hold -5.0 ps FF | signoff-top-2 (partial, on route-top-5), commit 234d05b |
-| Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload`, commit 6ac30c6 |
-| Snoops per cycle | 1.0 | 1.000 | bench `+test=workload`, commit 6ac30c6 |
-| Fetch latency | at most 6 cycles | 5 | bench, every run, commit 6ac30c6 |
-| Snoop latency | at most 6 cycles | 5 | bench, every run, commit 6ac30c6 |
-| Coverage | 90% lines and branches | 100% and 100%, both levels | sign-off coverage check, commit 5f91d9a |
-| Mutants, top's draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants check, commit 6ac30c6 |
-| Bank utilization | 54% routed | 54.4% | route-bank-6 |
-| Top channels | at most 12 um | 12 um | place-top-10 |
-| Cells, bank | about 19,000 (limit 38,000) | 9,548 synthesized, 13,974 routed | `runs/synth-first.rst`, route-bank-6 |
-| Cells, top | about 12,000 (limit 24,000) | 5,202 synthesized, 21,581 routed | `runs/synth-first.rst`, route-top-5 |
-| SLVT share | at most 35% a level | 1.6% bank, 7.9% top (routed) | `make vt-mix` on route-bank-6, route-top-4 |
-| Excluded cells | none in a routed database | none at either level | `make vt-mix` on route-bank-6, route-top-4 |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.705%; top VDD 0.70%, VSS 1.16% | signoff-bank-2, signoff-top-1 |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF | signoff-bank-5 (whole, PASS), commit b1cc785 |
+| Core clock, top | 1.176 ns, every mode and corner | setup +14.1 ps SS, hold +24.8 ps FF | signoff-top-3 (whole), commit db916be; current grid: signoff-top-5 (partial), commit 7d3d62a |
+| Flat timing, top with banks | met at SS and FF, both modes | setup +15.9 ps SS, hold +12.2 ps FF | `make flat-timing` on signoff-top-3 and signoff-bank-5, commit e53a674 |
+| Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
+| Snoops per cycle | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
+| Fetch latency | at most 6 cycles | 5 | bench, every run, commit 9594b47 |
+| Snoop latency | at most 6 cycles | 5 | bench, every run, commit 9594b47 |
+| Coverage | 90% lines and branches | 100% and 100%, both levels | sign-off coverage check, commit 9594b47 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17 | sign-off mutants check, commit 9594b47 (`runs/mutants.rst`) |
+| Bank utilization | 54% routed | 54.6% | route-bank-7 |
+| Top channels | at most 12 um | 11.88 um | floorplan check, commit 7d3d62a |
+| Cells, bank | about 19,000 (limit 38,000) | 9,548 synthesized, 15,152 routed | `runs/synth-first.rst`, route-bank-7 |
+| Cells, top | about 12,000 (limit 24,000) | 5,202 synthesized, 21,786 routed | `runs/synth-first.rst`, route-top-6 |
+| SLVT share | at most 35% a level | 5.4% bank, 6.3% top (routed) | `make vt-mix` on route-bank-7, route-top-6 |
+| Excluded cells | none in a routed database | none at either level | `make vt-mix` on route-bank-7, route-top-6 |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top VDD 1.54% (current grid) | signoff-bank-5; signoff-top-5 (partial), commit 7d3d62a |
 | Layers | bank M1-M5, top M1-M7, M8-M9 power | held by the floorplan check | `scripts/check_floorplan.py` |
 
 ## Using it
@@ -51,10 +55,22 @@ both placed levels, and the floorplan check. Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X
-  and the Vt and excluded-cell count;
+  and the Vt and excluded-cell count, and `make flat-timing` times the top
+  with its eight banks from the netlists and parasitics of both levels' last
+  sign-off runs;
 - the layout flow's targets (`route-bank`, `gds-bank`, `views-bank`,
   `signoff-bank` and the same for the top) take each level to GDS and run the
-  sign-off command on it.
+  sign-off command on it;
+- `make signoff` does all of it from a clean checkout: both levels to GDS and
+  views, both whole sign-off runs, the own checks, the floorplan check and flat
+  timing, each part even if an earlier one failed (`SIGNOFF_ARGS=--record`
+  writes the runs' figures into `runs/signoff.csv`).
+
+A clean checkout rebuilds both levels to the same GDS, DEF and Liberty bytes
+as the build area the runs were made in (checked at commit fb1fdae, in about
+six minutes from synthesis to the top's GDS on four threads). `make signoff`
+has not been run end to end in one go: its parts were run one by one, as the
+run table shows.
 
 The sign-off command `signoff`, installed on the build machine, is the
 project's sign-off, and only its SIGNOFF PASS counts. The tools used for each
@@ -84,15 +100,22 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
 Closed: specification and design review, protocol models, RTL of both
-levels, testbench (100% line and branch coverage, mutant bars met on the top's
-draw), restricted cell list, constraints of both modes, synthesis,
-floorplans, scan, placement, clock trees and routing of both levels, the
-bank's whole sign-off run, and the own checks (scan shift, reset from X, Vt
-mix and excluded cells).
+levels, testbench (100% line and branch coverage, mutant bars met at both
+levels), restricted cell list, constraints of both modes, synthesis,
+floorplans, scan, placement, clock trees, routing and the timing ECO of both
+levels, the bank's whole sign-off run (PASS), flat timing of the top with its
+banks, and the own checks (scan shift, reset from X, Vt mix and excluded
+cells, floorplan and scan chains).
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- the bank's static IR drop at its tag macros;
-- the top's last setup miss and its whole sign-off run;
-- flat timing of the top with the eight banks, `make signoff` from a clean
-  checkout, and the declaration of RTL freeze.
+- the top's whole sign-off run on the current grid (M8 straps every 2.7 um,
+  commit 7d3d62a), with `--record`. Its IR drop (1.54% VDD), timing and
+  layout checks passed in partial runs (signoff-top-5); the record check
+  will compare with the figures of signoff-top-3 until then;
+- `make signoff` end to end in one go;
+- six mutants that survive and change no port by the reasoning in
+  `runs/mutants.rst`, not proved by a tool.
+
+`signoff/pending` is empty: no check is known to fail on the current
+layouts.
