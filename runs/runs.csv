@@ -40,8 +40,9 @@ route-bank-7,icache_bank,routed,2.8,0,10.1,306,0,27750.1,route-bank.rst,tag macr
 signoff-bank-4,icache_bank,sign-off run failed,16.7,0,7.9,306,0,27750.1,signoff-bank.rst,whole run with --record; all checks pass but the record row of the pending list
 route-top-6,icache,routed,11.2,0,24.8,562,0,313432.4,route-top.rst,bank of route-bank-7; grid stacks of six rows; timing ECO; figures on OpenROAD's extraction
 signoff-top-2b,icache,partial sign-off run,-10.9,-10.9,24.8,562,,313432.4,signoff-top.rst,slack and electrical only; timing ECO on the router's own extraction
-signoff-top-3,icache,sign-off run failed,14.1,0,24.8,562,0,313432.4,signoff-top.rst,whole run with --record; all checks pass but IR drop (VDD 4.83%, VSS 5.02%)
+signoff-top-3,icache,sign-off run failed,14.1,0,24.8,562,0,313432.4,signoff-top.rst,whole run with --record; all checks pass but IR drop (VDD 4.83% and VSS 5.02%)
 signoff-top-4a,icache,partial sign-off run,,,,,,313432.4,signoff-top.rst,power and IR only; M8 0.6 um every 10.8 um; VDD drop 3.69%
 signoff-top-4,icache,sign-off run stopped,,,,,,313432.4,signoff-top.rst,whole run on the 10.8 um grid; stopped after run 4a
 signoff-top-4b,icache,partial sign-off run,,,,,,313432.4,signoff-top.rst,power and IR only; M8 0.6 um every 5.4 um; VDD drop 2.59%
 route-top-7,icache,routed,15.3,0,29.2,,0,313432.4,route-top.rst,M8 0.6 um every 2.7 um; ctrl_clk chain pins west; figures on OpenROAD's extraction
+signoff-top-5,icache,partial sign-off run,,,,,,313432.4,signoff-top.rst,route-top-7; power and IR passed (VDD 1.54% and VSS 2.21%); timing and layout checks in icache_check3

@@ -153,6 +153,13 @@ M8 straps of each rail        VDD drop     run       commit
 0.6 um every 2.7 um           1.54%        5         7d3d62a
 ============================= ============ ========= ===========
 
+Run 5 read 2.21% on VSS, also under the 2.5% limit, and passed the IR check:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2316 s
+         note: static, with ideal supplies: VDD at the 513 points of power.sources; VSS at the 432 points of power.sources
+
 Run 4, a whole run on the 10.8 um grid, was stopped once run 4a showed that
 its IR drop would fail. The 2.7 um grid was kept. M8 carries no signals at the
 top, so its share of M8 (44%) costs no routing.

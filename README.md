@@ -39,7 +39,7 @@ the files that made them.
 | Cells, top | about 12,000 (limit 24,000) | 5,202 synthesized, 21,786 routed | `runs/synth-first.rst`, route-top-6 |
 | SLVT share | at most 35% a level | 5.4% bank, 6.3% top (routed) | `make vt-mix` on route-bank-7, route-top-6 |
 | Excluded cells | none in a routed database | none at either level | `make vt-mix` on route-bank-7, route-top-6 |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top VDD 1.54% (current grid) | signoff-bank-5; signoff-top-5 (partial), commit 7d3d62a |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.21% VSS (current grid) | signoff-bank-5; signoff-top-5 (partial), commit 7d3d62a |
 | Layers | bank M1-M5, top M1-M7, M8-M9 power | held by the floorplan check | `scripts/check_floorplan.py` |
 
 ## Using it
@@ -110,7 +110,7 @@ cells, floorplan and scan chains).
 Open:
 
 - the top's whole sign-off run on the current grid (M8 straps every 2.7 um,
-  commit 7d3d62a), with `--record`. Its IR drop (1.54% VDD), timing and
+  commit 7d3d62a), with `--record`. Its IR drop (1.54% VDD, 2.21% VSS), timing and
   layout checks passed in partial runs (signoff-top-5); the record check
   will compare with the figures of signoff-top-3 until then;
 - `make signoff` end to end in one go;
