@@ -25,14 +25,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacks from M5 to M8 pass M6 and M7, whose cuts the kit's V6 rule wants further apart
-# than pdngen puts them, and so do the M8 to M9 cuts
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# than pdngen puts them, and so do the M8 to M9 cuts. Under a 0.6 um strap pdngen gives V7
+# eight rows and V6 seven, which leaves the outer V7 cuts without M7 around them
+# (V7.M7.EN.1), so every array of the stack keeps to seven rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
 # Each bank's M5 straps are its supply pins, which the top's M8 straps reach by the same stacks
 define_pdn_grid -name banks -macro -voltage_domains CORE -cells icache_bank -halo {2 2 2 2}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 
 pdngen
 check_power_grid -net VDD
