@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 # Timing is repaired on the parasitics of the routed database as sign-off extracts them
 # (flow/extract.tcl), the moved and new cells are legalized, and the nets that they touch
 # lose their wires and are routed again. The router's own extraction read the long wires of
-# the spine up to 33 ps faster than sign-off's. Setup keeps 10 ps and hold the level's margin,
-# since sign-off times one corner a session and this session holds both.
+# the spine up to 33 ps faster than sign-off's. Setup keeps 20 ps and hold the level's margin,
+# since sign-off times one corner a session and this session holds both: the port budgets'
+# reference register is chosen over both corners here, and sign-off read the top's input
+# ports 10 ps worse than this session did (itlb_ptag[5], +4.9 ps against +15.3 ps).
 foreach corner {ss ff} {
     read_spef -corner $corner [file join $results_dir 5_2_route.spef]
 }
@@ -29,7 +31,7 @@ set before [cell_states]
 # REPAIR
 set hold_margin [dict get {icache_bank 10 icache 15} $level]
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 detailed_placement
 check_placement
