@@ -157,7 +157,11 @@ Top                        setup SS     hold FF      cells    IR VDD
 ========================== ============ ============ ======== =======
 route-top-6                +11.2 ps     +24.8 ps     21,786   4.83%
 route-top-7                +15.3 ps     +29.2 ps     20,948   1.54%
+route-top-8                +18.6 ps     +30.0 ps     21,088   not run
 ========================== ============ ============ ======== =======
+
+route-top-8 keeps the stacks to seven rows of cuts (V7.M7.EN.1, see the top's
+sign-off record) and its ECO keeps 20 ps of setup instead of 10.
 
 Slack is the router's timer on OpenROAD's extraction after the ECO, which
 read within 1.5 ps of sign-off on route-top-6. The IR drop is sign-off's.

@@ -164,15 +164,35 @@ Run 4, a whole run on the 10.8 um grid, was stopped once run 4a showed that
 its IR drop would fail. The 2.7 um grid was kept. M8 carries no signals at the
 top, so its share of M8 (44%) costs no routing.
 
-Run 5 is the partial evidence for the current top: IR drop from the clean
-checkout's build (byte for byte the same GDS as the build area), and
-``--only timing,drc,routing,lvs,grid,macros,placement,levels`` in
-``build/signoff/icache_check3``.
+Run 5 was partial, on route-top-7 (commit 7d3d62a): IR drop from the clean
+checkout's build (byte for byte the same GDS as the build area),
+``--only timing,drc,routing,lvs,grid,macros,placement,levels`` into
+``build/signoff/icache_check3``, and ``--only
+equiv,rtl,structure,size,crossings,gatesim`` into ``icache_check4``.
+
+- Passed: IR drop (VDD 1.54%, VSS 2.21%), power, slack in both modes at every
+  corner (setup +4.9 ps at SS, hold +30.2 ps at FF), electrical, corners,
+  parasitics, placement, LVS, grid, macros, equivalence, the RTL comparison,
+  structure, size, crossings and gate simulation.
+- The DRC deck marked ``V7.M7.EN.1`` 355 times in the first 382 of its 640
+  windows: under the 0.6 um M8 straps pdngen gave the V7 arrays eight rows and
+  the V6 arrays seven, so the outer V7 cuts had no M7 around them. The stacks
+  now keep to seven rows (commit 70068a0). The deck, the routing check and
+  the levels check had not finished when work stopped.
+- Setup at SS was +4.9 ps on an input port path (``itlb_ptag[5]`` to
+  ``u_fetch.itlb_ptag_q[5]``), which the ECO session read at +15.3 ps: with
+  both corners loaded there, the port budgets' reference register is chosen
+  over both. The ECO now keeps 20 ps of setup (commit 7dac765).
+
+The current top, route-top-8 (commit 7dac765), has had neither change checked
+by the sign-off command. On OpenROAD's extraction, timed by the router after
+its ECO, it reads setup +18.6 ps and hold +30.0 ps. A partial IR run on the
+seven-row stacks was still running when work stopped.
 
 Open
 ----
 
-- A whole run on the current top (run 5's layout), with ``--record``. The
+- A whole run on the current top (route-top-8), with ``--record``. The
   hold and setup misses of run 2 were cured by the timing ECO (run 3), M6.W.2
   by the stacks under narrower straps (run 3), and the levels check passed
   against the bank's run 5.

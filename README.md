@@ -12,10 +12,10 @@ fill unit with its race table, and AXI4-Lite control registers.
 
 **The design is not signed off.** The bank passes its whole sign-off run
 (SIGNOFF PASS, signoff-bank-5). The top's last whole run (signoff-top-3)
-passed every check but the static IR drop; its power grid has since been
-changed, and the changed top has passed the IR check and the timing, layout
-and DRC checks in partial runs only. Its next whole run is the open step,
-listed under Status.
+passed every check but the static IR drop. Its power grid was then changed;
+on that grid a partial run (signoff-top-5) passed the IR drop, timing and
+most layout checks and found one DRC rule broken, and the current top
+(route-top-8) carries the fixes for both findings without a sign-off run yet.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ the files that made them.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF | signoff-bank-5 (whole, PASS), commit b1cc785 |
-| Core clock, top | 1.176 ns, every mode and corner | setup +14.1 ps SS, hold +24.8 ps FF | signoff-top-3 (whole), commit db916be; current grid: signoff-top-5 (partial), commit 7d3d62a |
+| Core clock, top | 1.176 ns, every mode and corner | setup +14.1 ps SS, hold +24.8 ps FF | signoff-top-3 (whole), commit db916be; signoff-top-5 (partial, setup +4.9 ps, hold +30.2 ps), commit 7d3d62a |
 | Flat timing, top with banks | met at SS and FF, both modes | setup +15.9 ps SS, hold +12.2 ps FF | `make flat-timing` on signoff-top-3 and signoff-bank-5, commit e53a674 |
 | Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
 | Snoops per cycle | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
@@ -39,7 +39,7 @@ the files that made them.
 | Cells, top | about 12,000 (limit 24,000) | 5,202 synthesized, 21,786 routed | `runs/synth-first.rst`, route-top-6 |
 | SLVT share | at most 35% a level | 5.4% bank, 6.3% top (routed) | `make vt-mix` on route-bank-7, route-top-6 |
 | Excluded cells | none in a routed database | none at either level | `make vt-mix` on route-bank-7, route-top-6 |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.21% VSS (current grid) | signoff-bank-5; signoff-top-5 (partial), commit 7d3d62a |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.21% VSS (current grid) | signoff-bank-5; signoff-top-5 (partial), commit 7d3d62a; not run on route-top-8 |
 | Layers | bank M1-M5, top M1-M7, M8-M9 power | held by the floorplan check | `scripts/check_floorplan.py` |
 
 ## Using it
@@ -102,20 +102,26 @@ test, named in its commit.
 Closed: specification and design review, protocol models, RTL of both
 levels, testbench (100% line and branch coverage, mutant bars met at both
 levels), restricted cell list, constraints of both modes, synthesis,
-floorplans, scan, placement, clock trees, routing and the timing ECO of both
-levels, the bank's whole sign-off run (PASS), flat timing of the top with its
+floorplans, scan, placement, clock trees and routing of both levels, the top's
+timing ECO, the bank's whole sign-off run (PASS), flat timing of the top with its
 banks, and the own checks (scan shift, reset from X, Vt mix and excluded
 cells, floorplan and scan chains).
 
 Open:
 
-- the top's whole sign-off run on the current grid (M8 straps every 2.7 um,
-  commit 7d3d62a), with `--record`. Its IR drop (1.54% VDD, 2.21% VSS), timing and
-  layout checks passed in partial runs (signoff-top-5); the record check
-  will compare with the figures of signoff-top-3 until then;
+- the top's whole sign-off run on route-top-8 (commit 7dac765), with
+  `--record`. On the previous grid (route-top-7, signoff-top-5) the IR drop
+  (1.54% VDD, 2.21% VSS), slack, LVS and the netlist checks passed, and the
+  DRC deck marked V7.M7.EN.1 at the M5-to-M8 stacks; route-top-8 keeps those
+  stacks to seven rows and its ECO keeps 20 ps of setup, and neither change
+  has been checked by the sign-off command. The record check will compare
+  with the figures of signoff-top-3 until a run with `--record`;
+- the bank's whole run on the current testbench (signoff-bank-6) was still
+  running when work stopped; signoff-bank-5 ran on the testbench before the
+  `victims` run was added;
 - `make signoff` end to end in one go;
 - six mutants that survive and change no port by the reasoning in
   `runs/mutants.rst`, not proved by a tool.
 
 `signoff/pending` is empty: no check is known to fail on the current
-layouts.
+layouts, though the top's have not all been run on them.
