@@ -47,3 +47,5 @@ signoff-top-4b,icache,partial sign-off run,,,,,,313432.4,signoff-top.rst,power a
 route-top-7,icache,routed,15.3,0,29.2,,0,313432.4,route-top.rst,M8 0.6 um every 2.7 um; ctrl_clk chain pins west; figures on OpenROAD's extraction
 signoff-top-5,icache,partial sign-off run,,,,,,313432.4,signoff-top.rst,route-top-7; power and IR passed (VDD 1.54% and VSS 2.21%); timing and layout checks in icache_check3
 route-top-8,icache,routed,18.6,0,30.0,,0,313432.4,route-top.rst,stacks of seven rows; ECO setup margin 20 ps; figures on OpenROAD's extraction
+signoff-bank-5,icache_bank,signed off,16.7,0,7.9,306,0,27750.1,signoff-bank.rst,whole run; SIGNOFF PASS
+signoff-bank-6,icache_bank,signed off,16.7,0,7.9,306,0,27750.1,signoff-bank.rst,whole run on the testbench with the victims run; SIGNOFF PASS

@@ -20,6 +20,7 @@ Run                                 setup SS  hold SS   setup FF  hold FF   rout
 3: slew repair on global routes     +61.9 ps  +19.9 ps  +141.9 ps +8.3 ps   0          0.705%
 4: tags under strap pairs           +16.7 ps  +18.9 ps  +161.0 ps +7.9 ps   0          0.32%
 5: run 4 again, record row gone     +16.7 ps  +18.9 ps  +161.0 ps +7.9 ps   0          0.32%
+6: run 5 with the victims run       +16.7 ps  +18.9 ps  +161.0 ps +7.9 ps   0          0.32%
 =================================== ========= ========= ========= ========= ========== ========
 
 Runs 4 and 5 are whole runs on the bank of the routing record's section on
@@ -35,7 +36,18 @@ held a row for it:
          fail pending/*: nothing fails under the pending row icache_bank:record: remove the row
    SIGNOFF FAIL icache_bank (not signed off): 27 passed; failed: record
 
-The row was removed and the same bank run again (run 5).
+The row was removed and the same bank run again (run 5): SIGNOFF PASS, 28
+checks. Run 6 repeated it on the testbench with the ``victims`` run and the
+reset during a tag commit (commit 7d3d62a), on four cores in 56 minutes
+beside partial runs of the top, and passed again, the mutant check with four
+survivors (28, 90, 102 and 104, the pseudo-LRU reset values; see the mutant
+record):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3236 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS icache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Run 3 was a partial run (``--only`` placement, routing, electrical, slack,
 clocks, corners, parasitics, LVS, DRC, power and IR, into

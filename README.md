@@ -11,11 +11,12 @@ fill unit with its race table, and AXI4-Lite control registers.
 ![routed top](runs/route-top.png)
 
 **The design is not signed off.** The bank passes its whole sign-off run
-(SIGNOFF PASS, signoff-bank-5). The top's last whole run (signoff-top-3)
-passed every check but the static IR drop. Its power grid was then changed;
-on that grid a partial run (signoff-top-5) passed the IR drop, timing and
-most layout checks and found one DRC rule broken, and the current top
-(route-top-8) carries the fixes for both findings without a sign-off run yet.
+(SIGNOFF PASS, signoff-bank-6 on the current testbench). The top's last whole
+run (signoff-top-3) passed every check but the static IR drop. Its power grid
+was then changed; on that grid a partial run (signoff-top-5) passed the IR
+drop, timing and most layout checks and found one DRC rule broken, and the
+current top (route-top-8) carries the fixes for both findings without a sign-
+off run yet.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ the files that made them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF | signoff-bank-5 (whole, PASS), commit b1cc785 |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF | signoff-bank-6 (whole, PASS), commit 7d3d62a |
 | Core clock, top | 1.176 ns, every mode and corner | setup +14.1 ps SS, hold +24.8 ps FF | signoff-top-3 (whole), commit db916be; signoff-top-5 (partial, setup +4.9 ps, hold +30.2 ps), commit 7d3d62a |
 | Flat timing, top with banks | met at SS and FF, both modes | setup +15.9 ps SS, hold +12.2 ps FF | `make flat-timing` on signoff-top-3 and signoff-bank-5, commit e53a674 |
 | Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
@@ -39,7 +40,7 @@ the files that made them.
 | Cells, top | about 12,000 (limit 24,000) | 5,202 synthesized, 21,786 routed | `runs/synth-first.rst`, route-top-6 |
 | SLVT share | at most 35% a level | 5.4% bank, 6.3% top (routed) | `make vt-mix` on route-bank-7, route-top-6 |
 | Excluded cells | none in a routed database | none at either level | `make vt-mix` on route-bank-7, route-top-6 |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.21% VSS (current grid) | signoff-bank-5; signoff-top-5 (partial), commit 7d3d62a; not run on route-top-8 |
+| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.21% VSS (route-top-7) | signoff-bank-6; signoff-top-5 (partial), commit 7d3d62a; not run on route-top-8 |
 | Layers | bank M1-M5, top M1-M7, M8-M9 power | held by the floorplan check | `scripts/check_floorplan.py` |
 
 ## Using it
@@ -116,9 +117,6 @@ Open:
   stacks to seven rows and its ECO keeps 20 ps of setup, and neither change
   has been checked by the sign-off command. The record check will compare
   with the figures of signoff-top-3 until a run with `--record`;
-- the bank's whole run on the current testbench (signoff-bank-6) was still
-  running when work stopped; signoff-bank-5 ran on the testbench before the
-  `victims` run was added;
 - `make signoff` end to end in one go;
 - six mutants that survive and change no port by the reasoning in
   `runs/mutants.rst`, not proved by a tool.
