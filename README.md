@@ -15,8 +15,8 @@ fill unit with its race table, and AXI4-Lite control registers.
 run (signoff-top-3) passed every check but the static IR drop. Its power grid
 was then changed; on that grid a partial run (signoff-top-5) passed the IR
 drop, timing and most layout checks and found one DRC rule broken, and the
-current top (route-top-8) carries the fixes for both findings without a sign-
-off run yet.
+current top (route-top-8) carries the fixes for both findings without a
+sign-off run yet.
 
 ## Targets and results
 
