@@ -172,13 +172,13 @@ equiv,rtl,structure,size,crossings,gatesim`` into ``icache_check4``.
 
 - Passed: IR drop (VDD 1.54%, VSS 2.21%), power, slack in both modes at every
   corner (setup +4.9 ps at SS, hold +30.2 ps at FF), electrical, corners,
-  parasitics, placement, LVS, grid, macros, equivalence, the RTL comparison,
+  parasitics, placement, LVS, grid, macros, routing, equivalence, the RTL comparison,
   structure, size, crossings and gate simulation.
 - The DRC deck marked ``V7.M7.EN.1`` 355 times in the first 382 of its 640
   windows: under the 0.6 um M8 straps pdngen gave the V7 arrays eight rows and
   the V6 arrays seven, so the outer V7 cuts had no M7 around them. The stacks
-  now keep to seven rows (commit 70068a0). The deck, the routing check and
-  the levels check had not finished when work stopped.
+  now keep to seven rows (commit 70068a0). The routing check passed; the deck
+  and the levels check had not finished when work stopped.
 - Setup at SS was +4.9 ps on an input port path (``itlb_ptag[5]`` to
   ``u_fetch.itlb_ptag_q[5]``), which the ECO session read at +15.3 ps: with
   both corners loaded there, the port budgets' reference register is chosen
