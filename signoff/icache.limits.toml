@@ -100,3 +100,7 @@ max = 6
 [[goal]]
 figure = "bench_max_snoop_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 313433

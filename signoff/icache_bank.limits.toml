@@ -26,3 +26,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram7_64x28 = 0.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 27751
