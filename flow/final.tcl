@@ -2,35 +2,5 @@ source [file join [file dirname [info script]] common.tcl]
 read_checkpoint 6_1_fill
 
 # FINAL DATABASE
-# Written ahead of extraction, which drops the router's patches
 write_checkpoint 6_final
 write_verilog [file join $results_dir 6_final.v]
-
-# EXTRACTION
-# One SPEF a corner for the views, all from the kit's single set of rules
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-foreach corner {ss tt ff} {
-    write_spef [file join $results_dir ${level}_$corner.spef]
-}
-# Each loaded corner reads the extraction for itself, so that the fast corner's figures
-# are timed on it too
-foreach corner {ss ff} {
-    read_spef -corner $corner [file join $results_dir ${level}_$corner.spef]
-}
-
-# TIMING AT SS AND FF
-foreach corner {ss ff} {
-    report_checks -corner $corner -path_delay max -group_path_count 10 \
-        -fields {slew cap fanout input_pins} -digits 1 \
-        > [file join $reports_dir 6_final_timing_$corner.rpt]
-    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 \
-        > [file join $reports_dir 6_final_hold_$corner.rpt]
-}
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > [file join $reports_dir 6_final_electrical.rpt]
-report_clock_skew > [file join $reports_dir 6_final_clock.rpt]
-report_clock_latency >> [file join $reports_dir 6_final_clock.rpt]
-
-write_summary 6_final

@@ -28,7 +28,8 @@ $(STAMP_DIR)/%.md5: % FORCE
 FORCE:
 
 # STAGES
-# Arguments: level, stage script, checkpoint written, and the tool if not the router. From the
+# Arguments: level, stage script, checkpoint written, the tool if not the router, and the
+# checkpoint that an extraction reads. From the
 # clock tree on, stages also read the fast corner's libraries. The top's routed database goes
 # through a timing ECO (5_3_eco) on parasitics extracted by OpenROAD before fill; the bank's,
 # which met timing at sign-off without one, goes to fill as routed.
@@ -43,7 +44,7 @@ define pnr_stage
 	  MACRO_LIB_FILES="$($(1)_MACRO_LIBS)" DONT_USE_FILE=$(CELL_LIST) \
 	  FAST_LIB_FILES="$(if $(call clocked_stage,$(3)),$(PNR_FAST_LIBS))" \
 	  FAST_MACRO_LIB_FILES="$(if $(call clocked_stage,$(3)),$($(1)_FAST_MACRO_LIBS))" \
-	  CTS_ARGS="$(CTS_ARGS)" ROUTED_CHECKPOINT=$($(1)_ROUTED) \
+	  CTS_ARGS="$(CTS_ARGS)" ROUTED_CHECKPOINT=$($(1)_ROUTED) CHECKPOINT=$(5) \
 	  SDC_FILE=$($(1)_SDC) NETLIST=$($(1)_NETLIST) \
 	  $(if $(4),$(4),$(PNR)) $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
@@ -108,7 +109,7 @@ $(2)/5_2_route.odb: $(call stamp,$(call stage_inputs,$(1)) flow/detail_route.tcl
 	$$(call pnr_stage,$(1),flow/detail_route.tcl,5_2_route)
 
 $(2)/5_2_route.spef: $(call stamp,$(FLOW_COMMON) flow/extract.tcl $(2)/5_2_route.odb $($(1)_MACRO_LEFS))
-	$$(call pnr_stage,$(1),flow/extract.tcl,5_2_route_extract,$(EXTRACT))
+	$$(call pnr_stage,$(1),flow/extract.tcl,5_2_route_extract,$(EXTRACT),5_2_route)
 
 $(2)/5_3_eco.odb: $(call stamp,$(call stage_inputs,$(1)) flow/eco.tcl $(2)/5_2_route.odb $(2)/5_2_route.spef)
 	$$(call pnr_stage,$(1),flow/eco.tcl,5_3_eco)
@@ -120,6 +121,12 @@ $(2)/6_final.odb: $(call stamp,$(call stage_inputs,$(1)) flow/final.tcl $(2)/6_1
 	$$(call pnr_stage,$(1),flow/final.tcl,6_final)
 
 $(2)/6_final.def $(2)/6_final.v: $(2)/6_final.odb ;
+
+$(2)/6_final.spef: $(call stamp,$(FLOW_COMMON) flow/extract.tcl $(2)/6_final.odb $($(1)_MACRO_LEFS))
+	$$(call pnr_stage,$(1),flow/extract.tcl,6_final_extract,$(EXTRACT),6_final)
+
+$(2)/reports/6_final_timing_ss.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/final_report.tcl $(2)/6_final.odb $(2)/6_final.spef)
+	$$(call pnr_stage,$(1),flow/final_report.tcl,6_final_report)
 
 $(2)/6_final.gds: $(call stamp,flow/gds.py $(2)/6_final.odb $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS))
 	@echo "$(1): GDS"
@@ -152,22 +159,25 @@ $(eval $(call level_stages,icache,$(TOP_DIR)))
 
 # BANK VIEWS FOR THE TOP
 # Abstract, Liberty, netlist and SPEF of the routed bank. The Liberty comes from OpenROAD, which
-# reads the routed DEF and the router's SPEF (see tools/README.rst), one corner a session: with
+# reads the routed DEF and its own extraction (see tools/README.rst), one corner a session: with
 # several corners loaded, every view would take the slow corner's clock-to-output.
 MODEL_CORNERS := ss tt ff
 BANK_MODELS := $(foreach corner,$(MODEL_CORNERS),$(BANK_DIR)/icache_bank_$(corner).lib)
 model_libs = $(call asap7_libs,LVT RVT SLVT,$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)))
 
-# The final stage writes one SPEF a corner. ASAP7 has a single set of extraction rules, so the
-# three hold the same extraction under the corner names that the views use.
+# Every view reads OpenROAD's extraction of the final DEF, made as sign-off extracts (see
+# tools/README.rst). ASAP7 has a single set of extraction rules, so the three corners' files
+# are copies of one extraction under the corner names that the views use.
 level_spefs = $(foreach corner,$(MODEL_CORNERS),$(FLOW_DIR)/$(1)/$(1)_$(corner).spef)
-$(call level_spefs,icache_bank): $(BANK_DIR)/6_final.odb ;
-$(call level_spefs,icache): $(TOP_DIR)/6_final.odb ;
+$(call level_spefs,icache_bank): $(BANK_DIR)/icache_bank_%.spef: $(BANK_DIR)/6_final.spef
+	cp $< $@
+$(call level_spefs,icache): $(TOP_DIR)/icache_%.spef: $(TOP_DIR)/6_final.spef
+	cp $< $@
 
 $(BANK_LEF): $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/abstract.tcl $(BANK_DIR)/6_final.odb)
 	$(call pnr_stage,icache_bank,flow/icache_bank/abstract.tcl,abstract)
 
-$(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/timing_model.tcl $(BANK_DIR)/6_final.odb)
+$(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,icache_bank) flow/icache_bank/timing_model.tcl $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef) $(BANK_DIR)/icache_bank_%.spef
 	@echo "icache_bank: timing model $*"
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=icache_bank RESULTS_DIR=$(BANK_DIR) \
 	  TECH_LEF=$(PNR_TECH_LEF) SC_LEF_FILES="$(PNR_SC_LEFS)" MACRO_LEF_FILES="$(MACRO_LEFS)" \
@@ -183,14 +193,14 @@ $(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,
 floorplan-bank: $(BANK_DIR)/2_4_pdn.odb
 place-bank: $(BANK_DIR)/3_place.odb $(BANK_DIR)/reports/3_place_timing.rpt $(BANK_DIR)/reports/3_place.png
 cts-bank: $(BANK_DIR)/4_cts.odb
-route-bank: $(BANK_DIR)/6_final.odb $(BANK_DIR)/reports/6_final.png
+route-bank: $(BANK_DIR)/6_final.odb $(BANK_DIR)/reports/6_final_timing_ss.rpt $(BANK_DIR)/reports/6_final.png
 gds-bank: $(BANK_GDS)
 views-bank bank-views: $(BANK_LEF) $(BANK_MODELS) $(BANK_DIR)/6_final.v $(call level_spefs,icache_bank)
 
 floorplan-top: $(TOP_DIR)/2_4_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt $(TOP_DIR)/reports/3_place.png
 cts-top: $(TOP_DIR)/4_cts.odb
-route-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final.png
+route-top: $(TOP_DIR)/6_final.odb $(TOP_DIR)/reports/6_final_timing_ss.rpt $(TOP_DIR)/reports/6_final.png
 gds-top: $(TOP_DIR)/6_final.gds
 views-top: $(TOP_DIR)/6_final.v $(call level_spefs,icache)
 
