@@ -70,6 +70,22 @@ proc count_def {path} {
     return $counts
 }
 
+# CSV FILES
+# With VT_MIX_CSV_DIR set, each database read also gets a one-line CSV there
+set csv_dir ""
+if {[info exists ::env(VT_MIX_CSV_DIR)] && $::env(VT_MIX_CSV_DIR) ne ""} {
+    set csv_dir $::env(VT_MIX_CSV_DIR)
+    file mkdir $csv_dir
+}
+
+proc write_csv {folder design def fields} {
+    set path [file join $folder ${design}_[file rootname [file tail $def]].csv]
+    set channel [open $path w]
+    puts $channel "level,database,cells,lvt,rvt,slvt,slvt_pct,physical,macros,excluded"
+    puts $channel [join [concat $design [file tail $def] $fields] ,]
+    close $channel
+}
+
 # TABLE
 puts [format "%-12s %-24s %7s %7s %7s %7s %7s %8s %7s %8s" level database cells LVT RVT SLVT \
           "SLVT %" physical macros excluded]
@@ -92,6 +108,11 @@ foreach def $defs {
               [file tail $def] $logic [dict get $counts L] [dict get $counts R] \
               [dict get $counts SL] $share [dict get $counts physical] [dict get $counts macros] \
               [llength $excluded_found]]
+    if {$csv_dir ne ""} {
+        write_csv $csv_dir [dict get $counts design] $def [list $logic [dict get $counts L] \
+            [dict get $counts R] [dict get $counts SL] [format %.1f $share] \
+            [dict get $counts physical] [dict get $counts macros] [llength $excluded_found]]
+    }
     if {$logic == 0} {
         puts "  no standard cell found"
         incr failed
