@@ -172,6 +172,7 @@ class Netlist:
 class Checks:
     def __init__(self):
         self.failures = 0
+        self.figures = []
 
     def report(self, ok, what, detail=""):
         print("%-4s %s%s" % ("ok" if ok else "FAIL", what, (": " + detail) if detail else ""))
@@ -203,6 +204,7 @@ def check_utilization(checks, level, design, sizes):
     if target:
         detail += ", target %.0f%% once routed" % target
     checks.report(True, "utilization", detail)
+    checks.figures += [("utilization_pct", "%.2f" % utilization), ("die_area_um2", "%.1f" % die)]
 
 
 def check_keepouts(checks, design, sizes, macros):
@@ -249,6 +251,7 @@ def check_macros(checks, level, design, macros):
                      min((g for g in vertical if g >= 0), default=0.0))
         checks.report(widest <= TOP_CHANNEL_MAX, "bank channels at most %.0f um" % TOP_CHANNEL_MAX,
                       "widest %.3f um" % widest)
+        checks.figures.append(("widest_bank_channel_um", "%.3f" % widest))
         return
 
     # An SRAM's pins are on its west edge in R0 and on its east edge in MY, and must face a
@@ -288,6 +291,7 @@ def check_macros(checks, level, design, macros):
     ok = len(channels) == 1 and BANK_CHANNEL[0] <= min(channels) <= BANK_CHANNEL[1]
     checks.report(ok, "data channels %.0f to %.0f um" % BANK_CHANNEL,
                   ", ".join("%.3f um" % c for c in sorted(channels)))
+    checks.figures += [("data_channel_um", "%.3f" % c) for c in sorted(channels)]
 
 
 def check_pins(checks, level, design):
@@ -398,6 +402,7 @@ def main():
         description="Holds a placed level and the layout scripts to the floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(TOP_SIGNAL_LAYER))
     parser.add_argument("--def", dest="def_file", help="DEF to check, else FOLDER/3_place.def")
+    parser.add_argument("--csv", help="also write utilization and channel widths to this CSV")
     parser.add_argument("folder", help="the level's layout folder, such as build/flow/icache_bank")
     args = parser.parse_args()
 
@@ -426,6 +431,11 @@ def main():
     check_scan(checks, args.level, design)
     check_layers(checks, args.level, design, root)
     print("%s: %d failed" % (args.level, checks.failures))
+    if args.csv:
+        with open(args.csv, "w") as table:
+            table.write("level,database,figure,value\n")
+            for name, value in checks.figures:
+                table.write("%s,%s,%s,%s\n" % (args.level, os.path.basename(def_file), name, value))
     return 1 if checks.failures else 0
 
 
