@@ -100,6 +100,137 @@ had failed at setup by 10.9 ps:
 Before the loadless drivers were told apart from the rest, it also failed on
 the 42 drivers above, each listed by name.
 
+Layout figures
+--------------
+
+``make layout-figures`` writes small CSV files under
+``build/checks/figures`` with clock, IR, hold, Vt and floorplan figures that
+the sign-off report does not give. The runs below read copies of two
+sign-off folders and of the flow's folders:
+
+- the bank's whole sign-off run (SIGNOFF PASS), whose input was the bank's
+  ``6_final.def`` in the flow copy, byte for byte,
+- an aborted top run that had exported its netlist and extracted its SPEF,
+  with no ``report.json`` and no ``ir/``,
+- the flow's routed databases (bank ``5_2_route``, top ``5_3_eco``).
+
+The folders are make variables (``BANK_SIGNOFF``, ``TOP_SIGNOFF``,
+``BANK_FLOW``, ``TOP_FLOW``), so a later run can be named on the command line.
+The clock sessions took under four minutes with ``-j 4``, and everything
+else took under two.
+
+Clock trees
+~~~~~~~~~~~
+
+We report the late rising arrival at each sink's clock pin. The clocks are
+propagated, and the SDC's 5% derates are taken off, so the figures are plain
+cell and wire delays. The bank alone uses its own SDC, and the top uses the
+bank's Liberty view for the bank pins. The flat view links both netlists with
+the bank's SPEF read for each instance, as flat timing does. Register groups
+hold edge-triggered cells only, so the SRAMs and the bank pins go in groups
+of their own. Functional mode, in ps:
+
+=========== ================== ====== =========== =========== ======== ========
+View        Sinks              Count  SS min/max  FF min/max  SS skew  FF skew
+=========== ================== ====== =========== =========== ======== ========
+bank        registers          1,513  247 / 281   124 / 160   33.2     36.2
+bank        SRAM clk pins      16     217 / 260   118 / 160   42.3     42.3
+top         own registers      1,493  757 / 814   448 / 492   57.2     43.9
+top         bank clk pins      8      484 / 541   289 / 345   57.5     55.5
+top         ``ctrl_clk`` regs  57     824 / 826   414 / 415   1.3      1.4
+flat        bank registers     12,104 731 / 819   411 / 503   88.0     91.7
+flat        bank SRAM pins     128    701 / 798   405 / 503   97.0     97.7
+flat        every sink         13,725 701 / 819   405 / 503   118.1    97.7
+=========== ================== ====== =========== =========== ======== ========
+
+The mean arrivals at SS are 265 ps (bank registers), 794 ps (top
+registers), 504 ps (bank pins) and 767 ps (bank registers, flat). From the
+``clk`` port, the top's tree passes at most 15 cells (179 in all) before a
+register or bank pin, and the bank's tree passes 6 (128 in all).
+
+Shift mode gives the same figures for the SRAMs, the bank pins and
+``ctrl_clk``. It fails for the registers. With ``scan_en`` held at 1, no
+rising edge reaches 804 of the bank's registers (``fill_data_q`` and others
+behind ``u_fill_gate``) or 592 of the top's registers behind clock gates.
+OpenSTA propagates only the falling edge through the ICG there. On the
+clocked remainder, skew is 17.0 ps (bank, SS) and 57.2 ps (top, SS). A
+minimum-delay check to ``fill_data_q[0]/D`` in that mode finds no path. So
+those registers are not timed in shift mode by this reading of the netlist.
+The constraints and the flow were left as they are, and the clock target
+fails until this is understood.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so each rail's sum must stay within 3% of
+the 0.7 V supply that the IR analysis uses. The worst node is taken from
+``ir/<rail>.voltage.csv``. It must agree with the solver's log and, where
+the run got that far, with ``report.json``.
+
+=========== ====== ========= ========= ===================================
+Level       Rail   Drop mV   Drop %    Worst node
+=========== ====== ========= ========= ===================================
+icache_bank VDD    2.194     0.313     ``g_way[0].u_snoop_tag.u_macro``
+icache_bank VSS    2.266     0.324     ``clkbuf_sram_13``
+icache      both   missing   missing   no ``ir/`` in the aborted run
+=========== ====== ========= ========= ===================================
+
+The target fails on the top's missing figures, and the sums (0.313% and
+0.324%) are marked partial.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold repair names each buffer it inserts ``hold<N>`` and marks it
+``SOURCE TIMING`` in the DEF. The count must equal the sum of the
+``Inserted N hold buffers`` lines in the stage logs up to that database.
+Cells and area are those of the standard cells without fill, taps or
+decaps.
+
+=========== ============== ======== ======== ======= ========== ==========
+Level       Database       Cells    Hold     Share   Hold area  Area share
+=========== ============== ======== ======== ======= ========== ==========
+icache_bank 5_2_route.def  15,152   2,093    13.8%   182.1 um2  9.8%
+icache      5_3_eco.def    20,948   5,090    24.3%   403.2 um2  13.1%
+=========== ============== ======== ======== ======= ========== ==========
+
+Both counts equal the logs. The bank's come from the clock tree and global
+route stages (1,180 and 913), and the top's from those stages and the ECO
+(4,317, 736 and 37).
+
+Vt mix and floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+``vt-mix`` writes one CSV for each database it reads when
+``VT_MIX_CSV_DIR`` is set, and ``layout-figures`` sets it. It passed on the
+four databases (SLVT 5.4% in the bank's final DEF and 7.1% in the top's).
+``check_floorplan.py --csv`` adds utilization, die area and channel widths.
+On the routed databases it passed, with 54.41% for the bank and 71.97% for
+the top, 26.000 um for the bank's data channel and 11.880 um for the top's
+bank channel figure.
+
+Seen to fail
+~~~~~~~~~~~~
+
+=============== ================================================ ==============================================
+Target          Input                                            Result
+=============== ================================================ ==============================================
+clock figures   ``BANK_SIGNOFF`` set to an empty folder          cannot read ``layout/final.v``, exit 1
+clock figures   shift mode on the current copies                 unclocked registers (above), exit 2
+IR figures      the aborted top run                              no ``ir/VDD.log``, exit 1
+IR figures      top copy with one VDD node at 0.68 V             VDD 3.171% over the 3.00% bar, exit 1
+IR figures      VSS node file cut mid-line                       unreadable line 189036, exit 1
+IR figures      VSS node file cut at a line end                  1.913 mV against 2.270 mV in the log, exit 1
+hold figures    bank DEF cut inside COMPONENTS                   ends inside its COMPONENTS, exit 1
+hold figures    bank DEF with ``hold4763`` renamed               2,092 against 2,093 logged, exit 1
+hold figures    missing top DEF                                  no such file, exit 1
+floorplan       missing bank DEF                                 ``FAIL missing``, exit 1
+=============== ================================================ ==============================================
+
+Not checked: the top's IR figures, which wait for a whole top run. Arrivals
+are taken from OpenSTA alone, without a second timer. A clock net without
+parasitics fails a session, but this was not tried on a doctored SPEF.
+
 Damaged inputs
 --------------
 

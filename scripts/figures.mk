@@ -18,7 +18,9 @@ layout-figures: clock-figures ir-figures hold-figures vt-mix-figures floorplan-f
 
 # CLOCK TREES
 # One OpenSTA session for each view, mode and corner: the bank alone, the top with the bank's
-# Liberty view, and the two linked flat. They run side by side under make -j.
+# Liberty view, and the two linked flat. They run side by side under make -j. A session that
+# wrote its CSV lets the summary run, which fails on any unclocked sink it finds there; one
+# that stopped before that fails at once.
 CLOCK_DIR := $(FIGURES_DIR)/clock
 CLOCK_STA ?= sta -no_init -exit
 CLOCK_BANKS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))
@@ -48,7 +50,7 @@ $(addprefix clock-figures-,$(CLOCK_RUNS)): clock-figures-%:
 	  CLOCK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(word 3,$(subst _, ,$*)).spef \
 	  CLOCK_OUT=$(CLOCK_DIR) $(CLOCK_STA) scripts/clock_figures.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
 	  && status=0 || status=$$?; grep '^clock_figures:' $(CLOCK_DIR)/$*.log || tail -n 3 $(CLOCK_DIR)/$*.log; \
-	  exit $$status
+	  test -f $(CLOCK_DIR)/$*.csv || exit $$status
 
 # STATIC IR PER RAIL
 # The drops of the two levels add, so their sum per rail is held to the specification's bar
