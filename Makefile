@@ -12,6 +12,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/figures.mk
 
 .PHONY: help ci lock design-check bench early floorplan-check signoff clean
 

@@ -218,7 +218,7 @@ signoff-top: route-top gds-top views-top
 # The whole hand-off: both levels to GDS and views, both sign-off runs, then the own checks
 # (scan shift, reset from X, Vt mix, floorplan and scan chains, flat timing of the top with its
 # banks). Each part runs even if an earlier one failed, and the target fails if any did.
-SIGNOFF_PARTS := signoff-bank signoff-top own-checks floorplan-check flat-timing
+SIGNOFF_PARTS := signoff-bank signoff-top own-checks floorplan-check flat-timing layout-figures
 
 signoff:
 	@failed=""; for part in $(SIGNOFF_PARTS); do \

@@ -6,9 +6,9 @@ import os
 import re
 import sys
 
-# Hold repair names each buffer it inserts hold<N>, and its log line gives the count per pass
+# Hold repair names each buffer it inserts hold<N>, and its log line gives the count per pass.
+# The line's wording is the router's, so the pattern comes from the make include of the tools.
 HOLD_NAME = re.compile(r"^hold\d+$")
-HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
@@ -61,7 +61,7 @@ def read_components(path):
 
 
 # The hold buffers that the logs of the flow's stages report, up to this database's stage
-def logged_hold_buffers(def_path):
+def logged_hold_buffers(def_path, pattern):
     folder = os.path.dirname(def_path)
     stage = os.path.basename(def_path).split(".")[0]
     logs = sorted(glob.glob(os.path.join(folder, "logs", "[0-9]_*.log")))
@@ -72,7 +72,7 @@ def logged_hold_buffers(def_path):
         if os.path.basename(log).split(".")[0] > stage:
             continue
         with open(log) as source:
-            total += sum(int(count) for count in HOLD_LOG.findall(source.read()))
+            total += sum(int(count) for count in pattern.findall(source.read()))
     return total
 
 
@@ -80,6 +80,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold buffers of each routed database.")
     parser.add_argument("--lef", required=True, help="standard-cell LEF files")
     parser.add_argument("--out", required=True, help="CSV to write")
+    parser.add_argument("--log-pattern", required=True,
+                        help="regular expression of the stage logs' line, with the count as its group")
     parser.add_argument("defs", nargs="+", help="routed DEF of each level")
     args = parser.parse_args()
 
@@ -102,7 +104,7 @@ def main():
             if wrong:
                 raise Missing("%d hold<N> cells are not buffers from timing repair, such as %s"
                               % (len(wrong), wrong[0]))
-            logged = logged_hold_buffers(path)
+            logged = logged_hold_buffers(path, re.compile(args.log_pattern))
             if logged != len(holds):
                 raise Missing("%d hold<N> buffers, but the stage logs report %d inserted"
                               % (len(holds), logged))
