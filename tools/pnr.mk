@@ -20,3 +20,6 @@ TIMING_MODEL := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
 # The router's extraction read the top's long spine wires up to 33 ps faster than sign-off's,
 # so OpenROAD extracts the routed top for its timing ECO, from the DEF
 EXTRACT := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
+
+# The router's log line for each hold repair, which the hold-buffer count checks against
+HOLD_LOG_PATTERN := Inserted ([0-9]+) hold buffers
