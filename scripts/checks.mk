@@ -73,7 +73,8 @@ vt-mix: $(CELL_LIST)
 # one session for each mode and corner (OpenSTA). The netlists and SPEF files are the ones
 # that the last sign-off run of each level exported and extracted, so a level must have had a
 # run with its layout and parasitics checks first. A miss, a slew or load over its limit, a net
-# without parasitics or a missing file fails it. The sessions run side by side under make -j.
+# without parasitics, an endpoint without a timing check or a missing file fails it. The
+# sessions run side by side under make -j.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_STA ?= sta -no_init -exit
 FLAT_BANKS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))

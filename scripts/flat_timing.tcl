@@ -68,6 +68,24 @@ if {[catch {
     read_sdc [readable [setting FLAT_SDC]]
     set_propagated_clock [all_clocks]
 
+    # While shifting, the SDC holds scan_en at 1, which OpenSTA carries to the ICG cells' SE
+    # pins and then passes no rising edge through them, so the registers behind the gates go
+    # untimed. The case is moved to the scan flops' SE pins, and the gates pass the clock.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set scan_enables {}
+        foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDF*"] {
+            lappend scan_enables [get_pins [get_full_name $cell]/SE]
+        }
+        set_case_analysis 1 $scan_enables
+    }
+
+    # Every endpoint must be checked against a clock edge. One without a check is a register
+    # or macro pin whose active edge never arrives, or a port without a budget.
+    with_output_to_variable unchecked {check_setup -verbose -unconstrained_endpoints}
+    set unchecked_endpoints [llength [regexp -all -inline -line {^\s+\S+$} $unchecked]]
+    puts $unchecked
+
     # The bank's SDC gives its SRAM macros, which have a typical view only, 10% either way.
     # The top's SDC can't name them, since the top's own layout has none.
     set srams [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
@@ -154,12 +172,13 @@ puts $summary "unannotated_drivers $unannotated"
 puts $summary "loadless_drivers $loadless"
 puts $summary "slew_misses $slew_misses"
 puts $summary "load_misses $load_misses"
+puts $summary "unchecked_endpoints $unchecked_endpoints"
 close $summary
-if {$unannotated > 0 || $slew_misses > 0 || $load_misses > 0} {
+if {$unannotated > 0 || $slew_misses > 0 || $load_misses > 0 || $unchecked_endpoints > 0} {
     set failed 1
 }
 
-puts [format "flat_timing: %s %s setup %+.1f ps, hold %+.1f ps, %d unannotated drivers, %d slew and %d load misses: %s" \
+puts [format "flat_timing: %s %s setup %+.1f ps, hold %+.1f ps, %d unannotated drivers, %d slew and %d load misses, %d unchecked endpoints: %s" \
           $mode $corner [expr {1e12 * $setup}] [expr {1e12 * $hold}] $unannotated \
-          $slew_misses $load_misses [expr {$failed ? "FAIL" : "pass"}]]
+          $slew_misses $load_misses $unchecked_endpoints [expr {$failed ? "FAIL" : "pass"}]]
 exit $failed
