@@ -140,6 +140,17 @@ if {[catch {
     read_sdc [readable [setting CLOCK_SDC]]
     set_propagated_clock [all_clocks]
     unset_timing_derate
+
+    # While shifting, scan_en at 1 reaches the ICG cells' SE pins, and OpenSTA then passes no
+    # rising edge through them. The case is moved to the scan flops, as in flat timing.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set scan_enables {}
+        foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDF*"] {
+            lappend scan_enables [get_pins [get_full_name $cell]/SE]
+        }
+        set_case_analysis 1 $scan_enables
+    }
     if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
         error "the time unit is not 1 ps"
     }
