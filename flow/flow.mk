@@ -208,21 +208,25 @@ views-top: $(TOP_DIR)/6_final.v $(call level_spefs,icache)
 # One whole run at a time, each level into its own folder under build/signoff
 # SIGNOFF_ARGS=--record writes a run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 
 signoff-bank: route-bank gds-bank views-bank
-	signoff run signoff/icache_bank.toml $(SIGNOFF_ARGS)
+	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: route-top gds-top views-top
-	signoff run signoff/icache.toml $(SIGNOFF_ARGS)
+	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The whole hand-off: both levels to GDS and views, both sign-off runs, then the own checks
 # (scan shift, reset from X, Vt mix, floorplan and scan chains, flat timing of the top with its
-# banks). Each part runs even if an earlier one failed, and the target fails if any did.
+# banks, and the layout figures). Each part runs even if an earlier one failed, and the target
+# fails if any did. A part's independent targets run side by side, up to CHECK_JOBS at once.
 SIGNOFF_PARTS := signoff-bank signoff-top own-checks floorplan-check flat-timing layout-figures
+
+CHECK_JOBS ?= 4
 
 signoff:
 	@failed=""; for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	  $(MAKE) --no-print-directory -j $(CHECK_JOBS) $$part || failed="$$failed $$part"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every part passed"
 
