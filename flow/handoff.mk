@@ -1,0 +1,158 @@
+# HAND-OFF VIEWS
+# GDS, routed databases, abstracts, timing models, netlists, parasitics, constraints, the cell
+# list and the Vt mix of both levels, copied or written from the flow's final databases into
+# build/handoff. Checks of the views keep their logs in build/checks/handoff.
+HANDOFF_DIR := build/handoff
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_LEVELS := icache_bank icache
+HANDOFF_MODES := func shift
+HANDOFF_FLOW := route-bank gds-bank views-bank route-top gds-top views-top
+
+# TOP VIEWS
+TOP_LEF := $(TOP_DIR)/icache.lef
+TOP_MODELS := $(foreach corner,$(MODEL_CORNERS),$(TOP_DIR)/icache_$(corner).lib)
+
+$(TOP_LEF): $(call stamp,$(call stage_inputs,icache) flow/icache/abstract.tcl $(TOP_DIR)/6_final.odb)
+	$(call pnr_stage,icache,flow/icache/abstract.tcl,abstract)
+
+$(TOP_MODELS): $(TOP_DIR)/icache_%.lib: $(call stamp,$(call stage_inputs,icache) flow/icache/timing_model.tcl $(TOP_DIR)/6_final.odb $(BANK_DIR)/icache_bank_%.lib)
+	@echo "icache: timing model $*"
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=icache RESULTS_DIR=$(TOP_DIR) \
+	  TECH_LEF=$(PNR_TECH_LEF) SC_LEF_FILES="$(PNR_SC_LEFS)" MACRO_LEF_FILES="$(BANK_LEF)" \
+	  LIB_FILES="$(call model_libs,$*)" MACRO_LIB_FILES="$(BANK_DIR)/icache_bank_$*.lib" \
+	  DONT_USE_FILE=$(CELL_LIST) SDC_FILE=$(icache_SDC) MODEL_CORNER=$* \
+	  $(TIMING_MODEL) flow/icache/timing_model.tcl > $(TOP_DIR)/logs/timing_model_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/timing_model_$*.log; exit 1; }
+
+# LIBRARIES OF A LEVEL
+# Arguments: level, corner. The top reads the bank by its own Liberty view.
+level_libs = $(call model_libs,$(2)) $(if $(filter icache,$(1)),$(BANK_DIR)/icache_bank_$(2).lib,$(MACRO_LIBS))
+level_lef = $(if $(filter icache,$(1)),$(TOP_LEF),$(BANK_LEF))
+level_models = $(if $(filter icache,$(1)),$(TOP_MODELS),$(BANK_MODELS))
+
+# FILES OF ONE LEVEL
+# Arguments: level, flow folder, hand-off folder
+define handoff_level
+$(3)/$(1).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1).odb: $(2)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1).def: $(2)/6_final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1).v: $(2)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1).lef: $(call level_lef,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1)_%.lib: $(2)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1)_%.spef: $(2)/$(1)_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Netlist for simulation, without fill, taps and decaps
+$(3)/$(1)_sim.v: $(2)/6_final.v scripts/sim_netlist.py
+	@mkdir -p $$(@D) $(HANDOFF_CHECK_DIR)
+	python3 scripts/sim_netlist.py --lef $(PNR_SC_LEFS) -- $$< $$@ > $(HANDOFF_CHECK_DIR)/$(1)_sim.log
+	@tail -n 1 $(HANDOFF_CHECK_DIR)/$(1)_sim.log
+
+# Abstract read back against the routed DEF and netlist
+$(HANDOFF_CHECK_DIR)/$(1)_lef.ok: $(3)/$(1).lef $(2)/6_final.def $(2)/6_final.v scripts/check_lef.py
+	@mkdir -p $$(@D)
+	python3 scripts/check_lef.py --lef $(3)/$(1).lef --def $(2)/6_final.def --netlist $(2)/6_final.v \
+	  $(LEF_CHECK_$(1)) > $(HANDOFF_CHECK_DIR)/$(1)_lef.log || { cat $(HANDOFF_CHECK_DIR)/$(1)_lef.log; exit 1; }
+	@tail -n 1 $(HANDOFF_CHECK_DIR)/$(1)_lef.log
+	@touch $$@
+
+# Vt mix and excluded cells of the routed database
+$(3)/$(1)_vt_mix.csv: $(2)/6_final.def $(CELL_LIST) scripts/vt_mix.tcl scripts/vt_mix_csv.py
+	@mkdir -p $$(@D) $(HANDOFF_CHECK_DIR)
+	tclsh scripts/vt_mix.tcl $(SLVT_LIMIT_PERCENT) $(CELL_LIST) $(2)/6_final.def > $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log \
+	  && status=0 || status=$$$$?; cat $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log; \
+	  python3 scripts/vt_mix_csv.py $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log $$@ && exit $$$$status
+endef
+
+LEF_CHECK_icache_bank := --signal-layers M5 --edges S --supply-layers M5 --obstructions M1 M2 M3 M4 M5
+LEF_CHECK_icache := --signal-layers M4 M5 --edges N S E W --supply-layers M8 M9 \
+  --obstructions M1 M2 M3 M4 M5 M6 M7
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(FLOW_DIR)/$(level),$(HANDOFF_DIR)/$(level))))
+
+# CONSTRAINTS WITH PLAIN BUDGETS
+# One SDC a level, mode and corner, written in OpenSTA on the routed netlist and its SPEF, then
+# read back alone; the check fails unless every port's slack is within 1 ps of the original's.
+# Arguments: level, mode, corner
+HANDOFF_STA ?= sta -no_init -exit
+PLAIN_TOLERANCE_PS := 1
+
+define plain_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $($(1)_SDC) $(HANDOFF_DIR)/$(1)/$(1)_sim.v $(FLOW_DIR)/$(1)/$(1)_$(3).spef $(call level_libs,$(1),$(3)) scripts/plain_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@PLAIN_ROLE=write PLAIN_LEVEL=$(1) PLAIN_MODE=$(2) PLAIN_CORNER=$(3) \
+	  PLAIN_LIBS="$(call level_libs,$(1),$(3))" PLAIN_NETLIST=$(HANDOFF_DIR)/$(1)/$(1)_sim.v \
+	  PLAIN_SPEF=$(FLOW_DIR)/$(1)/$(1)_$(3).spef PLAIN_SDC=$($(1)_SDC) \
+	  PLAIN_SLACKS=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).slacks PLAIN_OUTPUT=$$@ \
+	  $(HANDOFF_STA) scripts/plain_sdc.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).write.log 2>&1 \
+	  || { rm -f $$@; tail -n 5 $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).write.log; exit 1; }
+	@grep '^plain_sdc:' $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).write.log
+
+$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).sdc.ok: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+	@PLAIN_ROLE=check PLAIN_LEVEL=$(1) PLAIN_MODE=$(2) PLAIN_CORNER=$(3) \
+	  PLAIN_LIBS="$(call level_libs,$(1),$(3))" PLAIN_NETLIST=$(HANDOFF_DIR)/$(1)/$(1)_sim.v \
+	  PLAIN_SPEF=$(FLOW_DIR)/$(1)/$(1)_$(3).spef PLAIN_TOLERANCE_PS=$(PLAIN_TOLERANCE_PS) \
+	  PLAIN_SLACKS=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).slacks PLAIN_OUTPUT=$$< \
+	  $(HANDOFF_STA) scripts/plain_sdc.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).check.log 2>&1 \
+	  && status=0 || status=$$$$?; grep '^plain_sdc:' $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).check.log \
+	  || tail -n 5 $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).check.log; \
+	  if [ $$$$status -ne 0 ]; then exit $$$$status; fi; touch $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),\
+  $(eval $(call plain_sdc,$(level),$(mode),$(corner))))))
+
+# RESTRICTED CELL LIST
+# The list as built for the installed library, with the script that builds it
+HANDOFF_CELLS := $(addprefix $(HANDOFF_DIR)/cells/,dont_use.txt dont_use_counts.txt libraries.txt cell_list.tcl)
+
+$(HANDOFF_DIR)/cells/cell_list.tcl: scripts/cell_list.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/cells/%.txt: $(CELL_LIST_DIR)/%.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CELL_LIST_DIR)/dont_use_counts.txt $(CELL_LIST_DIR)/libraries.txt: $(CELL_LIST) ;
+
+# VIEWS OF BOTH LEVELS
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .odb .def .v _sim.v .lef _vt_mix.csv \
+  $(foreach corner,$(MODEL_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),_$(mode)_$(corner).sdc)))
+handoff_checks = $(HANDOFF_CHECK_DIR)/$(1)_lef.ok \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/$(1)_$(mode)_$(corner).sdc.ok))
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_CELLS)
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_checks,$(level)))
+
+.PHONY: handoff handoff-views handoff-checks
+
+handoff-views: $(HANDOFF_FLOW) $(HANDOFF_FILES)
+
+handoff-checks: $(HANDOFF_CHECKS)
+
+# The manifest lists every file under build/handoff with its md5, once all checks have passed
+handoff: handoff-views handoff-checks
+	@cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort \
+	  | xargs md5sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files listed in $(HANDOFF_DIR)/MANIFEST"
