@@ -156,3 +156,64 @@ handoff: handoff-views handoff-checks
 	@cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort \
 	  | xargs md5sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files listed in $(HANDOFF_DIR)/MANIFEST"
+
+# MODEL ACCURACY
+# The bank's Liberty against flat timing on the worst paths across the bank boundary, and the
+# top's Liberty against the routed top's own timing at its ports, at SS and FF (OpenSTA). Flat
+# timing reads the netlists and SPEF of the flat-timing check, by default those that sign-off
+# exported. Each corner runs its three sessions in turn, the corners side by side under make -j.
+# The rows go into runs/model_accuracy.csv, and the target fails if a session failed or a slack
+# differs by more than ACCURACY_TOLERANCE_PS.
+ACCURACY_DIR := $(CHECKS_DIR)/model_accuracy
+ACCURACY_CSV ?= runs/model_accuracy.csv
+ACCURACY_CORNERS := ss ff
+ACCURACY_PATHS := 5
+ACCURACY_TOLERANCE_PS ?= 10
+upper = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
+
+# Arguments: role, corner, output, further settings
+define accuracy_session
+	ACCURACY_ROLE=$(1) ACCURACY_CORNER=$(2) ACCURACY_OUTPUT=$(3) ACCURACY_PATHS=$(ACCURACY_PATHS) \
+	  ACCURACY_TOLERANCE_PS=$(ACCURACY_TOLERANCE_PS) ACCURACY_BANKS="$(FLAT_BANKS)" $(4) \
+	  $(HANDOFF_STA) scripts/model_accuracy.tcl > $(3).log 2>&1 || status=1; \
+	  grep '^model_accuracy:' $(3).log || tail -n 3 $(3).log
+endef
+
+.PHONY: model-accuracy $(addprefix model-accuracy-,$(ACCURACY_CORNERS))
+
+# A corner's target records its sessions' status and always ends well, so that the table is
+# written whatever failed. The flat session's list is removed first, so that a failed one
+# leaves none for the next.
+$(addprefix model-accuracy-,$(ACCURACY_CORNERS)): model-accuracy-%: $(BANK_MODELS) $(TOP_MODELS) \
+  $(HANDOFF_CHECK_DIR)/icache_func_%.sdc.ok
+	@mkdir -p $(ACCURACY_DIR)
+	@rm -f $(ACCURACY_DIR)/flat_$*.txt $(ACCURACY_DIR)/bank_$*.csv $(ACCURACY_DIR)/top_$*.csv \
+	  $(ACCURACY_DIR)/status_$*
+	@status=0; \
+	$(call accuracy_session,flat,$(call upper,$*),$(ACCURACY_DIR)/flat_$*.txt,\
+	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*)) $(MACRO_LIBS)" ACCURACY_SDC=$(FLAT_SDC) \
+	  ACCURACY_TOP_NETLIST=$(FLAT_TOP_NETLIST) ACCURACY_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  ACCURACY_TOP_SPEF=$(subst {corner},$(call upper,$*),$(FLAT_TOP_SPEF)) \
+	  ACCURACY_BANK_SPEF=$(subst {corner},$(call upper,$*),$(FLAT_BANK_SPEF))); \
+	$(call accuracy_session,bank,$(call upper,$*),$(ACCURACY_DIR)/bank_$*.csv,\
+	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*)) $(BANK_DIR)/icache_bank_$*.lib" \
+	  ACCURACY_SDC=$(FLAT_SDC) ACCURACY_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  ACCURACY_TOP_SPEF=$(subst {corner},$(call upper,$*),$(FLAT_TOP_SPEF)) ACCURACY_FLAT=$(ACCURACY_DIR)/flat_$*.txt); \
+	$(call accuracy_session,top,$(call upper,$*),$(ACCURACY_DIR)/top_$*.csv,\
+	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*)) $(TOP_DIR)/icache_$*.lib" \
+	  ACCURACY_SDC=$(HANDOFF_DIR)/icache/icache_func_$*.sdc \
+	  ACCURACY_TOP_NETLIST=$(HANDOFF_DIR)/icache/icache_sim.v \
+	  ACCURACY_ROUTED_SLACKS=$(HANDOFF_CHECK_DIR)/icache_func_$*.slacks); \
+	echo $$status > $(ACCURACY_DIR)/status_$*
+
+model-accuracy: $(addprefix model-accuracy-,$(ACCURACY_CORNERS))
+	@status=0; \
+	for corner in $(ACCURACY_CORNERS); do \
+	  [ "$$(cat $(ACCURACY_DIR)/status_$$corner 2>/dev/null)" = 0 ] || { echo "model-accuracy: $$corner failed"; status=1; }; \
+	done; \
+	{ echo "view,corner,group,check,point,reference,reference_slack_ps,model_slack_ps,difference_ps,estimate"; \
+	  for corner in $(ACCURACY_CORNERS); do cat $(ACCURACY_DIR)/bank_$$corner.csv; done; \
+	  for corner in $(ACCURACY_CORNERS); do cat $(ACCURACY_DIR)/top_$$corner.csv; done; \
+	} > $(ACCURACY_CSV) || status=1; \
+	echo "model-accuracy: $$(( $$(wc -l < $(ACCURACY_CSV)) - 1 )) rows in $(ACCURACY_CSV)"; \
+	exit $$status
