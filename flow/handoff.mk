@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # GDS, routed databases, abstracts, timing models, netlists, parasitics, constraints, the cell
 # list and the Vt mix of both levels, copied or written from the flow's final databases into
-# build/handoff. Checks of the views keep their logs in build/checks/handoff.
+# build/handoff. Checks of the views keep their logs in build/checks/handoff. The file is read
+# after flow/flow.mk and scripts/checks.mk, whose names it uses.
 HANDOFF_DIR := build/handoff
 HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_LEVELS := icache_bank icache
@@ -28,7 +29,6 @@ $(TOP_MODELS): $(TOP_DIR)/icache_%.lib: $(call stamp,$(call stage_inputs,icache)
 # Arguments: level, corner. The top reads the bank by its own Liberty view.
 level_libs = $(call model_libs,$(2)) $(if $(filter icache,$(1)),$(BANK_DIR)/icache_bank_$(2).lib,$(MACRO_LIBS))
 level_lef = $(if $(filter icache,$(1)),$(TOP_LEF),$(BANK_LEF))
-level_models = $(if $(filter icache,$(1)),$(TOP_MODELS),$(BANK_MODELS))
 
 # FILES OF ONE LEVEL
 # Arguments: level, flow folder, hand-off folder
@@ -78,7 +78,7 @@ $(HANDOFF_CHECK_DIR)/$(1)_lef.ok: $(3)/$(1).lef $(2)/6_final.def $(2)/6_final.v 
 # Vt mix and excluded cells of the routed database
 $(3)/$(1)_vt_mix.csv: $(2)/6_final.def $(CELL_LIST) scripts/vt_mix.tcl scripts/vt_mix_csv.py
 	@mkdir -p $$(@D) $(HANDOFF_CHECK_DIR)
-	tclsh scripts/vt_mix.tcl $(SLVT_LIMIT_PERCENT) $(CELL_LIST) $(2)/6_final.def > $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log \
+	tclsh scripts/vt_mix.tcl $$(SLVT_LIMIT_PERCENT) $(CELL_LIST) $(2)/6_final.def > $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log \
 	  && status=0 || status=$$$$?; cat $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log; \
 	  python3 scripts/vt_mix_csv.py $(HANDOFF_CHECK_DIR)/$(1)_vt_mix.log $$@ && exit $$$$status
 endef

@@ -20,10 +20,11 @@ Views
 ======================== ==================================================== ==========================================
 File                     Contents                                             Check
 ======================== ==================================================== ==========================================
-``LEVEL.gds``            the flow's ``6_final.gds``; the top's holds the      none beyond the flow's merge
+``LEVEL.gds``            the flow's ``6_final.gds``; the top's holds the      read once by hand (below)
                          eight banks merged
-``LEVEL.odb``,           the router's final database and its DEF              none
-``LEVEL.def``
+``LEVEL.odb``,           the router's final database and its DEF; the         none
+``LEVEL.def``            ``.odb`` is in the router's schema, which OpenROAD
+                         cannot read, so the DEF is the portable form
 ``LEVEL.lef``            abstract: the bank's from the flow, the top's from   read back by ``scripts/check_lef.py``
                          ``flow/icache/abstract.tcl``
 ``LEVEL_CORNER.lib``     Liberty at SS, TT and FF, one corner a session,      ``make model-accuracy`` at SS and FF
@@ -69,6 +70,10 @@ shrinks by it. A second session reads the written file alone. Every port of
 all 12 files agreed within 0.001 ps (bank 670 ports, top 865). The numbers
 differ by corner, hence one file a corner. The top's are timed with the
 banks' Liberty of the same corner.
+
+The top's GDS was read once with KLayout's Python module: its one top cell,
+``icache``, holds eight instances of ``icache_bank``, a cell with the bank's
+own layout under it. No make target repeats that reading.
 
 The Vt mix of the routed databases:
 
@@ -132,7 +137,8 @@ Not checked
 -----------
 
 The GDS files, routed databases, DEF, netlists and SPEF files are copies of
-the flow's and are checked only by sign-off. The simulation netlists were not
+the flow's and are checked only by sign-off, beyond the reading of the top's
+GDS above. The simulation netlists were not
 simulated here. The views were written on the router's extraction of the
 final databases, not on sign-off's. The top's abstract was not tried as a
 block in another design. ``model-accuracy`` was not run on sign-off's exports,
