@@ -84,7 +84,7 @@ $(3)/$(1)_vt_mix.csv: $(2)/6_final.def $(CELL_LIST) scripts/vt_mix.tcl scripts/v
 endef
 
 LEF_CHECK_icache_bank := --signal-layers M5 --edges S --supply-layers M5 --obstructions M1 M2 M3 M4 M5
-LEF_CHECK_icache := --signal-layers M4 M5 --edges N S E W --supply-layers M8 M9 \
+LEF_CHECK_icache := --signal-layers M4 M5 --edges S E W --supply-layers M8 M9 \
   --obstructions M1 M2 M3 M4 M5 M6 M7
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(FLOW_DIR)/$(level),$(HANDOFF_DIR)/$(level))))

@@ -17,32 +17,33 @@ and +22.4 ps of hold on the router's extraction.
 Views
 -----
 
-======================== ==================================================== ==========================================
-File                     Contents                                             Check
-======================== ==================================================== ==========================================
-``LEVEL.gds``            the flow's ``6_final.gds``; the top's holds the      read once by hand (below)
-                         eight banks merged
-``LEVEL.odb``,           the router's final database and its DEF; the         none
-``LEVEL.def``            ``.odb`` is in the router's schema, which OpenROAD
-                         cannot read, so the DEF is the portable form
-``LEVEL.lef``            abstract: the bank's from the flow, the top's from   read back by ``scripts/check_lef.py``
-                         ``flow/icache/abstract.tcl``
-``LEVEL_CORNER.lib``     Liberty at SS, TT and FF, one corner a session,      ``make model-accuracy`` at SS and FF
-                         from an SDC without ``set_driving_cell``
-``LEVEL.v``              routed netlist                                       none
-``LEVEL_sim.v``          routed netlist without fill, tap and decap cells     every removed instance has no connection
-``LEVEL_CORNER.spef``    the final stage's extraction, once for each corner   none
-``LEVEL_MODE_CORNER.sdc`` constraints with plain port budgets                 slacks against the original, within 1 ps
-``LEVEL_vt_mix.csv``     cells of each Vt, physical cells, macros and          ``scripts/vt_mix.tcl`` passes
-                         excluded cells of ``6_final.def``
-``cells/``               the restricted cell list, its counts, the Liberty    none
-                         files it was built from, and ``cell_list.tcl``
-``MANIFEST``             every file with its md5 sum                          written last, after every check
-======================== ==================================================== ==========================================
+========================= ================================================== ========================================
+File                      Contents                                           Check
+========================= ================================================== ========================================
+``LEVEL.gds``             the flow's ``6_final.gds``; the top's holds the    read once by hand (below)
+                          eight banks merged
+``LEVEL.odb``,            the router's final database and its DEF; the       none
+``LEVEL.def``             ``.odb`` is in the router's schema, which OpenROAD
+                          cannot read, so the DEF is the portable form
+``LEVEL.lef``             abstract: the bank's from the flow, the top's from read back by ``scripts/check_lef.py``
+                          ``flow/icache/abstract.tcl``
+``LEVEL_CORNER.lib``      Liberty at SS, TT and FF, one corner a session,    ``make model-accuracy`` at SS and FF
+                          from an SDC without ``set_driving_cell``
+``LEVEL.v``               routed netlist                                     none
+``LEVEL_sim.v``           routed netlist without fill, tap and decap cells   every removed instance has no connection
+``LEVEL_CORNER.spef``     the final stage's extraction, once for each corner none
+``LEVEL_MODE_CORNER.sdc`` constraints with plain port budgets                slacks against the original, within 1 ps
+``LEVEL_vt_mix.csv``      cells of each Vt, physical cells, macros and       ``scripts/vt_mix.tcl`` passes
+                          excluded cells of ``6_final.def``
+``cells/``                the restricted cell list, its counts, the Liberty  none
+                          files it was built from, and ``cell_list.tcl``
+``MANIFEST``              every file with its md5 sum                        written last, after every check
+========================= ================================================== ========================================
 
 The bank's abstract has its 670 signal pins on M5 along the south edge and
 obstructions over M1 to M5. The top's closes M1 to M7 and keeps its 865 signal
-pins where they were placed, on M4 and M5 on all four edges. Its M8 and M9
+pins where they were placed: 685 on M5 along the south edge, 142 on M4 on the
+west edge and 38 on the east edge. Its M8 and M9
 straps are the shapes of the VDD and VSS pins, so the chip's grid can land on
 them, and the obstructions that the abstract writer lays over those layers
 are taken out. ``scripts/check_lef.py`` reads each abstract back and fails
@@ -54,8 +55,8 @@ routing layers are obstructed.
 ======== =========== ================ ================ ================= ==========
 Level    Signal pins Pin layers       Supply layers    Obstructions      Result
 ======== =========== ================ ================ ================= ==========
-bank     670         M5, south        M5               M1 to M5          pass
-top      865         M4, M5, all      M8, M9           M1 to M7          pass
+bank     670         M5 S             M5               M1 to M5          pass
+top      865         M5 S, M4 W E     M8, M9           M1 to M7          pass
 ======== =========== ================ ================ ================= ==========
 
 The constraints of ``constraints/`` set port budgets against the clock
@@ -105,18 +106,18 @@ in place of sign-off's exports, which this copy does not have
 ``FLAT_BANK_SPEF`` on the command line). It failed at both corners. A positive
 difference means the model reads more slack than the timing it stands for.
 
-============ ============= ======= ================== ========== ==========
-View         Paths         Check   Worst reference    SS diff.   FF diff.
-============ ============= ======= ================== ========== ==========
-bank         bank inputs   setup   +51.1 ps (SS)      +17 to +48 +18 to +33
-bank         bank inputs   hold    +69.1 ps (FF)      +4 to +14  -3 to +9
-bank         bank outputs  setup   +49.7 ps (SS)      +9 to +11  +4 to +10
-bank         bank outputs  hold    +50.1 ps (FF)      +14 to +164 +5 to +102
-top          inputs        setup   +132.3 ps (SS)     +46 to +71 +25 to +35
-top          inputs        hold    +37.1 ps (FF)      +46 to +49 +23 to +28
-top          outputs       setup   +229.0 ps (SS)     -14 to -11 -6 to -5
-top          outputs       hold    +66.7 ps (FF)      +31 to +48 +18 to +20
-============ ============= ======= ================== ========== ==========
+==== ============ ===== =============== ============= =============
+View Paths        Check Worst reference SS difference FF difference
+==== ============ ===== =============== ============= =============
+bank bank inputs  setup +51.1 ps (SS)   +17 to +48    +18 to +33
+bank bank inputs  hold  +69.1 ps (FF)   +4 to +14     -3 to +9
+bank bank outputs setup +49.7 ps (SS)   +9 to +11     +4 to +10
+bank bank outputs hold  +50.1 ps (FF)   +14 to +164   +5 to +102
+top  inputs       setup +132.3 ps (SS)  +46 to +71    +25 to +35
+top  inputs       hold  +37.1 ps (FF)   +46 to +49    +23 to +28
+top  outputs      setup +229.0 ps (SS)  -14 to -11    -6 to -5
+top  outputs      hold  +66.7 ps (FF)   +31 to +48    +18 to +20
+==== ============ ===== =============== ============= =============
 
 Two causes account for most of it. OpenROAD's ``write_timing_model`` leaves
 the SDC's 5% derates out: the bank's SS view written without the four
