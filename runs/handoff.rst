@@ -12,7 +12,12 @@ The run recorded here was made at commit 265fcfc with four threads. The bank
 is the stored database of route-bank-7. The top was routed again from its
 power grid with the scripts of route-top-8, since its grid and ECO scripts had
 changed since the stored database. Its final summary reads +60.4 ps of setup
-and +22.4 ps of hold on the router's extraction.
+and +22.4 ps of hold on the router's extraction. A second call rebuilt nothing
+and took 9 s, most of it for the content stamps and the MANIFEST.
+
+.. code-block:: sh
+
+   make -j 3 handoff
 
 Views
 -----
@@ -103,7 +108,18 @@ check fails on any difference over 10 ps.
 The run recorded here read the flow's final netlists and SPEF of both levels
 in place of sign-off's exports, which this copy does not have
 (``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_TOP_SPEF`` and
-``FLAT_BANK_SPEF`` on the command line). It failed at both corners. A positive
+``FLAT_BANK_SPEF`` on the command line). It failed at both corners.
+
+.. code-block:: sh
+
+   make -j 2 model-accuracy \
+     FLAT_TOP_NETLIST=build/handoff/icache/icache_sim.v \
+     FLAT_BANK_NETLIST=build/handoff/icache_bank/icache_bank_sim.v \
+     FLAT_TOP_SPEF=SPEF_DIR/icache_{corner}.spef \
+     FLAT_BANK_SPEF=SPEF_DIR/icache_bank_{corner}.spef
+
+``SPEF_DIR`` held links named by the upper-case corner to the flow's
+``LEVEL_ss.spef`` and ``LEVEL_ff.spef``. A positive
 difference means the model reads more slack than the timing it stands for.
 
 ==== ============ ===== =============== ============= =============
