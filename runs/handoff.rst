@@ -119,8 +119,9 @@ in place of sign-off's exports, which this copy does not have
      FLAT_BANK_SPEF=SPEF_DIR/icache_bank_{corner}.spef
 
 ``SPEF_DIR`` held links named by the upper-case corner to the flow's
-``LEVEL_ss.spef`` and ``LEVEL_ff.spef``. A positive
-difference means the model reads more slack than the timing it stands for.
+``LEVEL_ss.spef`` and ``LEVEL_ff.spef``. Of the 108 rows, 84 differ by more
+than 10 ps. A positive difference means the model reads more slack than the
+timing it stands for.
 
 ==== ============ ===== =============== ============= =============
 View Paths        Check Worst reference SS difference FF difference
@@ -140,8 +141,8 @@ the SDC's 5% derates out: the bank's SS view written without the four
 ``set_timing_derate`` lines is the same file. Every check arc of both views
 therefore holds nominal delays, and at a port of the top, where clock latency
 and data path add to about 1 ns at SS, that is worth 46 to 49 ps of setup and
-of hold alike (27 ps at FF). The views also hold a single clock-to-output arc
-a pin, the late one, which the timer uses for hold too. The bank's
+of hold alike (27 ps at FF). The views also hold one clock-to-output arc for
+each pin, the late one, which the timer uses for hold too. The bank's
 ``win_data[133]`` leaves 217 ps after the bank's clock pin on its shortest
 path in flat timing (from ``f4_word[1]`` through two AO22 and an AO21) and
 313 ps in the view at FF, so hold at the top's response register reads
@@ -155,8 +156,7 @@ Not checked
 
 The GDS files, routed databases, DEF, netlists and SPEF files are copies of
 the flow's and are checked only by sign-off, beyond the reading of the top's
-GDS above. The simulation netlists were not
-simulated here. The views were written on the router's extraction of the
+GDS above. The simulation netlists were not simulated here. The views were written on the router's extraction of the
 final databases, not on sign-off's. The top's abstract was not tried as a
 block in another design. ``model-accuracy`` was not run on sign-off's exports,
 and the SRAM flag of its table was never seen to trip.
