@@ -13,6 +13,7 @@ include model/model.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/figures.mk
+include flow/handoff.mk
 
 .PHONY: help ci lock design-check bench early floorplan-check signoff clean
 
@@ -22,6 +23,8 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make own-checks  scan shift, outputs known after reset, Vt mix and excluded cells"
 	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
+	@echo "make handoff     the hand-off views of both levels into build/handoff"
+	@echo "make model-accuracy  the views' timing against flat and the routed top's"
 
 # SIGN-OFF GROUPS RUN IN CI
 lock:
