@@ -24,7 +24,9 @@ survivors-bench:
 # Each check is run on a copy that breaks what it stands for, and must fail there. Bit 4 of
 # the sum stuck at 1 changes the mask. A victim choice that looks at ways 0 and 1 only reads
 # bit 3 of the tree before any allocation into ways 2 or 3 wrote it. A line register that also
-# loads on a reuse takes macro outputs that were not read for it.
+# loads on a reuse takes macro outputs that were not read for it. A fetch tag macro that is
+# lent at the fetch's set instead of the snoop's answers the snoop with another set's tag,
+# which the testbench's victims run does not see.
 BAD_DIR := $(SURVIVORS_DIR)/bad
 BAD_ROTATE = scripts/rotate_mask_proof.sh --rtl rtl/icache_bank_rotate.sv --stuck-bit 4 \
   --out $(BAD_DIR)/rotate
@@ -32,6 +34,8 @@ BAD_LRU = $(SURVIVOR_SIMULATION) --only test=victims --out $(BAD_DIR)/lru \
   --replace rtl/icache_bank_lru.sv=$(BAD_DIR)/rtl/icache_bank_lru.sv
 BAD_ARRAYS = $(SURVIVOR_SIMULATION) --only test=workload --out $(BAD_DIR)/arrays \
   --replace rtl/icache_bank.sv=$(BAD_DIR)/rtl/icache_bank.sv
+BAD_LEND = $(SURVIVOR_SIMULATION) --only test=victims --out $(BAD_DIR)/lend \
+  --replace rtl/icache_bank.sv=$(BAD_DIR)/rtl/lend/icache_bank.sv
 
 # Arguments: command, output name, what the input breaks, the failure expected
 define expect_failure
@@ -45,13 +49,17 @@ define expect_failure
 endef
 
 survivors-bad-inputs:
-	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/rtl
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/rtl/lend
 	sed 's/for (int way = WAYS - 1; way >= 0; way--)/for (int way = 1; way >= 0; way--)/' \
 	  rtl/icache_bank_lru.sv > $(BAD_DIR)/rtl/icache_bank_lru.sv
 	sed 's/\.enable      ((f3_valid && !f3_reuse) || reset_q),/.enable      (f3_valid || reset_q),/' \
 	  rtl/icache_bank.sv > $(BAD_DIR)/rtl/icache_bank.sv
 	! cmp -s rtl/icache_bank_lru.sv $(BAD_DIR)/rtl/icache_bank_lru.sv
+	sed 's/(fetch_tag_write ? commit_set_q : (lend\[way\] ? snp_set_q : req_set_q))/(fetch_tag_write ? commit_set_q : req_set_q)/' \
+	  rtl/icache_bank.sv > $(BAD_DIR)/rtl/lend/icache_bank.sv
 	! cmp -s rtl/icache_bank.sv $(BAD_DIR)/rtl/icache_bank.sv
+	! cmp -s rtl/icache_bank.sv $(BAD_DIR)/rtl/lend/icache_bank.sv
 	$(call expect_failure,$(BAD_ROTATE),rotate,bit 4 of the mask sum stuck at 1,not equal)
 	$(call expect_failure,$(BAD_LRU),lru,the tree read before it was written,survivors: .*reads set)
 	$(call expect_failure,$(BAD_ARRAYS),arrays,the line loaded on a reuse,survivors: .*returns or holds)
+	$(call expect_failure,$(BAD_LEND),lend,the tag lent at the fetch's set,survivors: .*lent tag not read)

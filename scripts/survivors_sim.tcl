@@ -134,8 +134,8 @@ foreach {name plusargs} $runs {
 
 # RESULTS
 puts "survivors: [llength $rows] runs of $top in the four-state simulator, logs in $out"
-set format "%-20s %4s %8s %10s %12s %14s %13s %8s  %s"
-puts [format $format run exit failures "tree reads" "after reset" "fetch compares" "lent compares" windows verdict]
+set format "%-20s %4s %8s %10s %16s %14s %13s %8s  %s"
+puts [format $format run exit failures "tree reads" "after core reset" "fetch compares" "lent compares" windows verdict]
 foreach row $rows {
     puts [format $format {*}$row]
 }
