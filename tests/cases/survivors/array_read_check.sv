@@ -1,4 +1,4 @@
-// Macro outputs of a bank reach its ports only from a read in the cycle before, at the set they are used for.
+// A bank's macro outputs reach its ports only from a read in the cycle before, at the set they serve.
 module array_read_check #(
   parameter int WAYS = 4
 ) (

@@ -1,4 +1,4 @@
-// Replacement tree of a bank is read only after each of its bits was written since the last core reset.
+// A bank's replacement tree is read only after each of its nodes was written since the last core reset.
 module lru_written_check #(
   parameter int WAYS = 4
 ) (
