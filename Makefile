@@ -14,6 +14,7 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/figures.mk
 include flow/handoff.mk
+include scripts/survivors.mk
 
 .PHONY: help ci lock design-check bench early floorplan-check signoff clean
 

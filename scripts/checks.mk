@@ -1,6 +1,7 @@
 # OWN CHECKS
-# Scan shift through every chain, outputs known after reset, and the Vt mix and excluded
-# cells of each layout. The simulator commands come from tools/checks.mk. The checks read
+# Scan shift through every chain, outputs known after reset, the Vt mix and excluded
+# cells of each layout, and the checks behind the surviving mutants (scripts/survivors.mk).
+# The simulator commands come from tools/checks.mk. The checks read
 # what the flow has written and build nothing of it, so a missing file fails them.
 CHECKS_DIR := build/checks
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -8,7 +9,7 @@ CHECK_MACRO_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv
 
 .PHONY: own-checks scan-shift scan-shift-bank scan-shift-top reset-x reset-x-rtl reset-x-netlist vt-mix
 
-own-checks: scan-shift reset-x vt-mix
+own-checks: scan-shift reset-x vt-mix survivors
 
 # NETLISTS
 # The final netlist of a level where the flow has written one, else the placed one
