@@ -1,8 +1,8 @@
 # PLACE AND ROUTE
-# The router runs OpenROAD scripts as they are. Its thread count is pinned, so that runs
-# side by side on the shared machine keep to their share.
+# The router runs OpenROAD scripts as they are. Its thread count follows THREADS (4 unless
+# given), so that runs side by side on the shared machine keep to their share.
 LAYPNR ?= laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= $(or $(THREADS),4)
 PNR := $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # The router's tree builder trades skew for slack unless its own -max_skew bounds it. The
