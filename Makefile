@@ -14,6 +14,7 @@ include tools/checks.mk
 include scripts/checks.mk
 
 .PHONY: help ci lock design-check design-check-top design-check-bank bench early early-bank early-top
+.PHONY: design-check-top-bench design-check-bank-bench design-check-top-mutants design-check-bank-mutants
 .PHONY: floorplan-check floorplan-check-bank floorplan-check-top signoff clean
 
 help:
@@ -24,21 +25,31 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
 
 # SIGN-OFF GROUPS RUN IN CI
-# Every run keeps to its own folder under build/signoff (NAME, or NAME.early for the early
-# check), so the runs of both levels can go side by side under make -j.
+# The mutant check of each level runs apart from its other groups, into NAME.mutants, because
+# its proofs and its own build of the bench are the longest chain of CI. Every run keeps to its
+# own folder under build/signoff, so that all of them can go side by side under make -j.
 SIGNOFF_JOBS ?= $(THREADS)
-DESIGN_CHECKS := lock,design,bench,mutants,coverage
+DESIGN_CHECKS := lock,design,bench,coverage
 
 lock:
 	signoff lock
 
 design-check: design-check-top design-check-bank
 
-design-check-top:
+design-check-top: design-check-top-mutants design-check-top-bench
+design-check-bank: design-check-bank-mutants design-check-bank-bench
+
+design-check-top-bench:
 	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only $(DESIGN_CHECKS)
 
-design-check-bank:
+design-check-bank-bench:
 	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only $(DESIGN_CHECKS)
+
+design-check-top-mutants:
+	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/icache.mutants
+
+design-check-bank-mutants:
+	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/icache_bank.mutants
 
 bench:
 	signoff run signoff/icache.toml --only design,bench
@@ -59,8 +70,10 @@ floorplan-check-bank: $(BANK_DIR)/3_place.odb
 floorplan-check-top: $(TOP_DIR)/3_place.odb $(BANK_LEF)
 	scripts/check_floorplan.py --level icache $(TOP_DIR)
 
-# CI runs these with make -j 3 -O, so each target must name all that it reads
-ci: check-cell-list design-check place-bank equiv-place-bank place-top early floorplan-check
+# CI runs these with make -j 4 -O, so each target must name all that it reads. Make starts
+# them in this order, so the layout takes the fourth job ahead of the bank's mutant check.
+ci: check-cell-list design-check-top-mutants design-check-top-bench design-check-bank-bench \
+  place-bank equiv-place-bank place-top early floorplan-check design-check-bank-mutants
 
 clean:
 	rm -rf $(BUILD)/*
