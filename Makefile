@@ -70,8 +70,8 @@ floorplan-check-bank: $(BANK_DIR)/3_place.odb
 floorplan-check-top: $(TOP_DIR)/3_place.odb $(BANK_LEF)
 	scripts/check_floorplan.py --level icache $(TOP_DIR)
 
-# CI runs these with make -j 4 -O, so each target must name all that it reads. Make starts
-# them in this order, so the layout takes the fourth job ahead of the bank's mutant check.
+# CI runs these with make -j 4 -O, so each target must name all that it reads. The layout and
+# the bank's mutant check share the fourth job, in whichever order make starts them.
 ci: check-cell-list design-check-top-mutants design-check-top-bench design-check-bank-bench \
   place-bank equiv-place-bank place-top early floorplan-check design-check-bank-mutants
 
