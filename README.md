@@ -52,7 +52,9 @@ The test command, run by CI on every landing:
 It runs the restricted cell-list check, the sign-off command's lock, design,
 bench, mutant and coverage checks on both levels, the flow of both levels through
 placement with equivalence of the placed bank, the early sign-off check of
-both placed levels, and the floorplan check. Outside CI:
+both placed levels, and the floorplan check. CI runs it as
+`make -j 4 -O -k ci THREADS=4` (`.ci/run`), with the design checks beside the
+layout, in 16 minutes on the build machine (`runs/ci.rst`). Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X
