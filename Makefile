@@ -78,7 +78,7 @@ floorplan-check-top: $(TOP_DIR)/3_place.odb $(BANK_LEF)
 # CI runs these with make -j 4 -O, so each target must name all that it reads. The layout and
 # the bank's mutant check share the fourth job, in whichever order make starts them.
 ci: check-cell-list design-check-top-mutants design-check-top-bench design-check-bank-bench \
-  place-bank equiv-place-bank place-top early floorplan-check design-check-bank-mutants
+  place-bank equiv-place-bank place-top early floorplan-check design-check-bank-mutants survivors
 
 clean:
 	rm -rf $(BUILD)/*

@@ -208,13 +208,13 @@ views-top: $(TOP_DIR)/6_final.v $(call level_spefs,icache)
 # One whole run at a time, each level into its own folder under build/signoff
 # SIGNOFF_ARGS=--record writes a run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 8
+WHOLE_RUN_JOBS ?= 8
 
 signoff-bank: route-bank gds-bank views-bank
-	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/icache_bank.toml -j $(WHOLE_RUN_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: route-top gds-top views-top
-	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/icache.toml -j $(WHOLE_RUN_JOBS) $(SIGNOFF_ARGS)
 
 # The whole hand-off: both levels to GDS and views, both sign-off runs, then the own checks
 # (scan shift, reset from X, Vt mix, floorplan and scan chains, flat timing of the top with its
