@@ -21,7 +21,7 @@ if {$level eq "icache_bank"} {
     repair_design
     set_case_analysis 0 $scan_enable
 }
-set hold_margin [dict get {icache_bank 12 icache 35} $level]
+set hold_margin [dict get {icache_bank 12 icache 15} $level]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
 detailed_placement
