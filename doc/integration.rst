@@ -1,0 +1,425 @@
+Instruction cache integration notes
+===================================
+
+The instruction cache ``icache`` is delivered as one hard macro for each core.
+It is a 791.856 x 395.82 um rectangle that contains eight hardened color banks
+(``icache_bank``, ``u_bank0`` to ``u_bank7``) and the top's own logic in a
+spine along the south edge. The behaviour at the ports is specified in
+*Instruction cache interface*, and the microarchitecture in *Instruction
+cache plan*.
+
+Every figure names the run that produced it. The layout described here is
+route-top-9, with the bank of route-bank-7. The bank's figures come from its
+last whole sign-off run, signoff-bank-6, which passed (SIGNOFF PASS, 28
+checks). The top's timing and power come from signoff-top-6, a whole run on
+route-top-9 that had not finished when this note was written, so its verdict,
+its IR drop and its DRC are not given here. Figures marked (e) rest on the
+SRAM macros' typical-only Liberty, which the constraints derate by 10% either
+way, and are estimates.
+
+Outline and pins
+----------------
+
+================ ==================== ============== =================================
+Level            Size                 Area           Layers
+================ ==================== ============== =================================
+``icache``       791.856 x 395.82 um  313,432 um2    signals M1 to M7, supply M8 and M9
+``icache_bank``  186.192 x 149.04 um  27,750 um2     signals and supply M1 to M5
+================ ==================== ============== =================================
+
+The banks stand in two rows of four above the spine (bank 0 at the south-west
+corner, bank 7 at the north-east), all in R0, with their pins on their south
+edges. The spine is the south 79.92 um of the die. The standard-cell rows stop
+0.27 um short of the north and south edges, so no supply rail lies on the die
+edge.
+
+Every wide interface leaves on the south edge on M5, in the order of the
+core's front-end spine. The table gives the span that each group occupies in
+the routed DEF of route-top-9, measured from the west edge.
+
+============================================ ================ ==========
+Group, west to east                          Span on south    Pins
+============================================ ================ ==========
+fill beats and ``fill_credit``               211.4 to 261.3   261
+miss requests and ``miss_credit``            301.0 to 316.6   37
+snoops and snoop responses                   316.8 to 350.4   38
+``rst_n``, ``clk``, ``scan_en``              372.3 to 384.5   3
+ITLB tag (``itlb_hit``, ``itlb_ptag``)       388.2 to 393.6   29
+fetch requests and ``fetch_req_ready``       443.5 to 506.3   50
+fetch responses                              506.8 to 557.7   266
+============================================ ================ ==========
+
+The west edge carries the AXI4-Lite slave with ``ctrl_clk`` and
+``ctrl_rst_n`` (between 2.3 and 73.5 um above the south edge) and 17 scan
+bits. The east edge carries the other 19 scan bits. Both edges use M4 and
+keep to the height of the spine. Of the 865 signal pins, 685 are on M5 on the
+south edge, 142 on M4 on the west edge and 38 on M4 on the east edge. Each
+pin is a 0.024 x 0.084 um shape on its track.
+
+The top's abstract obstructs M1 to M7 over the whole die. Its VDD and VSS pins
+are the M8 and M9 straps of its grid, and the abstract shows nothing else on
+those layers. The specification keeps M8 and M9 over the block for supply, so
+the chip may route no signal over the cache. The chip's router must be given a
+blockage on M8 and M9 over the die if it is to respect that, because the
+abstract leaves the gaps between the straps open. Nothing was routed through
+those gaps or checked there.
+
+Power
+-----
+
+The top's grid joins the banks from above. Rails on M1 and M2 and M5 straps
+(0.12 um, a VSS and VDD pair every 5.4 um) feed the spine and the channels.
+M8 straps of 0.6 um, every 2.7 um for each rail, land on every bank's M5
+straps through stacks of at most seven rows of cuts. M9 straps of 1.6 um run
+north to south every 21.6 um for each rail. VDD straps are centred at x = 8.6
++ 21.6 *k* um and VSS straps at x = 27.0 + 21.6 *k* um.
+
+The chip must feed the M9 straps from above at bumps that are at least as
+dense as those of the IR analysis. ``scripts/bump_sources.py`` writes the
+``[power]`` table of the top's sign-off configuration from these rules:
+
+* bumps on a 43.2 um grid for each rail, on every other M9 strap of that rail;
+* the VSS grid offset from the VDD grid by (18.4, 21.6) um, so the rails
+  alternate;
+* each 16 um pad modelled as three feed points 6 um apart on the M9 strap
+  under it;
+* 171 VDD bumps (513 points, first at (8.6, 15.6) um) and 144 VSS bumps (432
+  points, first at (27.0, 37.2) um).
+
+The IR check takes these points as ideal supplies, so the resistance of
+bumps, package and anything above M9 is not in its figures.
+
+Power at the workload (the testbench's sustained run, TT, at 1.176 ns):
+
+=========================================== ============ ===================
+Part                                        Power        Run
+=========================================== ============ ===================
+one bank                                    69.1 mW (e)  signoff-bank-6
+of it, the 16 SRAM macros                   65.9 mW (e)  signoff-bank-6
+top's own cells, banks excluded             12.6 mW      signoff-top-6
+whole block, eight banks and the top        565 mW (e)   sum of the above
+=========================================== ============ ===================
+
+The top's figure is the sum of the power stage's instance table. The activity
+comes from a simulation without cell delays, so glitch power is left out. The
+bank's SRAM power is well above the plan's 27 mW a bank.
+
+The 3% static drop per rail is shared as 0.5% for the bank, from its M5 pins,
+and 2.5% for the top, from the feed points to the bank pins. The two levels
+are analysed apart, each bank's current is taken at its centre in the top's
+analysis, and the drops add.
+
+========== ================= ================= ============= ========
+Rail       Bank (limit 0.5%) Top (limit 2.5%)  Sum           Limit
+========== ================= ================= ============= ========
+VDD        0.313% (e)        1.54% (e)         1.85% (e)     3%
+VSS        0.324% (e)        2.21% (e)         2.53% (e)     3%
+========== ================= ================= ============= ========
+
+The bank's drops are from signoff-bank-6 and the top's from signoff-top-5,
+which was run on route-top-7. Route-top-9 has the same straps, with the M5 to
+M8 stacks cut from eight rows of V7 cuts to seven, and its drop had not been
+measured when this note was written. Both levels were analysed at 0.7 V.
+Dynamic drop was not analysed.
+
+Clocks
+------
+
+``clk`` (1.176 ns, 850 MHz) clocks every register and SRAM of the block.
+``ctrl_clk`` (2.352 ns) clocks only the 57 registers of the AXI4-Lite slave
+and the control registers. Both enter the top at their own pins and are
+balanced inside it. The bank's tree is inside the bank view, and the top's
+tree of ``clk`` reaches the bank pins about 300 ps ahead of its own registers,
+so the registers of both levels meet.
+
+Clock arrival at the register clock pins, from the ``clk`` and ``ctrl_clk``
+pins, as the sign-off timer lists it for the port budgets (functional mode,
+in ps). The top's rows are from signoff-top-6, and the bank's row, counted
+from the bank's own clock pin, from signoff-bank-6.
+
+=================== ======== ===================== ===================== =====================
+Sinks               Count    SS min/mean/max       TT min/mean/max       FF min/mean/max
+=================== ======== ===================== ===================== =====================
+top, ``clk``        1,493    775 / 812 / 847       572 / 608 / 635       453 / 485 / 507
+top, ``ctrl_clk``   57       791 / 791 / 792       543 / 543 / 544       398 / 399 / 400
+bank, from its pin  1,513    241 / 257 / 272       162 / 175 / 196       120 / 132 / 156
+=================== ======== ===================== ===================== =====================
+
+The spread of the top's ``clk`` registers is 71.8 ps at SS, 62.8 ps at TT
+and 54.4 ps at FF, and that of the bank's registers 31.8, 34.1 and 35.1 ps. The bank's registers on port paths lie within 24 ps of
+their mean at every corner. In the flat view of route-top-7, with the 5%
+derates taken off, the bank pins were clocked between 484 and 541 ps at SS
+and the banks' registers between 731 and 819 ps, against 757 to 814 ps for the
+top's own registers.
+
+Every port budget counts from the mean arrival at the cache's registers (812
+ps at SS, 608 ps at TT, 485 ps at FF in signoff-top-6). The chip's clock tree
+must therefore treat the ``clk`` pin as a sink with that insertion delay, so
+that the core's registers on the other side of each port are clocked at the
+same time as the cache's. Any difference between the two is taken directly
+from the port budgets below.
+
+**ctrl_clk.** ``ctrl_clk`` is ``clk`` divided by two outside the block. Its
+rising edges must arrive at the ``ctrl_clk`` pin together with a rising edge
+of ``clk`` at the ``clk`` pin. The constraints define it as a generated clock
+of the ``clk`` port with no latency of its own, so every path between the two
+clocks is timed as an ordinary single-cycle path from the nearest edge. Either
+phase of the division times alike. The testbench runs one phase only, with
+``ctrl_clk`` rising on the first rising edge of ``clk``.
+
+The 57 registers of ``ctrl_clk`` have a small tree, and without help they
+would be clocked hundreds of picoseconds ahead of the registers of ``clk``.
+The clock-tree stage (``delay_clock`` in ``flow/cts.tcl``) therefore puts a
+chain of BUFx2 cells at the ``ctrl_clk`` pin, one at a time, until the mean
+arrival at its registers is within 10 ps of that of ``clk`` at SS, on
+placement's wire estimates. In route-top-9 the chain holds 31 buffers (777.8
+ps against 784.9 ps when it was built). The chain assumes the following:
+
+* both pins are driven edge-aligned, as above, with no skew of the chip's own
+  between them;
+* the match holds at SS only. After routing, ``ctrl_clk`` reaches its
+  registers 21 ps ahead of the mean of ``clk`` at SS, 64 ps ahead at TT and
+  86 ps ahead at FF (signoff-top-6), because the chain and the tree of
+  ``clk`` do not scale alike across corners. Hold repair covers the
+  difference at FF;
+* the chain sits at the pin on the west edge, next to the AXI4-Lite
+  registers, and its length is found anew by every run of the stage.
+
+We did not time the block with skew between the two pins, and any such skew
+adds to the paths between the clocks. Among the endpoints whose worst path
+crosses, the least slack in signoff-top-6 is +51.2 ps for setup at SS
+(``u_fetch.fetch_rsp_replay`` to ``u_ctrl.replays_q[31]``) and +49.0 ps for
+hold at FF (``u_fill.fill_event`` to ``u_ctrl.replays_q[0]``). A crossing
+path can hide behind a worse path to the same endpoint, so the safe bounds
+are the block's worst slacks, +4.5 ps (setup, SS) and +22.9 ps (hold, FF).
+The chip should derive both clocks from one point of its tree.
+
+Resets
+------
+
+Both resets are synchronous and active low, each on its own clock, and each
+can be asserted alone at any time, including in mid-traffic. The cache does
+not synchronize them. ``rst_n`` is timed on ``clk`` and ``ctrl_rst_n`` on
+``ctrl_clk`` as ordinary inputs with a 470 ps budget, so the chip must drive
+each from a register of its own clock. No flop has an asynchronous reset.
+``rst_n`` must stay low for at least 16 ``clk`` cycles, which also lets the
+pipeline valid bits, which have no reset, drain. ``ctrl_rst_n`` must stay low
+for at least 4 ``ctrl_clk`` cycles.
+
+Cycle *c* is a cycle with ``rst_n`` low, and cycle *r* is the first with it
+high again.
+
+=============================== ===================================== ===================================
+Ports                           While ``rst_n`` is in effect          After it
+=============================== ===================================== ===================================
+``fetch_req_ready``,            low from *c* + 2                      high from *r* + 8, and a request is
+``snoop_ready``                                                       accepted in that cycle
+``fetch_rsp_*``                 every fetch accepted before the       normal responses
+                                readies fell is answered, with a
+                                replay if its cycle 5 falls in the
+                                reset
+``snoop_rsp_*``                 every accepted snoop is answered,     normal responses
+                                a miss once the valid bits are clear
+``miss_req_*``                  no request is sent                    two miss credits held, first request
+                                                                      no earlier than *r* + 13
+``miss_credit``                 the L2 returns none for requests      one for each request sent after
+                                sent before the reset                 the reset
+``fill_*``                      every beat is ignored                 beats only against new credits
+``fill_credit``                 credits owed are dropped              eight credits, the first at *r* + 10
+AXI4-Lite, ``ctrl_clk``         unaffected, and the registers keep    unaffected
+                                their state except a pending flush,
+                                which is dropped
+=============================== ===================================== ===================================
+
+The L2 must drop every outstanding read and beat of this link while ``rst_n``
+is low, and must be out of reset by *r* + 10. All valid bits, held lines,
+fill entries, credits and event counters are cleared.
+
+A control reset (``ctrl_rst_n``) alone holds every AXI4-Lite ready and valid
+output low while the registered ``ctrl_rst_n`` is low, and abandons a
+transfer in progress. The slave accepts a transfer in the first ``ctrl_clk``
+cycle after the registered reset rises. Fetches, snoops and fills go on, and
+the event counters keep counting. A flush pending at the control reset is
+dropped.
+
+The testbench's ``resets`` run asserts each reset alone in mid-traffic and
+makes accesses in the first cycles after each. It passed in signoff-bank-6
+and signoff-top-3. The reset simulation from an all-X start showed every
+valid, ready and credit output known from cycle 4 at the latest, on the RTL
+and on the final netlist of route-top-6.
+
+Scan
+----
+
+The block has 36 scan chains: four in each bank and four of the top's own.
+``scan_en`` (south edge, beside ``clk``) is high while shifting and must be
+held low in functional mode, where the constraints set it to 0. While
+shifting, the tester drives both ``clk`` and ``ctrl_clk`` with the same 10 ns
+(100 MHz) clock, and every port has 4 ns of the cycle. The ICG cells pass the
+clock while ``scan_en`` is high.
+
+================== ======================== ============ ========== ========== ========
+Chain bits         Chains                   Clock        Flops      Edge       Inverted
+================== ======================== ============ ========== ========== ========
+4 *i* to 4 *i* + 2 bank *i*, chains 0 to 2  ``clk``      379 each   see below  yes
+4 *i* + 3          bank *i*, chain 3        ``clk``      376        see below  no
+32, 33             top                      ``clk``      498 each   east       no
+34                 top                      ``clk``      497        east       yes
+35                 top                      ``ctrl_clk`` 57         west       yes
+================== ======================== ============ ========== ========== ========
+
+``scan_in[n]`` and ``scan_out[n]`` carry chain *n*. The banks' chains use the
+edge nearer their column: banks 0, 1, 4 and 5 (bits 0 to 7 and 16 to 23) on
+the west edge, banks 2, 3, 6 and 7 (bits 8 to 15 and 24 to 31) on the east.
+The longest chain is 498 flops, so a load takes 498 shift cycles (4.98 us).
+Every scan flop lies on a chain, 1,513 in each bank and 1,550 in the top.
+
+Lengths are from the flow's chain reports of route-bank-7 and route-top-9.
+The inversions were measured by the scan shift simulation on route-bank-7 and
+route-top-6, which ran without delays and so shows connectivity, not shift
+timing. Shift timing in signoff-top-6 reads +5,321 ps of setup at SS and
++22.9 ps of hold at FF. Flat timing on route-top-9 (OpenROAD's extraction),
+which holds the shift case on the scan flops' SE pins so that the registers
+behind clock gates are timed too, reads +9.9 ps of hold at FF in shift mode.
+
+Port budgets
+------------
+
+Every top port is registered at its pin, and every output leaves from a
+register next to it. The budget is the part of the cycle given to the logic
+and wires outside the cache: for an input, the latest arrival at the pin after
+the clock edge, and for an output, what the outside needs after the pin for
+its wires, logic and setup. Budgets count from the mean clock arrival at the
+cache's registers (see Clocks). They come from the specification, and
+``constraints/icache.sdc`` applies them.
+
+=================== ============================================ ===== ============ ========
+Interface           Ports                                        Dir   Clock        Budget
+=================== ============================================ ===== ============ ========
+fetch requests      ``fetch_req_valid``, ``fetch_req_va``        in    ``clk``      590 ps
+fetch requests      ``fetch_req_ready``                          out   ``clk``      590 ps
+ITLB tag            ``itlb_hit``, ``itlb_ptag``                  in    ``clk``      640 ps
+fetch responses     ``fetch_rsp_*``                              out   ``clk``      530 ps
+miss requests       ``miss_req_*``                               out   ``clk``      470 ps
+miss credits        ``miss_credit``                              in    ``clk``      470 ps
+fills               ``fill_valid``, ``fill_id``, ``fill_half``,  in    ``clk``      470 ps
+                    ``fill_data``
+fill credits        ``fill_credit``                              out   ``clk``      470 ps
+snoops              ``snoop_valid``, ``snoop_addr``              in    ``clk``      470 ps
+snoop responses     ``snoop_ready``, ``snoop_rsp_*``             out   ``clk``      470 ps
+control             ``s_axi_*``                                  both  ``ctrl_clk`` 940 ps
+resets              ``rst_n``, ``ctrl_rst_n``                    in    own clock    470 ps
+scan, functional    ``scan_en``, ``scan_in``, ``scan_out``       both  ``clk``      470 ps
+=================== ============================================ ===== ============ ========
+
+The specification gives no figure for ``fetch_req_ready``, the credit links'
+returns, the resets or the scan ports. The constraints give ``fetch_req_ready``
+the budget of its request and the others 470 ps. Every input is driven by a
+BUFx2_ASAP7_75t_R in the constraints and every output loaded with 5 fF, so
+the chip's drivers must be no weaker and its loads no larger. The
+minimum delay is 0 for every port, so the block was closed for hold with no
+outside delay and the chip's side must bring its own hold margin.
+
+The budgets leave little over in signoff-top-6. The worst setup path at SS is
+an input, ``fetch_req_va[6]`` to ``u_fetch.f1_va[6]`` at +4.5 ps, and the
+worst hold path at FF is an output, ``u_snoop.snoop_ready`` to
+``snoop_ready`` at +22.9 ps. The chip cannot borrow from the cache's side of
+any port.
+
+Restricted cell list
+--------------------
+
+The product's yield-restricted list removes, in every Vt flavour and corner:
+
+* every cell with a fractional drive (xp33, x1p5, x2p67DC and the like);
+* every and-or or or-and cell whose longest series stack is three high, which
+  the script finds from the cell's function;
+* every SLVT flop, latch and clock gate.
+
+Our build also removes DFFHQx4 in all three flavours, because it has no scan
+twin. SLVT logic cells stay legal up to 35% of the instances of each level,
+which the Vt count checks apart. As built for route-bank-7 and route-top-9
+from the 45 installed Liberty files, the list removes 323 of 606 cells (207
+fractional, 174 three-high, 33 SLVT sequential and 3 without a scan twin, a
+cell counting under every reason that holds).
+
+``make cell-list`` rebuilds ``build/synth/cells/dont_use.txt`` and its counts
+with ``scripts/cell_list.tcl`` from the Liberty of the installed kit, so a new
+kit release gives a new list without an edit. ``make check-cell-list`` runs
+the script on the hand-written library in ``tests/cases/cell_list`` and
+compares the result with the expected list. The list only removes cells. The
+kit's DRC and LVS decks, LEF and Liberty therefore apply unchanged to
+everything placed in the block.
+
+The Vt count of the hand-off run found no excluded cell in either routed
+database, with SLVT at 5.4% of the bank's cells and 6.9% of the top's.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/icache_bank`` and
+``build/handoff/icache`` from the final databases of both levels and lists
+them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
+passed. It was last run at commit 265fcfc on the bank of route-bank-7 and a
+top routed with the scripts of route-top-8, and its parasitics and timing
+models were written on the router's own extraction. Since commit c8aa0bc the
+flow extracts the final DEF as sign-off does, and route-top-9 was built that
+way. The views of route-top-9 have not been written yet.
+
+=========================== ============================================ =========================================
+View                        Contents                                     Check
+=========================== ============================================ =========================================
+``LEVEL.gds``               the flow's final GDS, the top's with the     the top's read once, eight bank instances
+                            eight banks merged                           under one top cell
+``LEVEL.odb``, ``.def``     the router's final database, which OpenROAD  none
+                            cannot read, and its DEF
+``LEVEL.lef``               abstract                                     read back by ``scripts/check_lef.py``
+                                                                         against the DEF and netlist, passed
+``LEVEL_CORNER.lib``        timing model at SS, TT and FF                ``make model-accuracy`` at SS and FF,
+                                                                         failed (below)
+``LEVEL.v``                 routed netlist                               none
+``LEVEL_sim.v``             routed netlist without fill, tap and decap   every removed instance has no connection
+                            cells
+``LEVEL_CORNER.spef``       one extraction of the final DEF for all      none
+                            corners
+``LEVEL_MODE_CORNER.sdc``   constraints with plain numeric budgets       port slacks within 1 ps of the original,
+                                                                         passed for all 12 files
+``LEVEL_vt_mix.csv``        cells by Vt, physical cells, macros and      ``scripts/vt_mix.tcl``, passed
+                            excluded cells
+``cells/``                  the cell list, its counts, its Liberty list  none
+                            and ``cell_list.tcl``
+=========================== ============================================ =========================================
+
+The hand-off SDC files hold the budgets as plain numbers for each corner, so
+they can be read without the sign-off command's helper that
+``constraints/`` uses for the mean register arrival.
+
+**Model accuracy.** The timing models are not accurate enough to judge the
+paths across a boundary. In the hand-off run, 84 of 108 compared paths
+differ from the timing they stand for by more than 10 ps, and the check
+fails at SS and FF. The models leave out the constraints' 5% derates, which
+is worth 46 to 49 ps at a top port at SS. They also hold one clock-to-output
+arc for each pin, the late one, which the timer then uses for hold too. A
+bank output read +198.0 ps of hold through the bank's view and +96.4 ps flat.
+Boundary timing is therefore judged by flat timing, with every bank netlist
+and its SPEF linked into the top. On route-top-9 and OpenROAD's extraction,
+flat timing reads +11.2 ps of setup at SS and +12.2 ps of hold at FF in
+functional mode. The top's Liberty is off by the same mechanisms, by up to
+71 ps in the optimistic direction (input setup at SS), so the chip must
+either time the block flat or hold that much margin at its ports.
+
+What was not measured
+---------------------
+
+* The verdict, IR drop and DRC of signoff-top-6 on route-top-9. The IR figures
+  above are of route-top-7.
+* The views of route-top-9. The views of the last hand-off run were written
+  on the router's own extraction.
+* The GDS, databases, DEF, netlists and SPEF beyond sign-off itself. The
+  simulation netlists were not simulated, and the top's abstract was not
+  placed in another design.
+* Skew between the ``clk`` and ``ctrl_clk`` pins, and the second phase of
+  ``ctrl_clk``.
+* Bump, package and chip grid resistance, and dynamic drop.
+* SRAM timing and power beyond the typical-only Liberty with its 10% derates.
+  No path in the model-accuracy table touches an SRAM.
