@@ -12,8 +12,9 @@ Every figure names the run that produced it. The layout described here is
 route-top-9, with the bank of route-bank-7. The bank's figures come from its
 last whole sign-off run, signoff-bank-6, which passed (SIGNOFF PASS, 28
 checks). The top's timing and power come from signoff-top-6, a whole run on
-route-top-9 that had not finished when this note was written, so its verdict,
-its IR drop and its DRC are not given here. Figures marked (e) rest on the
+route-top-9 that had not finished when this note was written. Its timing,
+power and IR stages had ended, but its DRC and its verdict were still to
+come. Figures marked (e) rest on the
 SRAM macros' typical-only Liberty, which the constraints derate by 10% either
 way, and are estimates.
 
@@ -97,10 +98,11 @@ Part                                        Power        Run
 one bank                                    69.1 mW (e)  signoff-bank-6
 of it, the 16 SRAM macros                   65.9 mW (e)  signoff-bank-6
 top's own cells, banks excluded             12.6 mW      signoff-top-6
-whole block, eight banks and the top        565 mW (e)   sum of the above
+whole block, eight banks and the top        565 mW (e)   signoff-top-6
 =========================================== ============ ===================
 
-The top's figure is the sum of the power stage's instance table. The activity
+The top's own figure is the sum of the power stage's instance table, and the
+whole block's is the total that the IR stage used. The activity
 comes from a simulation without cell delays, so glitch power is left out. The
 bank's SRAM power is well above the plan's 27 mW a bank.
 
@@ -113,14 +115,15 @@ analysis, and the drops add.
 Rail       Bank (limit 0.5%) Top (limit 2.5%)  Sum           Limit
 ========== ================= ================= ============= ========
 VDD        0.313% (e)        1.54% (e)         1.85% (e)     3%
-VSS        0.324% (e)        2.21% (e)         2.53% (e)     3%
+VSS        0.324% (e)        2.22% (e)         2.54% (e)     3%
 ========== ================= ================= ============= ========
 
-The bank's drops are from signoff-bank-6 and the top's from signoff-top-5,
-which was run on route-top-7. Route-top-9 has the same straps, with the M5 to
-M8 stacks cut from eight rows of V7 cuts to seven, and its drop had not been
-measured when this note was written. Both levels were analysed at 0.7 V.
-Dynamic drop was not analysed.
+The bank's drops are from signoff-bank-6. The top's are the solver's figures
+in signoff-top-6 on route-top-9 (10.8 mV on VDD and 15.5 mV on VSS), read
+before the run's report was written. They agree with signoff-top-5 on
+route-top-7 (1.54% and 2.21%), which had eight rows of V7 cuts in the M5 to
+M8 stacks instead of seven. Both levels were analysed at 0.7 V. Dynamic drop
+was not analysed.
 
 Clocks
 ------
@@ -411,8 +414,8 @@ either time the block flat or hold that much margin at its ports.
 What was not measured
 ---------------------
 
-* The verdict, IR drop and DRC of signoff-top-6 on route-top-9. The IR figures
-  above are of route-top-7.
+* The DRC and the verdict of signoff-top-6 on route-top-9, which were still
+  running.
 * The views of route-top-9. The views of the last hand-off run were written
   on the router's own extraction.
 * The GDS, databases, DEF, netlists and SPEF beyond sign-off itself. The
