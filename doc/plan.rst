@@ -60,6 +60,29 @@ Clock gates are ``ICG`` cells behind the wrapper ``clock_gate``, with ``SE`` on
 reset. The modes are ``func`` (``scan_en`` = 0 by case analysis) and
 ``shift`` (both clock pins carry the tester's 10 ns clock).
 
+The top's ``clk`` tree is deep, because it is balanced against the banks'
+registers. A bank's own tree adds 250 to 280 ps at SS from its ``clk`` pin,
+and the pins of the north row lie up to 540 um of wire from the ``clk`` pin
+in the middle of the south edge. The banks' pins are reached at 484 to
+541 ps and their registers at 731 to 819 ps, so the tree holds the top's own
+registers, spread along the 792 um spine, back to 757 to 814 ps. It passes
+up to 15 cells on the way. ``ctrl_clk`` enters at a port of its own and
+reaches only about 300 registers, so a chain of 31 ``BUFx2`` cells at its
+port delays it to the mean arrival of ``clk`` at SS (824 ps). The chain is
+matched at SS only. Its buffers and the ``clk`` tree's wires scale
+differently to FF, where ``ctrl_clk`` arrives at 414 ps and ``clk``'s top
+registers at 448 to 492 ps.
+
+The depth has two costs. With the 5% derates of both corners, a path whose
+launch and capture leave the tree early gets little reconvergence credit,
+and an input port's budget counts from a reference register with none, so
+every input register sees the derate on its whole insertion delay (about
+45 ps of hold at FF on the fill-data inputs). That, with the hold margin,
+puts 3,190 hold buffers in front of the fill unit's registers and 1,659 in
+front of the fetch pipeline's, most of the 5,760 at the top (route-top-9).
+Paths between ``clk`` and ``ctrl_clk`` share no tree at all, so each carries
+the derate on both insertion delays.
+
 Fetch pipeline
 --------------
 
@@ -230,8 +253,7 @@ synthesis gave 875 um2, so the height was set from the placed area.
 two rows of four (south row 0 to 3 west to east, north row 4 to 7), all
 unflipped with their pins on their south edges, with 12 um channels. Four
 banks and three channels set the width; the 2:1 outline then leaves a spine
-of 79.92 um along the south edge, three times what its logic needs, because
-the banks came out wider and lower than planned. The fill unit sits at the
+of 79.92 um along the south edge, three times what its logic needs. The fill unit sits at the
 west end of the spine, the snoop unit and race table in the middle and the
 fetch pipeline and response register at the east end, each next to its pins.
 The wide interfaces leave on the south edge in the spine's order, west to
@@ -243,6 +265,29 @@ their bank's column. The top's own chains of ``clk`` end on the east edge, and
 its ``ctrl_clk`` chain on the west edge next to the AXI4-Lite registers. Signals
 route on M1 to M7 (the banks are crossed on M6 and M7), and M8 and M9 carry
 the top's power grid.
+
+The spine's height follows from the bank's shape. The width is four banks,
+three channels and two edge strips, and the 2:1 outline's height is half of
+it. Two bank rows, the channel between them and the north strip take the
+rest, so the spine is twice the bank's width less its height, plus 5.7 um
+from the channels and strips:
+
+============================== ================== ==========================================
+Quantity                       Value              Derivation
+============================== ================== ==========================================
+width                          791.856 um         4 x 186.192 + 3 x 11.664 + 2 x 6.048
+height                         395.82 um          half the width, on the 0.27 um row grid
+bank rows                      315.90 um          2 x 149.04 + 11.88 channel + 5.94 north strip
+spine                          79.92 um           height less the bank rows
+spine for the plan's bank      about 26 um        same sum with the plan's 176 x 166 um bank
+============================== ================== ==========================================
+
+The bank was made 186 um wide for its four macro columns and 26 um channels,
+and its height was then cut to keep 54% utilization, so it is 1.25:1 where
+the plan's was 1.06:1. Each um of that difference adds two to the spine. The
+plan's spine of about 26 um was sized for the top's logic, and the built one
+is three times that. We keep the 2:1 outline, which the specification fixes,
+so the extra spine holds only the top's cells, spread thinner, and its grid.
 
 Budgets
 -------

@@ -148,16 +148,15 @@ registers), 504 ps (bank pins) and 767 ps (bank registers, flat). From the
 ``clk`` port, the top's tree passes at most 15 cells (179 in all) before a
 register or bank pin, and the bank's tree passes 6 (128 in all).
 
-Shift mode gives the same figures for the SRAMs, the bank pins and
-``ctrl_clk``. It fails for the registers. With ``scan_en`` held at 1, no
-rising edge reaches 804 of the bank's registers (``fill_data_q`` and others
-behind ``u_fill_gate``) or 592 of the top's registers behind clock gates.
-OpenSTA propagates only the falling edge through the ICG there. On the
-clocked remainder, skew is 17.0 ps (bank, SS) and 57.2 ps (top, SS). A
-minimum-delay check to ``fill_data_q[0]/D`` in that mode finds no path. So
-those registers are not timed in shift mode by this reading of the netlist.
-The constraints and the flow were left as they are, and the clock target
-fails until this is understood.
+On the first reading, shift mode failed for the registers. With ``scan_en``
+held at 1 at its port, OpenSTA passes only the falling edge through the ICG
+cells, so no rising edge reached 804 of the bank's registers (``fill_data_q``
+and others behind ``u_fill_gate``) or 592 of the top's, and a minimum-delay
+check to ``fill_data_q[0]/D`` found no path. Flat timing had the same gap and
+still passed. Both scripts now move the case analysis from the port to the
+scan flops' SE pins, so the gates pass the clock as they do while shifting,
+and flat timing fails on any endpoint without a timing check (commits d1c3fb4
+and the clock figures' fix after it).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -216,7 +215,7 @@ Seen to fail
 Target          Input                                            Result
 =============== ================================================ ==============================================
 clock figures   ``BANK_SIGNOFF`` set to an empty folder          cannot read ``layout/final.v``, exit 1
-clock figures   shift mode on the current copies                 unclocked registers (above), exit 2
+clock figures   shift mode, case on the ``scan_en`` port         unclocked registers (above), exit 2
 IR figures      the aborted top run                              no ``ir/VDD.log``, exit 1
 IR figures      top copy with one VDD node at 0.68 V             VDD 3.171% over the 3.00% bar, exit 1
 IR figures      VSS node file cut mid-line                       unreadable line 189036, exit 1

@@ -166,6 +166,40 @@ sign-off record) and its ECO keeps 20 ps of setup instead of 10.
 Slack is the router's timer on OpenROAD's extraction after the ECO, which
 read within 1.5 ps of sign-off on route-top-6. The IR drop is sign-off's.
 
+Extraction of the views and the hold margin
+-------------------------------------------
+
+route-top-9 (commit d573b58) is route-top-8 rebuilt after the bank's Liberty
+views and both levels' final reports moved to OpenROAD's extraction of the
+final DEF (the bank's SS arcs moved by -15 to +7 ps). route-top-10 (commit
+b126337) then lowers the top's hold margin at the tree and global route from
+35 to 15 ps, since the ECO repairs hold again on the routed parasitics as
+sign-off extracts them. Figures below are the final report's (OpenROAD's
+extraction, both corners in one session) against sign-off's (one corner a
+session), in ``func``.
+
+=============== ========== ========== ========== ========== ======== ======
+Top             setup SS   setup FF   hold SS    hold FF    cells    hold
+                                                                     buffers
+=============== ========== ========== ========== ========== ======== ======
+route-top-9     +25.4 ps   +292.7 ps  +59.9 ps   +30.3 ps   21,731   5,760
+signoff-top-6   +4.5 ps    +267.1 ps  +70.8 ps   +22.9 ps
+gap             -20.9 ps   -25.6 ps   +10.9 ps   -7.4 ps
+route-top-10    +26.5 ps   +277.2 ps  +41.2 ps   +15.7 ps   20,696   4,725
+signoff-top-7   +22.3 ps   +277.6 ps  +41.2 ps   +15.7 ps
+gap             -4.2 ps    +0.4 ps    0.0 ps     0.0 ps
+=============== ========== ========== ========== ========== ======== ======
+
+On route-top-9 the worst setup path at SS was ``fetch_req_va[6]`` into
+``u_fetch.f1_va[6]`` through 14 hold buffers (about 400 ps). Its input budget
+counts from the reference register that the SDC picks as nearest the mean
+clock arrival. The flow's two-corner session picked one at 843.4 ps, and
+sign-off at SS picked ``u_reset.stage_q[0]`` at 866.2 ps, so sign-off started
+the same budget 22.8 ps later. With the lower hold margin the chain is shorter
+and the same port reads +22.3 ps at sign-off; what remains of the gap is that
+choice of register, 4.2 ps on route-top-10. Hold at FF now reads the same in
+both.
+
 Power sources
 -------------
 
