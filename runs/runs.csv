@@ -49,3 +49,7 @@ signoff-top-5,icache,partial sign-off run,,,,,,313432.4,signoff-top.rst,route-to
 route-top-8,icache,routed,18.6,0,30.0,,0,313432.4,route-top.rst,stacks of seven rows; ECO setup margin 20 ps; figures on OpenROAD's extraction
 signoff-bank-5,icache_bank,signed off,16.7,0,7.9,306,0,27750.1,signoff-bank.rst,whole run; SIGNOFF PASS
 signoff-bank-6,icache_bank,signed off,16.7,0,7.9,306,0,27750.1,signoff-bank.rst,whole run on the testbench with the victims run; SIGNOFF PASS
+route-top-9,icache,routed,25.4,0,30.3,,0,313432.4,route-top.rst,bank views and final reports on OpenROAD's extraction; 5760 hold buffers; figures on OpenROAD's extraction
+signoff-top-6,icache,whole sign-off run stopped in DRC,4.5,0,22.9,,,313432.4,signoff-top.rst,route-top-9; every finished check passed (IR VDD 1.54% VSS 2.22%; LVS; routing); no verdict
+route-top-10,icache,routed,26.5,0,15.7,,0,313432.4,route-top.rst,hold margin 15 ps at the tree and global route; 4725 hold buffers; figures on OpenROAD's extraction
+signoff-top-7,icache,partial sign-off run,22.3,0,15.7,,,313432.4,signoff-top.rst,route-top-10; slack only

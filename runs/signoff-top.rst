@@ -189,6 +189,39 @@ by the sign-off command. On OpenROAD's extraction, timed by the router after
 its ECO, it reads setup +18.6 ps and hold +30.0 ps. A partial IR run on the
 seven-row stacks was still running when work stopped.
 
+Run 6
+-----
+
+Run 6 was a whole run with ``--record`` (eight cores) on route-top-9 (commit
+d573b58): route-top-8 with the bank's Liberty views and the final reports on
+OpenROAD's extraction of the final DEF. Every check that finished passed:
+lock, size, design, structure, equivalence, RTL comparison, coverage, bench,
+gate simulation, crossings, placement, mutants, electrical, slack in both
+modes at every corner, parasitics, corners, grid, power, macros, clocks,
+exceptions, constrained, SDC, IR drop (VDD 1.54%, VSS 2.22%), LVS and
+routing. The run was stopped after 104 minutes in its DRC deck, before the
+levels and record checks, so that it would not run beside the clean
+checkout's run; it has no verdict and wrote no record.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 3296 s
+   PASS  ir           2 of 2 items passed, 4825 s
+   PASS  lvs          7 of 7 items passed, 5157 s
+   PASS  routing      6 of 6 items passed, 6124 s
+
+Setup at SS was +4.5 ps, on ``fetch_req_va[6]`` into ``u_fetch.f1_va[6]``
+through 14 hold buffers, and hold at FF +22.9 ps. The routing record explains
+the 20.9 ps between the router's reading and sign-off's: the port budget's
+reference register.
+
+Run 7 was partial (``--only slack``, two cores) on a trial top with the hold
+margin at the tree and global route lowered from 35 to 15 ps (route-top-10).
+It read setup +22.3 ps at SS and hold +15.7 ps at FF in ``func``, with 4,725
+hold buffers in place of 5,760, and the flow took that change (commit
+b126337). A first try of the same run, beside run 6, was stopped by the
+machine when memory ran out.
+
 Open
 ----
 
