@@ -26,7 +26,7 @@ SPINE_GROUPS = [
 ]
 
 # Cells that pass a signal straight on, input first
-PASS_PINS = [(r"^(BUF|HB)", "A", "Y"), (r"^INV", "A", "Y"), (r"^ICG", "CLK", "GCLK")]
+PASS_PINS = [(r"^(BUF|HB)", "A", "Y"), (r"^(INV|CKINV)", "A", "Y"), (r"^ICG", "CLK", "GCLK")]
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
