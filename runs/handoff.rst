@@ -8,12 +8,13 @@ level is routed again only when an input of it has changed, and each view is
 copied or written again only when its source has. Nothing under
 ``build/handoff`` is committed.
 
-The run recorded here was made at commit 265fcfc with four threads. The bank
-is the stored database of route-bank-7. The top was routed again from its
-power grid with the scripts of route-top-8, since its grid and ECO scripts had
-changed since the stored database. Its final summary reads +60.4 ps of setup
-and +22.4 ps of hold on the router's extraction. A second call rebuilt nothing
-and took 9 s, most of it for the content stamps and the MANIFEST.
+The run recorded here was made on the build of signoff-full-1 (commit
+0df8457, a clean clone) once its flow had finished, beside the top's sign-off
+run. The bank is route-bank-7 and the top route-top-10, whose final summary
+reads +26.5 ps of setup and +15.7 ps of hold on OpenROAD's extraction of the
+final DEF. Nothing was routed again. The call wrote the top's abstract and its
+three timing models, copied or wrote everything else from the flow's build,
+and took 9 min 10 s. It listed 42 files in the MANIFEST.
 
 .. code-block:: sh
 
@@ -25,7 +26,7 @@ Views
 ========================= ================================================== ========================================
 File                      Contents                                           Check
 ========================= ================================================== ========================================
-``LEVEL.gds``             the flow's ``6_final.gds``; the top's holds the    read once by hand (below)
+``LEVEL.gds``             the flow's ``6_final.gds``; the top's holds the    the top's read once with KLayout (below)
                           eight banks merged
 ``LEVEL.odb``,            the router's final database and its DEF; the       none
 ``LEVEL.def``             ``.odb`` is in the router's schema, which OpenROAD
@@ -35,9 +36,12 @@ File                      Contents                                           Che
 ``LEVEL_CORNER.lib``      Liberty at SS, TT and FF, one corner a session,    ``make model-accuracy`` at SS and FF
                           from an SDC without ``set_driving_cell``
 ``LEVEL.v``               routed netlist                                     none
-``LEVEL_sim.v``           routed netlist without fill, tap and decap cells   every removed instance has no connection
-``LEVEL_CORNER.spef``     the final stage's extraction, once for each corner none
-``LEVEL_MODE_CORNER.sdc`` constraints with plain port budgets                slacks against the original, within 1 ps
+``LEVEL_sim.v``           routed netlist without fill, tap and decap cells   ``scripts/sim_netlist.py``: every removed
+                                                                             instance has no connection
+``LEVEL_CORNER.spef``     OpenROAD's extraction of ``6_final.def``, the same none
+                          file for each corner
+``LEVEL_MODE_CORNER.sdc`` constraints with plain port budgets                ``scripts/plain_sdc.tcl``: slacks against
+                                                                             the original, within 1 ps
 ``LEVEL_vt_mix.csv``      cells of each Vt, physical cells, macros and       ``scripts/vt_mix.tcl`` passes
                           excluded cells of ``6_final.def``
 ``cells/``                the restricted cell list, its counts, the Liberty  none
@@ -77,9 +81,29 @@ all 12 files agreed within 0.001 ps (bank 670 ports, top 865). The numbers
 differ by corner, hence one file a corner. The top's are timed with the
 banks' Liberty of the same corner.
 
-The top's GDS was read once with KLayout's Python module: its one top cell,
-``icache``, holds eight instances of ``icache_bank``, a cell with the bank's
-own layout under it. No make target repeats that reading.
+Lines from the run's log (four of the twelve ``plain_sdc`` lines):
+
+.. code-block:: text
+
+   check_lef: icache_bank: 670 signal pins on M5, 2 supply pins, size 186.192 by 149.04 um, obstructions on M1 M2 M3 M4 M5, 0 misses: pass
+   check_lef: icache: 865 signal pins on M4 M5, 2 supply pins, size 791.856 by 395.82 um, obstructions on M1 M2 M3 M4 M5 M6 M7, 0 misses: pass
+   plain_sdc: icache func ss: 865 ports, largest difference 0.001 ps, 0 over 1 ps: pass
+   plain_sdc: icache func ff: 865 ports, largest difference 0.000 ps, 0 over 1 ps: pass
+   plain_sdc: icache shift ss: 865 ports, largest difference 0.001 ps, 0 over 1 ps: pass
+   plain_sdc: icache_bank func ss: 670 ports, largest difference 0.000 ps, 0 over 1 ps: pass
+   sim_netlist: 381739 physical-only instances removed, 15168 statements kept, into build/handoff/icache_bank/icache_bank_sim.v
+   sim_netlist: 2625132 physical-only instances removed, 20704 statements kept, into build/handoff/icache/icache_sim.v
+   vt_mix: PASS, 1 databases   (once for each level)
+   handoff: 42 files listed in build/handoff/MANIFEST
+
+The statements kept are the cells and macros of the Vt count below (bank
+15,152 and 16, top 20,696 and the eight banks).
+
+The top's GDS of this run was read once with KLayout's Python module. Its one
+top cell, ``icache``, holds eight instances of ``icache_bank`` in R0, four
+with their origin at y = 79.92 um and four at y = 240.84 um, and that cell
+holds the bank's own layout in a 186.192 x 149.04 um box. No make target
+repeats that reading.
 
 The Vt mix of the routed databases:
 
@@ -87,7 +111,7 @@ The Vt mix of the routed databases:
 Level        Cells    LVT    RVT     SLVT   SLVT %  Physical  Macros  Excluded
 ============ ======== ====== ======= ====== ======= ========= ======= =========
 icache_bank  15,152   1,798  12,540  814    5.4     381,739   16      0
-icache       21,088   8,242  11,393  1,453  6.9     2,638,125 8       0
+icache       20,696   8,407  10,829  1,460  7.1     2,625,132 8       0
 ============ ======== ====== ======= ====== ======= ========= ======= =========
 
 Model accuracy
@@ -105,58 +129,60 @@ with the least setup slack on the routed top (with the banks' Liberty) against
 the top's view placed alone in a wrapper under the same plain constraints. The
 check fails on any difference over 10 ps.
 
-The run recorded here read the flow's final netlists and SPEF of both levels
-in place of sign-off's exports, which this copy does not have
-(``FLAT_TOP_NETLIST``, ``FLAT_BANK_NETLIST``, ``FLAT_TOP_SPEF`` and
-``FLAT_BANK_SPEF`` on the command line). It failed at both corners.
+The run recorded here read sign-off's exports of signoff-full-1 (the netlists
+under ``layout`` and the SPEF under ``parasitics`` of both levels) and the
+views of the hand-off run above. It took 4 min 23 s with two jobs and failed
+at both corners, as expected.
 
 .. code-block:: sh
 
-   make -j 2 model-accuracy \
-     FLAT_TOP_NETLIST=build/handoff/icache/icache_sim.v \
-     FLAT_BANK_NETLIST=build/handoff/icache_bank/icache_bank_sim.v \
-     FLAT_TOP_SPEF=SPEF_DIR/icache_{corner}.spef \
-     FLAT_BANK_SPEF=SPEF_DIR/icache_bank_{corner}.spef
+   make -j 2 model-accuracy
 
-``SPEF_DIR`` held links named by the upper-case corner to the flow's
-``LEVEL_ss.spef`` and ``LEVEL_ff.spef``. Of the 108 rows, 84 differ by more
-than 10 ps. A positive difference means the model reads more slack than the
-timing it stands for.
+.. code-block:: text
+
+   model_accuracy: bank SS: 20 points, largest difference 183.3 ps, 17 over 10 ps: FAIL
+   model_accuracy: top SS: 34 points, largest difference 76.6 ps, 33 over 10 ps: FAIL
+   model_accuracy: bank FF: 20 points, largest difference 103.5 ps, 7 over 10 ps: FAIL
+   model_accuracy: top FF: 34 points, largest difference 38.0 ps, 27 over 10 ps: FAIL
+   model-accuracy: 108 rows in runs/model_accuracy.csv
+
+Of the 108 rows, 84 differ by more than 10 ps. A positive difference means
+the model reads more slack than the timing it stands for.
 
 ==== ============ ===== =============== ============= =============
 View Paths        Check Worst reference SS difference FF difference
 ==== ============ ===== =============== ============= =============
-bank bank inputs  setup +51.1 ps (SS)   +17 to +48    +18 to +33
-bank bank inputs  hold  +69.1 ps (FF)   +4 to +14     -3 to +9
-bank bank outputs setup +49.7 ps (SS)   +9 to +11     +4 to +10
-bank bank outputs hold  +50.1 ps (FF)   +14 to +164   +5 to +102
-top  inputs       setup +132.3 ps (SS)  +46 to +71    +25 to +35
-top  inputs       hold  +37.1 ps (FF)   +46 to +49    +23 to +28
-top  outputs      setup +229.0 ps (SS)  -14 to -11    -6 to -5
-top  outputs      hold  +66.7 ps (FF)   +31 to +48    +18 to +20
+bank bank inputs  setup +95.7 ps (SS)   +37 to +64    +33 to +46
+bank bank inputs  hold  +92.5 ps (FF)   +7 to +18     -5 to +8
+bank bank outputs setup +32.2 ps (SS)   +9 to +14     +6 to +10
+bank bank outputs hold  +42.6 ps (FF)   +15 to +183   +6 to +104
+top  inputs       setup +21.1 ps (SS)   +50 to +77    +27 to +38
+top  inputs       hold  +23.1 ps (FF)   +49 to +58    +24 to +34
+top  outputs      setup +236.8 ps (SS)  -14 to -10    -6 to -5
+top  outputs      hold  +65.2 ps (FF)   +35 to +48    +19 to +23
 ==== ============ ===== =============== ============= =============
 
 Two causes account for most of it. OpenROAD's ``write_timing_model`` leaves
-the SDC's 5% derates out: the bank's SS view written without the four
-``set_timing_derate`` lines is the same file. Every check arc of both views
-therefore holds nominal delays, and at a port of the top, where clock latency
-and data path add to about 1 ns at SS, that is worth 46 to 49 ps of setup and
-of hold alike (27 ps at FF). The views also hold one clock-to-output arc for
-each pin, the late one, which the timer uses for hold too. The bank's
-``win_data[133]`` leaves 217 ps after the bank's clock pin on its shortest
-path in flat timing (from ``f4_word[1]`` through two AO22 and an AO21) and
-313 ps in the view at FF, so hold at the top's response register reads
-+198.0 ps with the view and +96.4 ps flat. Flat timing, not the views, must
-therefore judge hold across the bank boundary, and the top's view is
-optimistic by the same mechanisms for the chip. No path in the table starts,
-ends or passes at an SRAM macro, so none rests on their typical-only view.
+the SDC's 5% derates out. On an earlier hand-off run, the bank's SS view
+written without the four ``set_timing_derate`` lines was the same file. Every
+check arc of both views therefore holds nominal delays. At an input of the
+top, where clock latency and data path add to about 1 ns at SS, that is worth
+49 to 58 ps of hold at SS and 24 to 34 ps at FF, and input setup differs by as
+much or more. The views also hold one clock-to-output arc
+for each pin, the late one, which the timer uses for hold too. The bank's
+``win_data[200]`` has a single arc of about 320 ps at light load in the FF
+view, and hold at the top's response register behind it reads +186.1 ps with
+the view and +82.6 ps flat. Flat timing, not the views, must therefore judge
+hold across the bank boundary, and the top's view is optimistic by the same
+mechanisms for the chip. No path in the table starts, ends or passes at an
+SRAM macro, so none rests on their typical-only view.
 
 Not checked
 -----------
 
 The GDS files, routed databases, DEF, netlists and SPEF files are copies of
 the flow's and are checked only by sign-off, beyond the reading of the top's
-GDS above. The simulation netlists were not simulated here. The views were written on the router's extraction of the
-final databases, not on sign-off's. The top's abstract was not tried as a
-block in another design. ``model-accuracy`` was not run on sign-off's exports,
-and the SRAM flag of its table was never seen to trip.
+GDS above. The simulation netlists were not simulated here. The views' SPEF
+and Liberty come from the flow's own extraction of the final DEF, not from
+sign-off's files. The top's abstract was not tried as a block in another
+design. The SRAM flag of the model-accuracy table was never seen to trip.

@@ -1,109 +1,109 @@
 view,corner,group,check,point,reference,reference_slack_ps,model_slack_ps,difference_ps,estimate
-bank,SS,bank input,setup,u_bank7/commit_tag[15],flat,51.1,95.4,44.3,
-bank,SS,bank input,setup,u_bank3/fill_valid,flat,59.5,76.9,17.4,
-bank,SS,bank input,setup,u_bank7/commit_tag[9],flat,65.1,105.3,40.2,
-bank,SS,bank input,setup,u_bank7/commit_tag[5],flat,66.1,108.6,42.5,
-bank,SS,bank input,setup,u_bank7/commit_tag[23],flat,67.9,115.4,47.5,
-bank,SS,bank input,hold,u_bank1/alloc_set[0],flat,168.5,172.7,4.2,
-bank,SS,bank input,hold,u_bank1/alloc_valid,flat,168.5,182.7,14.2,
-bank,SS,bank input,hold,u_bank0/flush,flat,177.7,189.4,11.7,
-bank,SS,bank input,hold,u_bank1/snp_tag[22],flat,181.3,191.9,10.6,
-bank,SS,bank input,hold,u_bank1/snp_set[0],flat,182.7,192.1,9.4,
-bank,SS,bank output,setup,u_bank0/win_data[95],flat,49.7,60.4,10.7,
-bank,SS,bank output,setup,u_bank0/win_data[156],flat,51.4,61.7,10.3,
-bank,SS,bank output,setup,u_bank0/win_data[165],flat,51.8,61.0,9.2,
-bank,SS,bank output,setup,u_bank0/win_data[108],flat,52.7,63.1,10.4,
-bank,SS,bank output,setup,u_bank0/win_data[67],flat,53.0,62.6,9.6,
-bank,SS,bank output,hold,u_bank1/ret_miss,flat,115.1,129.4,14.3,
-bank,SS,bank output,hold,u_bank1/ret_way[0],flat,126.8,141.1,14.3,
-bank,SS,bank output,hold,u_bank1/ret_way[1],flat,157.2,172.0,14.8,
-bank,SS,bank output,hold,u_bank6/win_data[133],flat,203.0,367.3,164.3,
-bank,SS,bank output,hold,u_bank6/win_data[240],flat,221.3,362.0,140.7,
-bank,FF,bank input,setup,u_bank7/fill_data[8],flat,473.4,506.5,33.1,
-bank,FF,bank input,setup,u_bank7/commit_tag[15],flat,479.4,506.5,27.1,
-bank,FF,bank input,setup,u_bank3/commit_tag[15],flat,498.0,516.1,18.1,
-bank,FF,bank input,setup,u_bank7/commit_tag[8],flat,501.6,526.7,25.1,
-bank,FF,bank input,setup,u_bank7/commit_tag[9],flat,506.6,530.2,23.6,
-bank,FF,bank input,hold,u_bank1/alloc_valid,flat,69.1,75.9,6.8,
-bank,FF,bank input,hold,u_bank1/alloc_set[0],flat,87.7,85.8,-1.9,
-bank,FF,bank input,hold,u_bank1/commit_valid,flat,98.1,107.2,9.1,
-bank,FF,bank input,hold,u_bank1/alloc_way[0],flat,98.2,95.5,-2.7,
-bank,FF,bank input,hold,u_bank1/snp_tag[4],flat,100.5,107.4,6.9,
-bank,FF,bank output,setup,u_bank0/win_data[244],flat,474.8,478.8,4.0,
-bank,FF,bank output,setup,u_bank0/win_data[129],flat,476.5,480.9,4.4,
-bank,FF,bank output,setup,u_bank0/win_data[165],flat,479.3,483.8,4.5,
-bank,FF,bank output,setup,u_bank0/win_data[65],flat,479.9,489.7,9.8,
-bank,FF,bank output,setup,u_bank0/win_data[42],flat,480.6,485.7,5.1,
-bank,FF,bank output,hold,u_bank1/ret_miss,flat,50.1,55.5,5.4,
-bank,FF,bank output,hold,u_bank1/ret_way[0],flat,51.8,57.7,5.9,
-bank,FF,bank output,hold,u_bank1/ret_way[1],flat,63.4,69.4,6.0,
-bank,FF,bank output,hold,u_bank6/win_data[133],flat,96.4,198.0,101.6,
-bank,FF,bank output,hold,u_bank6/win_mask[4],flat,100.7,139.2,38.5,
-top,SS,fetch input,setup,fetch_req_va[37],routed top,134.2,183.1,48.9,
-top,SS,fetch input,hold,fetch_req_va[37],routed top,146.8,195.0,48.2,
-top,SS,fetch input,setup,fetch_req_va[31],routed top,135.2,184.4,49.2,
-top,SS,fetch input,hold,fetch_req_va[31],routed top,145.8,193.5,47.7,
-top,SS,fetch output,setup,fetch_rsp_data[12],routed top,229.0,218.5,-10.5,
-top,SS,fetch output,hold,fetch_rsp_data[12],routed top,327.7,358.4,30.7,
-top,SS,fetch output,setup,fetch_rsp_data[125],routed top,229.1,214.9,-14.2,
-top,SS,fetch output,hold,fetch_rsp_data[125],routed top,331.6,364.2,32.6,
-top,SS,fill input,setup,fill_data[78],routed top,221.6,270.1,48.5,
-top,SS,fill input,hold,fill_data[78],routed top,193.3,242.4,49.1,
-top,SS,fill input,setup,fill_data[45],routed top,224.8,272.9,48.1,
-top,SS,fill input,hold,fill_data[45],routed top,189.2,237.8,48.6,
-top,SS,fill output,setup,fill_credit,routed top,355.1,343.9,-11.2,
-top,SS,fill output,hold,fill_credit,routed top,263.0,301.1,38.1,
-top,SS,snoop input,setup,snoop_valid,routed top,274.3,321.6,47.3,
-top,SS,snoop input,hold,snoop_valid,routed top,139.6,186.9,47.3,
-top,SS,snoop input,setup,snoop_addr[25],routed top,280.6,327.4,46.8,
-top,SS,snoop input,hold,snoop_addr[25],routed top,133.2,180.2,47.0,
-top,SS,snoop output,setup,snoop_rsp_hit,routed top,363.3,352.0,-11.3,
-top,SS,snoop output,hold,snoop_rsp_hit,routed top,247.9,285.3,37.4,
-top,SS,snoop output,setup,snoop_rsp_valid,routed top,446.3,432.1,-14.2,
-top,SS,snoop output,hold,snoop_rsp_valid,routed top,183.9,220.2,36.3,
-top,SS,ITLB tag input,setup,itlb_ptag[21],routed top,132.3,178.3,46.0,
-top,SS,ITLB tag input,hold,itlb_ptag[21],routed top,125.0,171.4,46.4,
-top,SS,ITLB tag input,setup,itlb_ptag[7],routed top,135.3,181.0,45.7,
-top,SS,ITLB tag input,hold,itlb_ptag[7],routed top,113.9,159.9,46.0,
-top,SS,AXI input,setup,s_axi_araddr[3],routed top,476.3,547.4,71.1,
-top,SS,AXI input,hold,s_axi_araddr[3],routed top,91.2,138.6,47.4,
-top,SS,AXI input,setup,s_axi_araddr[11],routed top,476.4,547.5,71.1,
-top,SS,AXI input,hold,s_axi_araddr[11],routed top,82.7,128.3,45.6,
-top,SS,AXI output,setup,s_axi_bvalid,routed top,1183.1,1168.8,-14.3,
-top,SS,AXI output,hold,s_axi_bvalid,routed top,152.7,200.7,48.0,
-top,SS,AXI output,setup,s_axi_rdata[1],routed top,1183.2,1168.9,-14.3,
-top,SS,AXI output,hold,s_axi_rdata[1],routed top,152.2,197.3,45.1,
-top,FF,fetch input,setup,fetch_req_va[37],routed top,354.2,381.0,26.8,
-top,FF,fetch input,hold,fetch_req_va[37],routed top,52.4,79.9,27.5,
-top,FF,fetch input,setup,fetch_req_va[31],routed top,354.7,381.7,27.0,
-top,FF,fetch input,hold,fetch_req_va[31],routed top,51.8,79.3,27.5,
-top,FF,fetch output,setup,fetch_rsp_data[125],routed top,399.0,392.7,-6.3,
-top,FF,fetch output,hold,fetch_rsp_data[125],routed top,181.1,200.0,18.9,
-top,FF,fetch output,setup,fetch_rsp_data[12],routed top,413.5,408.5,-5.0,
-top,FF,fetch output,hold,fetch_rsp_data[12],routed top,168.1,186.1,18.0,
-top,FF,fill input,setup,fill_data[78],routed top,447.1,473.5,26.4,
-top,FF,fill input,hold,fill_data[78],routed top,81.6,108.8,27.2,
-top,FF,fill input,setup,fill_data[45],routed top,448.5,474.7,26.2,
-top,FF,fill input,hold,fill_data[45],routed top,80.8,107.9,27.1,
-top,FF,fill output,setup,fill_credit,routed top,532.5,526.8,-5.7,
-top,FF,fill output,hold,fill_credit,routed top,113.3,131.9,18.6,
-top,FF,snoop input,setup,snoop_valid,routed top,480.0,506.0,26.0,
-top,FF,snoop input,hold,snoop_valid,routed top,45.1,72.0,26.9,
-top,FF,snoop input,setup,snoop_addr[25],routed top,484.0,509.7,25.7,
-top,FF,snoop input,hold,snoop_addr[25],routed top,42.2,68.9,26.7,
-top,FF,snoop output,setup,snoop_rsp_hit,routed top,530.5,524.8,-5.7,
-top,FF,snoop output,hold,snoop_rsp_hit,routed top,113.4,131.7,18.3,
-top,FF,snoop output,setup,snoop_rsp_valid,routed top,564.6,558.4,-6.2,
-top,FF,snoop output,hold,snoop_rsp_valid,routed top,84.0,103.8,19.8,
-top,FF,ITLB tag input,setup,itlb_ptag[21],routed top,319.2,344.5,25.3,
-top,FF,ITLB tag input,hold,itlb_ptag[21],routed top,41.7,68.0,26.3,
-top,FF,ITLB tag input,setup,itlb_ptag[14],routed top,320.9,346.1,25.2,
-top,FF,ITLB tag input,hold,itlb_ptag[14],routed top,40.2,66.4,26.2,
-top,FF,AXI input,setup,s_axi_araddr[3],routed top,945.5,980.7,35.2,
-top,FF,AXI input,hold,s_axi_araddr[3],routed top,39.6,62.8,23.2,
-top,FF,AXI input,setup,s_axi_araddr[11],routed top,945.8,980.9,35.1,
-top,FF,AXI input,hold,s_axi_araddr[11],routed top,37.1,59.8,22.7,
-top,FF,AXI output,setup,s_axi_rdata[1],routed top,1288.9,1282.7,-6.2,
-top,FF,AXI output,hold,s_axi_rdata[1],routed top,67.7,86.9,19.2,
-top,FF,AXI output,setup,s_axi_bvalid,routed top,1289.0,1282.7,-6.3,
-top,FF,AXI output,hold,s_axi_bvalid,routed top,66.7,87.0,20.3,
+bank,SS,bank input,setup,u_bank4/req_reuse,flat,95.7,132.3,36.6,
+bank,SS,bank input,setup,u_bank7/fill_data[74],flat,103.1,167.4,64.3,
+bank,SS,bank input,setup,u_bank7/commit_valid,flat,127.9,165.1,37.2,
+bank,SS,bank input,setup,u_bank3/fill_data[37],flat,134.2,176.8,42.6,
+bank,SS,bank input,setup,u_bank7/commit_set[0],flat,134.8,192.5,57.7,
+bank,SS,bank input,hold,u_bank1/alloc_way[1],flat,160.3,167.7,7.4,
+bank,SS,bank input,hold,u_bank1/fill_half,flat,161.9,171.3,9.4,
+bank,SS,bank input,hold,u_bank1/snp_tag[21],flat,164.4,181.1,16.7,
+bank,SS,bank input,hold,u_bank1/alloc_valid,flat,169.2,186.8,17.6,
+bank,SS,bank input,hold,u_bank1/snp_tag[7],flat,169.5,183.6,14.1,
+bank,SS,bank output,setup,u_bank0/win_data[119],flat,32.2,43.9,11.7,
+bank,SS,bank output,setup,u_bank0/win_data[97],flat,39.3,51.7,12.4,
+bank,SS,bank output,setup,u_bank0/win_data[56],flat,41.6,56.0,14.4,
+bank,SS,bank output,setup,u_bank0/win_data[194],flat,49.2,58.1,8.9,
+bank,SS,bank output,setup,u_bank0/win_data[160],flat,50.1,60.7,10.6,
+bank,SS,bank output,hold,u_bank1/ret_way[0],flat,141.9,156.6,14.7,
+bank,SS,bank output,hold,u_bank1/ret_miss,flat,143.1,157.8,14.7,
+bank,SS,bank output,hold,u_bank5/snp_hit,flat,186.2,201.1,14.9,
+bank,SS,bank output,hold,u_bank6/win_data[200],flat,201.3,384.6,183.3,
+bank,SS,bank output,hold,u_bank6/win_mask[4],flat,205.5,279.0,73.5,
+bank,FF,bank input,setup,u_bank7/fill_data[56],flat,467.6,513.8,46.2,
+bank,FF,bank input,setup,u_bank7/commit_tag[17],flat,467.7,502.8,35.1,
+bank,FF,bank input,setup,u_bank7/commit_tag[7],flat,474.0,510.0,36.0,
+bank,FF,bank input,setup,u_bank7/commit_set[0],flat,477.1,512.3,35.2,
+bank,FF,bank input,setup,u_bank7/commit_tag[3],flat,478.6,511.8,33.2,
+bank,FF,bank input,hold,u_bank1/alloc_way[1],flat,92.5,100.3,7.8,
+bank,FF,bank input,hold,u_bank1/alloc_valid,flat,92.5,100.5,8.0,
+bank,FF,bank input,hold,u_bank2/tag_ptag[17],flat,101.9,97.8,-4.1,
+bank,FF,bank input,hold,u_bank2/tag_ptag[0],flat,102.9,99.0,-3.9,
+bank,FF,bank input,hold,u_bank2/alloc_way[1],flat,103.2,98.4,-4.8,
+bank,FF,bank output,setup,u_bank0/win_data[119],flat,453.0,462.7,9.7,
+bank,FF,bank output,setup,u_bank0/win_data[80],flat,453.2,461.0,7.8,
+bank,FF,bank output,setup,u_bank0/win_data[230],flat,457.3,463.4,6.1,
+bank,FF,bank output,setup,u_bank0/win_data[176],flat,460.9,467.8,6.9,
+bank,FF,bank output,setup,u_bank0/win_data[36],flat,465.2,470.9,5.7,
+bank,FF,bank output,hold,u_bank1/ret_miss,flat,42.6,48.3,5.7,
+bank,FF,bank output,hold,u_bank1/ret_way[0],flat,50.5,56.4,5.9,
+bank,FF,bank output,hold,u_bank1/ret_way[1],flat,59.6,65.6,6.0,
+bank,FF,bank output,hold,u_bank6/win_mask[4],flat,76.3,116.1,39.8,
+bank,FF,bank output,hold,u_bank6/win_data[200],flat,82.6,186.1,103.5,
+top,SS,fetch input,setup,fetch_req_va[25],routed top,21.1,77.8,56.7,
+top,SS,fetch input,hold,fetch_req_va[25],routed top,195.1,251.7,56.6,
+top,SS,fetch input,setup,fetch_req_va[46],routed top,21.7,78.4,56.7,
+top,SS,fetch input,hold,fetch_req_va[46],routed top,190.6,248.3,57.7,
+top,SS,fetch output,setup,fetch_rsp_replay,routed top,236.8,224.5,-12.3,
+top,SS,fetch output,hold,fetch_rsp_replay,routed top,326.2,369.8,43.6,
+top,SS,fetch output,setup,fetch_rsp_data[111],routed top,285.6,272.6,-13.0,
+top,SS,fetch output,hold,fetch_rsp_data[111],routed top,259.2,293.9,34.7,
+top,SS,fill input,setup,fill_data[197],routed top,151.6,208.2,56.6,
+top,SS,fill input,hold,fill_data[197],routed top,185.8,243.6,57.8,
+top,SS,fill input,setup,fill_data[194],routed top,154.9,211.4,56.5,
+top,SS,fill input,hold,fill_data[194],routed top,182.1,239.7,57.6,
+top,SS,fill output,setup,fill_credit,routed top,385.4,372.6,-12.8,
+top,SS,fill output,hold,fill_credit,routed top,244.8,285.2,40.4,
+top,SS,snoop input,setup,snoop_addr[32],routed top,244.1,294.3,50.2,
+top,SS,snoop input,hold,snoop_addr[32],routed top,128.3,180.6,52.3,
+top,SS,snoop input,setup,snoop_addr[11],routed top,244.3,294.7,50.4,
+top,SS,snoop input,hold,snoop_addr[11],routed top,128.5,180.7,52.2,
+top,SS,snoop output,setup,snoop_rsp_valid,routed top,320.9,310.9,-10.0,
+top,SS,snoop output,hold,snoop_rsp_valid,routed top,288.7,332.1,43.4,
+top,SS,snoop output,setup,snoop_rsp_hit,routed top,351.4,341.3,-10.1,
+top,SS,snoop output,hold,snoop_rsp_hit,routed top,274.3,316.8,42.5,
+top,SS,ITLB tag input,setup,itlb_ptag[18],routed top,76.4,126.5,50.1,
+top,SS,ITLB tag input,hold,itlb_ptag[18],routed top,130.0,182.4,52.4,
+top,SS,ITLB tag input,setup,itlb_ptag[2],routed top,76.9,126.9,50.0,
+top,SS,ITLB tag input,hold,itlb_ptag[2],routed top,129.5,181.9,52.4,
+top,SS,AXI input,setup,s_axi_araddr[11],routed top,438.1,514.7,76.6,
+top,SS,AXI input,hold,s_axi_araddr[11],routed top,53.2,102.4,49.2,
+top,SS,AXI input,setup,s_axi_araddr[3],routed top,438.2,514.7,76.5,
+top,SS,AXI input,hold,s_axi_araddr[3],routed top,66.1,117.1,51.0,
+top,SS,AXI output,setup,s_axi_rdata[1],routed top,1188.9,1174.4,-14.5,
+top,SS,AXI output,hold,s_axi_rdata[1],routed top,148.2,195.8,47.6,
+top,SS,AXI output,setup,s_axi_rdata[23],routed top,1189.2,1174.8,-14.4,
+top,SS,AXI output,hold,s_axi_rdata[23],routed top,149.3,197.5,48.2,
+top,FF,fetch input,setup,fetch_req_va[5],routed top,292.4,323.9,31.5,
+top,FF,fetch input,hold,fetch_req_va[5],routed top,90.0,123.0,33.0,
+top,FF,fetch input,setup,fetch_req_va[4],routed top,292.5,323.9,31.4,
+top,FF,fetch input,hold,fetch_req_va[4],routed top,90.7,123.4,32.7,
+top,FF,fetch output,setup,fetch_rsp_replay,routed top,409.3,403.8,-5.5,
+top,FF,fetch output,hold,fetch_rsp_replay,routed top,169.9,193.2,23.3,
+top,FF,fetch output,setup,fetch_rsp_data[125],routed top,443.9,439.3,-4.6,
+top,FF,fetch output,hold,fetch_rsp_data[125],routed top,144.5,163.6,19.1,
+top,FF,fill input,setup,fill_half,routed top,423.0,453.6,30.6,
+top,FF,fill input,hold,fill_half,routed top,77.6,109.7,32.1,
+top,FF,fill input,setup,fill_data[197],routed top,427.2,459.0,31.8,
+top,FF,fill input,hold,fill_data[197],routed top,70.8,104.5,33.7,
+top,FF,fill output,setup,fill_credit,routed top,536.5,530.9,-5.6,
+top,FF,fill output,hold,fill_credit,routed top,112.7,134.7,22.0,
+top,FF,snoop input,setup,snoop_addr[11],routed top,448.0,475.4,27.4,
+top,FF,snoop input,hold,snoop_addr[11],routed top,60.9,90.4,29.5,
+top,FF,snoop input,setup,snoop_addr[32],routed top,448.0,475.4,27.4,
+top,FF,snoop input,hold,snoop_addr[32],routed top,61.0,90.5,29.5,
+top,FF,snoop output,setup,snoop_rsp_valid,routed top,525.4,520.2,-5.2,
+top,FF,snoop output,hold,snoop_rsp_valid,routed top,120.2,142.3,22.1,
+top,FF,snoop output,setup,snoop_rsp_hit,routed top,530.8,525.6,-5.2,
+top,FF,snoop output,hold,snoop_rsp_hit,routed top,117.1,138.9,21.8,
+top,FF,ITLB tag input,setup,itlb_ptag[14],routed top,277.6,305.2,27.6,
+top,FF,ITLB tag input,hold,itlb_ptag[14],routed top,61.1,90.8,29.7,
+top,FF,ITLB tag input,setup,itlb_ptag[18],routed top,279.0,306.5,27.5,
+top,FF,ITLB tag input,hold,itlb_ptag[18],routed top,61.2,90.7,29.5,
+top,FF,AXI input,setup,s_axi_araddr[3],routed top,925.2,963.2,38.0,
+top,FF,AXI input,hold,s_axi_araddr[3],routed top,26.3,51.3,25.0,
+top,FF,AXI input,setup,s_axi_araddr[11],routed top,925.4,963.3,37.9,
+top,FF,AXI input,hold,s_axi_araddr[11],routed top,23.1,47.6,24.5,
+top,FF,AXI output,setup,s_axi_rdata[23],routed top,1291.7,1285.4,-6.3,
+top,FF,AXI output,hold,s_axi_rdata[23],routed top,65.2,85.6,20.4,
+top,FF,AXI output,setup,s_axi_rresp[0],routed top,1291.8,1285.4,-6.4,
+top,FF,AXI output,hold,s_axi_rresp[0],routed top,65.2,85.6,20.4,
