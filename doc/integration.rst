@@ -9,12 +9,16 @@ spine along the south edge. The behaviour at the ports is specified in
 cache plan*.
 
 Every figure names the run that produced it. The layout described here is
-route-top-9, with the bank of route-bank-7. The bank's figures come from its
-last whole sign-off run, signoff-bank-6, which passed (SIGNOFF PASS, 28
-checks). The top's timing and power come from signoff-top-6, a whole run on
-route-top-9 that had not finished when this note was written. Its timing,
-power and IR stages had ended, but its DRC and its verdict were still to
-come. Figures marked (e) rest on the
+route-top-10, with the bank of route-bank-7. Both were built and signed off by
+signoff-full-1, the whole ``make signoff`` of commit 0df8457 from a clean
+clone. Its bank and top parts passed (SIGNOFF PASS, 28 and 29 checks), and
+so did the own checks, the floorplan check of the placed levels and flat
+timing. The run as a whole failed (exit 2) in its last part, the layout
+figures. There the floorplan check of the routed top (``5_3_eco.def``) found
+scan chains 32 to 34 on two clocks, ``clk`` and ``clknet_5_2_0_clk``. That
+net is driven by a CKINVDCx12 inverter of the top's clock tree, which the
+check does not trace through, and the scan shift simulation of the same run
+found the three chains shifting on ``clk``. Figures marked (e) rest on the
 SRAM macros' typical-only Liberty, which the constraints derate by 10% either
 way, and are estimates.
 
@@ -36,13 +40,14 @@ edge.
 
 Every wide interface leaves on the south edge on M5, in the order of the
 core's front-end spine. The table gives the span that each group occupies in
-the routed DEF of route-top-9, measured from the west edge.
+the routed DEF of route-top-10, measured from the west edge to the pin
+centres.
 
 ============================================ ================ ==========
 Group, west to east                          Span on south    Pins
 ============================================ ================ ==========
 fill beats and ``fill_credit``               211.4 to 261.3   261
-miss requests and ``miss_credit``            301.0 to 316.6   37
+miss requests and ``miss_credit``            301.0 to 316.6   38
 snoops and snoop responses                   316.8 to 350.4   38
 ``rst_n``, ``clk``, ``scan_en``              372.3 to 384.5   3
 ITLB tag (``itlb_hit``, ``itlb_ptag``)       388.2 to 393.6   29
@@ -95,16 +100,17 @@ Power at the workload (the testbench's sustained run, TT, at 1.176 ns):
 =========================================== ============ ===================
 Part                                        Power        Run
 =========================================== ============ ===================
-one bank                                    69.1 mW (e)  signoff-bank-6
-of it, the 16 SRAM macros                   65.9 mW (e)  signoff-bank-6
-top's own cells, banks excluded             12.6 mW      signoff-top-6
-whole block, eight banks and the top        565 mW (e)   signoff-top-6
+one bank                                    69.1 mW (e)  signoff-full-1
+of it, the 16 SRAM macros                   65.9 mW (e)  signoff-full-1
+top's own cells, banks excluded             12.6 mW      signoff-full-1
+whole block, eight banks and the top        565 mW (e)   signoff-full-1
 =========================================== ============ ===================
 
 The top's own figure is the sum of the power stage's instance table, and the
-whole block's is the total that the IR stage used. The activity
-comes from a simulation without cell delays, so glitch power is left out. The
-bank's SRAM power is well above the plan's 27 mW a bank.
+whole block's is the total that the IR stage used, with each bank at the 69.1
+mW of the bank's own run. The activity comes from a simulation without cell
+delays, so glitch power is left out. The bank's SRAM power is well above the
+plan's 27 mW a bank.
 
 The 3% static drop per rail is shared as 0.5% for the bank, from its M5 pins,
 and 2.5% for the top, from the feed points to the bank pins. The two levels
@@ -114,16 +120,14 @@ analysis, and the drops add.
 ========== ================= ================= ============= ========
 Rail       Bank (limit 0.5%) Top (limit 2.5%)  Sum           Limit
 ========== ================= ================= ============= ========
-VDD        0.313% (e)        1.54% (e)         1.85% (e)     3%
+VDD        0.313% (e)        1.54% (e)         1.86% (e)     3%
 VSS        0.324% (e)        2.22% (e)         2.54% (e)     3%
 ========== ================= ================= ============= ========
 
-The bank's drops are from signoff-bank-6. The top's are the solver's figures
-in signoff-top-6 on route-top-9 (10.8 mV on VDD and 15.5 mV on VSS), read
-before the run's report was written. They agree with signoff-top-5 on
-route-top-7 (1.54% and 2.21%), which had eight rows of V7 cuts in the M5 to
-M8 stacks instead of seven. Both levels were analysed at 0.7 V. Dynamic drop
-was not analysed.
+Both levels' drops are from signoff-full-1, the top's 10.8 mV on VDD and
+15.5 mV on VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read
+them from the solver's node voltages and the run's reports.
+Both levels were analysed at 0.7 V. Dynamic drop was not analysed.
 
 Clocks
 ------
@@ -137,26 +141,27 @@ so the registers of both levels meet.
 
 Clock arrival at the register clock pins, from the ``clk`` and ``ctrl_clk``
 pins, as the sign-off timer lists it for the port budgets (functional mode,
-in ps). The top's rows are from signoff-top-6, and the bank's row, counted
-from the bank's own clock pin, from signoff-bank-6.
+in ps). The rows are from signoff-full-1, the bank's counted from the bank's
+own clock pin.
 
 =================== ======== ===================== ===================== =====================
 Sinks               Count    SS min/mean/max       TT min/mean/max       FF min/mean/max
 =================== ======== ===================== ===================== =====================
-top, ``clk``        1,493    775 / 812 / 847       572 / 608 / 635       453 / 485 / 507
-top, ``ctrl_clk``   57       791 / 791 / 792       543 / 543 / 544       398 / 399 / 400
+top, ``clk``        1,493    762 / 790 / 812       560 / 588 / 607       443 / 468 / 483
+top, ``ctrl_clk``   57       787 / 788 / 788       540 / 541 / 541       397 / 397 / 398
 bank, from its pin  1,513    241 / 257 / 272       162 / 175 / 196       120 / 132 / 156
 =================== ======== ===================== ===================== =====================
 
-The spread of the top's ``clk`` registers is 71.8 ps at SS, 62.8 ps at TT
-and 54.4 ps at FF, and that of the bank's registers 31.8, 34.1 and 35.1 ps. The bank's registers on port paths lie within 24 ps of
-their mean at every corner. In the flat view of route-top-7, with the 5%
-derates taken off, the bank pins were clocked between 484 and 541 ps at SS
-and the banks' registers between 731 and 819 ps, against 757 to 814 ps for the
-top's own registers.
+The spread of the top's ``clk`` registers is 50.4 ps at SS, 46.3 ps at TT and
+40.8 ps at FF, and that of the bank's registers 31.8, 34.1 and 35.1 ps. The
+bank's registers on port paths lie within 24 ps of their mean at every corner.
+In the clock figures of signoff-full-1 (``make clock-figures``, with the 5%
+derates taken off), the bank pins were clocked between 482 and 542 ps at SS.
+In the flat view the banks' registers were clocked between 726 and 818 ps,
+against 773 to 825 ps for the top's own registers.
 
-Every port budget counts from the mean arrival at the cache's registers (812
-ps at SS, 608 ps at TT, 485 ps at FF in signoff-top-6). The chip's clock tree
+Every port budget counts from the mean arrival at the cache's registers (790
+ps at SS, 588 ps at TT, 468 ps at FF in signoff-full-1). The chip's clock tree
 must therefore treat the ``clk`` pin as a sink with that insertion delay, so
 that the core's registers on the other side of each port are clocked at the
 same time as the cache's. Any difference between the two is taken directly
@@ -175,14 +180,14 @@ would be clocked hundreds of picoseconds ahead of the registers of ``clk``.
 The clock-tree stage (``delay_clock`` in ``flow/cts.tcl``) therefore puts a
 chain of BUFx2 cells at the ``ctrl_clk`` pin, one at a time, until the mean
 arrival at its registers is within 10 ps of that of ``clk`` at SS, on
-placement's wire estimates. In route-top-9 the chain holds 31 buffers (777.8
+placement's wire estimates. In route-top-10 the chain holds 31 buffers (777.8
 ps against 784.9 ps when it was built). The chain assumes the following:
 
 * both pins are driven edge-aligned, as above, with no skew of the chip's own
   between them;
 * the match holds at SS only. After routing, ``ctrl_clk`` reaches its
-  registers 21 ps ahead of the mean of ``clk`` at SS, 64 ps ahead at TT and
-  86 ps ahead at FF (signoff-top-6), because the chain and the tree of
+  registers 2 ps ahead of the mean of ``clk`` at SS, 48 ps ahead at TT and
+  71 ps ahead at FF (signoff-full-1), because the chain and the tree of
   ``clk`` do not scale alike across corners. Hold repair covers the
   difference at FF;
 * the chain sits at the pin on the west edge, next to the AXI4-Lite
@@ -190,12 +195,12 @@ ps against 784.9 ps when it was built). The chain assumes the following:
 
 We did not time the block with skew between the two pins, and any such skew
 adds to the paths between the clocks. Among the endpoints whose worst path
-crosses, the least slack in signoff-top-6 is +51.2 ps for setup at SS
-(``u_fetch.fetch_rsp_replay`` to ``u_ctrl.replays_q[31]``) and +49.0 ps for
-hold at FF (``u_fill.fill_event`` to ``u_ctrl.replays_q[0]``). A crossing
-path can hide behind a worse path to the same endpoint, so the safe bounds
-are the block's worst slacks, +4.5 ps (setup, SS) and +22.9 ps (hold, FF).
-The chip should derive both clocks from one point of its tree.
+starts on the other clock, the least slack in signoff-full-1 is +438.7 ps for
+setup at SS (``u_fill.live_q[2]`` to ``u_ctrl.s_axi_rdata[4]``) and +27.9 ps
+for hold at SS (``u_ctrl.replays_q[23]`` to ``u_ctrl.s_axi_rdata[23]``). A
+crossing path can hide behind a worse path to the same endpoint, so the safe
+bounds are the block's worst slacks, +22.3 ps (setup, SS) and +15.7 ps (hold,
+FF). The chip should derive both clocks from one point of its tree.
 
 Resets
 ------
@@ -246,10 +251,10 @@ the event counters keep counting. A flush pending at the control reset is
 dropped.
 
 The testbench's ``resets`` run asserts each reset alone in mid-traffic and
-makes accesses in the first cycles after each. It passed in signoff-bank-6
-and signoff-top-3. The reset simulation from an all-X start showed every
-valid, ready and credit output known from cycle 4 at the latest, on the RTL
-and on the final netlist of route-top-6.
+makes accesses in the first cycles after each. It passed in both levels'
+sign-off runs of signoff-full-1. The reset simulation from an all-X start
+showed every valid, ready and credit output known from cycle 4 at the latest,
+on the RTL and on the final netlist of route-top-10 (signoff-full-1).
 
 Scan
 ----
@@ -277,13 +282,16 @@ the west edge, banks 2, 3, 6 and 7 (bits 8 to 15 and 24 to 31) on the east.
 The longest chain is 498 flops, so a load takes 498 shift cycles (4.98 us).
 Every scan flop lies on a chain, 1,513 in each bank and 1,550 in the top.
 
-Lengths are from the flow's chain reports of route-bank-7 and route-top-9.
-The inversions were measured by the scan shift simulation on route-bank-7 and
-route-top-6, which ran without delays and so shows connectivity, not shift
-timing. Shift timing in signoff-top-6 reads +5,321 ps of setup at SS and
-+22.9 ps of hold at FF. Flat timing on route-top-9 (OpenROAD's extraction),
-which holds the shift case on the scan flops' SE pins so that the registers
-behind clock gates are timed too, reads +9.9 ps of hold at FF in shift mode.
+Lengths are from the flow's chain reports of route-bank-7 and route-top-10.
+The inversions were measured by the scan shift simulation of signoff-full-1 on
+route-bank-7 and route-top-10, which ran without delays and so shows
+connectivity, not shift timing. Every chain's length and inversion matched the
+chain reports. Shift timing in signoff-full-1 reads +5,026 ps of setup at SS
+and +15.7 ps of hold at FF. Flat timing in signoff-full-1, on sign-off's
+netlists and extraction of both levels, holds the shift case on the scan
+flops' SE pins so that the registers behind clock gates are timed too. It
+reads +5.1 ps of hold at FF in shift mode, on the input ``snoop_addr[10]``
+into ``u_snoop.s1_line[10]``.
 
 Port budgets
 ------------
@@ -316,18 +324,18 @@ scan, functional    ``scan_en``, ``scan_in``, ``scan_out``       both  ``clk``  
 =================== ============================================ ===== ============ ========
 
 The specification gives no figure for ``fetch_req_ready``, the credit links'
-returns, the resets or the scan ports. The constraints give ``fetch_req_ready``
-the budget of its request and the others 470 ps. Every input is driven by a
-BUFx2_ASAP7_75t_R in the constraints and every output loaded with 5 fF, so
-the chip's drivers must be no weaker and its loads no larger. The
-minimum delay is 0 for every port, so the block was closed for hold with no
-outside delay and the chip's side must bring its own hold margin.
+returns, the resets or the scan ports. The constraints give
+``fetch_req_ready`` the budget of its request and the others 470 ps. Every
+input is driven by a BUFx2_ASAP7_75t_R in the constraints and every output
+loaded with 5 fF, so the chip's drivers must be no weaker and its loads no
+larger. The minimum delay is 0 for every port, so the block was closed for
+hold with no outside delay and the chip's side must bring its own hold margin.
 
-The budgets leave little over in signoff-top-6. The worst setup path at SS is
-an input, ``fetch_req_va[6]`` to ``u_fetch.f1_va[6]`` at +4.5 ps, and the
-worst hold path at FF is an output, ``u_snoop.snoop_ready`` to
-``snoop_ready`` at +22.9 ps. The chip cannot borrow from the cache's side of
-any port.
+The budgets leave little over in signoff-full-1. The worst setup path at SS is
+an input, ``fetch_req_va[25]`` to ``u_fetch.f1_va[25]`` at +22.3 ps, and the
+worst hold path of a port at FF is an input, ``s_axi_awaddr[7]`` to
+``u_ctrl.aw_addr_q[5]`` at +20.1 ps. The chip cannot borrow from the cache's
+side of any port.
 
 Restricted cell list
 --------------------
@@ -341,10 +349,10 @@ The product's yield-restricted list removes, in every Vt flavour and corner:
 
 Our build also removes DFFHQx4 in all three flavours, because it has no scan
 twin. SLVT logic cells stay legal up to 35% of the instances of each level,
-which the Vt count checks apart. As built for route-bank-7 and route-top-9
-from the 45 installed Liberty files, the list removes 323 of 606 cells (207
-fractional, 174 three-high, 33 SLVT sequential and 3 without a scan twin, a
-cell counting under every reason that holds).
+which the Vt count checks apart. As built for signoff-full-1 (route-bank-7 and
+route-top-10) from the 45 installed Liberty files, the list removes 323 of 606
+cells (207 fractional, 174 three-high, 33 SLVT sequential and 3 without a scan
+twin, a cell counting under every reason that holds).
 
 ``make cell-list`` rebuilds ``build/synth/cells/dont_use.txt`` and its counts
 with ``scripts/cell_list.tcl`` from the Liberty of the installed kit, so a new
@@ -354,8 +362,9 @@ compares the result with the expected list. The list only removes cells. The
 kit's DRC and LVS decks, LEF and Liberty therefore apply unchanged to
 everything placed in the block.
 
-The Vt count of the hand-off run found no excluded cell in either routed
-database, with SLVT at 5.4% of the bank's cells and 6.9% of the top's.
+The Vt count of the hand-off run on signoff-full-1's build found no excluded
+cell in either routed database, with SLVT at 5.4% of the bank's cells and
+7.1% of the top's.
 
 Hand-off views
 --------------
@@ -363,11 +372,10 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/icache_bank`` and
 ``build/handoff/icache`` from the final databases of both levels and lists
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
-passed. It was last run at commit 265fcfc on the bank of route-bank-7 and a
-top routed with the scripts of route-top-8, and its parasitics and timing
-models were written on the router's own extraction. Since commit c8aa0bc the
-flow extracts the final DEF as sign-off does, and route-top-9 was built that
-way. The views of route-top-9 have not been written yet.
+passed. It was last run on the build of signoff-full-1 (commit 0df8457), the
+bank of route-bank-7 and the top of route-top-10, and each of its checks
+passed. The parasitics and the timing models of both levels were written on
+OpenROAD's extraction of the final DEF.
 
 =========================== ============================================ =========================================
 View                        Contents                                     Check
@@ -398,26 +406,27 @@ they can be read without the sign-off command's helper that
 ``constraints/`` uses for the mean register arrival.
 
 **Model accuracy.** The timing models are not accurate enough to judge the
-paths across a boundary. In the hand-off run, 84 of 108 compared paths
-differ from the timing they stand for by more than 10 ps, and the check
-fails at SS and FF. The models leave out the constraints' 5% derates, which
-is worth 46 to 49 ps at a top port at SS. They also hold one clock-to-output
-arc for each pin, the late one, which the timer then uses for hold too. A
-bank output read +198.0 ps of hold through the bank's view and +96.4 ps flat.
+paths across a boundary. On signoff-full-1's build, 84 of 108 compared paths
+differ from the timing they stand for by more than 10 ps, and the check fails
+at SS and FF. The models leave out the constraints' 5% derates, which is worth
+49 to 58 ps of hold at a top input at SS. They also hold one clock-to-output
+arc for each pin, the late one, which the timer then uses for hold too. A bank
+output read +186.1 ps of hold through the bank's view and +82.6 ps flat at FF.
 Boundary timing is therefore judged by flat timing, with every bank netlist
-and its SPEF linked into the top. On route-top-9 and OpenROAD's extraction,
-flat timing reads +11.2 ps of setup at SS and +12.2 ps of hold at FF in
-functional mode. The top's Liberty is off by the same mechanisms, by up to
-71 ps in the optimistic direction (input setup at SS), so the chip must
-either time the block flat or hold that much margin at its ports.
+and its SPEF linked into the top. In signoff-full-1, flat timing reads +32.2
+ps of setup at SS and +9.0 ps of hold at FF in functional mode. The top's
+Liberty is off by the same mechanisms, by up to 77 ps in the optimistic
+direction (input setup at SS), so the chip must either time the block flat or
+hold that much margin at its ports.
 
 What was not measured
 ---------------------
 
-* The DRC and the verdict of signoff-top-6 on route-top-9, which were still
-  running.
-* The views of route-top-9. The views of the last hand-off run were written
-  on the router's own extraction.
+* The clock of scan chains 32 to 34 in the floorplan check of the routed top,
+  which failed on the tree's clock inverter (see the start of this note).
+* DRC outside the windows that the deck sampled in signoff-full-1 (57 of the
+  bank's 285, 640 of the top's 3,200), and in the rules that stock blocks
+  break too, which it does not judge.
 * The GDS, databases, DEF, netlists and SPEF beyond sign-off itself. The
   simulation netlists were not simulated, and the top's abstract was not
   placed in another design.
