@@ -93,7 +93,7 @@ Lines from the run's log (four of the twelve ``plain_sdc`` lines):
    plain_sdc: icache_bank func ss: 670 ports, largest difference 0.000 ps, 0 over 1 ps: pass
    sim_netlist: 381739 physical-only instances removed, 15168 statements kept, into build/handoff/icache_bank/icache_bank_sim.v
    sim_netlist: 2625132 physical-only instances removed, 20704 statements kept, into build/handoff/icache/icache_sim.v
-   vt_mix: PASS, 1 databases   (once for each level)
+   vt_mix: PASS, 1 databases
    handoff: 42 files listed in build/handoff/MANIFEST
 
 The statements kept are the cells and macros of the Vt count below (bank
