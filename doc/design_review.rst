@@ -156,15 +156,15 @@ These cases come from the layouts and the run records, not from the plan.
      - Fix
      - Covered by
    * - P1
-     - The top's ``clk`` tree holds the top's registers back to the banks' registers, 757 to 814 ps at SS behind the pin, through up to 15 cells. ``ctrl_clk`` then needs a chain of 31 buffers to meet ``clk`` at SS, and the chain does not scale with the tree to FF. Every path between the two clocks, and every input port, carries the 5% derate on the whole insertion delay.
+     - The top's ``clk`` tree holds the top's registers back to the banks' registers, 773 to 825 ps at SS behind the pin, through up to 16 cells (signoff-full-1). ``ctrl_clk`` then needs a chain of 31 buffers to meet ``clk`` at SS, and the chain does not scale with the tree to FF. Every path between the two clocks, and every input port, carries the 5% derate on the whole insertion delay.
      - medium
      - None in the layout: the tree is what balancing against the banks gives, and a shallower one needs the banks' own trees shortened or their clock pins moved. The plan's clocking section states the cause and the cost. Both modes are timed at both corners at each level, and flat.
-     - sign-off ``slack`` at the top (func and shift, SS and FF); flat timing; ``make clock-figures``
+     - sign-off ``slack`` at the top in signoff-full-1 (func and shift, SS and FF); flat timing; ``make clock-figures``
    * - P2
      - About 5,760 hold buffers at the top, a quarter of its cells, 3,190 of them in front of the fill unit's registers (route-top-9). The tree's derate on the input ports is most of it; a hold margin of 35 ps, set when the final timing used the router's extraction, added the rest, and one input port's chain of 14 buffers left it 4.5 ps of setup.
      - low
      - The top's margin at the tree and global route is now 15 ps, and its timing ECO repairs hold on the routed parasitics as sign-off extracts them. The trial top read setup +22.3 ps at SS (was +4.5) and hold +15.7 ps at FF (was +22.9) at sign-off, with 4,725 hold buffers. The tree's derate at the ports stays (P1).
-     - ``make hold-figures``; sign-off ``slack`` hold at FF
+     - ``make hold-figures`` and sign-off ``slack`` in signoff-full-1 (4,725 hold buffers, 22.8% of the top's cells; hold +15.7 ps at FF)
    * - P3
      - The top's spine is 79.92 um high, three times the plan's 26 um, because the bank is 1.25:1 and the top keeps the 2:1 outline.
      - low

@@ -13,12 +13,12 @@ route-top-10, with the bank of route-bank-7. Both were built and signed off by
 signoff-full-1, the whole ``make signoff`` of commit 0df8457 from a clean
 clone. Its bank and top parts passed (SIGNOFF PASS, 28 and 29 checks), and
 so did the own checks, the floorplan check of the placed levels and flat
-timing. The run as a whole failed (exit 2) in its last part, the layout
-figures. There the floorplan check of the routed top (``5_3_eco.def``) found
-scan chains 32 to 34 on two clocks, ``clk`` and ``clknet_5_2_0_clk``. That
-net is driven by a CKINVDCx12 inverter of the top's clock tree, which the
-check does not trace through, and the scan shift simulation of the same run
-found the three chains shifting on ``clk``. Figures marked (e) rest on the
+timing. The run as a whole ended with one failed part, the layout figures:
+the floorplan check of the routed top read scan chains 32 to 34 as on two
+clocks, because it did not trace through the clock tree's CKINVDCx12
+inverters. With the check corrected (commit 16d649f) and run again on the
+same databases, all three chains are on ``clk`` and every figure passes.
+Figures marked (e) rest on the
 SRAM macros' typical-only Liberty, which the constraints derate by 10% either
 way, and are estimates.
 
@@ -422,8 +422,6 @@ hold that much margin at its ports.
 What was not measured
 ---------------------
 
-* The clock of scan chains 32 to 34 in the floorplan check of the routed top,
-  which failed on the tree's clock inverter (see the start of this note).
 * DRC outside the windows that the deck sampled in signoff-full-1 (57 of the
   bank's 285, 640 of the top's 3,200), and in the rules that stock blocks
   break too, which it does not judge.

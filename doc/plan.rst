@@ -61,27 +61,28 @@ reset. The modes are ``func`` (``scan_en`` = 0 by case analysis) and
 ``shift`` (both clock pins carry the tester's 10 ns clock).
 
 The top's ``clk`` tree is deep, because it is balanced against the banks'
-registers. A bank's own tree adds 250 to 280 ps at SS from its ``clk`` pin,
+registers. A bank's own tree adds 247 to 281 ps at SS from its ``clk`` pin,
 and the pins of the north row lie up to 540 um of wire from the ``clk`` pin
-in the middle of the south edge. The banks' pins are reached at 484 to
-541 ps and their registers at 731 to 819 ps, so the tree holds the top's own
-registers, spread along the 792 um spine, back to 757 to 814 ps. It passes
-up to 15 cells on the way. ``ctrl_clk`` enters at a port of its own and
-reaches only about 300 registers, so a chain of 31 ``BUFx2`` cells at its
-port delays it to the mean arrival of ``clk`` at SS (824 ps). The chain is
-matched at SS only. Its buffers and the ``clk`` tree's wires scale
-differently to FF, where ``ctrl_clk`` arrives at 414 ps and ``clk``'s top
-registers at 448 to 492 ps.
+in the middle of the south edge. The banks' pins are reached at 482 to
+542 ps and their registers at 726 to 818 ps, so the tree holds the top's own
+registers, spread along the 792 um spine, back to 773 to 825 ps. It passes
+up to 16 cells on the way (197 in the tree). ``ctrl_clk`` enters at a port
+of its own and reaches only 57 registers, so a chain of 31 ``BUFx2`` cells at
+its port delays it to the mean arrival of ``clk`` at SS (803 ps against
+803 ps). The chain is matched at SS only. Its buffers and the ``clk`` tree's
+wires scale differently to FF, where ``ctrl_clk`` arrives at 403 ps and
+``clk``'s top registers at 449 to 491 ps. All figures are from signoff-full-1
+(``make clock-figures``, derates off).
 
 The depth has two costs. With the 5% derates of both corners, a path whose
 launch and capture leave the tree early gets little reconvergence credit,
 and an input port's budget counts from a reference register with none, so
 every input register sees the derate on its whole insertion delay (about
-45 ps of hold at FF on the fill-data inputs). That, with the hold margin,
-puts 3,190 hold buffers in front of the fill unit's registers and 1,659 in
-front of the fetch pipeline's, most of the 5,760 at the top (route-top-9).
-Paths between ``clk`` and ``ctrl_clk`` share no tree at all, so each carries
-the derate on both insertion delays.
+45 ps of hold at FF on the fill-data inputs). That puts most of the top's
+hold buffers in front of the fill unit's registers (3,190 of 5,760 on
+route-top-9, with a hold margin of 35 ps; 4,725 in all on route-top-10 with
+15 ps). Paths between ``clk`` and ``ctrl_clk`` share no tree at all, so each
+carries the derate on both insertion delays.
 
 Fetch pipeline
 --------------

@@ -53,3 +53,5 @@ route-top-9,icache,routed,25.4,0,30.3,,0,313432.4,route-top.rst,bank views and f
 signoff-top-6,icache,whole sign-off run stopped in DRC,4.5,0,22.9,,,313432.4,signoff-top.rst,route-top-9; every finished check passed (IR VDD 1.54% VSS 2.22%; LVS; routing); no verdict
 route-top-10,icache,routed,26.5,0,15.7,,0,313432.4,route-top.rst,hold margin 15 ps at the tree and global route; 4725 hold buffers; figures on OpenROAD's extraction
 signoff-top-7,icache,partial sign-off run,22.3,0,15.7,,,313432.4,signoff-top.rst,route-top-10; slack only
+signoff-full-1,icache_bank,signed off,16.7,0,7.9,,0,27750.1,signoff-full-1.rst,make signoff from a clean checkout at 0df8457; SIGNOFF PASS (28 checks)
+signoff-full-1,icache,signed off,22.3,0,15.7,,0,313432.4,signoff-full-1.rst,make signoff from a clean checkout at 0df8457; SIGNOFF PASS (29 checks); own checks pass (layout figures after the floorplan check's fix)

@@ -222,10 +222,11 @@ hold buffers in place of 5,760, and the flow took that change (commit
 b126337). A first try of the same run, beside run 6, was stopped by the
 machine when memory ran out.
 
-Open
-----
+Result
+------
 
-- A whole run on the current top (route-top-8), with ``--record``. The
-  hold and setup misses of run 2 were cured by the timing ECO (run 3), M6.W.2
-  by the stacks under narrower straps (run 3), and the levels check passed
-  against the bank's run 5.
+The top of run 7 (route-top-10) was signed off in the clean checkout's run,
+signoff-full-1 (SIGNOFF PASS, 29 checks; see its record): setup +22.3 ps at
+SS, hold +15.7 ps at FF, IR drop VDD 1.54% and VSS 2.22%, no DRC violation in
+the deck's windows, and the levels check against the bank's passing run of
+the same build.

@@ -10,18 +10,18 @@ icache,bench_snoops_per_cycle,1
 icache,bench_steady_end_ns,4547.6
 icache,bench_steady_start_ns,539.8
 icache,bench_windows_counted,3037
-icache,cell_area_um2,3031.47
+icache,cell_area_um2,3071.12
 icache,core_area_um2,313005
 icache,die_area_um2,313432
 icache,excepted_endpoints,0
 icache,exceptions,2
-icache,hold_slack_ns,0.024794
+icache,hold_slack_ns,0.015667
 icache,period_ns,1.176
-icache,power_mw,564.884
-icache,setup_slack_ns,0.014054
+icache,power_mw,565.349
+icache,setup_slack_ns,0.022263
 icache,synth_cells,5190
 icache,timed_endpoints,13308
-icache,wire_length_um,1.25891e+06
+icache,wire_length_um,1.28586e+06
 icache_bank,bench_cycles,4021
 icache_bank,bench_fetch_latency_cycles,5
 icache_bank,bench_fill_snoops_per_cycle,1

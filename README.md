@@ -10,38 +10,50 @@ fill unit with its race table, and AXI4-Lite control registers.
 
 ![routed top](runs/route-top.png)
 
-**The design is not signed off.** The bank passes its whole sign-off run
-(SIGNOFF PASS, signoff-bank-6 on the current testbench). The top's last whole
-run (signoff-top-3) passed every check but the static IR drop. Its power grid
-was then changed; on that grid a partial run (signoff-top-5) passed the IR
-drop, timing and most layout checks and found one DRC rule broken, and the
-current top (route-top-8) carries the fixes for both findings without a
-sign-off run yet.
+**Both levels are signed off.** One `make signoff` from a clean checkout at
+commit 0df8457 (signoff-full-1, `runs/signoff-full-1.rst`) gave SIGNOFF PASS
+at the bank (28 checks) and at the top (29 checks) under the locked limits,
+the outline's die-area goals included. The own checks, the floorplan check and
+flat timing passed in the same run. Its last part, the layout figures, failed
+on a fault of the floorplan check's clock tracing (not of the design), and
+passed when rerun on the same databases after the check was corrected
+(commit 16d649f). Release 1.0 has not been made: it needs a second whole run
+with `--release`, which the sign-off command runs only against a record
+written before.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.csv` (records beside it) and the commit of
-the files that made them.
+Figures are from one `make signoff` from a clean checkout at commit 0df8457
+(signoff-full-1, `runs/signoff-full-1.rst`), unless the row names another run
+in `runs/runs.csv`. Figures that rest on the SRAM macros' typical-only Liberty
+(derated 10% either way) are estimates, as marked.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF | signoff-bank-6 (whole, PASS), commit 7d3d62a |
-| Core clock, top | 1.176 ns, every mode and corner | setup +14.1 ps SS, hold +24.8 ps FF | signoff-top-3 (whole), commit db916be; signoff-top-5 (partial, setup +4.9 ps, hold +30.2 ps), commit 7d3d62a |
-| Flat timing, top with banks | met at SS and FF, both modes | setup +15.9 ps SS, hold +12.2 ps FF | `make flat-timing` on signoff-top-3 and signoff-bank-5, commit e53a674 |
-| Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
-| Snoops per cycle | 1.0 | 1.000 | bench `+test=workload`, commit 9594b47 |
-| Fetch latency | at most 6 cycles | 5 | bench, every run, commit 9594b47 |
-| Snoop latency | at most 6 cycles | 5 | bench, every run, commit 9594b47 |
-| Coverage | 90% lines and branches | 100% and 100%, both levels | sign-off coverage check, commit 9594b47 |
-| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17 | sign-off mutants check, commit 9594b47 (`runs/mutants.rst`) |
-| Bank utilization | 54% routed | 54.6% | route-bank-7 |
-| Top channels | at most 12 um | 11.88 um | floorplan check, commit 7d3d62a |
-| Cells, bank | about 19,000 (limit 38,000) | 9,548 synthesized, 15,152 routed | `runs/synth-first.rst`, route-bank-7 |
-| Cells, top | about 12,000 (limit 24,000) | 5,202 synthesized, 21,786 routed | `runs/synth-first.rst`, route-top-6 |
-| SLVT share | at most 35% a level | 5.4% bank, 6.3% top (routed) | `make vt-mix` on route-bank-7, route-top-6 |
-| Excluded cells | none in a routed database | none at either level | `make vt-mix` on route-bank-7, route-top-6 |
-| Static IR drop | 0.5% bank, 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.21% VSS (route-top-7) | signoff-bank-6; signoff-top-5 (partial), commit 7d3d62a; not run on route-top-8 |
-| Layers | bank M1-M5, top M1-M7, M8-M9 power | held by the floorplan check | `scripts/check_floorplan.py` |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF (estimate: SRAM paths) | signoff-full-1, SIGNOFF PASS |
+| Core clock, top | 1.176 ns, every mode and corner | setup +22.3 ps SS, hold +15.7 ps FF | signoff-full-1, SIGNOFF PASS |
+| Flat timing, top with banks | met at SS and FF, both modes | func setup +32.2 ps SS, hold +9.0 ps FF; shift hold +5.1 ps FF (estimate: SRAM paths) | signoff-full-1, `make flat-timing` |
+| Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload` |
+| Snoops per cycle | 1.0 | 1.000 | bench `+test=workload` |
+| Fetch latency | at most 6 cycles | 5 | bench, every run |
+| Snoop latency | at most 6 cycles | 5 | bench, every run |
+| Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-1 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | signoff-full-1 (`runs/mutants.rst`) |
+| Bank utilization | 54% routed | 54.6% | signoff-full-1, floorplan figures |
+| Top channels | at most 12 um | 11.88 um | signoff-full-1, floorplan figures |
+| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-1 (goal `die_area_um2`) |
+| Cells, bank | about 19,000 (limit 38,000) | 15,152 routed | signoff-full-1 |
+| Cells, top | about 12,000 (limit 24,000) | 20,696 routed | signoff-full-1 |
+| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.54% | signoff-full-1, `make ir-figures` |
+| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, signoff-full-1 |
+
+Cells by threshold voltage in the routed databases of signoff-full-1 (`make
+vt-mix`, limit 35% SLVT, no cell of the restricted list):
+
+| Level | Cells | LVT | RVT | SLVT | Excluded cells | Hold buffers |
+|---|---|---|---|---|---|---|
+| bank (each of eight) | 15,152 | 1,798 | 12,540 | 814 (5.4%) | 0 | 2,093 |
+| top | 20,696 | 8,407 | 10,829 | 1,460 (7.1%) | 0 | 4,725 |
 
 ## Using it
 
@@ -57,23 +69,28 @@ both placed levels, and the floorplan check. CI runs it as
 layout, in 16 minutes on the build machine (`runs/ci.rst`). Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
-- `make own-checks` runs the scan shift through every chain, the reset from X
-  and the Vt and excluded-cell count, and `make flat-timing` times the top
-  with its eight banks from the netlists and parasitics of both levels' last
-  sign-off runs;
+- `make own-checks` runs the scan shift through every chain, the reset from X,
+  the Vt and excluded-cell count and the checks behind the surviving mutants
+  (`make survivors`); `make flat-timing` times the top with its eight banks
+  from the netlists and parasitics of both levels' last sign-off runs, and
+  `make layout-figures` writes the clock-tree, IR, hold-buffer, Vt and
+  floorplan figures that the sign-off command does not give;
 - the layout flow's targets (`route-bank`, `gds-bank`, `views-bank`,
   `signoff-bank` and the same for the top) take each level to GDS and run the
   sign-off command on it;
 - `make signoff` does all of it from a clean checkout: both levels to GDS and
-  views, both whole sign-off runs, the own checks, the floorplan check and flat
-  timing, each part even if an earlier one failed (`SIGNOFF_ARGS=--record`
-  writes the runs' figures into `runs/signoff.csv`).
+  views, both whole sign-off runs, the own checks, the floorplan check, flat
+  timing and the layout figures, each part even if an earlier one failed
+  (`SIGNOFF_ARGS=--record` writes the runs' figures into `runs/signoff.csv`);
+- `make handoff` then writes every view that chip integration takes into
+  `build/handoff` (GDS, DEF and the router's database, LEF abstracts, Liberty
+  at SS, TT and FF, netlists, SPEF, self-contained SDC, the cell list and Vt
+  counts), and `make model-accuracy` compares the Liberty views with flat
+  timing (`runs/handoff.rst`, `doc/integration.rst`).
 
-A clean checkout rebuilds both levels to the same GDS, DEF and Liberty bytes
-as the build area the runs were made in (checked at commit fb1fdae, in about
-six minutes from synthesis to the top's GDS on four threads). `make signoff`
-has not been run end to end in one go: its parts were run one by one, as the
-run table shows.
+A clean checkout rebuilds both levels to the same GDS, DEF and Liberty bytes:
+the top's GDS of signoff-full-1 equals, byte for byte, the one that the
+partial run signoff-top-7 read.
 
 The sign-off command `signoff`, installed on the build machine, is the
 project's sign-off, and only its SIGNOFF PASS counts. The tools used for each
@@ -104,24 +121,25 @@ test, named in its commit.
 
 Closed: specification and design review, protocol models, RTL of both
 levels, testbench (100% line and branch coverage, mutant bars met at both
-levels), restricted cell list, constraints of both modes, synthesis,
-floorplans, scan, placement, clock trees and routing of both levels, the top's
-timing ECO, the bank's whole sign-off run (PASS), flat timing of the top with its
-banks, and the own checks (scan shift, reset from X, Vt mix and excluded
-cells, floorplan and scan chains).
+levels, the six survivors backed by a proof and assertions), restricted cell
+list, constraints of both modes, synthesis, floorplans, scan, placement, clock
+trees and routing of both levels, the top's timing ECO, whole sign-off of both
+levels from a clean checkout (signoff-full-1), flat timing, the own checks and
+layout figures, the hand-off views (`make handoff`, `runs/handoff.rst`) and
+the integration notes (`doc/integration.rst`).
 
 Open:
 
-- the top's whole sign-off run on route-top-8 (commit 7dac765), with
-  `--record`. On the previous grid (route-top-7, signoff-top-5) the IR drop
-  (1.54% VDD, 2.21% VSS), slack, LVS and the netlist checks passed, and the
-  DRC deck marked V7.M7.EN.1 at the M5-to-M8 stacks; route-top-8 keeps those
-  stacks to seven rows and its ECO keeps 20 ps of setup, and neither change
-  has been checked by the sign-off command. The record check will compare
-  with the figures of signoff-top-3 until a run with `--record`;
-- `make signoff` end to end in one go;
-- six mutants that survive and change no port by the reasoning in
-  `runs/mutants.rst`, not proved by a tool.
+- release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean
+  checkout, against the record of signoff-full-1, then `make handoff` on the
+  same build, and the tag `v1.0`;
+- the Liberty views' accuracy (`make model-accuracy` fails: 84 of 108
+  boundary paths differ by more than 10 ps). The views leave out the 5%
+  derates and the early clock-to-output arc, so they read slack optimistically
+  across the bank's edge; flat timing, which passes, is what judges those
+  paths;
+- five of the six surviving mutants rest on assertions that hold over the
+  testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` is empty: no check is known to fail on the current
-layouts, though the top's have not all been run on them.
+`signoff/pending` is empty: no check of the sign-off command fails on the
+current layouts.
