@@ -62,21 +62,23 @@ Flat timing
 -----------
 
 The top's and the bank's netlists, as the whole sign-off runs of
-signoff-bank-5 and signoff-top-3 exported them, are linked into one design,
-with the top's SPEF and the bank's SPEF read once for each bank instance by
-``-path``. The top's SDC is read in each mode, with the 10% derates that the
-bank's SDC gives its SRAM macros, and one corner is timed a session. Clocks
-are propagated through the top's tree and the banks' own trees, so the paths
+signoff-full-1 exported them, are linked into one design, with the top's
+SPEF and the bank's SPEF read once for each bank instance by ``-path``. The
+top's SDC is read in each mode, with the 10% derates that the bank's SDC
+gives its SRAM macros, and one corner is timed a session. Clocks are
+propagated through the top's tree and the banks' own trees, so the paths
 across each bank's edge are timed on wires of both levels, which the bank's
-Liberty view only summarises.
+Liberty view only summarises. In shift mode the case analysis sits on the
+scan flops' SE pins (see the clock figures below), and an endpoint without a
+timing check fails the session.
 
 =========== ============ =========== ========== ==========
 Mode        Corner       Setup       Hold       Result
 =========== ============ =========== ========== ==========
-func        SS           +15.9 ps    +26.6 ps   pass
-func        FF           +303.1 ps   +12.2 ps   pass
-shift       SS           +4841.4 ps  +27.0 ps   pass
-shift       FF           +5431.0 ps  +13.5 ps   pass
+func        SS           +32.2 ps    +26.6 ps   pass
+func        FF           +315.0 ps   +9.0 ps    pass
+shift       SS           +4176.9 ps  +26.6 ps   pass
+shift       FF           +5015.4 ps  +5.1 ps    pass
 =========== ============ =========== ========== ==========
 
 Every loaded net was annotated. Forty-two drivers had no parasitics and no

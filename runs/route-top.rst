@@ -211,10 +211,11 @@ bumps for VDD and 144 for VSS.
 Open
 ----
 
-- The top's tree is deep (17 levels, about 870 ps), because the banks'
-  registers sit 295 ps behind their pins. The early and late derates on that
-  depth cost about 90 ps of hold at the ports, which is where most of the
-  hold buffers went.
+- The top's tree is deep (up to 16 cells, 773 to 825 ps at SS at the top's
+  registers in signoff-full-1), because the banks' registers sit 250 to
+  280 ps behind their pins. The early and late derates on that depth cost
+  about 45 ps of hold at the ports at FF, which is where most of the hold
+  buffers went (the plan's clocking section).
 - The ``ctrl_clk`` chain is matched at SS only; FF relies on hold repair.
 - Placement now depends on the routed bank's views, so ``make place-top``
   routes the bank first.
