@@ -86,8 +86,8 @@ load: the 40 unread inputs listed in the sign-off configuration and two unused
 adder carry outputs. There was no slew or load miss.
 
 Across the top's and the banks' registers and macro pins together, ``clk``
-reaches its sinks between 614 and 818 ps at SS and between 341 and 469 ps at
-FF. The earliest sinks are the tag macros, whose clocks are taken two levels
+reaches its sinks between 696 and 825 ps at SS and between 398 and 497 ps at
+FF (signoff-full-1). The earliest sinks are the tag macros, whose clocks are taken two levels
 above the register leaves on purpose (see the bank's routing record); the
 latest are the banks' fill data registers.
 
