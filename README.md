@@ -39,7 +39,7 @@ in `runs/runs.csv`. Figures that rest on the SRAM macros' typical-only Liberty
 | Snoop latency | at most 6 cycles | 5 | bench, every run |
 | Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-1 |
 | Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | signoff-full-1 (`runs/mutants.rst`) |
-| Bank utilization | 54% routed | 54.6% | signoff-full-1, floorplan figures |
+| Bank utilization | 54% routed | 54.6% (sign-off), 54.4% (floorplan check, cells and macros over the die) | signoff-full-1 |
 | Top channels | at most 12 um | 11.88 um | signoff-full-1, floorplan figures |
 | Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-1 (goal `die_area_um2`) |
 | Cells, bank | about 19,000 (limit 38,000) | 15,152 routed | signoff-full-1 |
