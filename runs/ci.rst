@@ -62,6 +62,13 @@ The failure report of ``.ci/run`` was seen to work with a stand-in ``make``
 whose ``ci`` target had one failing part. The other parts ran to their end,
 the script printed ``ci: FAILED in:`` with the failed target, and it exited 1.
 
+Later runs
+----------
+
+With the survivors' checks added to CI, ``.ci/run`` passed on clean clones
+with an empty ``HOME`` in 16 min 19 s (commit 0df8457) and 17 min 9 s (commit
+86a87a7), both while no sign-off run shared the machine for most of the time.
+
 Open points
 -----------
 
