@@ -67,7 +67,8 @@ Later runs
 
 With the survivors' checks added to CI, ``.ci/run`` passed on clean clones
 with an empty ``HOME`` in 16 min 19 s (commit 0df8457) and 17 min 9 s (commit
-86a87a7), both while no sign-off run shared the machine for most of the time.
+86a87a7). The first ran beside a whole sign-off run of the bank on eight
+cores; the second had the machine to itself.
 
 Open points
 -----------
