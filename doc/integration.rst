@@ -402,7 +402,7 @@ View                        Contents                                     Check
 =========================== ============================================ =========================================
 
 The hand-off SDC files hold the budgets as plain numbers for each corner, so
-they can be read without the sign-off command's helper that
+they can be read without the sign-off command's port-budget procedures that
 ``constraints/`` uses for the mean register arrival.
 
 **Model accuracy.** The timing models are not accurate enough to judge the

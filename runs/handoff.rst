@@ -70,10 +70,10 @@ top      865         M5 S, M4 W E     M8, M9           M1 to M7          pass
 
 The constraints of ``constraints/`` set port budgets against the clock
 arrival of the register nearest the mean (``at_mean_arrival``), which needs
-the sign-off command's helper. ``scripts/plain_sdc.tcl`` reads them in OpenSTA
-on the routed netlist and its SPEF, one mode and corner a session, keeps each
-port's worst setup and hold slack, and writes the constraints again with each
-budget as a number against its clock. The timer moves the clock edge by the
+the sign-off command's port-budget procedures. ``scripts/plain_sdc.tcl`` reads
+them in OpenSTA on the routed netlist and its SPEF, one mode and corner a
+session, keeps each port's worst setup and hold slack, and writes the
+constraints again with each budget as a number against its clock. The timer moves the clock edge by the
 reference register's late arrival for ``-max`` and its early arrival for
 ``-min``, so an input budget grows by that arrival and an output budget
 shrinks by it. A second session reads the written file alone. Every port of
