@@ -226,7 +226,7 @@ hold figures    bank DEF cut inside COMPONENTS                   ends inside its
 hold figures    bank DEF with ``hold4763`` renamed               2,092 against 2,093 logged, exit 1
 hold figures    missing top DEF                                  no such file, exit 1
 floorplan       missing bank DEF                                 ``FAIL missing``, exit 1
-floorplan       routed top, a clk clock gate moved to ``ctrl_clk``chains 32 and 33 on two clocks, exit 1
+floorplan       routed top, one clk gate on ``ctrl_clk``         chains 32 and 33 on two clocks, exit 1
 =============== ================================================ ==============================================
 
 Not checked: the top's IR figures, which wait for a whole top run. Arrivals
