@@ -141,5 +141,6 @@ Open:
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` is empty: no check of the sign-off command fails on the
-current layouts.
+`signoff/pending` holds one row, the project's own `model-accuracy` miss
+above, with its figure and reason. No check of the sign-off command fails on
+the current layouts, so the file holds no row of the command's checks.
