@@ -14,6 +14,15 @@ proc set_layers {} {
     set_routing_layers -signal M2-$::top_signal_layer -clock M4-$::top_signal_layer
 }
 
+# HOLD MARGIN OF THE PLACED REPAIRS
+# The tree and global route repair hold at both corners with margin for the SRAM inputs and
+# for the top's flat timing, which reads a block's hold a few picoseconds worse than the
+# block alone. The top keeps 15 ps: its timing ECO repairs hold again on the routed
+# parasitics as sign-off extracts them. The 35 ps it had before stood in for the router's
+# own extraction, and cost about 1,000 hold buffers and 18 ps of setup at the input ports
+# (see the routing record).
+set placed_hold_margin [dict get {icache_bank 12 icache 15} $level]
+
 # LIBRARIES
 # Standard cells come first, since the first Liberty file sets the units of the SDC. From the
 # clock tree on, the fast corner is loaded beside the slow one, so that hold is repaired at both.

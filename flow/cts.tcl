@@ -175,13 +175,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Hold at both corners, with margin for the SRAM inputs and for the top's flat timing,
-# which reads a block's hold a few picoseconds worse than the block alone. The top keeps
-# 15 ps: its timing ECO repairs hold again on the routed parasitics as sign-off extracts
-# them. The 35 ps it had before stood in for the router's own extraction, and cost about
-# 1,000 hold buffers and 18 ps of setup at the input ports (see the routing record).
-set hold_margin [dict get {icache_bank 12 icache 15} $level]
-
 # scan_en's case analysis is lifted for the slew and load repair, as at placement: its buffer
 # tree was sized on placement's wire estimates and came out of routing 80 ps over the slew limit
 set scan_enable [get_ports scan_en]
@@ -189,7 +182,7 @@ unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+repair_timing -hold -hold_margin $placed_hold_margin -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement
 

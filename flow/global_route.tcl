@@ -21,9 +21,8 @@ if {$level eq "icache_bank"} {
     repair_design
     set_case_analysis 0 $scan_enable
 }
-set hold_margin [dict get {icache_bank 12 icache 15} $level]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+repair_timing -hold -hold_margin $placed_hold_margin -setup_margin 0 -max_buffer_percent 40
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [file join $reports_dir 5_1_congestion.rpt]
