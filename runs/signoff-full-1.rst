@@ -75,6 +75,9 @@ VDD 1.86% and VSS 2.54% of the 3% a rail; 2,093 hold buffers in the bank and
 
 The top's GDS equals, byte for byte, the one that the partial run
 signoff-top-7 read, and the bank's the one of signoff-bank-6.
+Commit 64bcd78 later wrote the placed repairs' hold margin once, in
+``flow/common.tcl``. Both levels rebuilt from the floorplan with it gave GDS,
+DEF and the bank's Liberty identical byte for byte to this run's.
 
 Hand-off
 --------
