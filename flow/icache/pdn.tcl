@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 feed the spine and channels. M8 and M9 carry the
 # block's supply over the banks, so that each rail has an M9 strap under every bump site of
-# the 50 um pitch. The signal layers M6 and M7 stay free. The M8 straps are 0.6 um wide: the
+# its 43.2 um grid. The signal layers M6 and M7 stay free. The M8 straps are 0.6 um wide: the
 # stacks from M5 leave M6 landing shapes as tall as the M8 strap, and M6 allows 0.64 um across
 # its direction (M6.W.2). Each bank's current comes up through the stacks on its M5 pins, so
 # the narrow straps stand close: the static drop at the banks was 3.69% with a pitch of
