@@ -386,8 +386,10 @@ View                        Contents                                     Check
                             cannot read, and its DEF
 ``LEVEL.lef``               abstract                                     read back by ``scripts/check_lef.py``
                                                                          against the DEF and netlist, passed
-``LEVEL_CORNER.lib``        timing model at SS, TT and FF                ``make model-accuracy`` at SS and FF,
-                                                                         failed (below)
+``LEVEL_CORNER.lib``        late timing view at SS, TT and FF, with the  ``make model-accuracy`` at SS and FF,
+                            derates; read with ``-max``                  passed (below)
+``LEVEL_CORNER_early.lib``  early timing view, the same with the         ``make model-accuracy`` at SS and FF,
+                            earliest clock-to-output; read with ``-min`` passed (below)
 ``LEVEL.v``                 routed netlist                               none
 ``LEVEL_sim.v``             routed netlist without fill, tap and decap   every removed instance has no connection
                             cells
@@ -405,19 +407,42 @@ The hand-off SDC files hold the budgets as plain numbers for each corner, so
 they can be read without the sign-off command's port-budget procedures that
 ``constraints/`` uses for the mean register arrival.
 
-**Model accuracy.** The timing models are not accurate enough to judge the
-paths across a boundary. On signoff-full-1's build, 84 of 108 compared paths
-differ from the timing they stand for by more than 10 ps, and the check fails
-at SS and FF. The models leave out the constraints' 5% derates, which is worth
-49 to 58 ps of hold at a top input at SS. They also hold one clock-to-output
-arc for each pin, the late one, which the timer then uses for hold too. A bank
-output read +186.1 ps of hold through the bank's view and +82.6 ps flat at FF.
-Boundary timing is therefore judged by flat timing, with every bank netlist
-and its SPEF linked into the top. In signoff-full-1, flat timing reads +32.2
-ps of setup at SS and +9.0 ps of hold at FF in functional mode. The top's
-Liberty is off by the same mechanisms, by up to 77 ps in the optimistic
-direction (input setup at SS), so the chip must either time the block flat or
-hold that much margin at its ports.
+**Timing views.** Each level has two Liberty views a corner. The late view
+(``LEVEL_CORNER.lib``) gives each output its latest clock-to-output delay, the
+early view (``LEVEL_CORNER_early.lib``, library ``LEVEL_CORNER_early``) its
+earliest, and both give each input its setup and hold margin. Every arc holds
+the constraints' 5% derates already, and the SRAMs' 10%, so the chip must
+read the late view with ``read_liberty -max`` and the early one with
+``read_liberty -min`` of the same corner, and must not derate the block again
+(``set_timing_derate -cell_delay 1.0`` on the ``icache`` cell, early and
+late). The check arcs are tables over the clock pin's transition (5 to 80 ps)
+and the data pin's (5 to 200 ps), the clock-to-output arcs over the clock
+pin's transition and the load (1.44 to 92.16 fF). The clock-to-output figures
+are exact at the 5 fF load of the constraints; their slope against load is
+that of OpenROAD's model. The clock pins' insertion delays
+(``min_clock_tree_path``, ``max_clock_tree_path``) are OpenROAD's, without
+derates.
+
+OpenROAD's ``write_timing_model`` leaves the derates out and gives one
+clock-to-output arc for each pin, the latest, which a timer uses for hold too:
+a bank output read +186.1 ps of hold through such a view and +82.6 ps flat at
+FF. ``make handoff`` therefore times every arc of each level again in OpenSTA
+with the derates, at each point of the tables, and writes both views from
+those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
+top with the banks' hand-off views). ``make model-accuracy`` compares the
+bank's views with flat timing on the 20 worst paths across the bank boundary
+and the top's views with the routed top's own timing at 34 ports, at SS and
+FF; it fails on any difference over 10 ps. On signoff-full-1's build the
+largest differences were 4.9 ps (bank, SS), 4.6 ps (bank, FF), 1.7 ps (top,
+SS) and 0.8 ps (top, FF), against up to 183 ps with OpenROAD's views
+(``runs/handoff.rst``).
+
+The views inside the flow are still OpenROAD's: the top was closed and signed
+off with the banks' nominal, late-only views, which read up to 64 ps too much
+setup slack at a bank input and 183 ps too much hold slack at a bank output at
+SS. Flat timing, with every bank netlist and its SPEF linked into the top,
+judges those paths: in signoff-full-1 it reads +32.2 ps of setup at SS and
++9.0 ps of hold at FF in functional mode.
 
 What was not measured
 ---------------------

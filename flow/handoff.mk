@@ -8,6 +8,7 @@ HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_LEVELS := icache_bank icache
 HANDOFF_MODES := func shift
 HANDOFF_FLOW := route-bank gds-bank views-bank route-top gds-top views-top
+HANDOFF_STA ?= sta -no_init -exit
 
 # TOP VIEWS
 TOP_LEF := $(TOP_DIR)/icache.lef
@@ -24,6 +25,52 @@ $(TOP_MODELS): $(TOP_DIR)/icache_%.lib: $(call stamp,$(call stage_inputs,icache)
 	  DONT_USE_FILE=$(CELL_LIST) SDC_FILE=$(icache_SDC) MODEL_CORNER=$* \
 	  $(TIMING_MODEL) flow/icache/timing_model.tcl > $(TOP_DIR)/logs/timing_model_$*.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/timing_model_$*.log; exit 1; }
+
+# DERATED VIEWS
+# write_timing_model sets the SDC's derates aside and gives each output one clock-to-output arc,
+# the latest. scripts/view_timing.tcl times every arc of a level's view again with the derates,
+# one corner a session, at each clock and data transition of the tables, and
+# scripts/view_derate.py writes from it the hand-off views: NAME_CORNER.lib, the late view
+# (latest clock-to-output), and NAME_CORNER_early.lib, the early view (earliest); both carry
+# the derated setup and hold margins. The top is timed with the bank's hand-off views. The
+# flow's own views, which the top's closure and sign-off read, are not changed.
+VIEW_CLOCK_SLEWS := 5 20 40 80
+VIEW_DATA_SLEWS := 5 20 50 100 200
+VIEW_CLOCK_REFERENCE := 20
+VIEW_DATA_REFERENCE := 50
+view_tables = VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
+  VIEW_CLOCK_REFERENCE=$(VIEW_CLOCK_REFERENCE) VIEW_DATA_REFERENCE=$(VIEW_DATA_REFERENCE)
+
+# Arguments: level, flow folder, corner, libraries, further settings, further prerequisites
+define derated_view
+$(HANDOFF_CHECK_DIR)/$(1)_$(3).rows: $(2)/$(1)_$(3).lib $(2)/6_final.v $(2)/$(1)_$(3).spef \
+  scripts/view_timing.tcl $(6)
+	@mkdir -p $$(@D)
+	@echo "$(1): derated view timing $(3)"
+	@VIEW_LIBS="$(4)" VIEW_NETLIST=$(2)/6_final.v VIEW_MODULE=$(1) VIEW_SPEF=$(2)/$(1)_$(3).spef \
+	  VIEW_SDC=$(2)/$(1)_model_$(3).sdc VIEW_OUTPUT=$$@.part $(view_tables) $(5) \
+	  $(HANDOFF_STA) scripts/view_timing.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(3).rows.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_CHECK_DIR)/$(1)_$(3).rows.log; exit 1; }
+	@grep '^view_timing:' $(HANDOFF_CHECK_DIR)/$(1)_$(3).rows.log
+	@mv $$@.part $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(3).lib $(HANDOFF_DIR)/$(1)/$(1)_$(3)_early.lib &: $(HANDOFF_CHECK_DIR)/$(1)_$(3).rows \
+  $(2)/$(1)_$(3).lib scripts/view_derate.py
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	python3 scripts/view_derate.py --view $(2)/$(1)_$(3).lib --rows $(HANDOFF_CHECK_DIR)/$(1)_$(3).rows \
+	  --sdc $(2)/$(1)_model_$(3).sdc --clock-slews "$(VIEW_CLOCK_SLEWS)" --data-slews "$(VIEW_DATA_SLEWS)" \
+	  --clock-reference $(VIEW_CLOCK_REFERENCE) --data-reference $(VIEW_DATA_REFERENCE) \
+	  --late $(HANDOFF_DIR)/$(1)/$(1)_$(3).lib --early $(HANDOFF_DIR)/$(1)/$(1)_$(3)_early.lib
+endef
+
+bank_view = $(HANDOFF_DIR)/icache_bank/icache_bank_$(1).lib
+bank_early_view = $(HANDOFF_DIR)/icache_bank/icache_bank_$(1)_early.lib
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call derated_view,icache_bank,$(BANK_DIR),$(corner),\
+  $(call model_libs,$(corner)) $(MACRO_LIBS))))
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call derated_view,icache,$(TOP_DIR),$(corner),\
+  $(call model_libs,$(corner)),\
+  VIEW_MAX_LIBS=$(call bank_view,$(corner)) VIEW_MIN_LIBS=$(call bank_early_view,$(corner)) VIEW_DERATED=icache_bank,\
+  $(call bank_view,$(corner)) $(call bank_early_view,$(corner)))))
 
 # LIBRARIES OF A LEVEL
 # Arguments: level, corner. The top reads the bank by its own Liberty view.
@@ -50,10 +97,6 @@ $(3)/$(1).v: $(2)/6_final.v
 	cp $$< $$@
 
 $(3)/$(1).lef: $(call level_lef,$(1))
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(3)/$(1)_%.lib: $(2)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -93,7 +136,6 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(FLOW_DI
 # One SDC a level, mode and corner, written in OpenSTA on the routed netlist and its SPEF, then
 # read back alone; the check fails unless every port's slack is within 1 ps of the original's.
 # Arguments: level, mode, corner
-HANDOFF_STA ?= sta -no_init -exit
 PLAIN_TOLERANCE_PS := 1
 
 define plain_sdc
@@ -137,7 +179,7 @@ $(CELL_LIST_DIR)/dont_use_counts.txt $(CELL_LIST_DIR)/libraries.txt: $(CELL_LIST
 
 # VIEWS OF BOTH LEVELS
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .odb .def .v _sim.v .lef _vt_mix.csv \
-  $(foreach corner,$(MODEL_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach corner,$(MODEL_CORNERS),_$(corner).lib _$(corner)_early.lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),_$(mode)_$(corner).sdc)))
 handoff_checks = $(HANDOFF_CHECK_DIR)/$(1)_lef.ok \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_CHECK_DIR)/$(1)_$(mode)_$(corner).sdc.ok))
@@ -158,10 +200,11 @@ handoff: handoff-views handoff-checks
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files listed in $(HANDOFF_DIR)/MANIFEST"
 
 # MODEL ACCURACY
-# The bank's Liberty against flat timing on the worst paths across the bank boundary, and the
-# top's Liberty against the routed top's own timing at its ports, at SS and FF (OpenSTA). Flat
-# timing reads the netlists and SPEF of the flat-timing check, by default those that sign-off
-# exported. Each corner runs its three sessions in turn, the corners side by side under make -j.
+# The bank's hand-off views against flat timing on the worst paths across the bank boundary, and
+# the top's hand-off views against the routed top's own timing at its ports (with the banks by
+# their hand-off views), at SS and FF (OpenSTA). Flat timing reads the netlists and SPEF of the
+# flat-timing check, by default those that sign-off exported. Each corner runs its four sessions
+# in turn, the corners side by side under make -j.
 # The rows go into runs/model_accuracy.csv, and the target fails if a session failed or a slack
 # differs by more than ACCURACY_TOLERANCE_PS.
 ACCURACY_DIR := $(CHECKS_DIR)/model_accuracy
@@ -184,11 +227,13 @@ endef
 # A corner's target records its sessions' status and always ends well, so that the table is
 # written whatever failed. The flat session's list is removed first, so that a failed one
 # leaves none for the next.
-$(addprefix model-accuracy-,$(ACCURACY_CORNERS)): model-accuracy-%: $(BANK_MODELS) $(TOP_MODELS) \
+$(addprefix model-accuracy-,$(ACCURACY_CORNERS)): model-accuracy-%: \
+  $(HANDOFF_DIR)/icache_bank/icache_bank_%.lib $(HANDOFF_DIR)/icache_bank/icache_bank_%_early.lib \
+  $(HANDOFF_DIR)/icache/icache_%.lib $(HANDOFF_DIR)/icache/icache_%_early.lib \
   $(HANDOFF_CHECK_DIR)/icache_func_%.sdc.ok
 	@mkdir -p $(ACCURACY_DIR)
-	@rm -f $(ACCURACY_DIR)/flat_$*.txt $(ACCURACY_DIR)/bank_$*.csv $(ACCURACY_DIR)/top_$*.csv \
-	  $(ACCURACY_DIR)/status_$*
+	@rm -f $(ACCURACY_DIR)/flat_$*.txt $(ACCURACY_DIR)/bank_$*.csv $(ACCURACY_DIR)/routed_$*.txt \
+	  $(ACCURACY_DIR)/top_$*.csv $(ACCURACY_DIR)/status_$*
 	@status=0; \
 	$(call accuracy_session,flat,$(call upper,$*),$(ACCURACY_DIR)/flat_$*.txt,\
 	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*)) $(MACRO_LIBS)" ACCURACY_SDC=$(FLAT_SDC) \
@@ -196,14 +241,25 @@ $(addprefix model-accuracy-,$(ACCURACY_CORNERS)): model-accuracy-%: $(BANK_MODEL
 	  ACCURACY_TOP_SPEF=$(subst {corner},$(call upper,$*),$(FLAT_TOP_SPEF)) \
 	  ACCURACY_BANK_SPEF=$(subst {corner},$(call upper,$*),$(FLAT_BANK_SPEF))); \
 	$(call accuracy_session,bank,$(call upper,$*),$(ACCURACY_DIR)/bank_$*.csv,\
-	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*)) $(BANK_DIR)/icache_bank_$*.lib" \
+	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*))" \
+	  ACCURACY_MAX_LIBS=$(HANDOFF_DIR)/icache_bank/icache_bank_$*.lib \
+	  ACCURACY_MIN_LIBS=$(HANDOFF_DIR)/icache_bank/icache_bank_$*_early.lib ACCURACY_DERATED=icache_bank \
 	  ACCURACY_SDC=$(FLAT_SDC) ACCURACY_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  ACCURACY_TOP_SPEF=$(subst {corner},$(call upper,$*),$(FLAT_TOP_SPEF)) ACCURACY_FLAT=$(ACCURACY_DIR)/flat_$*.txt); \
-	$(call accuracy_session,top,$(call upper,$*),$(ACCURACY_DIR)/top_$*.csv,\
-	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*)) $(TOP_DIR)/icache_$*.lib" \
+	$(call accuracy_session,routed,$(call upper,$*),$(ACCURACY_DIR)/routed_$*.txt,\
+	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*))" \
+	  ACCURACY_MAX_LIBS=$(HANDOFF_DIR)/icache_bank/icache_bank_$*.lib \
+	  ACCURACY_MIN_LIBS=$(HANDOFF_DIR)/icache_bank/icache_bank_$*_early.lib ACCURACY_DERATED=icache_bank \
 	  ACCURACY_SDC=$(HANDOFF_DIR)/icache/icache_func_$*.sdc \
 	  ACCURACY_TOP_NETLIST=$(HANDOFF_DIR)/icache/icache_sim.v \
-	  ACCURACY_ROUTED_SLACKS=$(HANDOFF_CHECK_DIR)/icache_func_$*.slacks); \
+	  ACCURACY_TOP_SPEF=$(TOP_DIR)/icache_$*.spef); \
+	$(call accuracy_session,top,$(call upper,$*),$(ACCURACY_DIR)/top_$*.csv,\
+	  ACCURACY_LIBS="$(call asap7_libs,LVT RVT SLVT,$(call upper,$*))" \
+	  ACCURACY_MAX_LIBS=$(HANDOFF_DIR)/icache/icache_$*.lib \
+	  ACCURACY_MIN_LIBS=$(HANDOFF_DIR)/icache/icache_$*_early.lib ACCURACY_DERATED=icache \
+	  ACCURACY_SDC=$(HANDOFF_DIR)/icache/icache_func_$*.sdc \
+	  ACCURACY_TOP_NETLIST=$(HANDOFF_DIR)/icache/icache_sim.v \
+	  ACCURACY_ROUTED_SLACKS=$(ACCURACY_DIR)/routed_$*.txt); \
 	echo $$status > $(ACCURACY_DIR)/status_$*
 
 model-accuracy: $(addprefix model-accuracy-,$(ACCURACY_CORNERS))

@@ -14,7 +14,10 @@ run. The bank is route-bank-7 and the top route-top-10, whose final summary
 reads +26.5 ps of setup and +15.7 ps of hold on OpenROAD's extraction of the
 final DEF. Nothing was routed again. The call wrote the top's abstract and its
 three timing models, copied or wrote everything else from the flow's build,
-and took 9 min 10 s. It listed 42 files in the MANIFEST.
+and took 9 min 10 s. It listed 42 files in the MANIFEST. Once the timing
+views below were added, a second call on the same build (``make -j 6
+handoff``, 14 min) timed both levels' views again and wrote their late and
+early files, leaving every other file as it was, and listed 48 files.
 
 .. code-block:: sh
 
@@ -23,31 +26,33 @@ and took 9 min 10 s. It listed 42 files in the MANIFEST.
 Views
 -----
 
-========================= ================================================== ========================================
-File                      Contents                                           Check
-========================= ================================================== ========================================
-``LEVEL.gds``             the flow's ``6_final.gds``; the top's holds the    the top's read once with KLayout (below)
-                          eight banks merged
-``LEVEL.odb``,            the router's final database and its DEF; the       none
-``LEVEL.def``             ``.odb`` is in the router's schema, which OpenROAD
-                          cannot read, so the DEF is the portable form
-``LEVEL.lef``             abstract: the bank's from the flow, the top's from read back by ``scripts/check_lef.py``
-                          ``flow/icache/abstract.tcl``
-``LEVEL_CORNER.lib``      Liberty at SS, TT and FF, one corner a session,    ``make model-accuracy`` at SS and FF
-                          from an SDC without ``set_driving_cell``
-``LEVEL.v``               routed netlist                                     none
-``LEVEL_sim.v``           routed netlist without fill, tap and decap cells   ``scripts/sim_netlist.py``: every removed
-                                                                             instance has no connection
-``LEVEL_CORNER.spef``     OpenROAD's extraction of ``6_final.def``, the same none
-                          file for each corner
-``LEVEL_MODE_CORNER.sdc`` constraints with plain port budgets                ``scripts/plain_sdc.tcl``: slacks against
-                                                                             the original, within 1 ps
-``LEVEL_vt_mix.csv``      cells of each Vt, physical cells, macros and       ``scripts/vt_mix.tcl`` passes
-                          excluded cells of ``6_final.def``
-``cells/``                the restricted cell list, its counts, the Liberty  none
-                          files it was built from, and ``cell_list.tcl``
-``MANIFEST``              every file with its md5 sum                        written last, after every check
-========================= ================================================== ========================================
+========================== ================================================== ========================================
+File                       Contents                                           Check
+========================== ================================================== ========================================
+``LEVEL.gds``              the flow's ``6_final.gds``; the top's holds the    the top's read once with KLayout (below)
+                           eight banks merged
+``LEVEL.odb``,             the router's final database and its DEF; the       none
+``LEVEL.def``              ``.odb`` is in the router's schema, which OpenROAD
+                           cannot read, so the DEF is the portable form
+``LEVEL.lef``              abstract: the bank's from the flow, the top's from read back by ``scripts/check_lef.py``
+                           ``flow/icache/abstract.tcl``
+``LEVEL_CORNER.lib``       late Liberty view at SS, TT and FF, with the       ``make model-accuracy`` at SS and FF
+                           derates (below)
+``LEVEL_CORNER_early.lib`` early Liberty view, the same with the earliest     ``make model-accuracy`` at SS and FF
+                           clock-to-output
+``LEVEL.v``                routed netlist                                     none
+``LEVEL_sim.v``            routed netlist without fill, tap and decap cells   ``scripts/sim_netlist.py``: every removed
+                                                                              instance has no connection
+``LEVEL_CORNER.spef``      OpenROAD's extraction of ``6_final.def``, the same none
+                           file for each corner
+``LEVEL_MODE_CORNER.sdc``  constraints with plain port budgets                ``scripts/plain_sdc.tcl``: slacks against
+                                                                              the original, within 1 ps
+``LEVEL_vt_mix.csv``       cells of each Vt, physical cells, macros and       ``scripts/vt_mix.tcl`` passes
+                           excluded cells of ``6_final.def``
+``cells/``                 the restricted cell list, its counts, the Liberty  none
+                           files it was built from, and ``cell_list.tcl``
+``MANIFEST``               every file with its md5 sum                        written last, after every check
+========================== ================================================== ========================================
 
 The bank's abstract has its 670 signal pins on M5 along the south edge and
 obstructions over M1 to M5. The top's closes M1 to M7 and keeps its 865 signal
@@ -114,25 +119,72 @@ icache_bank  15,152   1,798  12,540  814    5.4     381,739   16      0
 icache       20,696   8,407  10,829  1,460  7.1     2,625,132 8       0
 ============ ======== ====== ======= ====== ======= ========= ======= =========
 
+Timing views
+------------
+
+OpenROAD's ``write_timing_model`` writes each level's view from the routed
+DEF and SPEF, one corner a session, from an SDC without ``set_driving_cell``
+(``flow/icache_bank/timing_model.tcl``, ``flow/icache/timing_model.tcl``).
+Those views serve the flow: the top is closed and signed off with the bank's.
+They leave the SDC's 5% derates out (the bank's SS view written without the
+four ``set_timing_derate`` lines was the same file), and hold one
+clock-to-output arc for each pin, the latest, which the timer uses for hold
+too. The bank's ``win_data[200]`` has a single arc of about 320 ps at light
+load in the FF view, and hold at the top's response register behind it read
++186.1 ps with that view and +82.6 ps flat.
+
+The hand-off views are therefore timed again. ``scripts/view_timing.tcl``
+reads a level's routed netlist, SPEF and view SDC in OpenSTA, one corner a
+session, with the derates, and times every arc of OpenROAD's view as that view
+defines it: for an input and each clock it captures on, the largest setup
+margin (data late, less the clock's early latency, plus the setup time) and
+the largest hold margin (clock late, less the data early, plus the hold time),
+each less the input's own arrival; for an output and each clock that launches
+it, the latest and the earliest arrival at the constraints' 5 fF load. It does
+so with the clock pins at 5, 20, 40 and 80 ps of transition and the data pins
+at 5, 20, 50, 100 and 200 ps: each check at every data transition with the
+clock at 20 ps, and at every clock transition with the data at 50 ps, and the
+views add the two effects, which act on separate paths. Over the bank's inputs
+at SS, the setup margin moved by 26 ps from 0 to 80 ps of data transition and
+by 10 ps from 0 to 30 ps of clock transition, so neither can stay out of the
+view. ``scripts/view_derate.py`` then writes the late view
+(``LEVEL_CORNER.lib``) and the early view (``LEVEL_CORNER_early.lib``): both
+with the margins as tables over clock and data transition, the late one with
+each clock-to-output table moved at each clock transition to the latest
+arrival at 5 fF, the early one to the earliest, keeping OpenROAD's slope
+against load. The top is timed with the banks' hand-off views, not derated
+again. The script fails if an arc lacks a figure at a point of its table, if a
+figure has no arc, or if the SDC does not give one load for all outputs; it
+was seen to fail on each of the three, with one row taken out of the bank's SS
+figures, one row added for a pin that does not exist, and the load set on some
+outputs only.
+
+On signoff-full-1's build the clock-to-output arcs moved by +20.7 to +71.3 ps
+in the bank's late SS view and by -254.3 to -6.6 ps in its early one, and by
++32.1 to +94.6 and -119.7 to -59.9 ps in the top's. Timing the arcs took
+about 6 minutes a corner for the bank and 11 for the top.
+
 Model accuracy
 --------------
 
 ``make model-accuracy`` (``scripts/model_accuracy.tcl``, OpenSTA, SS and FF)
-writes ``runs/model_accuracy.csv``. For the bank's Liberty it takes flat
-timing of the top with its eight routed banks, the same design as
-``make flat-timing``, and keeps the five worst bank pins on each kind of path
-across the bank boundary: into bank inputs from the top's registers and from
-bank outputs to the top's registers, setup and hold. Each pin's worst path is
-then timed again on the routed top with the banks by their Liberty. For the
-top's Liberty it compares, in each port group, the two inputs and two outputs
-with the least setup slack on the routed top (with the banks' Liberty) against
-the top's view placed alone in a wrapper under the same plain constraints. The
-check fails on any difference over 10 ps.
+writes ``runs/model_accuracy.csv``. For the bank's views it takes flat timing
+of the top with its eight routed banks, the same design as ``make
+flat-timing``, and keeps the five worst bank pins on each kind of path across
+the bank boundary: into bank inputs from the top's registers and from bank
+outputs to the top's registers, setup and hold. Each pin's worst path is then
+timed again on the routed top with the banks by their late and early views,
+read with ``-max`` and ``-min`` and not derated again. For the top's views it
+times every port of the routed top under its hand-off SDC, with the banks by
+their views, and compares, in each port group, the two inputs and two outputs
+with the least setup slack against the top's views placed alone in a wrapper
+under the same constraints. The check fails on any difference over 10 ps.
 
 The run recorded here read sign-off's exports of signoff-full-1 (the netlists
 under ``layout`` and the SPEF under ``parasitics`` of both levels) and the
-views of the hand-off run above. It took 4 min 23 s with two jobs and failed
-at both corners, as expected.
+views that ``make -j 6 handoff`` wrote on the same build with the scripts of
+this commit (14 min). It took 4 min 40 s with two jobs and passed at both
+corners:
 
 .. code-block:: sh
 
@@ -140,42 +192,38 @@ at both corners, as expected.
 
 .. code-block:: text
 
-   model_accuracy: bank SS: 20 points, largest difference 183.3 ps, 17 over 10 ps: FAIL
-   model_accuracy: top SS: 34 points, largest difference 76.6 ps, 33 over 10 ps: FAIL
-   model_accuracy: bank FF: 20 points, largest difference 103.5 ps, 7 over 10 ps: FAIL
-   model_accuracy: top FF: 34 points, largest difference 38.0 ps, 27 over 10 ps: FAIL
+   model_accuracy: bank SS: 20 points, largest difference 4.9 ps, 0 over 10 ps: pass
+   model_accuracy: bank FF: 20 points, largest difference 4.6 ps, 0 over 10 ps: pass
+   model_accuracy: top SS: 34 points, largest difference 1.7 ps, 0 over 10 ps: pass
+   model_accuracy: top FF: 34 points, largest difference 0.8 ps, 0 over 10 ps: pass
    model-accuracy: 108 rows in runs/model_accuracy.csv
 
-Of the 108 rows, 84 differ by more than 10 ps. A positive difference means
-the model reads more slack than the timing it stands for.
+A positive difference means the view reads more slack than the timing it
+stands for. With OpenROAD's views the same check had failed at both corners,
+84 of the 108 rows over 10 ps:
 
-==== ============ ===== =============== ============= =============
-View Paths        Check Worst reference SS difference FF difference
-==== ============ ===== =============== ============= =============
-bank bank inputs  setup +95.7 ps (SS)   +37 to +64    +33 to +46
-bank bank inputs  hold  +92.5 ps (FF)   +7 to +18     -5 to +8
-bank bank outputs setup +32.2 ps (SS)   +9 to +14     +6 to +10
-bank bank outputs hold  +42.6 ps (FF)   +15 to +183   +6 to +104
-top  inputs       setup +21.1 ps (SS)   +50 to +77    +27 to +38
-top  inputs       hold  +23.1 ps (FF)   +49 to +58    +24 to +34
-top  outputs      setup +236.8 ps (SS)  -14 to -10    -6 to -5
-top  outputs      hold  +65.2 ps (FF)   +35 to +48    +19 to +23
-==== ============ ===== =============== ============= =============
+==== ============ ===== =============== ============== ============== =================
+View Paths        Check Worst reference SS, new views  FF, new views  SS, OpenROAD's
+==== ============ ===== =============== ============== ============== =================
+bank bank inputs  setup +95.7 ps (SS)   +2.0 to +2.8   +0.3 to +1.3   +37 to +64
+bank bank inputs  hold  +92.5 ps (FF)   -0.1 to +1.7   +0.0 to +1.0   +7 to +18
+bank bank outputs setup +32.2 ps (SS)   -4.2 to +1.4   +0.4 to +4.6   +9 to +14
+bank bank outputs hold  +42.6 ps (FF)   +0.8 to +4.9   +0.4 to +2.2   +15 to +183
+top  inputs       setup +21.1 ps (SS)   +0.6 to +1.2   +0.2 to +0.6   +50 to +77
+top  inputs       hold  +23.1 ps (FF)   +0.5 to +0.8   +0.2 to +0.3   +49 to +58
+top  outputs      setup +236.8 ps (SS)  -0.6 to -0.3   -0.3 to -0.2   -14 to -10
+top  outputs      hold  +65.2 ps (FF)   +1.0 to +1.7   +0.4 to +0.8   +35 to +48
+==== ============ ===== =============== ============== ============== =================
 
-Two causes account for most of it. OpenROAD's ``write_timing_model`` leaves
-the SDC's 5% derates out. On an earlier hand-off run, the bank's SS view
-written without the four ``set_timing_derate`` lines was the same file. Every
-check arc of both views therefore holds nominal delays. At an input of the
-top, where clock latency and data path add to about 1 ns at SS, that is worth
-49 to 58 ps of hold at SS and 24 to 34 ps at FF, and input setup differs by as
-much or more. The views also hold one clock-to-output arc
-for each pin, the late one, which the timer uses for hold too. The bank's
-``win_data[200]`` has a single arc of about 320 ps at light load in the FF
-view, and hold at the top's response register behind it reads +186.1 ps with
-the view and +82.6 ps flat. Flat timing, not the views, must therefore judge
-hold across the bank boundary, and the top's view is optimistic by the same
-mechanisms for the chip. No path in the table starts, ends or passes at an
-SRAM macro, so none rests on their typical-only view.
+The check was seen to fail on a bad view: with the bank's late SS view's
+clock-to-output tables of ``win_data[119]`` raised by 20 ps, the bank's SS
+session read 18.6 ps of difference at ``u_bank0/win_data[119]`` and failed.
+No path in the table starts, ends or passes at an SRAM macro, so none rests on
+their typical-only view.
+
+The flow's own views are unchanged, and with them the top's closure and
+sign-off read the bank boundary optimistically by the amounts in the last
+column. Flat timing judges those paths.
 
 Not checked
 -----------

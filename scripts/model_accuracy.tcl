@@ -1,6 +1,6 @@
 # ACCURACY_ROLE=flat keeps the worst paths across the bank boundary in flat timing, =bank times
-# them with the bank's Liberty, and =top compares the top's Liberty with the routed top's port
-# slacks. The last two write CSV rows.
+# them with the bank's Liberty, =routed times the routed top's ports with the banks' Liberty, and
+# =top compares the top's Liberty with those port slacks. The bank and top roles write CSV rows.
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -16,9 +16,31 @@ proc readable {path} {
     return $path
 }
 
+# ACCURACY_LIBS serve both sides of the analysis. A view in a late and an early file gives the
+# first in ACCURACY_MAX_LIBS and the second in ACCURACY_MIN_LIBS.
 proc read_libraries {} {
     foreach library [setting ACCURACY_LIBS] {
         read_liberty [readable $library]
+    }
+    foreach {name side} {ACCURACY_MAX_LIBS -max ACCURACY_MIN_LIBS -min} {
+        if {[info exists ::env($name)]} {
+            foreach library $::env($name) {
+                read_liberty $side [readable $library]
+            }
+        }
+    }
+}
+
+# Views that already hold the derates (ACCURACY_DERATED, lib cell names) are not derated again
+proc underate_views {} {
+    if {![info exists ::env(ACCURACY_DERATED)]} return
+    foreach name $::env(ACCURACY_DERATED) {
+        set cells [get_lib_cells */$name]
+        if {![llength $cells]} {
+            error "no view of $name"
+        }
+        set_timing_derate -early -cell_delay 1.0 $cells
+        set_timing_derate -late -cell_delay 1.0 $cells
     }
 }
 
@@ -165,6 +187,7 @@ proc bank_role {} {
     set ::clock_tree_built 1
     read_sdc [readable [setting ACCURACY_SDC]]
     set_propagated_clock [all_clocks]
+    underate_views
 
     set ::top_clock_pins [all_registers -clock_pins]
     set ::top_data_pins [all_registers -data_pins]
@@ -186,6 +209,27 @@ proc bank_role {} {
                           $flat_slack $model_slack $sram]
     }
     write_rows $rows
+}
+
+# ROUTED: the routed top's slack at each port, setup and hold, under the top's hand-off SDC and
+# with the banks by their Liberty views, in the form "port setup hold" that the top role reads
+proc routed_role {} {
+    read_libraries
+    read_verilog [readable [setting ACCURACY_TOP_NETLIST]]
+    link_design icache
+    read_spef [readable [setting ACCURACY_TOP_SPEF]]
+    read_sdc [readable [setting ACCURACY_SDC]]
+    underate_views
+    set channel [open [setting ACCURACY_OUTPUT] w]
+    set count 0
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ni {input output}} continue
+        puts $channel "$name [port_slack $port max] [port_slack $port min]"
+        incr count
+    }
+    close $channel
+    puts "model_accuracy: routed [setting ACCURACY_CORNER]: $count ports timed"
 }
 
 # TOP: the top's view in a wrapper with the ports of the routed netlist
@@ -237,6 +281,7 @@ proc top_role {} {
     read_verilog $wrapper
     link_design icache_wrapper
     read_sdc [readable [setting ACCURACY_SDC]]
+    underate_views
 
     # The routed top's slack of every port under its own constraints
     set channel [open [readable [setting ACCURACY_ROUTED_SLACKS]] r]
@@ -323,6 +368,7 @@ if {[catch {
     switch -- [setting ACCURACY_ROLE] {
         flat { flat_role }
         bank { bank_role }
+        routed { routed_role }
         top { top_role }
         default { error "unknown role [setting ACCURACY_ROLE]" }
     }

@@ -84,9 +84,10 @@ layout, in 16 minutes on the build machine (`runs/ci.rst`). Outside CI:
   (`SIGNOFF_ARGS=--record` writes the runs' figures into `runs/signoff.csv`);
 - `make handoff` then writes every view that chip integration takes into
   `build/handoff` (GDS, DEF and the router's database, LEF abstracts, Liberty
-  at SS, TT and FF, netlists, SPEF, self-contained SDC, the cell list and Vt
-  counts), and `make model-accuracy` compares the Liberty views with flat
-  timing (`runs/handoff.rst`, `doc/integration.rst`).
+  late and early with the derates at SS, TT and FF, netlists, SPEF,
+  self-contained SDC, the cell list and Vt counts), and `make model-accuracy`
+  compares the Liberty views with flat timing and the routed top's own timing
+  (`runs/handoff.rst`, `doc/integration.rst`).
 
 A clean checkout rebuilds both levels to the same GDS, DEF and Liberty bytes:
 the top's GDS of signoff-full-1 equals, byte for byte, the one that the
@@ -133,14 +134,16 @@ Open:
 - release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean
   checkout, against the record of signoff-full-1, then `make handoff` on the
   same build, and the tag `v1.0`;
-- the Liberty views' accuracy (`make model-accuracy` fails: 84 of 108
-  boundary paths differ by more than 10 ps). The views leave out the 5%
-  derates and the early clock-to-output arc, so they read slack optimistically
-  across the bank's edge; flat timing, which passes, is what judges those
-  paths;
+- the top's closure and sign-off read the bank's Liberty as OpenROAD writes
+  it, without the 5% derates and with the late clock-to-output arc for hold
+  too, so they read the bank boundary optimistically (by up to 64 ps of setup
+  and 183 ps of hold at SS, signoff-full-1); flat timing, which passes, judges
+  those paths. The sign-off command takes one Liberty view a corner for a
+  hardened block, so the late and early hand-off views, which agree with flat
+  timing within 5 ps (`make model-accuracy`), cannot stand in for it there;
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` holds one row, the project's own `model-accuracy` miss
-above, with its figure and reason. No check of the sign-off command fails on
-the current layouts, so the file holds no row of the command's checks.
+`signoff/pending` is empty: no check of the sign-off command fails on the
+current layouts, and the hand-off views' accuracy, which stood there as the
+project's own row, is now met.
