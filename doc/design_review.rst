@@ -180,3 +180,8 @@ These cases come from the layouts and the run records, not from the plan.
      - medium
      - Flat timing and the clock figures move the case to the scan flops' SE pins, and an endpoint without a timing check fails the session.
      - flat timing, shift mode at SS and FF
+   * - P6
+     - OpenROAD's timing views of both levels leave the constraints' 5% derates out and give each output one clock-to-output arc, the latest, which a timer also uses for hold. Against flat timing the bank's views read up to 64 ps too much setup slack at a bank input and 183 ps too much hold slack at a bank output at SS (signoff-full-1), and the top's views up to 77 ps at its ports. The top was closed and signed off with the bank's views.
+     - medium
+     - The hand-off views are timed again with the derates in OpenSTA, at four clock and five data transitions, and written as a late and an early view a corner. The flow's views stay as they are, since the sign-off configuration gives a hardened block one Liberty file a corner; flat timing judges the bank boundary.
+     - ``make model-accuracy`` (largest difference 4.9 ps), flat timing

@@ -69,6 +69,8 @@ With the survivors' checks added to CI, ``.ci/run`` passed on clean clones
 with an empty ``HOME`` in 16 min 19 s (commit 0df8457) and 17 min 9 s (commit
 86a87a7). The first ran beside a whole sign-off run of the bank on eight
 cores; the second had the machine to itself.
+On commit 7936bff (the hand-off views timed with the derates) it passed in
+18 min 21 s, beside the release run's flow and bank sign-off.
 
 Open points
 -----------

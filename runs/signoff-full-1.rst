@@ -88,6 +88,9 @@ for simulation, Vt counts). ``make model-accuracy`` failed, as recorded in
 the hand-off record: the Liberty views leave out the 5% derates and the early
 clock-to-output arc, so timing across the bank's edge is judged by flat
 timing.
+Commit dee5eeb later timed the hand-off views again with the derates and
+gave each level a late and an early view; on this build they agree with flat
+timing within 4.9 ps (``runs/handoff.rst``).
 
 Earlier attempts
 ----------------
