@@ -9,16 +9,17 @@ spine along the south edge. The behaviour at the ports is specified in
 cache plan*.
 
 Every figure names the run that produced it. The layout described here is
-route-top-10, with the bank of route-bank-7. Both were built and signed off by
-signoff-full-1, the whole ``make signoff`` of commit 0df8457 from a clean
-clone. Its bank and top parts passed (SIGNOFF PASS, 28 and 29 checks), and
-so did the own checks, the floorplan check of the placed levels and flat
-timing. The run as a whole ended with one failed part, the layout figures:
-the floorplan check of the routed top read scan chains 32 to 34 as on two
-clocks, because it did not trace through the clock tree's CKINVDCx12
-inverters. With the check corrected (commit 16d649f) and run again on the
-same databases, all three chains are on ``clk`` and every figure passes.
-Figures marked (e) rest on the
+route-top-10, with the bank of route-bank-7, as built and signed off by
+release-1.0: the ``make signoff`` of release 1.0 (commit 8840798) from a
+fresh clone, with the sign-off command's release bars. Both levels passed
+(SIGNOFF PASS, 29 checks at the bank and 30 at the top), and so did the own
+checks, the floorplan check, flat timing and the layout figures;
+``make handoff`` and ``make model-accuracy`` followed on the same build.
+The earlier clean-checkout run signoff-full-1 (commit 0df8457) built the same
+layouts and wrote the record that the release was compared with. Every
+figure below that names release-1.0 was read again from that run's reports
+and equals signoff-full-1's to the precision given; the few that name
+signoff-full-1 were measured on its build only. Figures marked (e) rest on the
 SRAM macros' typical-only Liberty, which the constraints derate by 10% either
 way, and are estimates.
 
@@ -78,7 +79,8 @@ The top's grid joins the banks from above. Rails on M1 and M2 and M5 straps
 M8 straps of 0.6 um, every 2.7 um for each rail, land on every bank's M5
 straps through stacks of at most seven rows of cuts. M9 straps of 1.6 um run
 north to south every 21.6 um for each rail. VDD straps are centred at x = 8.6
-+ 21.6 *k* um and VSS straps at x = 27.0 + 21.6 *k* um.
++ 21.6 *k* um (8.6 to 786.2 um) and VSS straps at x = 5.4 + 21.6 *k* um (5.4
+to 783.0 um).
 
 The chip must feed the M9 straps from above at bumps that are at least as
 dense as those of the IR analysis. ``scripts/bump_sources.py`` writes the
@@ -100,10 +102,10 @@ Power at the workload (the testbench's sustained run, TT, at 1.176 ns):
 =========================================== ============ ===================
 Part                                        Power        Run
 =========================================== ============ ===================
-one bank                                    69.1 mW (e)  signoff-full-1
-of it, the 16 SRAM macros                   65.9 mW (e)  signoff-full-1
-top's own cells, banks excluded             12.6 mW      signoff-full-1
-whole block, eight banks and the top        565 mW (e)   signoff-full-1
+one bank                                    69.1 mW (e)  release-1.0
+of it, the 16 SRAM macros                   65.9 mW (e)  release-1.0
+top's own cells, banks excluded             12.6 mW      release-1.0
+whole block, eight banks and the top        565 mW (e)   release-1.0
 =========================================== ============ ===================
 
 The top's own figure is the sum of the power stage's instance table, and the
@@ -124,7 +126,7 @@ VDD        0.313% (e)        1.54% (e)         1.86% (e)     3%
 VSS        0.324% (e)        2.22% (e)         2.54% (e)     3%
 ========== ================= ================= ============= ========
 
-Both levels' drops are from signoff-full-1, the top's 10.8 mV on VDD and
+Both levels' drops are from release-1.0, the top's 10.8 mV on VDD and
 15.5 mV on VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read
 them from the solver's node voltages and the run's reports.
 Both levels were analysed at 0.7 V. Dynamic drop was not analysed.
@@ -141,7 +143,7 @@ so the registers of both levels meet.
 
 Clock arrival at the register clock pins, from the ``clk`` and ``ctrl_clk``
 pins, as the sign-off timer lists it for the port budgets (functional mode,
-in ps). The rows are from signoff-full-1, the bank's counted from the bank's
+in ps). The rows are from release-1.0, the bank's counted from the bank's
 own clock pin.
 
 =================== ======== ===================== ===================== =====================
@@ -155,13 +157,13 @@ bank, from its pin  1,513    241 / 257 / 272       162 / 175 / 196       120 / 1
 The spread of the top's ``clk`` registers is 50.4 ps at SS, 46.3 ps at TT and
 40.8 ps at FF, and that of the bank's registers 31.8, 34.1 and 35.1 ps. The
 bank's registers on port paths lie within 24 ps of their mean at every corner.
-In the clock figures of signoff-full-1 (``make clock-figures``, with the 5%
+In the clock figures of release-1.0 (``make clock-figures``, with the 5%
 derates taken off), the bank pins were clocked between 482 and 542 ps at SS.
 In the flat view the banks' registers were clocked between 726 and 818 ps,
 against 773 to 825 ps for the top's own registers.
 
 Every port budget counts from the mean arrival at the cache's registers (790
-ps at SS, 588 ps at TT, 468 ps at FF in signoff-full-1). The chip's clock tree
+ps at SS, 588 ps at TT, 468 ps at FF in release-1.0). The chip's clock tree
 must therefore treat the ``clk`` pin as a sink with that insertion delay, so
 that the core's registers on the other side of each port are clocked at the
 same time as the cache's. Any difference between the two is taken directly
@@ -187,7 +189,7 @@ ps against 784.9 ps when it was built). The chain assumes the following:
   between them;
 * the match holds at SS only. After routing, ``ctrl_clk`` reaches its
   registers 2 ps ahead of the mean of ``clk`` at SS, 48 ps ahead at TT and
-  71 ps ahead at FF (signoff-full-1), because the chain and the tree of
+  71 ps ahead at FF (release-1.0), because the chain and the tree of
   ``clk`` do not scale alike across corners. Hold repair covers the
   difference at FF;
 * the chain sits at the pin on the west edge, next to the AXI4-Lite
@@ -195,9 +197,12 @@ ps against 784.9 ps when it was built). The chain assumes the following:
 
 We did not time the block with skew between the two pins, and any such skew
 adds to the paths between the clocks. Among the endpoints whose worst path
-starts on the other clock, the least slack in signoff-full-1 is +438.7 ps for
-setup at SS (``u_fill.live_q[2]`` to ``u_ctrl.s_axi_rdata[4]``) and +27.9 ps
-for hold at SS (``u_ctrl.replays_q[23]`` to ``u_ctrl.s_axi_rdata[23]``). A
+starts on the other clock, the least setup slack at SS in release-1.0 is
++255.4 ps, from the input ``scan_in[35]`` (budgeted against ``clk``) to the
+scan input of ``u_ctrl.w_data_q``, a ``ctrl_clk`` register, in the
+functional mode's timing; between registers it is +438.7 ps
+(``u_fill.live_q[2]`` to ``u_ctrl.s_axi_rdata[4]``). The least hold slack is
++27.9 ps at SS (``u_ctrl.replays_q[23]`` to ``u_ctrl.s_axi_rdata[23]``). A
 crossing path can hide behind a worse path to the same endpoint, so the safe
 bounds are the block's worst slacks, +22.3 ps (setup, SS) and +15.7 ps (hold,
 FF). The chip should derive both clocks from one point of its tree.
@@ -252,9 +257,9 @@ dropped.
 
 The testbench's ``resets`` run asserts each reset alone in mid-traffic and
 makes accesses in the first cycles after each. It passed in both levels'
-sign-off runs of signoff-full-1. The reset simulation from an all-X start
+sign-off runs of release-1.0. The reset simulation from an all-X start
 showed every valid, ready and credit output known from cycle 4 at the latest,
-on the RTL and on the final netlist of route-top-10 (signoff-full-1).
+on the RTL and on the final netlist of route-top-10 (release-1.0).
 
 Scan
 ----
@@ -283,11 +288,11 @@ The longest chain is 498 flops, so a load takes 498 shift cycles (4.98 us).
 Every scan flop lies on a chain, 1,513 in each bank and 1,550 in the top.
 
 Lengths are from the flow's chain reports of route-bank-7 and route-top-10.
-The inversions were measured by the scan shift simulation of signoff-full-1 on
+The inversions were measured by the scan shift simulation of release-1.0 on
 route-bank-7 and route-top-10, which ran without delays and so shows
 connectivity, not shift timing. Every chain's length and inversion matched the
-chain reports. Shift timing in signoff-full-1 reads +5,026 ps of setup at SS
-and +15.7 ps of hold at FF. Flat timing in signoff-full-1, on sign-off's
+chain reports. Shift timing in release-1.0 reads +5,026 ps of setup at SS
+and +15.7 ps of hold at FF. Flat timing in release-1.0, on sign-off's
 netlists and extraction of both levels, holds the shift case on the scan
 flops' SE pins so that the registers behind clock gates are timed too. It
 reads +5.1 ps of hold at FF in shift mode, on the input ``snoop_addr[10]``
@@ -331,7 +336,7 @@ loaded with 5 fF, so the chip's drivers must be no weaker and its loads no
 larger. The minimum delay is 0 for every port, so the block was closed for
 hold with no outside delay and the chip's side must bring its own hold margin.
 
-The budgets leave little over in signoff-full-1. The worst setup path at SS is
+The budgets leave little over in release-1.0. The worst setup path at SS is
 an input, ``fetch_req_va[25]`` to ``u_fetch.f1_va[25]`` at +22.3 ps, and the
 worst hold path of a port at FF is an input, ``s_axi_awaddr[7]`` to
 ``u_ctrl.aw_addr_q[5]`` at +20.1 ps. The chip cannot borrow from the cache's
@@ -349,7 +354,7 @@ The product's yield-restricted list removes, in every Vt flavour and corner:
 
 Our build also removes DFFHQx4 in all three flavours, because it has no scan
 twin. SLVT logic cells stay legal up to 35% of the instances of each level,
-which the Vt count checks apart. As built for signoff-full-1 (route-bank-7 and
+which the Vt count checks apart. As built for release-1.0 (route-bank-7 and
 route-top-10) from the 45 installed Liberty files, the list removes 323 of 606
 cells (207 fractional, 174 three-high, 33 SLVT sequential and 3 without a scan
 twin, a cell counting under every reason that holds).
@@ -362,7 +367,7 @@ compares the result with the expected list. The list only removes cells. The
 kit's DRC and LVS decks, LEF and Liberty therefore apply unchanged to
 everything placed in the block.
 
-The Vt count of the hand-off run on signoff-full-1's build found no excluded
+The Vt count of the hand-off run on release-1.0's build found no excluded
 cell in either routed database, with SLVT at 5.4% of the bank's cells and
 7.1% of the top's.
 
@@ -372,9 +377,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/icache_bank`` and
 ``build/handoff/icache`` from the final databases of both levels and lists
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
-passed. It was last run on the build of signoff-full-1 (commit 0df8457), the
-bank of route-bank-7 and the top of route-top-10, and each of its checks
-passed. The parasitics and the timing models of both levels were written on
+passed. It was last run on the build of release-1.0 (commit 8840798, 24
+minutes), the bank of route-bank-7 and the top of route-top-10, listed 48
+files and passed each of its checks. The parasitics and the timing models of both levels were written on
 OpenROAD's extraction of the final DEF.
 
 =========================== ============================================ =========================================
@@ -426,13 +431,13 @@ derates.
 OpenROAD's ``write_timing_model`` leaves the derates out and gives one
 clock-to-output arc for each pin, the latest, which a timer uses for hold too:
 a bank output read +186.1 ps of hold through such a view and +82.6 ps flat at
-FF. ``make handoff`` therefore times every arc of each level again in OpenSTA
+FF (signoff-full-1). ``make handoff`` therefore times every arc of each level again in OpenSTA
 with the derates, at each point of the tables, and writes both views from
 those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
 top with the banks' hand-off views). ``make model-accuracy`` compares the
 bank's views with flat timing on the 20 worst paths across the bank boundary
 and the top's views with the routed top's own timing at 34 ports, at SS and
-FF; it fails on any difference over 10 ps. On signoff-full-1's build the
+FF; it fails on any difference over 10 ps. On release-1.0's build the
 largest differences were 4.9 ps (bank, SS), 4.6 ps (bank, FF), 1.7 ps (top,
 SS) and 0.8 ps (top, FF), against up to 183 ps with OpenROAD's views
 (``runs/handoff.rst``).
@@ -440,14 +445,19 @@ SS) and 0.8 ps (top, FF), against up to 183 ps with OpenROAD's views
 The views inside the flow are still OpenROAD's: the top was closed and signed
 off with the banks' nominal, late-only views, which read up to 64 ps too much
 setup slack at a bank input and 183 ps too much hold slack at a bank output at
-SS. Flat timing, with every bank netlist and its SPEF linked into the top,
-judges those paths: in signoff-full-1 it reads +32.2 ps of setup at SS and
+SS (signoff-full-1). Read
+through the hand-off views instead (late at SS, early at FF, a diagnostic
+run of the sign-off command's slack group on release-1.0's build), the top's
+hold figures did not change, and setup at SS missed by 2.1 ps at
+``u_bank0/win_data[119]``, because the command applies the top's 5% derate
+again over the view's; flat timing passes that path by +32.2 ps. Flat timing, with every bank netlist and its SPEF linked into the top,
+judges those paths: in release-1.0 it reads +32.2 ps of setup at SS and
 +9.0 ps of hold at FF in functional mode.
 
 What was not measured
 ---------------------
 
-* DRC outside the windows that the deck sampled in signoff-full-1 (57 of the
+* DRC outside the windows that the deck sampled in release-1.0 (57 of the
   bank's 285, 640 of the top's 3,200), and in the rules that stock blocks
   break too, which it does not judge.
 * The GDS, databases, DEF, netlists and SPEF beyond sign-off itself. The

@@ -55,3 +55,7 @@ route-top-10,icache,routed,26.5,0,15.7,,0,313432.4,route-top.rst,hold margin 15 
 signoff-top-7,icache,partial sign-off run,22.3,0,15.7,,,313432.4,signoff-top.rst,route-top-10; slack only
 signoff-full-1,icache_bank,signed off,16.7,0,7.9,,0,27750.1,signoff-full-1.rst,make signoff from a clean checkout at 0df8457; SIGNOFF PASS (28 checks)
 signoff-full-1,icache,signed off,22.3,0,15.7,,0,313432.4,signoff-full-1.rst,make signoff from a clean checkout at 0df8457; SIGNOFF PASS (29 checks); own checks pass (layout figures after the floorplan check's fix)
+release-1.0,icache_bank,signed off (release),16.7,0,7.9,,0,27750.1,release-1.0.rst,make signoff --release from a clean checkout at 8840798; SIGNOFF PASS (29 checks); record check passes
+release-1.0,icache,signed off (release),22.3,0,15.7,,0,313432.4,release-1.0.rst,make signoff --release from a clean checkout at 8840798; SIGNOFF PASS (30 checks); own checks pass; make handoff and make model-accuracy on the same build
+release-1.0-views-a,icache,slack group only (diagnostic),-2.1,-2.1,15.7,,,313432.4,release-1.0.rst,release-1.0's build timed with the bank's hand-off views (late SS and TT; early FF) derated again by the top's SDC; not a sign-off
+release-1.0-views-b,icache,slack group only (diagnostic),22.3,0,15.7,,,313432.4,release-1.0.rst,release-1.0's build timed with the bank's hand-off views (early SS and TT; late FF) derated again by the top's SDC; not a sign-off

@@ -107,7 +107,8 @@ Earlier attempts
 Not done
 --------
 
-- No run with ``--release``: the command needs the record written first, and
-  a second whole ``make signoff`` did not fit.
+- No run with ``--release``: the command needs the record written first.
+  The release run followed as release-1.0 (``runs/release-1.0.rst``), on
+  commit 8840798, and gave the same figures.
 - The run's own log is not committed; the figures above are read from it
   and from the files that it wrote.

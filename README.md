@@ -10,44 +10,45 @@ fill unit with its race table, and AXI4-Lite control registers.
 
 ![routed top](runs/route-top.png)
 
-**Both levels are signed off.** One `make signoff` from a clean checkout at
-commit 0df8457 (signoff-full-1, `runs/signoff-full-1.rst`) gave SIGNOFF PASS
-at the bank (28 checks) and at the top (29 checks) under the locked limits,
-the outline's die-area goals included. The own checks, the floorplan check and
-flat timing passed in the same run. Its last part, the layout figures, failed
-on a fault of the floorplan check's clock tracing (not of the design), and
-passed when rerun on the same databases after the check was corrected
-(commit 16d649f). Release 1.0 has not been made: it needs a second whole run
-with `--release`, which the sign-off command runs only against a record
-written before.
+**Release 1.0 is signed off at both levels.** It is commit 8840798, tagged
+`v1.0`. One `make signoff SIGNOFF_ARGS=--release` on a fresh clone of that
+commit with an empty `build/` (release-1.0, `runs/release-1.0.rst`) gave
+SIGNOFF PASS at the bank (29 checks) and at the top (30 checks) with the
+sign-off command's release bars, under which nothing may stand open and every
+figure is compared with the record of signoff-full-1; the own checks, the
+floorplan check, flat timing and the layout figures passed in the same run,
+and `make handoff` and `make model-accuracy` passed on its build. The release
+measured the same layouts as signoff-full-1 (commit 0df8457), the run that
+wrote the record: every recorded figure is equal to the record's precision.
 
 ## Targets and results
 
-Figures are from one `make signoff` from a clean checkout at commit 0df8457
-(signoff-full-1, `runs/signoff-full-1.rst`), unless the row names another run
-in `runs/runs.csv`. Figures that rest on the SRAM macros' typical-only Liberty
-(derated 10% either way) are estimates, as marked.
+Figures are from release-1.0, the release's `make signoff` from a clean
+checkout at commit 8840798 (`runs/release-1.0.rst`), unless the row names
+another run in `runs/runs.csv`; signoff-full-1 (commit 0df8457) gave the same
+figures. Figures that rest on the SRAM macros' typical-only Liberty (derated
+10% either way) are estimates, as marked.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF (estimate: SRAM paths) | signoff-full-1, SIGNOFF PASS |
-| Core clock, top | 1.176 ns, every mode and corner | setup +22.3 ps SS, hold +15.7 ps FF | signoff-full-1, SIGNOFF PASS |
-| Flat timing, top with banks | met at SS and FF, both modes | func setup +32.2 ps SS, hold +9.0 ps FF; shift hold +5.1 ps FF (estimate: SRAM paths) | signoff-full-1, `make flat-timing` |
-| Windows per cycle on hits | 1.0 | 1.000 | bench `+test=workload` |
-| Snoops per cycle | 1.0 | 1.000 | bench `+test=workload` |
-| Fetch latency | at most 6 cycles | 5 | bench, every run |
-| Snoop latency | at most 6 cycles | 5 | bench, every run |
-| Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-1 |
-| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | signoff-full-1 (`runs/mutants.rst`) |
-| Bank utilization | 54% routed | 54.6% (sign-off), 54.4% (floorplan check, cells and macros over the die) | signoff-full-1 |
-| Top channels | at most 12 um | 11.88 um | signoff-full-1, floorplan figures |
-| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-1 (goal `die_area_um2`) |
-| Cells, bank | about 19,000 (limit 38,000) | 15,152 routed | signoff-full-1 |
-| Cells, top | about 12,000 (limit 24,000) | 20,696 routed | signoff-full-1 |
-| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.54% | signoff-full-1, `make ir-figures` |
-| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, signoff-full-1 |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF (estimate: SRAM paths) | release-1.0, SIGNOFF PASS |
+| Core clock, top | 1.176 ns, every mode and corner | setup +22.3 ps SS, hold +15.7 ps FF | release-1.0, SIGNOFF PASS |
+| Flat timing, top with banks | met at SS and FF, both modes | func setup +32.2 ps SS, hold +9.0 ps FF; shift hold +5.1 ps FF (estimate: SRAM paths) | release-1.0, `make flat-timing` |
+| Windows per cycle on hits | 1.0 | 1.000 | release-1.0, bench `+test=workload` |
+| Snoops per cycle | 1.0 | 1.000 | release-1.0, bench `+test=workload` |
+| Fetch latency | at most 6 cycles | 5 | release-1.0, bench, every run |
+| Snoop latency | at most 6 cycles | 5 | release-1.0, bench, every run |
+| Coverage | 90% lines and branches | 100% and 100%, both levels | release-1.0 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | release-1.0 (`runs/mutants.rst`) |
+| Bank utilization | 54% routed | 54.6% (sign-off), 54.4% (floorplan check, cells and macros over the die) | release-1.0 |
+| Top channels | at most 12 um | 11.88 um | release-1.0, floorplan figures |
+| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | release-1.0 (goal `die_area_um2`) |
+| Cells, bank | about 19,000 (limit 38,000) | 15,152 routed | release-1.0 |
+| Cells, top | about 12,000 (limit 24,000) | 20,696 routed | release-1.0 |
+| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.54% | release-1.0, `make ir-figures` |
+| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, release-1.0 |
 
-Cells by threshold voltage in the routed databases of signoff-full-1 (`make
+Cells by threshold voltage in the routed databases of release-1.0 (`make
 vt-mix`, limit 35% SLVT, no cell of the restricted list):
 
 | Level | Cells | LVT | RVT | SLVT | Excluded cells | Hold buffers |
@@ -114,6 +115,24 @@ step, their versions and how they are called are in
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | all that names the synthesis, layout, simulation and equivalence tools |
 
+## Release 1.0
+
+Release 1.0 is commit 8840798, with the annotated tag `v1.0`. Its run,
+release-1.0 (`runs/release-1.0.rst`), was one `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone with an empty `build/` (186 min),
+then `make handoff` (24 min) and `make model-accuracy` (7 min) on the same
+build:
+
+| Level | Verdict with the release bars | Setup, SS | Hold, FF | IR drop, worst rail | DRC |
+|---|---|---|---|---|---|
+| bank `icache_bank` | SIGNOFF PASS, 29 checks | +16.7 ps | +7.9 ps | 0.32% | 0 |
+| top `icache` | SIGNOFF PASS, 30 checks | +22.3 ps | +15.7 ps | 2.22% | 0 |
+
+The own checks, the floorplan check, flat timing and the layout figures
+passed in the same run; `make handoff` wrote the 48 files of the hand-off and
+passed its checks, and the views agree with flat timing and the routed top
+within 4.9 ps. Integration notes: `doc/integration.rst`.
+
 ## Status
 
 RTL freeze is declared at commit 12b52bc, the last change to `rtl/`. From
@@ -125,22 +144,23 @@ levels, testbench (100% line and branch coverage, mutant bars met at both
 levels, the six survivors backed by a proof and assertions), restricted cell
 list, constraints of both modes, synthesis, floorplans, scan, placement, clock
 trees and routing of both levels, the top's timing ECO, whole sign-off of both
-levels from a clean checkout (signoff-full-1), flat timing, the own checks and
-layout figures, the hand-off views (`make handoff`, `runs/handoff.rst`) and
-the integration notes (`doc/integration.rst`).
+levels from a clean checkout, flat timing, the own checks and layout figures,
+the hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
+(`doc/integration.rst`) and release 1.0 (release-1.0, above).
 
 Open:
 
-- release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean
-  checkout, against the record of signoff-full-1, then `make handoff` on the
-  same build, and the tag `v1.0`;
 - the top's closure and sign-off read the bank's Liberty as OpenROAD writes
   it, without the 5% derates and with the late clock-to-output arc for hold
   too, so they read the bank boundary optimistically (by up to 64 ps of setup
   and 183 ps of hold at SS, signoff-full-1); flat timing, which passes, judges
-  those paths. The sign-off command takes one Liberty view a corner for a
-  hardened block, so the late and early hand-off views, which agree with flat
-  timing within 5 ps (`make model-accuracy`), cannot stand in for it there;
+  those paths. The late and early hand-off views agree with flat timing within
+  5 ps (`make model-accuracy`), but the sign-off command takes one Liberty view
+  a corner for a hardened block and applies the top's own 5% derates to it
+  again. Read that way on the release's build (a diagnostic `--only slack`
+  run, `runs/release-1.0.rst`), the late views at SS miss setup by 2.1 ps at
+  one bank output that flat timing passes by +32.2 ps, and the early views
+  at FF change no hold figure;
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
