@@ -71,9 +71,19 @@ with an empty ``HOME`` in 16 min 19 s (commit 0df8457) and 17 min 9 s (commit
 cores; the second had the machine to itself.
 On commit 7936bff (the hand-off views timed with the derates) it passed in
 18 min 21 s, beside the release run's flow and bank sign-off.
+On commit b6f1154 (the release record), on the replaced build machine with
+the machine to itself, it passed in 24 min 32 s, over the 20 minutes that CI
+aims at. The bench and coverage groups of both levels took 22 minutes there
+(14:35 and 14:42 in the measured run above), the top's mutant check 21
+minutes and the bank's 13; the layout and the early checks ended within the
+same time. The simulator's runs are what grew; no part was changed.
 
 Open points
 -----------
+
+- On the present build machine CI takes 24 to 25 minutes, over its
+  20-minute aim, held by the bench and coverage groups of both levels running
+  side by side with the mutant checks.
 
 - The four jobs hold up to 16 threads while the layout runs beside three
   sign-off runs, above the 12 that the machine's share allows. The average

@@ -67,7 +67,8 @@ bench, mutant and coverage checks on both levels, the flow of both levels throug
 placement with equivalence of the placed bank, the early sign-off check of
 both placed levels, and the floorplan check. CI runs it as
 `make -j 4 -O -k ci THREADS=4` (`.ci/run`), with the design checks beside the
-layout, in 16 minutes on the build machine (`runs/ci.rst`). Outside CI:
+layout, in 16 to 18 minutes on the earlier build machine and in 24 min 32 s
+on the present one, over CI's 20-minute aim (`runs/ci.rst`). Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X,
@@ -163,6 +164,8 @@ Open:
   at FF change no hold figure;
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
+- CI took 24 min 32 s on the present build machine, over its 20-minute aim
+  (`runs/ci.rst`).
 
 `signoff/pending` is empty: no check of the sign-off command fails on the
 current layouts, and the hand-off views' accuracy, which stood there as the
