@@ -379,8 +379,8 @@ Hand-off views
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
 passed. It was last run on the build of release-1.0 (commit 8840798, 24
 minutes), the bank of route-bank-7 and the top of route-top-10, listed 48
-files and passed each of its checks. The parasitics and the timing models of both levels were written on
-OpenROAD's extraction of the final DEF.
+files and passed each of its checks. The parasitics and the timing models of
+both levels were written on OpenROAD's extraction of the final DEF.
 
 =========================== ============================================ =========================================
 View                        Contents                                     Check
@@ -431,8 +431,9 @@ derates.
 OpenROAD's ``write_timing_model`` leaves the derates out and gives one
 clock-to-output arc for each pin, the latest, which a timer uses for hold too:
 a bank output read +186.1 ps of hold through such a view and +82.6 ps flat at
-FF (signoff-full-1). ``make handoff`` therefore times every arc of each level again in OpenSTA
-with the derates, at each point of the tables, and writes both views from
+FF (signoff-full-1). ``make handoff`` therefore times every arc of each
+level again in OpenSTA with the derates, at each point of the tables, and
+writes both views from
 those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
 top with the banks' hand-off views). ``make model-accuracy`` compares the
 bank's views with flat timing on the 20 worst paths across the bank boundary
@@ -445,14 +446,14 @@ SS) and 0.8 ps (top, FF), against up to 183 ps with OpenROAD's views
 The views inside the flow are still OpenROAD's: the top was closed and signed
 off with the banks' nominal, late-only views, which read up to 64 ps too much
 setup slack at a bank input and 183 ps too much hold slack at a bank output at
-SS (signoff-full-1). Read
-through the hand-off views instead (late at SS, early at FF, a diagnostic
-run of the sign-off command's slack group on release-1.0's build), the top's
-hold figures did not change, and setup at SS missed by 2.1 ps at
-``u_bank0/win_data[119]``, because the command applies the top's 5% derate
-again over the view's; flat timing passes that path by +32.2 ps. Flat timing, with every bank netlist and its SPEF linked into the top,
-judges those paths: in release-1.0 it reads +32.2 ps of setup at SS and
-+9.0 ps of hold at FF in functional mode.
+SS (signoff-full-1). Flat timing, with every bank netlist and its SPEF
+linked into the top, judges those paths: in release-1.0 it reads +32.2 ps of
+setup at SS and +9.0 ps of hold at FF in functional mode. Read through the
+hand-off views instead (late at SS, early at FF, a diagnostic run of the
+sign-off command's slack group on release-1.0's build), the top's hold
+figures did not change, and setup at SS missed by 2.1 ps at
+``u_bank0/win_data[119]``, a path that flat timing passes, because the
+command applies the top's 5% derate again over the view's.
 
 What was not measured
 ---------------------

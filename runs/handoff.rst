@@ -10,8 +10,9 @@ copied or written again only when its source has. Nothing under
 
 The release run release-1.0 (commit 8840798, ``runs/release-1.0.rst``) ran
 ``make -j 6 handoff`` on a clean build in 24 minutes and ``make -j 2
-model-accuracy`` in 7, with the same 48 files, the same checks passed and the
-same model-accuracy table, byte for byte.
+model-accuracy`` in 7. It listed 48 files, of the kinds in the views table
+below, passed the same checks and wrote the same model-accuracy table, byte
+for byte.
 
 The run recorded here was made on the build of signoff-full-1 (commit
 0df8457, a clean clone) once its flow had finished, beside the top's sign-off

@@ -135,9 +135,9 @@ Hand-off
 --------
 
 ``make -j 6 handoff`` wrote both levels' views from the release's databases
-into ``build/handoff`` and listed 48 files in its MANIFEST, the same set as
-the hand-off record lists (``runs/handoff.rst``). Every check that the target
-makes passed:
+into ``build/handoff`` and listed 48 files in its MANIFEST: for each level
+the 22 files of the views table in the hand-off record (``runs/handoff.rst``),
+and the four of the cell list. Every check that the target makes passed:
 
 =========================== ==========================================================
 Check                       Result

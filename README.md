@@ -163,7 +163,7 @@ Open:
   one bank output that flat timing passes by +32.2 ps, and the early views
   at FF change no hold figure;
 - five of the six surviving mutants rest on assertions that hold over the
-  testbench's runs, not on proofs (`runs/mutants.rst`).
+  testbench's runs, not on proofs (`runs/mutants.rst`);
 - CI took 24 min 32 s on the present build machine, over its 20-minute aim
   (`runs/ci.rst`).
 
