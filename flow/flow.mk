@@ -99,7 +99,7 @@ $(2)/reports/3_place_timing.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/rep
 $(2)/reports/3_place.png: $(call stamp,flow/picture.tcl $(2)/3_place.odb)
 	$$(call picture,$(1),3_place)
 
-$(2)/4_cts.odb: $(call stamp,$(call stage_inputs,$(1)) flow/cts.tcl $(2)/3_place.odb)
+$(2)/4_cts.odb: $(call stamp,$(call stage_inputs,$(1)) flow/cts.tcl flow/$(1)/clock_tree.tcl $(2)/3_place.odb)
 	$$(call pnr_stage,$(1),flow/cts.tcl,4_cts)
 
 $(2)/5_1_grt.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_route.tcl $(2)/4_cts.odb)
