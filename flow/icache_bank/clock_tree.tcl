@@ -122,35 +122,53 @@ foreach pin $sram_pins {
 
 # TRUNK
 # Every register is four cells from the port: the trunk buffer, its clock gate or the ungated
-# twin, a tap and a leaf. These cells are RVT and the SRAM branch is LVT. The far data SRAMs
-# sit 200 um of wire from the port, and the fill registers that write them must not be clocked
-# ahead of them at FF, or their 50 ps of input hold takes more buffers than the west channel
-# can route.
+# twin, a tap and a leaf. The register tree is RVT but for one clock gate, and the SRAM branch
+# is LVT. The far data SRAMs sit 200 um of wire from the port, and the fill registers that
+# write them must not be clocked ahead of them at FF, or their 50 ps of input hold takes more
+# buffers than the west channel can route.
 set port_x [ord::dbu_to_microns [[$clock_bterm getBBox] xCenter]]
 set port_y [ord::dbu_to_microns [[$clock_bterm getBBox] yCenter]]
 set trunk [clock_buffer BUFx24_ASAP7_75t_R clkbuf_trunk [list $port_x [expr {$port_y + 1.0}]] \
                $clock_net [concat $register_pins $gate_pins]]
 
 # GATED BRANCHES
-# The clock gates stay where placement put them, beside their enable logic. Their nets reach
-# taps on both sides of the bank and are the longest of the tree, so the gates are the
-# largest LVT size, which keeps their registers level with the ungated ones.
+# The clock gates stay where placement put them, beside their enable logic. A gate whose taps
+# lie more than 60 um apart drives the longest net of the register tree, across both channels,
+# and is made the largest LVT size to keep its registers level with the rest. A gate with its
+# taps close together is the same size in RVT.
 set index 0
 foreach pin $gate_pins {
     set gate [$pin getInst]
-    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
     set gated_net [[$gate findITerm GCLK] getNet]
     set gated_pins [lmap iterm [$gated_net getITerms] {
         if {![$iterm isInputSignal]} continue
         set iterm
     }]
+    set first_tap [llength $tap_nets]
     branch_taps gate$index $gated_net $gated_pins
+
+    set tap_places [lmap net [lrange $tap_nets $first_tap end] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} break
+        }
+        pin_xy $iterm
+    }]
+    set span 0.0
+    foreach a $tap_places {
+        foreach b $tap_places {
+            set span [expr {max($span, [distance $a $b])}]
+        }
+    }
+    set gate_cell [expr {$span > 60.0 ? "ICGx8DC_ASAP7_75t_L" : "ICGx8DC_ASAP7_75t_R"}]
+    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+    puts [format "clock tree: gate %s, taps %.1f um apart, %s" [$gate getName] $span $gate_cell]
     incr index
 }
 
 # UNGATED BRANCH
-# A buffer at the centre of the ungated registers stands in for the clock gate
-set ungated [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_ungated \
+# A buffer at the centre of the ungated registers stands in for the clock gates. BUFx10 has
+# about their delay, and a larger one clocks these registers ahead of the gated ones.
+set ungated [clock_buffer BUFx10_ASAP7_75t_R clkbuf_ungated \
                  [centre [lmap pin $register_pins {pin_xy $pin}]] $trunk $register_pins]
 branch_taps ungated $ungated $register_pins
 
