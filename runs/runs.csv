@@ -59,3 +59,5 @@ release-1.0,icache_bank,signed off (release),16.7,0,7.9,,0,27750.1,release-1.0.r
 release-1.0,icache,signed off (release),22.3,0,15.7,,0,313432.4,release-1.0.rst,make signoff --release from a clean checkout at 8840798; SIGNOFF PASS (30 checks); own checks pass; make handoff and make model-accuracy on the same build
 release-1.0-views-a,icache,slack group only (diagnostic),-2.1,-2.1,15.7,,,313432.4,release-1.0.rst,release-1.0's build timed with the bank's hand-off views (late SS and TT; early FF) derated again by the top's SDC; not a sign-off
 release-1.0-views-b,icache,slack group only (diagnostic),22.3,0,15.7,,,313432.4,release-1.0.rst,release-1.0's build timed with the bank's hand-off views (early SS and TT; late FF) derated again by the top's SDC; not a sign-off
+bank-tree-1,icache_bank,routed,18.1,0,10.1,,0,27750.1,bank-tree.rst,clock tree built from a plan: four cells from the pin (trunk; gate or twin; taps; leaves) and an SRAM branch with channel-foot repeaters; 1167 hold buffers
+bank-tree-1,icache_bank,slack group only,17.3,0,11.0,,,27750.1,bank-tree.rst,sign-off slack and electrical groups on the routed bank of bank-tree-1; both pass
