@@ -17,7 +17,8 @@ include flow/handoff.mk
 include scripts/survivors.mk
 
 .PHONY: help ci lock design-check design-check-top design-check-bank bench early early-bank early-top
-.PHONY: design-check-top-bench design-check-bank-bench design-check-top-mutants design-check-bank-mutants
+.PHONY: design-check-top-bench design-check-bank-bench design-check-top-coverage design-check-bank-coverage
+.PHONY: design-check-top-mutants design-check-bank-mutants
 .PHONY: floorplan-check floorplan-check-bank floorplan-check-top signoff clean
 
 help:
@@ -30,25 +31,33 @@ help:
 	@echo "make model-accuracy  the views' timing against flat and the routed top's"
 
 # SIGN-OFF GROUPS RUN IN CI
-# The mutant check of each level runs apart from its other groups, into NAME.mutants, because
-# its proofs and its own build of the bench are the longest chain of CI. Every run keeps to its
-# own folder under build/signoff, so that all of them can go side by side under make -j.
+# Each level's design checks are three sign-off runs, each into its own folder under
+# build/signoff, so that all six can go side by side under make -j. Every run builds the bench
+# in Verilator, where one generated C++ file takes about nine minutes on one core. Within a
+# single run the coverage build waits for the bench build, so coverage runs apart, into
+# NAME.coverage, as the mutants do into NAME.mutants.
 SIGNOFF_JOBS ?= $(THREADS)
-DESIGN_CHECKS := lock,design,bench,coverage
+DESIGN_CHECKS := lock,design,bench
 
 lock:
 	signoff lock
 
 design-check: design-check-top design-check-bank
 
-design-check-top: design-check-top-mutants design-check-top-bench
-design-check-bank: design-check-bank-mutants design-check-bank-bench
+design-check-top: design-check-top-mutants design-check-top-bench design-check-top-coverage
+design-check-bank: design-check-bank-mutants design-check-bank-bench design-check-bank-coverage
 
 design-check-top-bench:
 	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only $(DESIGN_CHECKS)
 
 design-check-bank-bench:
 	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only $(DESIGN_CHECKS)
+
+design-check-top-coverage:
+	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/icache.coverage
+
+design-check-bank-coverage:
+	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/icache_bank.coverage
 
 design-check-top-mutants:
 	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/icache.mutants
@@ -75,10 +84,13 @@ floorplan-check-bank: $(BANK_DIR)/3_place.odb
 floorplan-check-top: $(TOP_DIR)/3_place.odb $(BANK_LEF)
 	scripts/check_floorplan.py --level icache $(TOP_DIR)
 
-# CI runs these with make -j 4 -O, so each target must name all that it reads. The layout and
-# the bank's mutant check share the fourth job, in whichever order make starts them.
-ci: check-cell-list design-check-top-mutants design-check-top-bench design-check-bank-bench \
-  place-bank equiv-place-bank place-top early floorplan-check design-check-bank-mutants survivors
+# CI runs these with make -j 7 -O, so each target must name all that it reads. The six
+# sign-off runs take six jobs from the start, and the layout with its checks and the
+# survivors' checks follow one another in the seventh. The top's mutant check is the
+# longest, so it is named first.
+ci: check-cell-list design-check-top-mutants design-check-bank-mutants \
+  design-check-top-bench design-check-top-coverage design-check-bank-bench design-check-bank-coverage \
+  place-bank equiv-place-bank place-top early floorplan-check survivors
 
 clean:
 	rm -rf $(BUILD)/*
