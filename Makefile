@@ -39,6 +39,14 @@ help:
 SIGNOFF_JOBS ?= $(THREADS)
 DESIGN_CHECKS := lock,design,bench
 
+# Two cores are all that a bench or coverage build uses beside that one file. With four each,
+# the builds that start together held the top's mutant build back by over two minutes.
+DESIGN_CHECK_JOBS ?= 2
+
+# The top's mutant runs and proofs come last in its run, after the other runs have ended, and
+# keep busy every core they are given.
+TOP_MUTANT_JOBS ?= 12
+
 lock:
 	signoff lock
 
@@ -48,19 +56,19 @@ design-check-top: design-check-top-mutants design-check-top-bench design-check-t
 design-check-bank: design-check-bank-mutants design-check-bank-bench design-check-bank-coverage
 
 design-check-top-bench:
-	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only $(DESIGN_CHECKS)
+	signoff run signoff/icache.toml -j $(DESIGN_CHECK_JOBS) --only $(DESIGN_CHECKS)
 
 design-check-bank-bench:
-	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only $(DESIGN_CHECKS)
+	signoff run signoff/icache_bank.toml -j $(DESIGN_CHECK_JOBS) --only $(DESIGN_CHECKS)
 
 design-check-top-coverage:
-	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/icache.coverage
+	signoff run signoff/icache.toml -j $(DESIGN_CHECK_JOBS) --only coverage --out build/signoff/icache.coverage
 
 design-check-bank-coverage:
-	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/icache_bank.coverage
+	signoff run signoff/icache_bank.toml -j $(DESIGN_CHECK_JOBS) --only coverage --out build/signoff/icache_bank.coverage
 
 design-check-top-mutants:
-	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/icache.mutants
+	signoff run signoff/icache.toml -j $(TOP_MUTANT_JOBS) --only mutants --out build/signoff/icache.mutants
 
 design-check-bank-mutants:
 	signoff run signoff/icache_bank.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/icache_bank.mutants
