@@ -8,12 +8,13 @@ first for the top and then for the bank. The layout of both levels through
 placement, the placed bank's equivalence, the early checks and the floorplan
 check took under six minutes together.
 
-We now run the parts side by side with ``make -j 4 -O -k ci THREADS=4``.
+CI now runs seven jobs, as described under *Seven jobs* below. Before that
+the parts ran side by side with ``make -j 4 -O -k ci THREADS=4``.
 ``design-check``, ``early`` and ``floorplan-check`` are split by level, and
 each part waits only for the files it reads. The mutant check of each level
 runs as a sign-off run of its own, into ``build/signoff/NAME.mutants``,
 because its proofs and its own build of the bench form the longest chain.
-The four jobs are:
+The four jobs were:
 
 - the top's mutant check;
 - the top's lock, design, bench and coverage checks;
@@ -21,7 +22,7 @@ The four jobs are:
 - the layout with its checks, and the bank's mutant check, in whichever order
   make starts them.
 
-Every sign-off run gets ``-j 4``, and the router and OpenROAD get
+Every sign-off run got ``-j 4``, and the router and OpenROAD get
 ``-threads 4`` through ``THREADS``. Every check of the serial CI still runs,
 on the same configurations and the same mutant draw.
 
@@ -78,17 +79,114 @@ aims at. The bench and coverage groups of both levels took 22 minutes there
 minutes and the bank's 13; the layout and the early checks ended within the
 same time. The simulator's runs are what grew; no part was changed.
 
+Seven jobs
+----------
+
+We measured one run of 2dd0fe7 on a clean clone of the present build
+machine. In a scratch copy, make's shell was replaced by one that logs the
+start, end and CPU time (user and system, children included) of every recipe
+line. Every process on the machine was sampled each 5 s, and the steps inside
+each sign-off run were read from the dates of the files in its folder. The
+run passed in 22 min 42 s and used 151 CPU-minutes, 6.7 cores on average.
+Another layout run held about three cores on average, and the 1-minute load
+was 0.5 at the start and 8.8 at the end.
+
+Every sign-off run of the design checks builds the bench in Verilator. The
+Verilator step takes about a minute, and in the C++ build that follows one
+generated file of 30 to 35 MB takes 520 to 560 s on one core. The rest of
+the build takes under two minutes. The bench's own runs take seconds, so the
+time that grew on this machine is the build of the bench, not its runs. The
+measured run was held up in three places:
+
+- In the run of lock, design, bench and coverage, the coverage build started
+  only when the bench build had ended (1:08 to 11:06, then 11:06 to 20:27).
+  Each level's run took 20.5 minutes at 1.3 cores.
+- The top's mutant check prepared its mutants and ran Verilator until 2:44,
+  built its bench until 12:06, and ran its mutants and proofs until 20:31,
+  with about 3.5 of its four cores busy in that last part.
+- The layout shared the fourth job with the bank's mutant check (0:40 to
+  13:45) and the survivors' checks. The bank's flow started at 15:01, and the
+  top's early check ended last, at 22:41.
+
+We changed how the checks are called, and nothing in them:
+
+- Coverage runs as a sign-off run of its own, into
+  ``build/signoff/NAME.coverage``, so that the bench and coverage builds of
+  a level go side by side.
+- make gets seven jobs. The six sign-off runs start at once, and the layout
+  with its checks and the survivors' checks follow one another in the
+  seventh.
+- The top's mutant check gets ``-j 12``. Its mutant runs and proofs keep
+  every core busy and come after the other runs have ended.
+- The four bench and coverage runs get ``-j 2``, because after its first
+  minute a bench build keeps one compiler busy. A first try with ``-j 4``
+  for them and eight jobs passed in 19 min 27 s, but the load stayed at 25
+  to 32 for its first six minutes. The top's Verilator step took 187 s for
+  68 s of CPU there, and its bench build ended at 15:05 against 12:45 with
+  ``-j 2``. Other work held about 6.5 cores in those minutes of the first
+  try and 3.5 in the second, so part of that gain is the quieter machine.
+- The bank's mutant check, the early checks and the layout keep ``-j 4`` and
+  ``THREADS=4``.
+
+Both runs below were measured with the logging shell. The second ran the
+recipes of 198d64a, with older comments in the Makefile. Times are from the
+start of ``.ci/run``, and CPU time is user and system time of the recipe line
+and its children.
+
+=============================== ========================= =========================
+Part                            Before, 2dd0fe7           After, 198d64a
+=============================== ========================= =========================
+Cell-list check                 0:00 to 0:13, 0.2 min     0:00 to 0:10, 0.2 min
+Top lock, design, bench         0:00 to 20:32, 27.3 min   0:00 to 11:45, 13.2 min
+Top coverage                    in the run above          0:00 to 13:34, 14.4 min
+Top mutants                     0:00 to 20:32, 56.5 min   0:00 to 18:21, 54.5 min
+Bank lock, design, bench        0:00 to 20:43, 27.6 min   0:00 to 11:48, 13.2 min
+Bank coverage                   in the run above          0:00 to 12:57, 14.9 min
+Bank mutants                    0:40 to 13:45, 21.9 min   0:00 to 14:08, 21.4 min
+Survivors' checks               13:45 to 14:54, 2.4 min   0:31 to 1:43, 2.8 min
+Layout with its checks          14:55 to 22:41, 14.4 min  1:44 to 12:15, 16.5 min
+**Total**                       **22:42**, 151 min        **18:21**, 152 min
+Load before and after (1 min)   0.5, 8.8                  5.8, 13.0
+Other work, mean cores          about 3                   about 4, 8 at the end
+=============================== ========================= =========================
+
+Before, the two runs of lock, design, bench and coverage held coverage as
+well. The layout row covers both levels through placement, the bank's routing
+and views (which the top's early check reads), the placed bank's equivalence,
+the early checks and the floorplan check. Synthesis took about 20 s in both runs.
+
+The top's mutant check is now the longest chain: 2:31 to prepare the mutants
+and run Verilator, 10:08 to build the bench, and 5:36 of mutant runs and
+proofs. Those runs took 4:20 at ``-j 12`` in the first try, with about three
+cores of other work beside them, and 5:36 in the second, with about eight.
+
+The same mutants were drawn at each level, with the same verdicts and the
+same survivors. For 11 of the top's caught mutants the first failing run
+named in ``mutants.csv`` changed from ``test=flush`` to ``test=retry``, which
+fails as well and finished first with more cores. Every other item of every
+check was the same, and both levels kept every line and branch covered.
+
+On 198d64a itself, ``.ci/run`` passed unchanged on a clean clone with an
+empty ``HOME`` (the ``env -i`` command above) in 24 min 13 s, using 158
+CPU-minutes. The 1-minute load was 8.9 at the start and 9.4 at the end, and
+it peaked at 27. Other work held at least seven cores on average through that
+run (timing sessions, sign-off runs and layout runs), against three to four in
+the measured runs, and each build of the bench took about 17 minutes instead
+of 10 to 12.
+
 Open points
 -----------
 
-- On the present build machine CI takes 24 to 25 minutes, over its
-  20-minute aim, held by the bench and coverage groups of both levels running
-  side by side with the mutant checks.
-
-- The four jobs hold up to 16 threads while the layout runs beside three
-  sign-off runs, above the 12 that the machine's share allows. The average
-  over the run was under seven cores (CPU time over wall time).
-- One parallel run was measured, on a shared machine, so the total may move
-  by some minutes with the load.
-- The layout waited nine minutes for a job behind the bank's mutant check.
-  It does not lie on the longest chain, so this costs nothing at present.
+- CI stays under 20 minutes only while other work leaves it about eight
+  cores. It needs 150 to 160 CPU-minutes, which is 7.5 cores on average over
+  20 minutes, and every core that other work takes slows the one-file builds
+  and the top's mutant runs alike. Beside seven or more cores of other work
+  it took 24 minutes, and no grouping or job count of these checks can win
+  that back. A faster build of the bench's largest C++ file would, but its
+  compile settings are the sign-off command's.
+- The bench builds cannot go faster than their one large file, so about 12.5
+  minutes of the top's mutant check do not depend on the number of cores.
+- The seven jobs may be given up to 28 cores at once (12 for the top's
+  mutants, 4 for the bank's, 2 for each bench and coverage run and 4 for the
+  layout), but they overlap little. CI averaged 8.3 cores, and the top's 12
+  are used only in its last five minutes.

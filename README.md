@@ -63,12 +63,15 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the restricted cell-list check, the sign-off command's lock, design,
-bench, mutant and coverage checks on both levels, the flow of both levels through
-placement with equivalence of the placed bank, the early sign-off check of
-both placed levels, and the floorplan check. CI runs it as
-`make -j 4 -O -k ci THREADS=4` (`.ci/run`), with the design checks beside the
-layout, in 16 to 18 minutes on the earlier build machine and in 24 min 32 s
-on the present one, over CI's 20-minute aim (`runs/ci.rst`). Outside CI:
+bench, mutant and coverage checks on both levels, the checks behind the
+surviving mutants, the flow of the bank to its routed views and of the top
+through placement, with equivalence of the placed bank, the early sign-off
+check of both placed levels, and the floorplan check. CI runs it as
+`make -j 7 -O -k ci THREADS=4` (`.ci/run`), with six sign-off runs of the
+design checks beside the layout. On the present build machine that takes
+about 18 minutes while other work holds up to four cores, and 24 minutes
+beside seven, against 22 to 25 minutes with the earlier four jobs (run record
+*CI time*, section *Seven jobs*). Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X,
