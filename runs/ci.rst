@@ -174,16 +174,24 @@ run (timing sessions, sign-off runs and layout runs), against three to four in
 the measured runs, and each build of the bench took about 17 minutes instead
 of 10 to 12.
 
+On 76383e7, with only this record added, it passed again in 19 min 0 s and
+150 CPU-minutes. The 1-minute load was 7.6 at the start and 5.4 at the end,
+with a peak of 27 in the first ten minutes, and other work held about five
+cores on average. The top's mutant check ended last, its bench build at 14:48
+and its mutant runs at 18:58. Both verifying runs drew the same mutants, with
+the same verdicts, as the measured ones.
+
 Open points
 -----------
 
 - CI stays under 20 minutes only while other work leaves it about eight
   cores. It needs 150 to 160 CPU-minutes, which is 7.5 cores on average over
   20 minutes, and every core that other work takes slows the one-file builds
-  and the top's mutant runs alike. Beside seven or more cores of other work
-  it took 24 minutes, and no grouping or job count of these checks can win
-  that back. A faster build of the bench's largest C++ file would, but its
-  compile settings are the sign-off command's.
+  and the top's mutant runs alike. It took 19 minutes beside about five
+  cores of other work and 24 beside seven or more, and no grouping or job
+  count of these checks can win that back. A faster build of the bench's
+  largest C++ file would, but its compile settings are the sign-off
+  command's.
 - The bench builds cannot go faster than their one large file, so about 12.5
   minutes of the top's mutant check do not depend on the number of cores.
 - The seven jobs may be given up to 28 cores at once (12 for the top's

@@ -68,9 +68,9 @@ surviving mutants, the flow of the bank to its routed views and of the top
 through placement, with equivalence of the placed bank, the early sign-off
 check of both placed levels, and the floorplan check. CI runs it as
 `make -j 7 -O -k ci THREADS=4` (`.ci/run`), with six sign-off runs of the
-design checks beside the layout. On the present build machine that takes
-about 18 minutes while other work holds up to four cores, and 24 minutes
-beside seven, against 22 to 25 minutes with the earlier four jobs (run record
+design checks beside the layout. On the present build machine that takes 18
+to 19 minutes while other work holds up to five cores, and 24 minutes beside
+seven, against 22 to 25 minutes with the earlier four jobs (run record
 *CI time*, section *Seven jobs*). Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
