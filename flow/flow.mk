@@ -65,6 +65,7 @@ icache_MACRO_LIBS := $(BANK_LIB)
 icache_FAST_MACRO_LIBS := $(BANK_FAST_LIB)
 icache_MACRO_GDS := $(BANK_GDS)
 icache_ROUTED := 5_3_eco
+icache_CLOCK_INPUTS := $(BANK_DIR)/icache_bank_ss.latency $(BANK_DIR)/icache_bank_ff.latency
 
 # Every stage reads the libraries and constraints again besides its checkpoint
 FLOW_COMMON := flow/common.tcl
@@ -99,7 +100,7 @@ $(2)/reports/3_place_timing.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/rep
 $(2)/reports/3_place.png: $(call stamp,flow/picture.tcl $(2)/3_place.odb)
 	$$(call picture,$(1),3_place)
 
-$(2)/4_cts.odb: $(call stamp,$(call stage_inputs,$(1)) flow/cts.tcl flow/$(1)/clock_tree.tcl $(2)/3_place.odb)
+$(2)/4_cts.odb: $(call stamp,$(call stage_inputs,$(1)) flow/cts.tcl flow/$(1)/clock_tree.tcl $($(1)_CLOCK_INPUTS) $(2)/3_place.odb)
 	$$(call pnr_stage,$(1),flow/cts.tcl,4_cts)
 
 $(2)/5_1_grt.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_route.tcl $(2)/4_cts.odb)
@@ -186,6 +187,11 @@ $(BANK_MODELS): $(BANK_DIR)/icache_bank_%.lib: $(call stamp,$(call stage_inputs,
 	  $(TIMING_MODEL) flow/icache_bank/timing_model.tcl > $(BANK_DIR)/logs/timing_model_$*.log 2>&1 \
 	  || { tail -n 30 $(BANK_DIR)/logs/timing_model_$*.log; exit 1; }
 
+# The same session writes the registers' mean clock latency beside each view
+BANK_LATENCIES := $(foreach corner,$(MODEL_CORNERS),$(BANK_DIR)/icache_bank_$(corner).latency)
+$(BANK_LATENCIES): $(BANK_DIR)/icache_bank_%.latency: $(BANK_DIR)/icache_bank_%.lib
+	@test -s $@ || { echo "icache_bank: no clock latency beside its $* view"; exit 1; }
+
 # TARGETS
 .PHONY: floorplan-bank place-bank cts-bank route-bank gds-bank views-bank bank-views signoff-bank
 .PHONY: floorplan-top place-top cts-top route-top gds-top views-top signoff-top
@@ -195,7 +201,8 @@ place-bank: $(BANK_DIR)/3_place.odb $(BANK_DIR)/reports/3_place_timing.rpt $(BAN
 cts-bank: $(BANK_DIR)/4_cts.odb
 route-bank: $(BANK_DIR)/6_final.odb $(BANK_DIR)/reports/6_final_timing_ss.rpt $(BANK_DIR)/reports/6_final.png
 gds-bank: $(BANK_GDS)
-views-bank bank-views: $(BANK_LEF) $(BANK_MODELS) $(BANK_DIR)/6_final.v $(call level_spefs,icache_bank)
+views-bank bank-views: $(BANK_LEF) $(BANK_MODELS) $(BANK_LATENCIES) $(BANK_DIR)/6_final.v \
+  $(call level_spefs,icache_bank)
 
 floorplan-top: $(TOP_DIR)/2_4_pdn.odb
 place-top: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt $(TOP_DIR)/reports/3_place.png

@@ -27,3 +27,19 @@ read_spef [file join $results_dir icache_bank_$corner.spef]
 # pin's tree delays hold the routed tree.
 write_timing_model -library_name icache_bank_$corner -cell_name icache_bank \
     [file join $results_dir icache_bank_$corner.lib]
+
+# CLOCK LATENCY
+# The registers' mean late clock arrival behind the clk pin, without derates, which the top's
+# tree balances its own registers against
+unset_timing_derate
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {![llength $arrivals]} {
+    error "no clock arrival at the bank's registers"
+}
+set channel [open [file join $results_dir icache_bank_$corner.latency] w]
+puts $channel [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $channel
