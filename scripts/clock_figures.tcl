@@ -10,7 +10,7 @@
 # Settings, from the environment:
 #   CLOCK_VIEW        bank, top or flat
 #   CLOCK_MODE        func or shift
-#   CLOCK_CORNER      SS or FF (names the output only; the libraries set the corner)
+#   CLOCK_CORNER      SS, TT or FF (names the output only; the libraries set the corner)
 #   CLOCK_LIBS        standard-cell Liberty files of that corner
 #   CLOCK_MACRO_LIBS  the SRAM macros' Liberty files (bank and flat)
 #   CLOCK_BANK_LIB    the bank's Liberty view of that corner (top)
@@ -265,7 +265,9 @@ if {[catch {
         if {[llength [get_ports -quiet $driver]] == 1} {
             set on_clock [expr {$driver in $clock_ports}]
         } else {
-            set on_clock [sta::is_clock [get_pins $driver]]
+            # A load cell of a copied tree drives no net, so it has nothing to annotate
+            set pin [get_pins $driver]
+            set on_clock [expr {[sta::is_clock $pin] && [$pin net] ne "NULL"}]
         }
         if {$on_clock} {
             error "no parasitics on the clock net of $driver"

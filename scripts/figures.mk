@@ -25,8 +25,9 @@ CLOCK_DIR := $(FIGURES_DIR)/clock
 CLOCK_STA ?= sta -no_init -exit
 CLOCK_BANKS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))
 CLOCK_RUNS := $(foreach view,bank top flat,$(foreach mode,func shift,\
-  $(foreach corner,SS FF,$(view)_$(mode)_$(corner))))
-clock_bank_lib = $(BANK_FLOW)/icache_bank_$(if $(filter SS,$(1)),ss,ff).lib
+  $(foreach corner,SS TT FF,$(view)_$(mode)_$(corner))))
+clock_bank_lib = $(BANK_FLOW)/icache_bank_$(call lowercase_corner,$(1)).lib
+lowercase_corner = $(if $(filter SS,$(1)),ss,$(if $(filter TT,$(1)),tt,ff))
 clock_sdc = $(if $(filter bank,$(1)),constraints/icache_bank.sdc,constraints/icache.sdc)
 
 .PHONY: $(addprefix clock-figures-,$(CLOCK_RUNS))
