@@ -11,6 +11,7 @@ TOP_DIR := $(FLOW_DIR)/icache
 BANK_LEF := $(BANK_DIR)/icache_bank.lef
 BANK_LIB := $(BANK_DIR)/icache_bank_ss.lib
 BANK_FAST_LIB := $(BANK_DIR)/icache_bank_ff.lib
+BANK_EARLY_LIB := $(BANK_DIR)/icache_bank_ff_early.lib
 BANK_GDS := $(BANK_DIR)/6_final.gds
 
 # CONTENT STAMPS
@@ -192,6 +193,43 @@ BANK_LATENCIES := $(foreach corner,$(MODEL_CORNERS),$(BANK_DIR)/icache_bank_$(co
 $(BANK_LATENCIES): $(BANK_DIR)/icache_bank_%.latency: $(BANK_DIR)/icache_bank_%.lib
 	@test -s $@ || { echo "icache_bank: no clock latency beside its $* view"; exit 1; }
 
+# EARLY VIEW AT FF
+# OpenROAD's view gives each output one clock-to-output arc, the latest, and the top's hold
+# repair and sign-off would take it for hold at FF. scripts/view_timing.tcl times every arc of
+# the FF view again in OpenSTA with the derates taken off (VIEW_NOMINAL), because the top's timer
+# derates the bank itself, and scripts/view_derate.py writes the early view from those figures:
+# the earliest clock-to-output, and nominal setup and hold tables. The hand-off views use the
+# same tables' points (ps).
+VIEW_CLOCK_SLEWS := 5 20 40 80
+VIEW_DATA_SLEWS := 5 20 50 100 200
+VIEW_CLOCK_REFERENCE := 20
+VIEW_DATA_REFERENCE := 50
+view_tables = VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
+  VIEW_CLOCK_REFERENCE=$(VIEW_CLOCK_REFERENCE) VIEW_DATA_REFERENCE=$(VIEW_DATA_REFERENCE)
+
+VIEW_STA ?= sta -no_init -exit
+BANK_EARLY_ROWS := $(BANK_DIR)/icache_bank_ff_nominal.rows
+
+$(BANK_EARLY_ROWS): $(call stamp,$(icache_bank_SDC) scripts/view_timing.tcl $(BANK_FAST_LIB) $(BANK_DIR)/6_final.v $(BANK_DIR)/icache_bank_ff.spef)
+	@echo "icache_bank: nominal view timing ff"
+	@VIEW_LIBS="$(call model_libs,ff) $(MACRO_LIBS)" VIEW_NETLIST=$(BANK_DIR)/6_final.v VIEW_MODULE=icache_bank \
+	  VIEW_SPEF=$(BANK_DIR)/icache_bank_ff.spef VIEW_SDC=$(BANK_DIR)/icache_bank_model_ff.sdc \
+	  VIEW_OUTPUT=$@.part VIEW_NOMINAL=1 $(view_tables) \
+	  $(VIEW_STA) scripts/view_timing.tcl > $(BANK_DIR)/logs/view_timing_ff.log 2>&1 \
+	  || { tail -n 5 $(BANK_DIR)/logs/view_timing_ff.log; exit 1; }
+	@grep '^view_timing:' $(BANK_DIR)/logs/view_timing_ff.log
+	@mv $@.part $@
+
+# The view is checked against the late one as it is written, and removed if the check fails
+$(BANK_EARLY_LIB): $(call stamp,$(BANK_EARLY_ROWS) $(BANK_FAST_LIB) scripts/view_derate.py scripts/check_early_view.py)
+	@python3 scripts/view_derate.py --nominal --view $(BANK_FAST_LIB) --rows $(BANK_EARLY_ROWS) \
+	  --sdc $(BANK_DIR)/icache_bank_model_ff.sdc --clock-slews "$(VIEW_CLOCK_SLEWS)" \
+	  --data-slews "$(VIEW_DATA_SLEWS)" --clock-reference $(VIEW_CLOCK_REFERENCE) \
+	  --data-reference $(VIEW_DATA_REFERENCE) --early $@
+	@python3 scripts/check_early_view.py --late $(BANK_FAST_LIB) --early $@ --rows $(BANK_EARLY_ROWS) \
+	  --sdc $(BANK_DIR)/icache_bank_model_ff.sdc --clock-reference $(VIEW_CLOCK_REFERENCE) \
+	  || { rm -f $@; exit 1; }
+
 # TARGETS
 .PHONY: floorplan-bank place-bank cts-bank route-bank gds-bank views-bank bank-views signoff-bank
 .PHONY: floorplan-top place-top cts-top route-top gds-top views-top signoff-top
@@ -201,7 +239,7 @@ place-bank: $(BANK_DIR)/3_place.odb $(BANK_DIR)/reports/3_place_timing.rpt $(BAN
 cts-bank: $(BANK_DIR)/4_cts.odb
 route-bank: $(BANK_DIR)/6_final.odb $(BANK_DIR)/reports/6_final_timing_ss.rpt $(BANK_DIR)/reports/6_final.png
 gds-bank: $(BANK_GDS)
-views-bank bank-views: $(BANK_LEF) $(BANK_MODELS) $(BANK_LATENCIES) $(BANK_DIR)/6_final.v \
+views-bank bank-views: $(BANK_LEF) $(BANK_MODELS) $(BANK_LATENCIES) $(BANK_EARLY_LIB) $(BANK_DIR)/6_final.v \
   $(call level_spefs,icache_bank)
 
 floorplan-top: $(TOP_DIR)/2_4_pdn.odb

@@ -33,13 +33,8 @@ $(TOP_MODELS): $(TOP_DIR)/icache_%.lib: $(call stamp,$(call stage_inputs,icache)
 # scripts/view_derate.py writes from it the hand-off views: NAME_CORNER.lib, the late view
 # (latest clock-to-output), and NAME_CORNER_early.lib, the early view (earliest); both carry
 # the derated setup and hold margins. The top is timed with the bank's hand-off views. The
-# flow's own views, which the top's closure and sign-off read, are not changed.
-VIEW_CLOCK_SLEWS := 5 20 40 80
-VIEW_DATA_SLEWS := 5 20 50 100 200
-VIEW_CLOCK_REFERENCE := 20
-VIEW_DATA_REFERENCE := 50
-view_tables = VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" VIEW_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
-  VIEW_CLOCK_REFERENCE=$(VIEW_CLOCK_REFERENCE) VIEW_DATA_REFERENCE=$(VIEW_DATA_REFERENCE)
+# flow's own views, which the top's closure and sign-off read, are not changed. The tables'
+# points are set in flow/flow.mk.
 
 # Arguments: level, flow folder, corner, libraries, further settings, further prerequisites
 define derated_view

@@ -10,6 +10,9 @@ or the earliest (early view). The transition tables and the clock pin's insertio
 left as written. The views already hold the level's derates, so a design that reads them must
 not derate them again.
 
+With --nominal the arcs were timed without the derates, and the views say so in their header: a
+design that reads them derates them itself. Either view may be left out.
+
 The script fails if an arc of the view has no timed value at a point of its table, if a timed
 value has no arc, or if the SDC does not give one load for all outputs.
 """
@@ -96,7 +99,7 @@ def check_table(values, key, clock_slews, data_slews, clock_reference, data_refe
             for c in clock_slews]
 
 
-def write_views(source, rows, load, slews, late_path, early_path):
+def write_views(source, rows, load, slews, paths, nominal):
     clock_slews, data_slews, clock_reference, data_reference = slews
     text = open(source).read()
     used = set()
@@ -203,7 +206,7 @@ def write_views(source, rows, load, slews, late_path, early_path):
     first_template = re.search(r"^  lu_table_template\(", text, re.M)
     if not first_template:
         fail(f"{source}: no lu_table_template")
-    for view, path in (("late", late_path), ("early", early_path)):
+    for view, path in paths.items():
         edits[view].append(((first_template.start(), first_template.start()), templates))
         result, last = [], 0
         for (start, stop), new in sorted(edits[view], key=lambda edit: edit[0]):
@@ -215,8 +218,13 @@ def write_views(source, rows, load, slews, late_path, early_path):
         if view == "early":
             written = re.sub(r"^(\s*library\s*\(\s*\"?)([^\")\s]+)",
                              lambda m: m.group(1) + m.group(2) + "_early", written, count=1, flags=re.M)
-        header = (f"/* Written by scripts/view_derate.py from {os.path.basename(source)}: the {view} "
-                  "view, with the constraints' derates in every arc. Do not derate it again. */\n")
+        if nominal:
+            header = (f"/* Written by scripts/view_derate.py from {os.path.basename(source)}: the {view} "
+                      "view, timed at nominal delays. It holds no derates: the design that reads it "
+                      "applies them. */\n")
+        else:
+            header = (f"/* Written by scripts/view_derate.py from {os.path.basename(source)}: the {view} "
+                      "view, with the constraints' derates in every arc. Do not derate it again. */\n")
         open(path, "w").write(header + written)
     print(f"view_derate: {arcs} arcs; clock-to-output moved "
           f"{min(shifts['late']):+.1f} to {max(shifts['late']):+.1f} ps late, "
@@ -239,15 +247,19 @@ def main():
     parser.add_argument("--data-slews", required=True, help="data transitions of the tables, ps")
     parser.add_argument("--clock-reference", required=True, type=float)
     parser.add_argument("--data-reference", required=True, type=float)
-    parser.add_argument("--late", required=True)
-    parser.add_argument("--early", required=True)
+    parser.add_argument("--late", help="the late view to write")
+    parser.add_argument("--early", help="the early view to write")
+    parser.add_argument("--nominal", action="store_true", help="the rows were timed without derates")
     args = parser.parse_args()
+    paths = {view: path for view, path in (("late", args.late), ("early", args.early)) if path}
+    if not paths:
+        fail("no view to write: give --late, --early or both")
     clock_slews, data_slews = slew_list(args.clock_slews), slew_list(args.data_slews)
     if args.clock_reference not in clock_slews or args.data_reference not in data_slews:
         fail("the reference transitions are not points of the tables")
     write_views(args.view, read_rows(args.rows), sdc_load(args.sdc),
                 (clock_slews, data_slews, args.clock_reference, args.data_reference),
-                args.late, args.early)
+                paths, args.nominal)
 
 
 if __name__ == "__main__":

@@ -101,6 +101,12 @@ proc main {} {
     set ::clock_tree_built 1
     read_sdc [readable [setting VIEW_SDC]]
     set_propagated_clock [all_clocks]
+    # The flow's own early view is timed without the derates, because the top's timer
+    # applies its own to the block
+    set nominal [expr {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL)}]
+    if {$nominal} {
+        unset_timing_derate
+    }
     if {[info exists ::env(VIEW_DERATED)]} {
         foreach name $::env(VIEW_DERATED) {
             set cells [get_lib_cells */$name]
@@ -157,7 +163,8 @@ proc main {} {
         puts $channel [join $row " "]
     }
     close $channel
-    puts "view_timing: [setting VIEW_MODULE] [llength $rows] arcs timed with derates"
+    set timed [expr {$nominal ? "without derates" : "with derates"}]
+    puts "view_timing: [setting VIEW_MODULE] [llength $rows] arcs timed $timed"
 }
 
 if {[catch main error]} {
