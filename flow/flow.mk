@@ -63,14 +63,16 @@ icache_NETLIST := $(TOP_SYNTH_DIR)/synth.v
 icache_SDC := constraints/icache.sdc
 icache_MACRO_LEFS := $(BANK_LEF)
 icache_MACRO_LIBS := $(BANK_LIB)
-icache_FAST_MACRO_LIBS := $(BANK_FAST_LIB)
+icache_FAST_MACRO_LIBS := $(BANK_EARLY_LIB)
 icache_MACRO_GDS := $(BANK_GDS)
 icache_ROUTED := 5_3_eco
 icache_CLOCK_INPUTS := $(BANK_DIR)/icache_bank_ss.latency $(BANK_DIR)/icache_bank_ff.latency
 
-# Every stage reads the libraries and constraints again besides its checkpoint
+# Every stage reads the libraries and constraints again besides its checkpoint, and from the
+# clock tree on the fast corner's too
 FLOW_COMMON := flow/common.tcl
-stage_inputs = $(FLOW_COMMON) $($(1)_SDC) $(CELL_LIST) $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
+stage_inputs = $(FLOW_COMMON) $($(1)_SDC) $(CELL_LIST) $($(1)_MACRO_LIBS)
+clocked_inputs = $(call stage_inputs,$(1)) $($(1)_FAST_MACRO_LIBS)
 
 # Stages of one level. Arguments: level, folder
 define level_stages
@@ -101,25 +103,25 @@ $(2)/reports/3_place_timing.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/rep
 $(2)/reports/3_place.png: $(call stamp,flow/picture.tcl $(2)/3_place.odb)
 	$$(call picture,$(1),3_place)
 
-$(2)/4_cts.odb: $(call stamp,$(call stage_inputs,$(1)) flow/cts.tcl flow/$(1)/clock_tree.tcl $($(1)_CLOCK_INPUTS) $(2)/3_place.odb)
+$(2)/4_cts.odb: $(call stamp,$(call clocked_inputs,$(1)) flow/cts.tcl flow/$(1)/clock_tree.tcl $($(1)_CLOCK_INPUTS) $(2)/3_place.odb)
 	$$(call pnr_stage,$(1),flow/cts.tcl,4_cts)
 
-$(2)/5_1_grt.odb: $(call stamp,$(call stage_inputs,$(1)) flow/global_route.tcl $(2)/4_cts.odb)
+$(2)/5_1_grt.odb: $(call stamp,$(call clocked_inputs,$(1)) flow/global_route.tcl $(2)/4_cts.odb)
 	$$(call pnr_stage,$(1),flow/global_route.tcl,5_1_grt)
 
-$(2)/5_2_route.odb: $(call stamp,$(call stage_inputs,$(1)) flow/detail_route.tcl $(2)/5_1_grt.odb)
+$(2)/5_2_route.odb: $(call stamp,$(call clocked_inputs,$(1)) flow/detail_route.tcl $(2)/5_1_grt.odb)
 	$$(call pnr_stage,$(1),flow/detail_route.tcl,5_2_route)
 
 $(2)/5_2_route.spef: $(call stamp,$(FLOW_COMMON) flow/extract.tcl $(2)/5_2_route.odb $($(1)_MACRO_LEFS))
 	$$(call pnr_stage,$(1),flow/extract.tcl,5_2_route_extract,$(EXTRACT),5_2_route)
 
-$(2)/5_3_eco.odb: $(call stamp,$(call stage_inputs,$(1)) flow/eco.tcl $(2)/5_2_route.odb $(2)/5_2_route.spef)
+$(2)/5_3_eco.odb: $(call stamp,$(call clocked_inputs,$(1)) flow/eco.tcl $(2)/5_2_route.odb $(2)/5_2_route.spef)
 	$$(call pnr_stage,$(1),flow/eco.tcl,5_3_eco)
 
-$(2)/6_1_fill.odb: $(call stamp,$(call stage_inputs,$(1)) flow/fill.tcl $(2)/$($(1)_ROUTED).odb)
+$(2)/6_1_fill.odb: $(call stamp,$(call clocked_inputs,$(1)) flow/fill.tcl $(2)/$($(1)_ROUTED).odb)
 	$$(call pnr_stage,$(1),flow/fill.tcl,6_1_fill)
 
-$(2)/6_final.odb: $(call stamp,$(call stage_inputs,$(1)) flow/final.tcl $(2)/6_1_fill.odb)
+$(2)/6_final.odb: $(call stamp,$(call clocked_inputs,$(1)) flow/final.tcl $(2)/6_1_fill.odb)
 	$$(call pnr_stage,$(1),flow/final.tcl,6_final)
 
 $(2)/6_final.def $(2)/6_final.v: $(2)/6_final.odb ;
@@ -127,7 +129,7 @@ $(2)/6_final.def $(2)/6_final.v: $(2)/6_final.odb ;
 $(2)/6_final.spef: $(call stamp,$(FLOW_COMMON) flow/extract.tcl $(2)/6_final.odb $($(1)_MACRO_LEFS))
 	$$(call pnr_stage,$(1),flow/extract.tcl,6_final_extract,$(EXTRACT),6_final)
 
-$(2)/reports/6_final_timing_ss.rpt: $(call stamp,$(call stage_inputs,$(1)) flow/final_report.tcl $(2)/6_final.odb $(2)/6_final.spef)
+$(2)/reports/6_final_timing_ss.rpt: $(call stamp,$(call clocked_inputs,$(1)) flow/final_report.tcl $(2)/6_final.odb $(2)/6_final.spef)
 	$$(call pnr_stage,$(1),flow/final_report.tcl,6_final_report)
 
 $(2)/6_final.gds: $(call stamp,flow/gds.py $(2)/6_final.odb $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS))

@@ -33,8 +33,9 @@ $(TOP_MODELS): $(TOP_DIR)/icache_%.lib: $(call stamp,$(call stage_inputs,icache)
 # scripts/view_derate.py writes from it the hand-off views: NAME_CORNER.lib, the late view
 # (latest clock-to-output), and NAME_CORNER_early.lib, the early view (earliest); both carry
 # the derated setup and hold margins. The top is timed with the bank's hand-off views. The
-# flow's own views, which the top's closure and sign-off read, are not changed. The tables'
-# points are set in flow/flow.mk.
+# top's closure and sign-off read the flow's nominal views instead (late at SS and TT, early at
+# FF), because the sign-off command derates the bank itself. The tables' points are set in
+# flow/flow.mk.
 
 # Arguments: level, flow folder, corner, libraries, further settings, further prerequisites
 define derated_view

@@ -26,7 +26,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 name = "icache_bank"
 lef = "build/flow/icache_bank/icache_bank.lef"
 gds = "build/flow/icache_bank/6_final.gds"
-lib = { slow = "build/flow/icache_bank/icache_bank_ss.lib", typical = "build/flow/icache_bank/icache_bank_tt.lib", fast = "build/flow/icache_bank/icache_bank_ff.lib" }
+lib = { slow = "build/flow/icache_bank/icache_bank_ss.lib", typical = "build/flow/icache_bank/icache_bank_tt.lib", fast = "build/flow/icache_bank/icache_bank_ff_early.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
