@@ -200,6 +200,83 @@ and the same port reads +22.3 ps at sign-off; what remains of the gap is that
 choice of register, 4.2 ps on route-top-10. Hold at FF now reads the same in
 both.
 
+Early view of the bank at FF
+----------------------------
+
+OpenROAD's FF view of the bank gives each output its latest clock-to-output,
+so the top's hold repair and sign-off took the latest arc for hold at FF too.
+route-top-11 (commit 185e61e) is route-top-10 rebuilt from the clock tree with
+the bank's nominal early view at FF in its place, for the tree, global route,
+the ECO and the final report. SS keeps OpenROAD's view. The top's tree script
+is that of commit 2dd0fe7. The tree stage's log shows the view read:
+
+.. code-block:: text
+
+   read build/flow/icache_bank/icache_bank_ff_early.lib generated-by: unknown
+
+The view is timed again in OpenSTA as the hand-off's views are, with the
+derates taken off, and is checked as it is written:
+
+.. code-block:: text
+
+   view_timing: icache_bank 17008 arcs timed without derates
+   view_derate: 1063 arcs; clock-to-output moved +1.8 to +21.4 ps late, -125.1 to +11.1 ps early
+   check_early_view: 1580 setup and hold tables, 546 clock-to-output tables in both views
+   check_early_view: late view minus early view at 5 fF and a 20 ps clock: -2.3 ps (scan_out[2] cell_rise) to 120.9 ps (win_data[122] cell_rise)
+   check_early_view: every early clock-to-output is at or below the latest arrival timed with it
+
+Against OpenROAD's FF view the early view is not below at every point. At a
+20 ps clock, 14 points of the ``scan_out`` tables lie above it by up to
+2.3 ps, and at 40 and 80 ps clocks 140 points each, by up to 6.1 and 11.1 ps.
+OpenROAD's table has no clock transition, and its latest arrival reads 1.8 to
+21.4 ps below OpenSTA's (the ``late`` figures above), so the early view stays
+as timed. Its setup and hold tables lie within 9.7 ps of OpenROAD's at a
+20 ps clock and 50 ps data transition, hold lower and setup higher.
+
+Final report (ps), and hold buffers of the tree (CTS), global route (GRT) and
+ECO:
+
+============= ======== ======== ======= ======= ======== ===== ===== ===== =====
+Top           setup SS setup FF hold SS hold FF cells    CTS   GRT   ECO   all
+============= ======== ======== ======= ======= ======== ===== ===== ===== =====
+route-top-10  +26.5    +277.2   +41.2   +15.7   20,696   2,810 622   1,293 4,725
+route-top-11  +29.2    +276.0   +41.2   +16.0   20,471   2,810 652   1,038 4,500
+============= ======== ======== ======= ======= ======== ===== ===== ===== =====
+
+route-top-10 was built again in the same clone for its row, and gave the same
+figures as before. The tree stage repaired the same 587 endpoints with the
+same number of buffers. Global route inserted 30 more, and the ECO found 70
+endpoints under its margin instead of 74 and inserted 255 fewer. Whether the
+view caused those differences was not shown.
+
+The sign-off command's slack group passed all 30 items on both layouts
+(route-top-11's run is signoff-top-8), in ``func``:
+
+================ ========== ========== ========== ==========
+Sign-off         setup SS   setup FF   hold SS    hold FF
+================ ========== ========== ========== ==========
+route-top-10     +22.3 ps   +277.6 ps  +27.9 ps   +15.7 ps
+signoff-top-8    +29.6 ps   +281.8 ps  +30.0 ps   +16.0 ps
+================ ========== ========== ========== ==========
+
+Of the worst items, only output setup at TT and FF starts in a bank. Hold at
+FF is the same top path in both runs (``u_fetch.g_last[7].va_q[27]`` to
+``u_fetch.f1_va[32]``), and so is hold at SS (``u_ctrl.replays_q[23]`` to
+``u_ctrl.s_axi_rdata[23]``). Setup at SS moved from ``fetch_req_va[25]`` to
+``fetch_req_va[2]``, whose budget starts at a reference register clocked 12.5
+ps later and whose register is clocked 16.0 ps later. The worst output setup
+at FF is still ``u_bank2/scan_out[3]`` to ``scan_out[11]``, which now reads
+the early arc (+407.1 ps against +395.3 ps).
+
+In an OpenSTA session on route-top-11 at FF, with the top's constraints and
+final SPEF, the worst hold of the 501 endpoints behind the bank outputs reads
++44.9 ps through the early view and +49.0 ps through OpenROAD's
+(``u_fill.halves_q[2][1]``). The bank inputs' worst hold reads +63.4 ps and
++50.6 ps (``u_bank3/scan_in[2]``).
+
+Not run on route-top-11: the GDS merge, flat timing, the hand-off views of
+the top, model accuracy and the rest of sign-off.
+
 Power sources
 -------------
 

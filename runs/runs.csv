@@ -61,3 +61,5 @@ release-1.0-views-a,icache,slack group only (diagnostic),-2.1,-2.1,15.7,,,313432
 release-1.0-views-b,icache,slack group only (diagnostic),22.3,0,15.7,,,313432.4,release-1.0.rst,release-1.0's build timed with the bank's hand-off views (early SS and TT; late FF) derated again by the top's SDC; not a sign-off
 bank-tree-1,icache_bank,routed,18.1,0,10.1,,0,27750.1,bank-tree.rst,clock tree built from a plan: four cells from the pin (trunk; gate or twin; taps; leaves) and an SRAM branch with channel-foot repeaters; 1167 hold buffers
 bank-tree-1,icache_bank,slack group only,17.3,0,11.0,,,27750.1,bank-tree.rst,sign-off slack and electrical groups on the routed bank of bank-tree-1; both pass
+route-top-11,icache,routed,29.2,0,16.0,,0,313432.4,route-top.rst,bank's nominal early view at FF from the clock tree on; 4500 hold buffers; figures on OpenROAD's extraction
+signoff-top-8,icache,partial sign-off run,29.6,0,16.0,,,313432.4,route-top.rst,route-top-11; slack only (30 of 30 items); bank by its late views at SS and TT and its early view at FF
