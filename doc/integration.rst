@@ -443,17 +443,43 @@ largest differences were 4.9 ps (bank, SS), 4.6 ps (bank, FF), 1.7 ps (top,
 SS) and 0.8 ps (top, FF), against up to 183 ps with OpenROAD's views
 (``runs/handoff.rst``).
 
-The views inside the flow are still OpenROAD's: the top was closed and signed
-off with the banks' nominal, late-only views, which read up to 64 ps too much
-setup slack at a bank input and 183 ps too much hold slack at a bank output at
-SS (signoff-full-1). Flat timing, with every bank netlist and its SPEF
-linked into the top, judges those paths: in release-1.0 it reads +32.2 ps of
-setup at SS and +9.0 ps of hold at FF in functional mode. Read through the
-hand-off views instead (late at SS, early at FF, a diagnostic run of the
-sign-off command's slack group on release-1.0's build), the top's hold
+Up to release 1.0 the views inside the flow were OpenROAD's: the top was
+closed and signed off with the banks' nominal, late-only views, which read up
+to 64 ps too much setup slack at a bank input and 183 ps too much hold slack
+at a bank output at SS (signoff-full-1). Flat timing, with every bank netlist
+and its SPEF linked into the top, judges those paths: in release-1.0 it reads
++32.2 ps of setup at SS and +9.0 ps of hold at FF in functional mode. Read
+through the hand-off views instead (late at SS, early at FF, a diagnostic run
+of the sign-off command's slack group on release-1.0's build), the top's hold
 figures did not change, and setup at SS missed by 2.1 ps at
-``u_bank0/win_data[119]``, a path that flat timing passes, because the
-command applies the top's 5% derate again over the view's.
+``u_bank0/win_data[119]``, a path that flat timing passes, because the command
+applies the top's 5% derate again over the view's.
+
+Since route-top-11 the top's closure and sign-off read the bank at FF through
+an early view, ``icache_bank_ff_early.lib`` (library ``icache_bank_ff_early``).
+It is written as the hand-off's early view, but timed without the derates,
+because the sign-off command applies the top's 5% to the bank as to every cell.
+It gives each output its earliest clock-to-output, up to 120.9 ps below
+OpenROAD's FF arc (``win_data[122]``, at 5 fF and a 20 ps clock), and nominal
+setup and hold tables. At SS and TT the flow keeps OpenROAD's late views.
+
+====== ============================= ==================
+Corner Bank view in the flow         Clock-to-output
+====== ============================= ==================
+SS     ``icache_bank_ss.lib``        latest, nominal
+TT     ``icache_bank_tt.lib``        latest, nominal
+FF     ``icache_bank_ff_early.lib``  earliest, nominal
+====== ============================= ==================
+
+Hold at FF on paths from the bank's outputs is therefore checked against the
+earliest clock-to-output, derated once. The command takes one view a corner,
+so hold at SS and TT on those paths is still read through a late view, and
+setup at FF through the early one. Flat timing keeps judging those paths. In
+route-top-11 the worst hold at FF from a bank output reads +44.9 ps through
+the early view and +49.0 ps through OpenROAD's, and the sign-off command's
+slack group reads +29.6 ps of setup at SS and +16.0 ps of hold at FF. The
+hand-off views are unchanged, so the chip still gets a late and an early view
+of each level at SS, TT and FF, both with the derates.
 
 What was not measured
 ---------------------

@@ -154,17 +154,20 @@ the hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
 
 Open:
 
-- the top's closure and sign-off read the bank's Liberty as OpenROAD writes
-  it, without the 5% derates and with the late clock-to-output arc for hold
-  too, so they read the bank boundary optimistically (by up to 64 ps of setup
-  and 183 ps of hold at SS, signoff-full-1); flat timing, which passes, judges
-  those paths. The late and early hand-off views agree with flat timing within
-  5 ps (`make model-accuracy`), but the sign-off command takes one Liberty view
-  a corner for a hardened block and applies the top's own 5% derates to it
-  again. Read that way on the release's build (a diagnostic `--only slack`
-  run, `runs/release-1.0.rst`), the late views at SS miss setup by 2.1 ps at
-  one bank output that flat timing passes by +32.2 ps, and the early views
-  at FF change no hold figure;
+- the top's closure and sign-off read the bank's Liberty without derates, one
+  view a corner, because the sign-off command applies the top's own 5% to the
+  bank. Since route-top-11 the view at FF is the bank's early view, so hold at
+  FF from the bank's outputs counts from the earliest clock-to-output (the
+  top's routing record). At SS and TT the views are OpenROAD's late ones, and
+  they still read the bank boundary optimistically for hold (by up to 183 ps
+  at SS, signoff-full-1) and for setup (up to 64 ps). Flat timing, which
+  passes, judges those paths. The late and early hand-off views agree with
+  flat timing within 5 ps (`make model-accuracy`), but the sign-off command
+  takes one Liberty view a corner for a hardened block and applies the top's
+  own 5% derates to it again. Read that way on the release's build (a
+  diagnostic `--only slack` run, `runs/release-1.0.rst`), the late views at SS
+  miss setup by 2.1 ps at one bank output that flat timing passes by +32.2 ps,
+  and the early views at FF change no hold figure;
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`);
 - CI took 24 min 32 s on the present build machine, over its 20-minute aim
