@@ -352,8 +352,14 @@ proc control_cell {master input x y} {
 
 # Copies of the model's side loads, with their outputs open, so that each copied cell drives
 # what its model drives
-proc load_cell {master input x y} {
-    set x [expr {max(2.0, min(150.0, $x))}]
+# A side load keeps its distance from the copied cell: where its model's offset would leave the
+# spine, the copy takes the mirrored offset.
+proc load_cell {master input from_x from_y dx dy} {
+    set x [expr {$from_x + $dx}]
+    if {$x < 2.0 || $x > 789.0} { set x [expr {$from_x - $dx}] }
+    set y [expr {$from_y + $dy}]
+    if {$y < 2.0 || $y > 76.0} { set y [expr {$from_y - $dy}] }
+    set x [expr {max(2.0, min(789.0, $x))}]
     set y [expr {max(2.0, min(76.0, $y))}]
     set cell [odb::dbInst_create $::block $master clkctrl_load_[llength $::load_cells]]
     [$cell findITerm A] connect $input
@@ -365,7 +371,16 @@ set load_cells {}
 set from_x $x
 set from_y $y
 
-foreach inst [lrange $model_path 0 end-2] hop [lrange $hops 0 end-2] {
+# The copy repeats the model's last shared stage once. Its nets route straighter than the
+# model's, which cross the spine's traffic, and without the repeat its registers came out 41,
+# 32 and 25 ps early at SS, TT and FF, about 8% at every corner, which is one such stage.
+set stages [lrange $model_path 0 end-2]
+set stage_hops [lrange $hops 0 end-2]
+set stage_sides [lrange $side 0 end-2]
+lappend stages [lindex $stages end]
+lappend stage_hops [lindex $stage_hops end]
+lappend stage_sides [lindex $stage_sides end]
+foreach inst $stages hop $stage_hops loads $stage_sides {
     set room [expr {$east ? [lindex $box 2] - $x : $x - [lindex $box 0]}]
     set step_x [expr {min($hop, $room)}]
     set x [expr {$x + ($east ? $step_x : -$step_x)}]
@@ -378,9 +393,9 @@ foreach inst [lrange $model_path 0 end-2] hop [lrange $hops 0 end-2] {
     }
     set x [expr {max([lindex $box 0], min([lindex $box 2], $x))}]
     set y [expr {max([lindex $box 1], min([lindex $box 3], $y))}]
-    foreach load [lindex $side [llength $control_cells]] {
+    foreach load $loads {
         lassign $load master dx dy
-        load_cell $master $input [expr {$from_x + $dx}] [expr {$from_y + $dy}]
+        load_cell $master $input $from_x $from_y $dx $dy
     }
     set from_x $x
     set from_y $y
