@@ -9,6 +9,10 @@ PNR := $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 # tree script passes these words on to clock_tree_synthesis as they stand.
 CTS_ARGS ?= -max_skew 30
 
+# The top's tree script hands its trunk nets to this hook, which keeps them on M6 and M7 with
+# a command of the router's own
+CLOCK_TRUNK_HOOK ?= tools/clock_trunk.tcl
+
 # Pictures come from OpenROAD, which reads the DEF that the router writes
 OPENROAD ?= openroad
 PICTURE := QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
