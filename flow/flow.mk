@@ -45,7 +45,7 @@ define pnr_stage
 	  MACRO_LIB_FILES="$($(1)_MACRO_LIBS)" DONT_USE_FILE=$(CELL_LIST) \
 	  FAST_LIB_FILES="$(if $(call clocked_stage,$(3)),$(PNR_FAST_LIBS))" \
 	  FAST_MACRO_LIB_FILES="$(if $(call clocked_stage,$(3)),$($(1)_FAST_MACRO_LIBS))" \
-	  CTS_ARGS="$(CTS_ARGS)" ROUTED_CHECKPOINT=$($(1)_ROUTED) CHECKPOINT=$(5) \
+	  CTS_ARGS="$(CTS_ARGS)" CLOCK_TRUNK_HOOK=$(CLOCK_TRUNK_HOOK) ROUTED_CHECKPOINT=$($(1)_ROUTED) CHECKPOINT=$(5) \
 	  SDC_FILE=$($(1)_SDC) NETLIST=$($(1)_NETLIST) \
 	  $(if $(4),$(4),$(PNR)) $(2) > $(FLOW_DIR)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/$(1)/logs/$(3).log; exit 1; }
@@ -66,7 +66,7 @@ icache_MACRO_LIBS := $(BANK_LIB)
 icache_FAST_MACRO_LIBS := $(BANK_EARLY_LIB)
 icache_MACRO_GDS := $(BANK_GDS)
 icache_ROUTED := 5_3_eco
-icache_CLOCK_INPUTS := $(BANK_DIR)/icache_bank_ss.latency $(BANK_DIR)/icache_bank_ff.latency
+icache_CLOCK_INPUTS := $(BANK_DIR)/icache_bank_ss.latency $(BANK_DIR)/icache_bank_ff.latency $(CLOCK_TRUNK_HOOK)
 
 # Every stage reads the libraries and constraints again besides its checkpoint, and from the
 # clock tree on the fast corner's too

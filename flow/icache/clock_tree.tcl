@@ -61,10 +61,13 @@ foreach half {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
 }
 detailed_placement
 
-# The trunk runs on M6 and M7 at the layers' own width. The router writes wider wires there as
-# taper, since the cuts under them would have to be as wide, so a wide rule would only mislead
-# the estimates that the tree builder reads.
-set_net_routing -layers M6-M7 [lmap net $trunk_nets {$net getName}]
+# The trunk keeps the layers' own width: the router writes wider wires on M2 to M7 as taper,
+# since the cuts under them would have to be as wide, so a wide rule would only mislead the
+# tree builder's estimates. Where the router can keep single nets on M6 and M7, its hook does.
+if {[info exists ::env(CLOCK_TRUNK_HOOK)] && $::env(CLOCK_TRUNK_HOOK) ne ""} {
+    set trunk_net_names [lmap net $trunk_nets {$net getName}]
+    source $::env(CLOCK_TRUNK_HOOK)
+}
 global_connect
 
 # CONTROL CLOCK SINKS
