@@ -14,3 +14,11 @@ if {$stage eq "3_place"} {
     lappend options -display_option {{Heat Maps/Placement Density} true}
 }
 save_image -width 640 {*}$options [file join $::env(RESULTS_DIR) reports $stage.png]
+
+# CLOCK PICTURE
+# The routed clock nets alone, over the macros and cells
+if {$stage eq "6_final"} {
+    save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Reset false} \
+        [file join $::env(RESULTS_DIR) reports ${stage}_clock.png]
+}
