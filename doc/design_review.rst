@@ -185,3 +185,76 @@ These cases come from the layouts and the run records, not from the plan.
      - medium
      - The hand-off views are timed again with the derates in OpenSTA, at four clock and five data transitions, and written as a late and an early view a corner. The flow's views stay as they are, since the sign-off configuration gives a hardened block one Liberty file a corner; flat timing judges the bank boundary.
      - ``make model-accuracy`` (largest difference 4.9 ps), flat timing
+
+Clock distribution review
+-------------------------
+
+The clock distribution of release 1.1 (the plan's section *Clock
+distribution*) was reviewed once, before the release, by an engineer who had no
+part in it and read only the requirements and the plan. The figures of the
+cases are those of the plan's draft, on route-top-16 with bank-tree-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Read as absolute times, the fetch data outputs (530 ps) leave the response register, clocked at 574.5 ps at SS with the derate, 36.5 ps to reach the pin.
+     - low
+     - None in the design: every port budget counts from the registers' mean clock arrival (a reference register beside the mean, at every corner), so the output has 1,176 − 530 − 35 ps after that register's clock. The plan's budgets section now says so.
+     - sign-off ``slack`` (output setup at every corner); flat timing
+   * - C2
+     - The bank's input hold derivation assumed that no top register launches before the bank's registers are clocked, took the bank's latency from flat timing while the table quoted the bank alone, and left out how the reference register's latency is derated. With the table's 126.2 ps at FF the bound falls to about −43 ps.
+     - medium
+     - The derivation now takes the reference register at its nominal latency, which is the safe form whether or not the timer derates it, takes the bank's latency in place (flat mean minus pin mean) and gives the bound at SS (+64.8 ps) and FF (−22.5 ps, route-top-18). The bank's minimum input delay stays 0, and the bank alone reads its input hold up to 23 ps too kindly at FF; flat timing, which times both netlists with every endpoint, judges those paths at SS and FF. A negative minimum input delay in the bank would close the bank's own check; it needs a new bank layout and record and is listed as open.
+     - flat timing, func and shift at SS and FF
+   * - C3
+     - The insertion-delay table's rows did not add up: the bank's own latency was measured alone, with the SDC's ``BUFx2`` driving its ``clk`` pin, but the flat mean behind the trunk's ``BUFx12f``.
+     - low
+     - The table gives the bank's latency in place (flat mean minus pin mean) beside the bank-alone figure, and names the one bank layout all rows come from.
+     - ``make clock-figures`` (bank, top and flat views of one build)
+   * - C4
+     - Delay cells move both corners alike, but the bank's path (trunk wire and the bank's tree) scales from FF to SS by 1.6 and the top's register tree by 1.8, so one aim cannot be met at both corners; the greedy splits the gap and can leave the top early at FF, the hold corner for top-to-bank paths.
+     - medium
+     - Kept, with the result checked where it matters: on the routed layouts the top is later than the banks at SS and level at FF, and flat timing passes setup at SS and hold at FF with margin. A register feed built from trunk wire, which would scale like the banks' path, is listed as open.
+     - flat timing; ``make clock-figures`` (flat view)
+   * - C5
+     - The copied ``ctrl_clk`` tree came out 51, 39 and 32 ps early at SS, TT and FF on route-top-16, since the copy's side loads were clamped near the pin and its nets route shorter than the model's in the spine.
+     - medium
+     - Side loads now keep their distance from the copied cell, and the copy repeats the model's last shared stage, which made up the 8% it was short at every corner: on route-top-18 it is 10.4, 6.6 and 4.4 ps after ``clk``'s registers.
+     - ``make clock-figures`` (top view, SS, TT, FF)
+   * - C6
+     - North bank pins are reached 39 to 48 ps after south ones, through the 199 um wire over the south bank, and that skew adds to the hold bound of C2.
+     - medium
+     - Open: routing the south banks' nets to the north ones' length. Flat timing judges the bank boundary with the skew as built.
+     - flat timing; ``make clock-figures``
+   * - C7
+     - The top's clock gates hang early on the gate root's net, so their enables have less of the cycle than the registers.
+     - low
+     - None needed: the gates' enable checks are timed in every mode and corner, and pass.
+     - sign-off ``slack`` (clock gating checks); flat timing
+   * - C8
+     - The top's minimum input delays were not in the plan, so input hold at SS looked unbudgeted.
+     - low
+     - The plan's budgets section gives them (0, from the mean clock arrival). Hold at every input is repaired by the flow and checked at every corner.
+     - sign-off ``slack`` (hold at SS and FF)
+   * - C9
+     - The plan said flat timing runs at FF, but hold is checked at SS too, and the top is late against the banks at SS.
+     - low
+     - Text corrected: flat timing runs both modes at SS and FF and reports hold at both.
+     - flat timing, func and shift at SS and FF
+   * - C10
+     - What the core delivers at the two clock pins had no tolerance, and any skew between them adds to the ``ctrl_clk`` crossings' margins.
+     - low
+     - The integration notes give the pin skew the crossings were timed with (none) and what it costs; the plan points to them.
+     - integration notes
+   * - C11
+     - Cells stand in the channel between the bank rows, and the copied tree has load cells with open outputs.
+     - low
+     - The channel holds the trunk's north bank buffers and the top's pin buffers, which the floorplan check allows; the load cells are stated and counted in the plan.
+     - floorplan check

@@ -60,29 +60,150 @@ Clock gates are ``ICG`` cells behind the wrapper ``clock_gate``, with ``SE`` on
 reset. The modes are ``func`` (``scan_en`` = 0 by case analysis) and
 ``shift`` (both clock pins carry the tester's 10 ns clock).
 
-The top's ``clk`` tree is deep, because it is balanced against the banks'
-registers. A bank's own tree adds 247 to 281 ps at SS from its ``clk`` pin,
-and the pins of the north row lie up to 540 um of wire from the ``clk`` pin
-in the middle of the south edge. The banks' pins are reached at 482 to
-542 ps and their registers at 726 to 818 ps, so the tree holds the top's own
-registers, spread along the 792 um spine, back to 773 to 825 ps. It passes
-up to 16 cells on the way (197 in the tree). ``ctrl_clk`` enters at a port
-of its own and reaches only 57 registers, so a chain of 31 ``BUFx2`` cells at
-its port delays it to the mean arrival of ``clk`` at SS (803 ps against
-803 ps). The chain is matched at SS only. Its buffers and the ``clk`` tree's
-wires scale differently to FF, where ``ctrl_clk`` arrives at 403 ps and
-``clk``'s top registers at 449 to 491 ps. All figures are from signoff-full-1
-(``make clock-figures``, derates off).
+Clock distribution
+------------------
 
-The depth has two costs. With the 5% derates of both corners, a path whose
-launch and capture leave the tree early gets little reconvergence credit,
-and an input port's budget counts from a reference register with none, so
-every input register sees the derate on its whole insertion delay (about
-45 ps of hold at FF on the fill-data inputs). That puts most of the top's
-hold buffers in front of the fill unit's registers (3,190 of 5,760 on
-route-top-9, with a hold margin of 35 ps; 4,725 in all on route-top-10 with
-15 ps). Paths between ``clk`` and ``ctrl_clk`` share no tree at all, so each
-carries the derate on both insertion delays.
+Both clocks reach the top at pins on its edges, ``clk`` in the middle of the
+south edge and ``ctrl_clk`` on the west edge, and the core delivers them
+edge-aligned at the pins. The distribution has four parts: a trunk from the
+``clk`` pin to the banks' clock pins, each bank's own tree, the tree of the
+top's registers, and a ``ctrl_clk`` tree that tracks the top's ``clk`` tree.
+The aim is the least insertion delay that keeps the top's registers level with
+the banks' registers at every corner, because every port path and every path
+between the two clocks carries the 5% derate on the whole of it.
+
+**Trunk.** The trunk is built by a script before the tree builder runs, finds
+the pins by query, and is not touched by repairs. A root buffer beside the
+``clk`` pin drives a buffer in the middle of the spine, which drives one buffer
+for each half and, from each of those, a tap under each bank column. A tap
+drives two bank buffers, one 4 um below the south bank's ``clk`` pin and one in
+the channel between the bank rows, 4 um below the north bank's pin. That wire
+crosses the south bank on M7. Every bank pin lies in the middle of the bank's
+south edge, so the taps stand on the column centres.
+
+=================== ========= ============================= =================
+Stage               Cell      Place (um)                    Wire to the next
+=================== ========= ============================= =================
+root                BUFx16f   x 378.6, beside the pin       about 55 um
+middle              BUFx24    x 395.9, y 38                 198 um
+half                BUFx24    x 199.2 and 595.0, y 38       99 um
+column tap          BUFx24    x 100.3, 298.1, 496.0, 693.9  38 um and 199 um
+bank buffer         BUFx12f   4 um below each bank's pin    4 um
+=================== ========= ============================= =================
+
+The trunk's nets are routed on M6 and M7. A rule of twice the width and
+spacing was tried, but the router writes wide wires on ASAP7 as taper, so the
+trunk keeps the layers' own width. The north banks' pins are reached 30 to
+50 ps after the south banks' at SS, because of the 199 um wire over the south
+bank.
+
+**Bank tree.** Every register of a bank is four cells from its ``clk`` pin: a
+``BUFx24`` beside the pin, then one of the bank's two clock gates (``ICGx8DC``)
+or, for the 709 ungated registers, a ``BUFx10`` that stands in for a gate, then
+taps (``BUFx16f``) of about 130 registers each at the centre of their
+registers, then one level of leaves from the tree builder. The gate whose taps
+span both channels is LVT, the rest of the register tree RVT. The SRAMs have a
+branch of their own, all LVT: for each side of the bank a ``BUFx24`` beside the
+pin, a repeater at the foot of the channel and a ``BUFx12f`` between each pair
+of SRAM clock pins. The far data SRAMs lie about 200 um of wire from the pin,
+which sets a floor of about 120 ps at FF. The fill registers that write them
+must not be clocked ahead of them at FF, or the SRAMs' 50 ps of input hold
+takes more buffers than the west channel can route, so the register tree is
+kept near that floor.
+
+**Top registers.** A buffer on the trunk root's net feeds the top's nine
+clock gates on one net and, through a ``BUFx16f`` that stands in for a gate,
+the ungated registers on another. The tree builder builds on those two nets
+and on the gates' output nets alone. Given the whole clock, it balanced the
+banks by their view's latency range and delayed the trunk itself. Delay cells
+(``BUFx4``) are then added one at a time, first ahead of the earlier of the
+gated and ungated branches, then ahead of the registers' root or of the trunk,
+whichever is early, while each brings the worse of SS and FF nearer to its
+aim: the top's mean 5 ps after the mean of the banks' registers. The banks'
+mean is the arrival at each bank pin plus the bank's own mean register
+latency, which the bank's timing-view session writes beside each view. The top's registers are better a little late
+than early: they capture the windows, the bank's tightest outputs, and their
+launches into the bank inputs then meet the bank's hold assumption with
+margin.
+
+**Control clock.** The 57 registers of ``ctrl_clk`` get a copy of the path of
+``clk`` to the top register nearest 12 ps after the mean arrival at SS (on the
+tree stage's estimates): the same cells in
+the same order, each as far from the one before as on that path, laid out in a
+zigzag beside the ``ctrl_clk`` pin. Each copied cell also drives copies of its
+model's other loads, with their outputs open, so that it drives the load its
+model drives. The model's last two cells are copied once for each group of about 20 registers.
+The copy scales with ``clk``'s tree across corners because it is built of the
+same cells and wires. It replaces the chain of 31 ``BUFx2`` that release 1.0
+had at the pin, which matched ``clk`` at SS only (0.4, 48 and 72.7 ps apart at
+SS, TT and FF). The copy's nets route straighter than the model's, which cross
+the spine's traffic, and a plain copy reached its registers about 8% early at
+every corner, so it repeats the model's last shared stage once. What the core
+must deliver at the two pins, and the skew between them that the crossings
+were timed with, is in the integration notes (section *Clocks*).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Late arrivals without derates, from ``make clock-figures`` on the routed
+layouts of route-top-18 and bank-tree-1, in ps. The bank alone is timed with
+the SDC's ``BUFx2`` driving its ``clk`` pin; in place, behind the trunk's
+``BUFx12f``, its registers are 189, 142 and 110 ps behind the pin.
+
+==================================== ============ ============ ============ ===========
+Sinks                                SS           TT           FF           1.0, SS
+==================================== ============ ============ ============ ===========
+bank pins                            280 to 322   212 to 251   176 to 211   482 to 542
+bank registers, bank alone           227.2        162.7        126.2        264.8
+bank registers, flat mean            488.1        371.6        301.4        768.3
+top registers, mean                  545.3        389.6        299.7        803.1
+``ctrl_clk`` registers, mean         555.7        396.2        304.1        802.7
+==================================== ============ ============ ============ ===========
+
+The top's registers are 57 ps after the banks' at SS, 18 ps at TT and 2 ps
+ahead at FF. The balance aims at the worse of SS and FF on the tree stage's
+estimates, and the trunk routes about 25 ps faster than estimated at both
+corners. The copied ``ctrl_clk`` tree holds 18 cells (twelve along the
+copied path, one of them the repeated stage, and two for each of three groups
+of registers) and 5 load cells with open outputs.
+
+Hold budget at the bank's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's inputs are budgeted from the mean arrival of its own registers,
+and their minimum input delay is 0 from there. At a hold corner a top register
+whose clock arrives at *T*\ :sub:`L` launches data that reaches the bank pin at
+0.95 (*T*\ :sub:`L` + *t*\ :sub:`CQ` + *t*\ :sub:`BUF`), and the bank's register
+captures it at 1.05 (*T*\ :sub:`P` + *I*), where *T*\ :sub:`P` is the bank pin's
+arrival and *I* the register's latency inside the bank. The two trees share
+only the root buffer beside the ``clk`` pin, whose output *T*\ :sub:`C` is all
+the common path the timer credits. With *T*\ :sub:`L` = *T*\ :sub:`P` +
+*I*\ :sub:`mean` + δ, and the bank's reference register taken at its nominal
+latency, the largest minimum input delay that the bank alone may assume is
+
+    *d*\ :sub:`min` = 0.95 δ − 0.10 (*T*\ :sub:`P` − *T*\ :sub:`C`) − 0.05 *I*\ :sub:`mean` + 0.95 (*t*\ :sub:`CQ` + *t*\ :sub:`BUF`)
+
+If the timer derates the reference register's latency too, the third term
+drops out and the bound rises by 5 ps, so the form above is the safe one.
+*t*\ :sub:`CQ` + *t*\ :sub:`BUF` is the least time from a top register's clock
+(``SDFHx1`` clock to ``QN``) through the top's ``BUFx2`` at each bank pin:
+46.7 ps at FF and 98.2 ps at SS. The worst case is the top's earliest register
+launching into the latest bank pin, with the in-place latency:
+
+====== ================ ================ ============= ====== ========= ==========
+Corner *T*\ :sub:`L`    *T*\ :sub:`P`    *I*\ :sub:`mean` δ      *T*\ :sub:`C` *d*\ :sub:`min`
+====== ================ ================ ============= ====== ========= ==========
+SS     520.4            322.4            188.8         +9.2   44        +64.8
+FF     276.0            211.1            109.6         −44.7  22        −22.5
+====== ================ ================ ============= ====== ========= ==========
+
+FF binds, so the derivation gives no room to raise the bank's minimum input
+delay above 0, and the bank alone reads its input hold up to 23 ps too kindly
+at FF. Flat timing, which times both netlists together at SS and FF in both
+modes with every endpoint checked, judges these paths (hold +13.0 ps at FF on
+route-top-18). A negative minimum input delay of about −25 ps in the bank
+would make the bank's own check safe at the cost of more hold buffers inside
+it.
 
 Fetch pipeline
 --------------
@@ -293,7 +414,12 @@ so the extra spine holds only the top's cells, spread thinner, and its grid.
 Budgets
 -------
 
-**Timing.** Every top port is registered at its pin, and every output comes
+**Timing.** Port budgets count from the mean clock arrival of the level's
+registers. Once the tree is built, the SDC names a reference register beside
+the mean at each corner, so an input's budget is the time after that
+register's clock edge that the data may take to reach the pin, and an output's
+is the time it has outside. Every minimum input and output delay is 0 from
+the same register. Every top port is registered at its pin, and every output comes
 from a register next to it. The bank's inputs are registered at its pins, so
 they get 800 ps of the 1,176 ps cycle for the top's logic and the transport.
 The window outputs leave the bank from the line register through the
