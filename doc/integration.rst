@@ -141,6 +141,13 @@ balanced inside it. The bank's tree is inside the bank view, and the top's
 tree of ``clk`` reaches the bank pins about 300 ps ahead of its own registers,
 so the registers of both levels meet.
 
+The layouts after release 1.0 (route-top-18 with bank-tree-1) distribute both
+clocks as the plan describes (section *Clock distribution*): a trunk to the
+bank pins, the top's registers 545 ps behind the ``clk`` pin at SS, and a copy
+of ``clk``'s path for ``ctrl_clk`` in place of the chain below, within 11 ps of
+``clk`` at SS, TT and FF. The figures in this section are release 1.0's until
+release 1.1 is made.
+
 Clock arrival at the register clock pins, from the ``clk`` and ``ctrl_clk``
 pins, as the sign-off timer lists it for the port budgets (functional mode,
 in ps). The rows are from release-1.0, the bank's counted from the bank's
@@ -179,7 +186,7 @@ phase of the division times alike. The testbench runs one phase only, with
 
 The 57 registers of ``ctrl_clk`` have a small tree, and without help they
 would be clocked hundreds of picoseconds ahead of the registers of ``clk``.
-The clock-tree stage (``delay_clock`` in ``flow/cts.tcl``) therefore puts a
+In release 1.0 the clock-tree stage (``delay_clock`` in its ``flow/cts.tcl``) puts a
 chain of BUFx2 cells at the ``ctrl_clk`` pin, one at a time, until the mean
 arrival at its registers is within 10 ps of that of ``clk`` at SS, on
 placement's wire estimates. In route-top-10 the chain holds 31 buffers (777.8
