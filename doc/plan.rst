@@ -111,9 +111,9 @@ must not be clocked ahead of them at FF, or the SRAMs' 50 ps of input hold
 takes more buffers than the west channel can route, so the register tree is
 kept near that floor.
 
-**Top registers.** A buffer on the trunk root's net feeds the top's nine
-clock gates on one net and, through a ``BUFx16f`` that stands in for a gate,
-the ungated registers on another. The tree builder builds on those two nets
+**Top registers.** A ``BUFx16f`` on the trunk root's net drives two more
+beside the pin: one feeds the top's nine clock gates, and the other, which
+stands in for a gate, the ungated registers. The tree builder builds on those two nets
 and on the gates' output nets alone. Given the whole clock, it balanced the
 banks by their view's latency range and delayed the trunk itself. Delay cells
 (``BUFx4``) are then added one at a time, first ahead of the earlier of the
