@@ -2,8 +2,8 @@
 # The banks' clk pins are reached by a buffered trunk along the spine, built here by hand: a
 # root beside the clk pin, a driver in the middle of the spine, one for each half and a tap
 # under each bank column. A column tap drives a buffer below the pin of the south bank and,
-# over that bank on M7, one in the channel below the pin of the north bank. The tree builder
-# then balances the top's own registers against the trunk and the banks' own trees.
+# over that bank on M7, one in the channel below the pin of the north bank. The top's own
+# registers get trees of their own below, balanced to the banks by delay cells.
 set trunk_y 38.0
 set spine_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 set trunk_cells {}
@@ -84,9 +84,9 @@ foreach iterm [[$control_port getNet] getITerms] {
 # REGISTER TREE
 # The top's registers hang on nets of their own, and the tree builder builds on those alone.
 # Given the whole clock, it delayed the trunk itself to balance the banks by their view's
-# latency range. A buffer beside the clk pin feeds the clock gates on one net and, through a
-# twin buffer that stands in for a gate, the ungated registers on another, so that the two
-# kinds can be balanced by delay cells ahead of the twin.
+# latency range. A buffer on the trunk root's net drives two more beside the pin: one feeds the
+# clock gates, and the other, a twin that stands in for a gate, the ungated registers, so that
+# the two kinds can be balanced by delay cells.
 proc root_buffer {name master x y input loads} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $::block clknet_$name]
@@ -144,11 +144,11 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none {*}$cts_arguments
 
 # BALANCE WITH THE BANKS
-# The tree builder balances the top's registers against the banks by the latency range of the
-# bank's view, not by its registers' mean, so it can leave them tens of picoseconds apart. Delay
-# cells at the root of the register tree bring the top's mean to the banks' registers' mean,
-# plus a few picoseconds, at both corners: the top's registers capture the windows from the
-# banks and launch the banks' inputs, so they are better a little late than early.
+# Delay cells bring the gated registers to the ungated ones, and then the top's mean to the
+# mean of the banks' registers plus a few picoseconds, at SS and FF. The banks' mean is each
+# pin's arrival plus the latency that the bank's view session wrote beside the view. The top's
+# registers capture the windows from the banks and launch the banks' inputs, so they are better
+# a little late than early.
 proc late_arrival {pin corner clock} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set head "($clock ^) r "
