@@ -181,6 +181,12 @@ cores on average. The top's mutant check ended last, its bench build at 14:48
 and its mutant runs at 18:58. Both verifying runs drew the same mutants, with
 the same verdicts, as the measured ones.
 
+On 49a0c90 (the clock trees of both levels, the bank's early view and its
+latency files, so the layout part now builds the bank's nominal early view
+too) it passed in 15 min 40 s on a clean clone with an empty ``HOME``. The
+1-minute load was 1.0 at the start; layout and partial sign-off runs of about
+four to six cores ran beside it for most of its length.
+
 Open points
 -----------
 

@@ -63,3 +63,12 @@ bank-tree-1,icache_bank,routed,18.1,0,10.1,,0,27750.1,bank-tree.rst,clock tree b
 bank-tree-1,icache_bank,slack group only,17.3,0,11.0,,,27750.1,bank-tree.rst,sign-off slack and electrical groups on the routed bank of bank-tree-1; both pass
 route-top-11,icache,routed,29.2,0,16.0,,0,313432.4,route-top.rst,bank's nominal early view at FF from the clock tree on; 4500 hold buffers; figures on OpenROAD's extraction
 signoff-top-8,icache,partial sign-off run,29.6,0,16.0,,,313432.4,route-top.rst,route-top-11; slack only (30 of 30 items); bank by its late views at SS and TT and its early view at FF
+route-top-12,icache,routed,3.3,0,15.0,,0,313432.4,top-tree.rst,hand-built trunk to the bank pins (wide rule written as taper); builder for the top's registers; ctrl_clk copied from clk; top registers 532.1 ps SS; 3755 hold buffers
+route-top-13,icache,routed,22.2,0,11.1,,0,313432.4,top-tree.rst,trunk at single width; delay cells balance the top to the banks; top registers 589.7 ps SS; ctrl_clk -25.9/-11.6/-3.3 ps; 3345 hold buffers; figures after the ECO
+route-top-14,icache,routed,27.4,0,16.3,,0,313432.4,top-tree.rst,route-top-13 with the copied nets routed to their models' lengths; ctrl_clk +20.0/+30.4/+36.0 ps; dropped
+route-top-16,icache,routed,134.2,0,16.6,,0,313432.4,top-tree.rst,bank-tree-1; the top's registers on nets of their own; top registers 547.1 ps SS; ctrl_clk -50.8/-39.2/-31.9 ps; 3405 hold buffers; flat setup +99.7 ps SS and hold +13.0 ps FF
+route-top-17,icache,routed,104.9,0,17.4,,0,313432.4,top-tree.rst,route-top-16 with the bank's early view at FF and the copy's side loads at their distance; ctrl_clk -41.1/-31.5/-25.4 ps; 3466 hold buffers
+route-top-18,icache,routed,87.1,0,17.4,,0,313432.4,top-tree.rst,route-top-17 with the copy's last shared stage repeated; top registers 545.3/389.6/299.7 ps; ctrl_clk +10.4/+6.6/+4.4 ps; 3537 hold buffers; flat setup +87.2 ps SS and hold +13.0 ps FF
+signoff-bank-7,icache_bank,partial sign-off run,17.3,0,11.0,,,27750.1,top-tree.rst,bank-tree-1; slack (36 of 36) and clocks and electrical pass
+signoff-bank-8,icache_bank,partial sign-off run,,,,,,27750.1,top-tree.rst,bank-tree-1; power only: 69.107 mW at the workload (e) against 69.097 in release-1.0; clock-tree cells 0.726 mW (0.669) and hold buffers 0.109 mW (0.167) by the power group's instance table
+signoff-top-9,icache,partial sign-off run,87.2,0,17.4,,,313432.4,top-tree.rst,route-top-18 with bank-tree-1; slack (30 of 30) and clocks and electrical pass; ctrl_clk 11.8/7.3/4.8 ps after clk by the command's own figures
