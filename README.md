@@ -10,16 +10,23 @@ fill unit with its race table, and AXI4-Lite control registers.
 
 ![routed top](runs/route-top.png)
 
-**Release 1.0 is signed off at both levels.** It is commit 8840798, tagged
-`v1.0`. One `make signoff SIGNOFF_ARGS=--release` on a fresh clone of that
-commit with an empty `build/` (release-1.0, `runs/release-1.0.rst`) gave
-SIGNOFF PASS at the bank (29 checks) and at the top (30 checks) with the
-sign-off command's release bars, under which nothing may stand open and every
-figure is compared with the record of signoff-full-1; the own checks, the
+**Release 1.0 is signed off at both levels.** It is commit 8840798. One
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with an
+empty `build/` (release-1.0, `runs/release-1.0.rst`) gave SIGNOFF PASS at
+the bank (29 checks) and at the top (30 checks) with the sign-off command's
+release bars, under which nothing may stand open and every figure is compared
+with the record of signoff-full-1; the own checks, the
 floorplan check, flat timing and the layout figures passed in the same run,
 and `make handoff` and `make model-accuracy` passed on its build. The release
 measured the same layouts as signoff-full-1 (commit 0df8457), the run that
 wrote the record: every recorded figure is equal to the record's precision.
+
+## Releases
+
+| Release | Commit | Run | Verdict | Headline figures |
+|---|---|---|---|---|
+| 1.0 | 8840798 | release-1.0 (`runs/release-1.0.rst`) | SIGNOFF PASS at both levels, release bars | setup +16.7 / +22.3 ps SS, hold +7.9 / +15.7 ps FF (bank / top); `clk` at the top's registers 803.1 ps at SS; 21,469 hold buffers; 565.3 mW at the workload (e) |
+| 1.1 | not released | layouts route-top-18 with bank-tree-1 (`runs/top-tree.rst`, `runs/bank-tree.rst`) | partial sign-off runs only (see *Release 1.1*) | `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; flat setup +87.2 ps SS, hold +13.0 ps FF |
 
 ## Targets and results
 
@@ -121,7 +128,7 @@ step, their versions and how they are called are in
 
 ## Release 1.0
 
-Release 1.0 is commit 8840798, with the annotated tag `v1.0`. Its run,
+Release 1.0 is commit 8840798, which stays buildable as it stands. Its run,
 release-1.0 (`runs/release-1.0.rst`), was one `make signoff
 SIGNOFF_ARGS=--release` on a fresh clone with an empty `build/` (186 min),
 then `make handoff` (24 min) and `make model-accuracy` (7 min) on the same
@@ -136,6 +143,41 @@ The own checks, the floorplan check, flat timing and the layout figures
 passed in the same run; `make handoff` wrote the 48 files of the hand-off and
 passed its checks, and the views agree with flat timing and the routed top
 within 4.9 ps. Integration notes: `doc/integration.rst`.
+
+## Release 1.1
+
+Release 1.1 changes the clock plan, the clock-tree stage of both levels and
+the views that the top's closure and sign-off read; the outline,
+the pins, the RTL, the testbench and every locked limit stay as in 1.0. The
+clock distribution is derived in the plan (section *Clock distribution*) and
+was reviewed once (the design review, section *Clock distribution review*).
+Its layouts are routed and measured on the flow's extraction, which is made as
+sign-off's; the release run itself, one `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
+
+| Figure | 1.0 (release-1.0) | 1.1 target | Now (route-top-18, bank-tree-1) | State |
+|---|---|---|---|---|
+| sign-off, both levels | SIGNOFF PASS (--release) | SIGNOFF PASS (--release), flat timing and own checks pass | bank: slack, clocks, electrical pass (signoff-bank-7); top: slack (30 of 30, setup +87.2 ps SS, hold +17.4 ps FF), clocks and electrical pass (signoff-top-9); flat timing passes | open: whole runs, `--record` and the release run |
+| mean `clk` arrival at the top's registers, SS (`make clock-figures`) | 803.1 ps | at most 600 ps | 545.3 ps | met on the flow's figures |
+| `ctrl_clk` registers' mean against the top's `clk` registers, SS / TT / FF | 0.4 / 48 / 72.7 ps | within 25 ps | 10.4 / 6.6 / 4.4 ps (later) | met on the flow's figures |
+| hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537) | missed, in `signoff/pending` |
+| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | bank 69.107 mW against 69.097 (its clock-tree cells 0.726 mW against 0.669, its hold buffers 0.109 against 0.167; signoff-bank-8); the top not measured (its clock-tree cells drew 0.995 mW of its 12.572 in 1.0) | open: the top's power check |
+| the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18 and signoff-top-9) |
+| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 15 min 40 s on a clean clone of 49a0c90 beside four to six cores of other work; 19 min 0 s on 76383e7 beside five (`runs/ci.rst`) | met while other work leaves CI about eight cores |
+
+What changed, with the runs that measured it:
+
+- the bank's tree is four cells deep from its pin (was six), with a branch of
+  its own for the SRAMs; its registers are clocked at 227.2 ps at SS (264.8)
+  and it holds 1,167 hold buffers (2,093), `runs/bank-tree.rst`;
+- the top's `clk` pin feeds a hand-built trunk to the bank pins (reached at
+  280 to 322 ps at SS, against 482 to 542) and, beside it, the top's register
+  tree, balanced to the banks' registers by delay cells; `ctrl_clk` gets a
+  copy of `clk`'s path in place of the 31-buffer chain (`runs/top-tree.rst`);
+- the top's closure and sign-off read the bank's nominal early view at FF
+  (`runs/route-top.rst`, route-top-11);
+- CI runs its design checks as six sign-off runs beside the layout
+  (`runs/ci.rst`).
 
 ## Status
 
@@ -154,25 +196,40 @@ the hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
 
 Open:
 
-- the top's closure and sign-off read the bank's Liberty without derates, one
-  view a corner, because the sign-off command applies the top's own 5% to the
-  bank. Since route-top-11 the view at FF is the bank's early view, so hold at
-  FF from the bank's outputs counts from the earliest clock-to-output (the
-  top's routing record). At SS and TT the views are OpenROAD's late ones, and
-  they still read the bank boundary optimistically for hold (by up to 183 ps
-  at SS, signoff-full-1) and for setup (up to 64 ps). Flat timing, which
-  passes, judges those paths. The late and early hand-off views agree with
-  flat timing within 5 ps (`make model-accuracy`), but the sign-off command
-  takes one Liberty view a corner for a hardened block and applies the top's
-  own 5% derates to it again. Read that way on the release's build (a
-  diagnostic `--only slack` run, `runs/release-1.0.rst`), the late views at SS
-  miss setup by 2.1 ps at one bank output that flat timing passes by +32.2 ps,
-  and the early views at FF change no hold figure;
+- release 1.1: the whole sign-off runs of both levels on route-top-18 and
+  bank-tree-1, `--record`, the release run on a fresh clone, `make handoff`,
+  `make model-accuracy`, the power check, and the integration notes and
+  hand-off record at 1.1's figures (they describe release 1.0);
+- the hold buffers of 1.1 miss their target (12,873 against 12,000) after
+  three attempts: the bank's tree (2,093 to 1,167 a bank), the top's trunk and
+  register tree (4,725 to 3,537), and a hold margin of 8 ps in place of 15 at
+  the top's tree and global route, which left 3,578 because the timing ECO
+  repaired what the margin had left. Half of the top's buffers (1,774) sit on
+  the fill-data inputs, whose registers see the 5% derates on 300 ps of
+  insertion at FF against a minimum input delay of 0; the row stands in
+  `signoff/pending`;
+- `make hold-figures` fails on bank-tree-1: its routed DEF holds 1,167 cells
+  named as hold buffers, and the stage logs report 1,166 inserted. At global
+  route `hold5002` of the tree stage is gone, and `hold6127` and `hold6141`
+  carry numbers between the ranges of the two hold repairs (6104 to 6108 and
+  6240 to 6381), so they come from the setup repair that runs between them,
+  whose log counts plain buffers only. The check compares names with logs and
+  fails; it has to follow buffers that other repairs add or remove under those
+  names before the release's layout figures can pass;
+- the top's closure and sign-off read the bank through nominal views, one a
+  corner: OpenROAD's late views at SS and TT, and the bank's early view at FF.
+  Hold at SS and TT on paths from the bank's outputs, and setup on the bank's
+  inputs, are still read through a late view. Flat timing, which passes,
+  judges those paths;
+- the bank's own input hold check assumes a minimum input delay of 0, which
+  the plan's derivation shows is up to 23 ps too kind at FF (the plan, section
+  *Hold budget at the bank's edge*); flat timing judges those paths;
+- the top's registers are 57 ps after the banks' at SS and level at FF, since
+  the delay cells that balance them scale unlike the trunk, and north bank
+  pins are reached 39 to 48 ps after south ones (the design review, C4 and C6);
 - five of the six surviving mutants rest on assertions that hold over the
-  testbench's runs, not on proofs (`runs/mutants.rst`);
-- CI took 24 min 32 s on the present build machine, over its 20-minute aim
-  (`runs/ci.rst`).
+  testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` is empty: no check of the sign-off command fails on the
-current layouts, and the hand-off views' accuracy, which stood there as the
-project's own row, is now met.
+`signoff/pending` holds one row of the project's own, the hold buffers of
+1.1. No check of the sign-off command is known to fail on the current
+layouts, but only the groups named above have been run on them.
