@@ -99,22 +99,13 @@ back to about 125 ps at FF, where an LVT tree of the same shape reaches 100 ps.
 
 Where the fill registers were clocked earlier than that, hold repair put its
 buffers on the SRAM write data, and 1,400 to 1,700 of them in the west channel
-overflowed global routing there (attempts 11 to 14):
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 930 nets must cross the edge of the area from (32.5, 66.7)
-   to (59.3, 149.0) um, but at these settings the router counts 901 tracks across it
+overflowed global routing there (attempts 11 to 14): 930 nets had to cross
+the edge of the area from (32.5, 66.7) to (59.3, 149.0) um, where the router
+counted 901 tracks (the tools notes quote its warning).
 
 A wide rule on the long nets would have cut their resistance, but the router
-keeps the least width on M2 to M5 of this kit:
-
-.. code-block:: text
-
-   [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 keep the least width and
-   are written as taper, without the rule's spacing, ...
-
-The estimates had counted the rule's width, so attempts 2 to 10 looked early
+keeps the least width on M2 to M5 of this kit and writes such wires as taper,
+without the rule's spacing (the tools notes quote its warning). The estimates had counted the rule's width, so attempts 2 to 10 looked early
 enough at global route, and the three of them that were routed missed hold by
 7 to 12 ps at the SRAM write data after routing. No clock net has a rule now.
 
@@ -197,10 +188,10 @@ database and sign-off's, for the attempts that were routed:
 8  178.4 / 193.4 / 221.3 101.3 / 111.6 / 130.4 42.9 / 29.2 90 to 111  309  -1.4  +12.2 +46.0 / -7.1
 9  184.0 / 199.8 / 222.0 106.6 / 114.9 / 131.5 38.1 / 24.9 90 to 109  185  -23.9 +13.6
 10 172.5 / 184.9 / 201.7 99.1 / 107.6 / 119.4  29.2 / 20.2 91 to 108  197  -56.6 +12.3
-11 overflow (GRT-0116)
-12 overflow (GRT-0116)
-13 overflow (GRT-0116)
-14 overflow (GRT-0116)
+11 global overflow
+12 global overflow
+13 global overflow
+14 global overflow
 15 234.3 / 254.9 / 284.4 128.2 / 140.3 / 157.2 50.1 / 29.0 102 to 129 142  +1.8  +12.9 +18.2 / +10.2 +8.8 / +13.2
 16 218.9 / 247.8 / 269.6 123.4 / 138.8 / 155.8 50.6 / 32.4 101 to 128 155  +1.5  +14.7 +29.4 / +2.7
 17 224.0 / 236.0 / 250.4 124.6 / 132.1 / 141.8 26.4 / 17.2 101 to 128 226  -5.1  +12.4 +44.0 / +3.6  +53.2 / -0.9

@@ -53,7 +53,8 @@ and gave the same ``4_cts.def`` and ``6_final.def``, byte for byte.
 What each run showed
 --------------------
 
-* The router writes wide wires on M2 to M7 of this kit as taper (DRT-9973),
+* The router writes wide wires on M2 to M7 of this kit as taper (the tools
+  notes quote its warning),
   so run 1's trunk was routed at single width while the tree builder had
   timed it wide. Its registers came out 41 ps ahead of the banks' registers
   at SS. From run 2 on the trunk keeps the layers' width.
