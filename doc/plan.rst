@@ -190,12 +190,14 @@ drops out and the bound rises by 5 ps, so the form above is the safe one.
 46.7 ps at FF and 98.2 ps at SS. The worst case is the top's earliest register
 launching into the latest bank pin, with the in-place latency:
 
-====== ================ ================ ============= ====== ========= ==========
-Corner *T*\ :sub:`L`    *T*\ :sub:`P`    *I*\ :sub:`mean` δ      *T*\ :sub:`C` *d*\ :sub:`min`
-====== ================ ================ ============= ====== ========= ==========
-SS     520.4            322.4            188.8         +9.2   44        +64.8
-FF     276.0            211.1            109.6         −44.7  22        −22.5
-====== ================ ================ ============= ====== ========= ==========
+======== ================== ================== ==================== ======== ================== ==================
+Corner   *T*\ :sub:`L`       *T*\ :sub:`P`       *I*\ :sub:`mean`     δ        *T*\ :sub:`C`       *d*\ :sub:`min`
+======== ================== ================== ==================== ======== ================== ==================
+SS       520.4              322.4              188.8                +9.2     44                 +64.8
+FF       276.0              211.1              109.6                −44.7    22                 −22.5
+======== ================== ================== ==================== ======== ================== ==================
+
+All times are in ps.
 
 FF binds, so the derivation gives no room to raise the bank's minimum input
 delay above 0, and the bank alone reads its input hold up to 23 ps too kindly
