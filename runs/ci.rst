@@ -185,7 +185,9 @@ On 49a0c90 (the clock trees of both levels, the bank's early view and its
 latency files, so the layout part now builds the bank's nominal early view
 too) it passed in 15 min 40 s on a clean clone with an empty ``HOME``. The
 1-minute load was 1.0 at the start; layout and partial sign-off runs of about
-four to six cores ran beside it for most of its length.
+four to six cores ran beside it for most of its length. On 4bcc24e (records
+and the README on top of that) it passed in 17 min 55 s with the machine to
+itself, the 1-minute load 0.0 at the start and 2.9 at the end.
 
 Open points
 -----------

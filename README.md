@@ -163,7 +163,7 @@ SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
 | hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537) | missed, in `signoff/pending` |
 | workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | bank 69.107 mW against 69.097 (its clock-tree cells 0.726 mW against 0.669, its hold buffers 0.109 against 0.167; signoff-bank-8); the top not measured (its clock-tree cells drew 0.995 mW of its 12.572 in 1.0) | open: the top's power check |
 | the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18 and signoff-top-9) |
-| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 15 min 40 s on a clean clone of 49a0c90 beside four to six cores of other work; 19 min 0 s on 76383e7 beside five (`runs/ci.rst`) | met while other work leaves CI about eight cores |
+| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 55 s on a clean clone of 4bcc24e with the machine to itself, 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | met while other work leaves CI about eight cores |
 
 What changed, with the runs that measured it:
 
