@@ -72,3 +72,4 @@ route-top-18,icache,routed,87.1,0,17.4,,0,313432.4,top-tree.rst,route-top-17 wit
 signoff-bank-7,icache_bank,partial sign-off run,17.3,0,11.0,,,27750.1,top-tree.rst,bank-tree-1; slack (36 of 36) and clocks and electrical pass
 signoff-bank-8,icache_bank,partial sign-off run,,,,,,27750.1,top-tree.rst,bank-tree-1; power only: 69.107 mW at the workload (e) against 69.097 in release-1.0; clock-tree cells 0.726 mW (0.669) and hold buffers 0.109 mW (0.167) by the power group's instance table
 signoff-top-9,icache,partial sign-off run,87.2,0,17.4,,,313432.4,top-tree.rst,route-top-18 with bank-tree-1; slack (30 of 30) and clocks and electrical pass; ctrl_clk 11.8/7.3/4.8 ps after clk by the command's own figures
+signoff-top-10,icache,partial sign-off run,,,,,,313432.4,top-tree.rst,route-top-18; power only: the top's own cells 11.429 mW (12.572 in release-1.0); block 564.3 mW (e) with eight banks of signoff-bank-8

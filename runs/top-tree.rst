@@ -106,6 +106,7 @@ Run                          Groups and result                                Ti
 signoff-bank-7 (bank-tree-1) slack 36 of 36 (setup +17.3 ps SS, hold +11.0    6 min
                              ps FF), clocks 10 of 10, electrical 13 of 13
 signoff-bank-8 (bank-tree-1) power 4 of 4, 69.107 mW (e)                      15 min
+signoff-top-10 (route-top-18) power 4 of 4, 11.429 mW for the top's own cells  34 min
 signoff-top-9 (route-top-18) slack 30 of 30 (setup +87.2 ps SS, hold +17.4    40 min
                              ps FF), clocks 16 of 16, electrical 13 of 13
 ============================ ================================================ =========
@@ -127,8 +128,15 @@ power group alone on bank-tree-1): 69.107 mW (e), against 69.097 mW in
 release-1.0. Summed from the group's instance table by instance name (the
 tree's ``clkbuf*`` cells and the clock gates; ``hold<N>`` cells), the clock
 tree's cells draw 0.726 mW (0.669 mW in release-1.0) and the hold buffers
-0.109 mW (0.167 mW). The top's power group was not run, so the block's figure
-against release-1.0's 565.3 mW stands open.
+0.109 mW (0.167 mW). The top's power group alone (signoff-top-10, on route-top-18) gave
+11.429 mW for the top's own cells (12.572 mW in release-1.0), of which the
+clock tree's cells (the trunk, the register roots, the delay cells, the copied
+``ctrl_clk`` tree and its load cells, the builder's buffers and the clock
+gates) draw 1.208 mW (0.995 mW) and the hold buffers 0.778 mW (1.177 mW).
+With eight banks the block comes to 8 x 69.107 + 11.429 = 564.3 mW (e),
+against 8 x 69.097 + 12.572 = 565.3 mW in release-1.0. The clock tree's cells
+of the whole block draw 7.02 mW (6.35 mW), 1.24% of it (1.12%), and its hold
+buffers 1.65 mW (2.51 mW).
 
 The layout figures on route-top-18 and bank-tree-1: the floorplan check and
 the Vt mix pass (SLVT 8.6% of the bank's cells and 3.9% of the top's);

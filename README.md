@@ -161,7 +161,7 @@ SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
 | mean `clk` arrival at the top's registers, SS (`make clock-figures`) | 803.1 ps | at most 600 ps | 545.3 ps | met on the flow's figures |
 | `ctrl_clk` registers' mean against the top's `clk` registers, SS / TT / FF | 0.4 / 48 / 72.7 ps | within 25 ps | 10.4 / 6.6 / 4.4 ps (later) | met on the flow's figures |
 | hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537) | missed, in `signoff/pending` |
-| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | bank 69.107 mW against 69.097 (its clock-tree cells 0.726 mW against 0.669, its hold buffers 0.109 against 0.167; signoff-bank-8); the top not measured (its clock-tree cells drew 0.995 mW of its 12.572 in 1.0) | open: the top's power check |
+| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.3 mW: bank 69.107 mW (69.097, signoff-bank-8), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
 | the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18 and signoff-top-9) |
 | CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 55 s on a clean clone of 4bcc24e with the machine to itself, 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | met while other work leaves CI about eight cores |
 
@@ -198,8 +198,8 @@ Open:
 
 - release 1.1: the whole sign-off runs of both levels on route-top-18 and
   bank-tree-1, `--record`, the release run on a fresh clone, `make handoff`,
-  `make model-accuracy`, the power check, and the integration notes and
-  hand-off record at 1.1's figures (they describe release 1.0);
+  `make model-accuracy`, and the integration notes and hand-off record at
+  1.1's figures (they describe release 1.0);
 - the hold buffers of 1.1 miss their target (12,873 against 12,000) after
   three attempts: the bank's tree (2,093 to 1,167 a bank), the top's trunk and
   register tree (4,725 to 3,537), and a hold margin of 8 ps in place of 15 at
