@@ -100,16 +100,16 @@ margin stays at 15 ps.
 Partial sign-off runs, each group into a folder of its own, on the layouts
 that stand:
 
-============================ ================================================ =========
-Run                          Groups and result                                Time
-============================ ================================================ =========
-signoff-bank-7 (bank-tree-1) slack 36 of 36 (setup +17.3 ps SS, hold +11.0    6 min
-                             ps FF), clocks 10 of 10, electrical 13 of 13
-signoff-bank-8 (bank-tree-1) power 4 of 4, 69.107 mW (e)                      15 min
-signoff-top-10 (route-top-18) power 4 of 4, 11.429 mW for the top's own cells  34 min
-signoff-top-9 (route-top-18) slack 30 of 30 (setup +87.2 ps SS, hold +17.4    40 min
-                             ps FF), clocks 16 of 16, electrical 13 of 13
-============================ ================================================ =========
+============================== ================================================== =========
+Run                            Groups and result                                  Time
+============================== ================================================== =========
+signoff-bank-7 (bank-tree-1)   slack 36 of 36 (setup +17.3 ps SS, hold +11.0      6 min
+                               ps FF), clocks 10 of 10, electrical 13 of 13
+signoff-bank-8 (bank-tree-1)   power 4 of 4, 69.107 mW (e)                        15 min
+signoff-top-9 (route-top-18)   slack 30 of 30 (setup +87.2 ps SS, hold +17.4      40 min
+                               ps FF), clocks 16 of 16, electrical 13 of 13
+signoff-top-10 (route-top-18)  power 4 of 4, 11.429 mW for the top's own cells    34 min
+============================== ================================================== =========
 
 The sign-off command's own clock figures of the top (mean arrival, as it
 budgets the ports): ``clk`` 534.4, 382.3 and 294.4 ps and ``ctrl_clk`` 546.2,
