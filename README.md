@@ -26,7 +26,7 @@ wrote the record: every recorded figure is equal to the record's precision.
 | Release | Commit | Run | Verdict | Headline figures |
 |---|---|---|---|---|
 | 1.0 | 8840798 | release-1.0 (`runs/release-1.0.rst`) | SIGNOFF PASS at both levels, release bars | setup +16.7 / +22.3 ps SS, hold +7.9 / +15.7 ps FF (bank / top); `clk` at the top's registers 803.1 ps at SS; 21,469 hold buffers; 565.3 mW at the workload (e) |
-| 1.1 | not released | layouts route-top-18 with bank-tree-1 (`runs/top-tree.rst`, `runs/bank-tree.rst`) | partial sign-off runs only (see *Release 1.1*) | `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; flat setup +87.2 ps SS, hold +13.0 ps FF |
+| 1.1 | not released | layouts route-top-18 with bank-tree-1 (`runs/top-tree.rst`, `runs/bank-tree.rst`) | partial sign-off runs only (see *Release 1.1*) | `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; 564.3 mW at the workload (e); flat setup +87.2 ps SS, hold +13.0 ps FF |
 
 ## Targets and results
 
