@@ -11,6 +11,8 @@ import argparse
 import re
 import sys
 
+from view_derate import interpolate, numbers, read_rows, sdc_load
+
 TABLE_RE = re.compile(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)\s*\{")
 
 
@@ -28,10 +30,6 @@ def closing(text, start):
             depth -= 1
         i += 1
     return i
-
-
-def numbers(text):
-    return [float(v) for v in text.replace('"', "").replace("\\", "").split(",") if v.strip()]
 
 
 def read_arcs(path):
@@ -66,31 +64,13 @@ def read_arcs(path):
     return arcs
 
 
-def interpolate(index, values, x):
-    if len(index) == 1:
-        return values[0]
-    for i in range(len(index) - 1):
-        if x <= index[i + 1] or i == len(index) - 2:
-            x0, x1, y0, y1 = index[i], index[i + 1], values[i], values[i + 1]
-            return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
-    raise AssertionError
-
-
-def sdc_load(path):
-    loads = re.findall(r"^\s*set_load\s+(\S+)\s+\[all_outputs\]\s*$", open(path).read(), re.M)
-    if len(loads) != 1:
-        fail(f"{path}: expected one 'set_load VALUE [all_outputs]', found {len(loads)}")
-    return float(loads[0])
-
-
 def latest_rows(path):
     """{(pin, transition, clock, clock_slew): latest arrival} from scripts/view_timing.tcl"""
     latest = {}
-    for line in open(path):
-        fields = line.split()
-        if len(fields) == 7 and fields[1] == "late":
-            pin, _, rf, clock, clock_slew, _, value = fields
-            latest[(pin, rf, clock, float(clock_slew))] = float(value)
+    for (pin, kind, rf, clock), values in read_rows(path).items():
+        if kind == "late":
+            for (clock_slew, _), value in values.items():
+                latest[(pin, rf, clock, clock_slew)] = value
     if not latest:
         fail(f"{path}: no clock-to-output rows")
     return latest
