@@ -13,14 +13,27 @@ proc micron_location {x y} {
     list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
 }
 
-proc trunk_buffer {name master x y input} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clktrunk_$name]
-    set net [odb::dbNet_create $::block clknet_trunk_$name]
+# A clock buffer placed at x y (um), fed from input, that drives a net of its own with the given
+# loads moved onto it
+proc clock_buffer {name net_name master x y input {loads {}}} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block $net_name]
     $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
     $inst setLocation {*}[micron_location $x $y]
     $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc trunk_buffer {name master x y input} {
+    set inst [clock_buffer clktrunk_$name clknet_trunk_$name [[ord::get_db] findMaster $master] \
+                  $x $y $input]
+    set net [[$inst findITerm Y] getNet]
     lappend ::trunk_cells $inst
     lappend ::trunk_nets $net
     return $net
@@ -88,18 +101,7 @@ foreach iterm [[$control_port getNet] getITerms] {
 # clock gates, and the other, a twin that stands in for a gate, the ungated registers, so that
 # the two kinds can be balanced by delay cells.
 proc root_buffer {name master x y input loads} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $::block clknet_$name]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $inst
+    clock_buffer $name clknet_$name [[ord::get_db] findMaster $master] $x $y $input $loads
 }
 
 set gate_pins {}
@@ -197,16 +199,12 @@ proc add_delay_cells {name misses_command early_root late_root} {
         set target [expr {[lindex $misses 0] > 0 ? $early_root : $late_root}]
         set load [$target findITerm A]
         lassign [$load getAvgXY] found load_x load_y
-        set cell [odb::dbInst_create $::block $::delay_master clkdelay_${name}_[llength $cells]]
-        set net [odb::dbNet_create $::block clknet_delay_${name}_[llength $cells]]
-        $net setSigType CLOCK
         set input [$load getNet]
+        set cell [clock_buffer clkdelay_${name}_[llength $cells] clknet_delay_${name}_[llength $cells] \
+                      $::delay_master [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y] $input]
+        set net [[$cell findITerm Y] getNet]
         $load disconnect
-        [$cell findITerm A] connect $input
-        [$cell findITerm Y] connect $net
         $load connect $net
-        $cell setLocation $load_x $load_y
-        $cell setPlacementStatus PLACED
         estimate_parasitics -placement
         set after [{*}$misses_command]
         if {[worst $after] >= [worst $misses]} {
@@ -341,13 +339,8 @@ set control_cells {}
 set control_nets {}
 proc control_cell {master input x y} {
     set index [llength $::control_cells]
-    set cell [odb::dbInst_create $::block $master clkctrl_$index]
-    set net [odb::dbNet_create $::block clknet_ctrl_$index]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $input
-    [$cell findITerm Y] connect $net
-    $cell setLocation {*}[micron_location $x $y]
-    $cell setPlacementStatus PLACED
+    set cell [clock_buffer clkctrl_$index clknet_ctrl_$index $master $x $y $input]
+    set net [[$cell findITerm Y] getNet]
     lappend ::control_cells $cell
     lappend ::control_nets $net
     return $net
