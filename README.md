@@ -152,7 +152,9 @@ the pins, the RTL, the testbench and every locked limit stay as in 1.0. The
 clock distribution is derived in the plan (section *Clock distribution*) and
 was reviewed once (the design review, section *Clock distribution review*).
 Its layouts are routed and measured on the flow's extraction, which is made as
-sign-off's; the release run itself, one `make signoff
+sign-off's. They are the flow's at commit 49a0c90; the top's was rebuilt at
+1bc00b1 to the same DEF byte for byte, and no later commit touches the bank's
+layout scripts. The release run itself, one `make signoff
 SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
 
 | Figure | 1.0 (release-1.0) | 1.1 target | Now (route-top-18, bank-tree-1) | State |
@@ -230,6 +232,6 @@ Open:
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` holds one row of the project's own, the hold buffers of
-1.1. No check of the sign-off command is known to fail on the current
+`signoff/pending` holds two rows of the project's own, the hold buffers of
+1.1 and the failing hold-buffer figures. No check of the sign-off command is known to fail on the current
 layouts, but only the groups named above have been run on them.
