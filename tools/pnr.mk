@@ -25,5 +25,8 @@ TIMING_MODEL := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
 # so OpenROAD extracts the routed top for its timing ECO, from the DEF
 EXTRACT := $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
 
-# The router's log line for each hold repair, which the hold-buffer count checks against
+# The router's log line for each hold repair, which the hold-buffer count checks against, and
+# its lines for the buffers that its other repairs insert and remove
 HOLD_LOG_PATTERN := Inserted ([0-9]+) hold buffers
+REPAIR_INSERTED_LOG_PATTERN := Inserted ([0-9]+) buffers
+REPAIR_REMOVED_LOG_PATTERN := Removed ([0-9]+) buffers
