@@ -69,14 +69,17 @@ BANK_ROUTED_DEF ?= $(BANK_FLOW)/$(icache_bank_ROUTED).def
 TOP_ROUTED_DEF ?= $(TOP_FLOW)/$(icache_ROUTED).def
 
 # HOLD BUFFERS
-# Hold repair names its buffers hold<N>; each stage's log gives how many it inserted, in the
-# router's words (HOLD_LOG_PATTERN, tools/pnr.mk)
+# Hold repair names its buffers hold<N>; each stage's log gives how many it inserted, and how
+# many buffers the other repairs inserted and removed, in the router's words (the *_LOG_PATTERN
+# variables, tools/pnr.mk)
 HOLD_LEFS ?= $(PNR_SC_LEFS)
 
 hold-figures:
 	@mkdir -p $(FIGURES_DIR)
 	python3 scripts/hold_figures.py --lef "$(HOLD_LEFS)" --out $(FIGURES_DIR)/hold.csv \
 	  --log-pattern '$(HOLD_LOG_PATTERN)' \
+	  --inserted-pattern '$(REPAIR_INSERTED_LOG_PATTERN)' \
+	  --removed-pattern '$(REPAIR_REMOVED_LOG_PATTERN)' \
 	  $(BANK_ROUTED_DEF) $(TOP_ROUTED_DEF)
 
 # VT MIX

@@ -60,20 +60,70 @@ def read_components(path):
     return design, components
 
 
-# The hold buffers that the logs of the flow's stages report, up to this database's stage
-def logged_hold_buffers(def_path, pattern):
+# STAGES
+# Each stage's DEF is compared with the one before it, so every hold<N> cell of the routed
+# database is traced to the stage that added it, and every one that went to the stage that
+# took it out. The hold names a stage added must be those its log reports from hold repair,
+# give or take what its other repairs report: they can take a hold buffer out again, and setup
+# repair can place a buffer under a hold<N> name of its own (bank-tree-1: hold6127 and
+# hold6141 at global route, while hold5002 went). So, for each stage, with H the hold buffers
+# its log reports, I and R the buffers that its other repairs report inserted and removed:
+#   H - R <= hold names added <= H + I,   hold names taken out <= R
+def stage_of(path):
+    return os.path.basename(path).split(".")[0]
+
+
+def hold_names(path):
+    return {name for name, _, _ in read_components(path)[1] if HOLD_NAME.match(name)}
+
+
+def log_counts(folder, stage, patterns):
+    path = os.path.join(folder, "logs", stage + ".log")
+    if not os.path.isfile(path):
+        return None
+    with open(path) as source:
+        text = source.read()
+    return [sum(int(count) for count in pattern.findall(text)) for pattern in patterns]
+
+
+def trace_hold_buffers(def_path, patterns):
     folder = os.path.dirname(def_path)
-    stage = os.path.basename(def_path).split(".")[0]
+    last = stage_of(def_path)
     logs = sorted(glob.glob(os.path.join(folder, "logs", "[0-9]_*.log")))
     if not logs:
         raise Missing("no stage logs in %s" % os.path.join(folder, "logs"))
-    total = 0
+    defs = sorted(path for path in glob.glob(os.path.join(folder, "[0-9]_*.def"))
+                  if stage_of(path) <= last)
+    stages = [stage_of(path) for path in defs]
     for log in logs:
-        if os.path.basename(log).split(".")[0] > stage:
-            continue
-        with open(log) as source:
-            total += sum(int(count) for count in pattern.findall(source.read()))
-    return total
+        stage = stage_of(log)
+        counts = log_counts(folder, stage, patterns)
+        if stage <= last and stage not in stages and any(counts):
+            raise Missing("%s reports repairs, and there is no %s.def" % (log, stage))
+    trace = []
+    before = set()
+    for path in defs:
+        stage = stage_of(path)
+        now = hold_names(path)
+        added = len(now - before)
+        removed = len(before - now)
+        counts = log_counts(folder, stage, patterns)
+        if counts is None:
+            if added or removed:
+                raise Missing("%s adds %d and takes out %d hold<N> cells, and has no log"
+                              % (stage, added, removed))
+            counts = [0, 0, 0]
+        hold, inserted, taken = counts
+        if not hold - taken <= added <= hold + inserted:
+            raise Missing("%s adds %d hold<N> cells, but its log reports %d hold buffers, "
+                          "%d other buffers inserted and %d removed"
+                          % (stage, added, hold, inserted, taken))
+        if removed > taken:
+            raise Missing("%s takes out %d hold<N> cells, but its log reports %d buffers removed"
+                          % (stage, removed, taken))
+        trace.append((stage, hold, added, removed))
+        before = now
+    return trace, before
 
 
 def main():
@@ -81,11 +131,19 @@ def main():
     parser.add_argument("--lef", required=True, help="standard-cell LEF files")
     parser.add_argument("--out", required=True, help="CSV to write")
     parser.add_argument("--log-pattern", required=True,
-                        help="regular expression of the stage logs' line, with the count as its group")
+                        help="regular expression of the stage logs' hold repair line, with the count "
+                             "as its group")
+    parser.add_argument("--inserted-pattern", required=True,
+                        help="the same for the other repairs' inserted buffers")
+    parser.add_argument("--removed-pattern", required=True,
+                        help="the same for the repairs' removed buffers")
     parser.add_argument("defs", nargs="+", help="routed DEF of each level")
     args = parser.parse_args()
 
+    patterns = [re.compile(args.log_pattern), re.compile(args.inserted_pattern),
+                re.compile(args.removed_pattern)]
     rows = []
+    traces = []
     failures = []
     try:
         areas = read_lef_areas(args.lef.split())
@@ -104,10 +162,14 @@ def main():
             if wrong:
                 raise Missing("%d hold<N> cells are not buffers from timing repair, such as %s"
                               % (len(wrong), wrong[0]))
-            logged = logged_hold_buffers(path, re.compile(args.log_pattern))
-            if logged != len(holds):
-                raise Missing("%d hold<N> buffers, but the stage logs report %d inserted"
-                              % (len(holds), logged))
+            trace, traced = trace_hold_buffers(path, patterns)
+            if traced != {name for name, _, _ in holds}:
+                raise Missing("%d hold<N> buffers, but the stage DEFs trace %d"
+                              % (len(holds), len(traced)))
+            for stage, hold, added, removed in trace:
+                if hold or added or removed:
+                    traces.append("%s %s: hold repair reports %d, hold<N> cells added %d, "
+                                  "taken out %d" % (design, stage, hold, added, removed))
             cell_area = sum(areas[master] for _, master, _ in cells)
             hold_area = sum(areas[master] for _, master, _ in holds)
             rows.append([design, os.path.basename(path), len(cells), len(holds),
@@ -126,6 +188,8 @@ def main():
                                                      "hold %", "area um2", "hold um2", "area %"))
     for row in rows:
         print("%-12s %-14s %8d %8d %7s %12s %10s %7s" % tuple(row))
+    for line in traces:
+        print("hold_figures: %s" % line)
     for failure in failures:
         print("hold_figures: %s" % failure)
     print("hold_figures: %s" % ("FAIL" if failures else "pass"))
