@@ -183,10 +183,10 @@ Hold buffers
 ~~~~~~~~~~~~
 
 Hold repair names each buffer it inserts ``hold<N>`` and marks it
-``SOURCE TIMING`` in the DEF. The count must equal the sum of the
-``Inserted N hold buffers`` lines in the stage logs up to that database.
-Cells and area are those of the standard cells without fill, taps or
-decaps.
+``SOURCE TIMING`` in the DEF. Cells and area are those of the standard cells
+without fill, taps or decaps. The first version of the check required the
+count to equal the sum of the ``Inserted N hold buffers`` lines in the stage
+logs up to that database; the figures below were read with it.
 
 =========== ============== ======== ======== ======= ========== ==========
 Level       Database       Cells    Hold     Share   Hold area  Area share
@@ -198,6 +198,40 @@ icache      5_3_eco.def    20,948   5,090    24.3%   403.2 um2  13.1%
 Both counts equal the logs. The bank's come from the clock tree and global
 route stages (1,180 and 913), and the top's from those stages and the ECO
 (4,317, 736 and 37).
+
+On the 1.1 layouts (bank-tree-1 with route-top-18) that version failed: the
+bank's routed DEF holds 1,167 ``hold<N>`` cells and its logs report 1,166.
+Diffing the stage DEFs showed that at global route ``hold5002`` of the tree
+stage went, and ``hold6127`` and ``hold6141`` came from the setup repair that
+runs between that stage's two hold repairs (whose buffers are ``hold6104`` to
+``hold6108`` and ``hold6240`` to ``hold6381``); the setup repair's log
+reports plain buffers only. Numbers alone do not tell the passes apart
+either: the top's ECO pass of 581 buffers skips single numbers.
+
+The check now traces each ``hold<N>`` cell through the stage DEFs up to the
+routed one. For each stage, with H the hold buffers its log reports and I and
+R the buffers its other repairs report inserted and removed, the hold names
+the stage adds must number between H - R and H + I, and those it takes out
+at most R; the routed DEF's hold cells must be those the trace ends with. A
+stage that changes hold names without a log, or a log that reports repairs
+without its stage's DEF, fails. The bound is looser than the first version:
+a hold pass missing from a log goes unseen if the stage's other repairs
+report at least as many buffers inserted.
+
+On bank-tree-1 and route-top-18 (``make hold-figures`` on the flow's build of
+commit e93adba):
+
+=========== ============== ======== ======== ======= ========== ==========
+Level       Database       Cells    Hold     Share   Hold area  Area share
+=========== ============== ======== ======== ======= ========== ==========
+icache_bank 5_2_route.def  14,106   1,167    8.3%    98.8 um2   5.6%
+icache      5_3_eco.def    19,532   3,537    18.1%   289.6 um2  11.4%
+=========== ============== ======== ======== ======= ========== ==========
+
+The trace: bank tree stage 1,019 reported and added; bank global route 147
+reported, 149 added, one taken out (its log reports 152 other buffers
+inserted and 87 removed); top tree stage 2,323, global route 633 and ECO 581,
+each reported and added, none taken out.
 
 Vt mix and floorplan
 ~~~~~~~~~~~~~~~~~~~~
@@ -225,6 +259,9 @@ IR figures      VSS node file cut at a line end                  1.913 mV agains
 hold figures    bank DEF cut inside COMPONENTS                   ends inside its COMPONENTS, exit 1
 hold figures    bank DEF with ``hold4763`` renamed               2,092 against 2,093 logged, exit 1
 hold figures    missing top DEF                                  no such file, exit 1
+hold figures    bank-tree-1, ``hold6240`` renamed in routed DEF  5_2_route takes out 1 and reports 0 removed, exit 1
+hold figures    bank-tree-1 without ``4_cts.def``                ``4_cts.log`` reports repairs, no ``4_cts.def``, exit 1
+hold figures    bank-tree-1, hold log pattern that matches none  4_cts adds 1,019, reports 0 hold and 96 other, exit 1
 floorplan       missing bank DEF                                 ``FAIL missing``, exit 1
 floorplan       routed top, one clk gate on ``ctrl_clk``         chains 32 and 33 on two clocks, exit 1
 =============== ================================================ ==============================================

@@ -210,14 +210,6 @@ Open:
   the fill-data inputs, whose registers see the 5% derates on 300 ps of
   insertion at FF against a minimum input delay of 0; the row stands in
   `signoff/pending`;
-- `make hold-figures` fails on bank-tree-1: its routed DEF holds 1,167 cells
-  named as hold buffers, and the stage logs report 1,166 inserted. At global
-  route `hold5002` of the tree stage is gone, and `hold6127` and `hold6141`
-  carry numbers between the ranges of the two hold repairs (6104 to 6108 and
-  6240 to 6381), so they come from the setup repair that runs between them,
-  whose log counts plain buffers only. The check compares names with logs and
-  fails; it has to follow buffers that other repairs add or remove under those
-  names before the release's layout figures can pass;
 - the top's closure and sign-off read the bank through nominal views, one a
   corner: OpenROAD's late views at SS and TT, and the bank's early view at FF.
   Hold at SS and TT on paths from the bank's outputs, and setup on the bank's
@@ -232,6 +224,6 @@ Open:
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` holds two rows of the project's own, the hold buffers of
-1.1 and the failing hold-buffer figures. No check of the sign-off command is known to fail on the current
+`signoff/pending` holds one row of the project's own, the hold buffers of
+1.1. No check of the sign-off command is known to fail on the current
 layouts, but only the groups named above have been run on them.
