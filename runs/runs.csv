@@ -73,3 +73,5 @@ signoff-bank-7,icache_bank,partial sign-off run,17.3,0,11.0,,,27750.1,top-tree.r
 signoff-bank-8,icache_bank,partial sign-off run,,,,,,27750.1,top-tree.rst,bank-tree-1; power only: 69.107 mW at the workload (e) against 69.097 in release-1.0; clock-tree cells 0.726 mW (0.669) and hold buffers 0.109 mW (0.167) by the power group's instance table
 signoff-top-9,icache,partial sign-off run,87.2,0,17.4,,,313432.4,top-tree.rst,route-top-18 with bank-tree-1; slack (30 of 30) and clocks and electrical pass; ctrl_clk 11.8/7.3/4.8 ps after clk by the command's own figures
 signoff-top-10,icache,partial sign-off run,,,,,,313432.4,top-tree.rst,route-top-18; power only: the top's own cells 11.429 mW (12.572 in release-1.0); block 564.3 mW (e) with eight banks of signoff-bank-8
+signoff-full-2,icache_bank,signed off,17.3,0,11.0,,0,27750.1,signoff-full-2.rst,make signoff --record at b487cfa on the build of bank-tree-1; SIGNOFF PASS (28 checks); 1167 hold buffers
+signoff-full-2,icache,signed off,87.2,0,17.4,,0,313432.4,signoff-full-2.rst,make signoff --record at b487cfa on the build of route-top-18; SIGNOFF PASS (29 checks); own checks flat timing and layout figures pass; 3537 hold buffers; 564.310 mW (e)

@@ -10,18 +10,18 @@ icache,bench_snoops_per_cycle,1
 icache,bench_steady_end_ns,4547.6
 icache,bench_steady_start_ns,539.8
 icache,bench_windows_counted,3037
-icache,cell_area_um2,3071.12
+icache,cell_area_um2,2545.35
 icache,core_area_um2,313005
 icache,die_area_um2,313432
 icache,excepted_endpoints,0
 icache,exceptions,2
-icache,hold_slack_ns,0.015667
+icache,hold_slack_ns,0.01741
 icache,period_ns,1.176
-icache,power_mw,565.349
-icache,setup_slack_ns,0.022263
+icache,power_mw,564.31
+icache,setup_slack_ns,0.087174
 icache,synth_cells,5190
 icache,timed_endpoints,13308
-icache,wire_length_um,1.28586e+06
+icache,wire_length_um,1.3161e+06
 icache_bank,bench_cycles,4021
 icache_bank,bench_fetch_latency_cycles,5
 icache_bank,bench_fill_snoops_per_cycle,1
@@ -33,15 +33,15 @@ icache_bank,bench_snoops_per_cycle,1
 icache_bank,bench_steady_end_ns,4547.6
 icache_bank,bench_steady_start_ns,539.8
 icache_bank,bench_windows_counted,3037
-icache_bank,cell_area_um2,1865.39
+icache_bank,cell_area_um2,1777.02
 icache_bank,core_area_um2,27649.5
 icache_bank,die_area_um2,27750.1
 icache_bank,excepted_endpoints,0
 icache_bank,exceptions,2
-icache_bank,hold_slack_ns,0.007947
+icache_bank,hold_slack_ns,0.01104
 icache_bank,period_ns,1.176
-icache_bank,power_mw,69.0971
-icache_bank,setup_slack_ns,0.016679
+icache_bank,power_mw,69.1074
+icache_bank,setup_slack_ns,0.017258
 icache_bank,synth_cells,10573
 icache_bank,timed_endpoints,11402
-icache_bank,wire_length_um,343566
+icache_bank,wire_length_um,339713
