@@ -9,19 +9,22 @@ spine along the south edge. The behaviour at the ports is specified in
 cache plan*.
 
 Every figure names the run that produced it. The layout described here is
-route-top-10, with the bank of route-bank-7, as built and signed off by
-release-1.0: the ``make signoff`` of release 1.0 (commit 8840798) from a
-fresh clone, with the sign-off command's release bars. Both levels passed
-(SIGNOFF PASS, 29 checks at the bank and 30 at the top), and so did the own
-checks, the floorplan check, flat timing and the layout figures;
-``make handoff`` and ``make model-accuracy`` followed on the same build.
-The earlier clean-checkout run signoff-full-1 (commit 0df8457) built the same
-layouts and wrote the record that the release was compared with. Every
-figure below that names release-1.0 was read again from that run's reports
-and equals signoff-full-1's to the precision given; the few that name
-signoff-full-1 were measured on its build only. Figures marked (e) rest on the
-SRAM macros' typical-only Liberty, which the constraints derate by 10% either
-way, and are estimates.
+that of release 1.1: route-top-18 with the bank of bank-tree-1, whose clock
+distribution the plan describes (section *Clock distribution*). It was signed
+off by signoff-full-2, a whole ``make signoff`` with the sign-off command's
+``--record`` at commit b487cfa: both levels passed (SIGNOFF PASS, 28 checks
+at the bank and 29 at the top), and so did the own checks, the floorplan
+check, flat timing and the layout figures. Release 1.1's own run, one
+``make signoff`` with the release bars on a fresh clone, compares its figures
+with that record and has not been made yet. The hand-off views and the model
+accuracy below were made on signoff-full-2's build.
+
+Release 1.0 (commit 8840798, run release-1.0) had route-top-10 with the bank
+of route-bank-7, a 16-cell-deep tree at the top and a chain of buffers on
+``ctrl_clk``; a figure that names release-1.0 or signoff-full-1 is that
+layout's and is given for comparison. Figures marked (e) rest on the SRAM
+macros' typical-only Liberty, which the constraints derate by 10% either way,
+and are estimates.
 
 Outline and pins
 ----------------
@@ -42,7 +45,10 @@ edge.
 Every wide interface leaves on the south edge on M5, in the order of the
 core's front-end spine. The table gives the span that each group occupies in
 the routed DEF of route-top-10, measured from the west edge to the pin
-centres.
+centres; route-top-18 places every pin where route-top-10 did (``clk``,
+``rst_n``, ``scan_en``, ``fill_credit`` and ``fetch_rsp_valid`` compared to
+the nanometre, and the floorplan check of signoff-full-2 reads the same spans
+to the micron).
 
 ============================================ ================ ==========
 Group, west to east                          Span on south    Pins
@@ -99,18 +105,24 @@ bumps, package and anything above M9 is not in its figures.
 
 Power at the workload (the testbench's sustained run, TT, at 1.176 ns):
 
-=========================================== ============ ===================
-Part                                        Power        Run
-=========================================== ============ ===================
-one bank                                    69.1 mW (e)  release-1.0
-of it, the 16 SRAM macros                   65.9 mW (e)  release-1.0
-top's own cells, banks excluded             12.6 mW      release-1.0
-whole block, eight banks and the top        565 mW (e)   release-1.0
-=========================================== ============ ===================
+=========================================== ============ =================== ============
+Part                                        Power        Run                 release-1.0
+=========================================== ============ =================== ============
+one bank                                    69.1 mW (e)  signoff-full-2      69.1 mW
+of it, the 16 SRAM macros                   65.9 mW (e)  signoff-full-2      65.9 mW
+of it, the clock-tree cells                 0.73 mW      signoff-bank-8      0.67 mW
+top's own cells, banks excluded             11.5 mW      signoff-full-2      12.6 mW
+whole block, eight banks and the top        564.3 mW (e) signoff-full-2      565.3 mW
+of it, every clock-tree cell                7.0 mW       signoff-bank-8,     6.4 mW
+                                                         signoff-top-10
+=========================================== ============ =================== ============
 
-The top's own figure is the sum of the power stage's instance table, and the
-whole block's is the total that the IR stage used, with each bank at the 69.1
-mW of the bank's own run. The activity comes from a simulation without cell
+The top's own figure is the block's total less eight banks at the 69.107 mW
+of the bank's own run (the sum of the power stage's instance table in
+signoff-top-10 gave 11.43 mW), and the whole block's is the total that the IR
+stage used. The clock-tree cells are summed by cell name from the power
+stage's instance tables of the partial runs on the same layouts (1.24% of the
+block; 1.12% in release-1.0). The activity comes from a simulation without cell
 delays, so glitch power is left out. The bank's SRAM power is well above the
 plan's 27 mW a bank.
 
@@ -123,12 +135,13 @@ analysis, and the drops add.
 Rail       Bank (limit 0.5%) Top (limit 2.5%)  Sum           Limit
 ========== ================= ================= ============= ========
 VDD        0.313% (e)        1.54% (e)         1.86% (e)     3%
-VSS        0.324% (e)        2.22% (e)         2.54% (e)     3%
+VSS        0.313% (e)        2.22% (e)         2.53% (e)     3%
 ========== ================= ================= ============= ========
 
-Both levels' drops are from release-1.0, the top's 10.8 mV on VDD and
-15.5 mV on VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read
-them from the solver's node voltages and the run's reports.
+Both levels' drops are from signoff-full-2, the bank's 2.19 mV on each rail
+at ``g_way[0].u_snoop_tag.u_macro``, the top's 10.8 mV on VDD and 15.5 mV on
+VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read them from the
+solver's node voltages and the run's reports (release-1.0: 1.86% and 2.54%).
 Both levels were analysed at 0.7 V. Dynamic drop was not analysed.
 
 Clocks
@@ -137,44 +150,49 @@ Clocks
 ``clk`` (1.176 ns, 850 MHz) clocks every register and SRAM of the block.
 ``ctrl_clk`` (2.352 ns) clocks only the 57 registers of the AXI4-Lite slave
 and the control registers. Both enter the top at their own pins and are
-balanced inside it. The bank's tree is inside the bank view, and the top's
-tree of ``clk`` reaches the bank pins about 300 ps ahead of its own registers,
-so the registers of both levels meet.
+balanced inside it (the plan, section *Clock distribution*):
 
-The layouts after release 1.0 (route-top-18 with bank-tree-1) distribute both
-clocks as the plan describes (section *Clock distribution*): a trunk to the
-bank pins, the top's registers 545 ps behind the ``clk`` pin at SS, and a copy
-of ``clk``'s path for ``ctrl_clk`` in place of the chain below, within 11 ps of
-``clk`` at SS, TT and FF. The figures in this section are release 1.0's until
-release 1.1 is made.
+* ``clk`` drives a buffered trunk along the spine, with one tap for each bank
+  column and a buffer below each bank's ``clk`` pin, on M6 and M7. Beside it,
+  the top's own registers hang on a tree of their own, which delay cells hold
+  back to the banks' registers.
+* Inside each bank, four cells stand between the bank's pin and a register,
+  with a branch of its own for the 16 SRAMs.
+* ``ctrl_clk`` drives a copy of ``clk``'s path to the top's registers: the
+  same cells at the same distances and loads, so the two track across
+  corners.
 
-Clock arrival at the register clock pins, from the ``clk`` and ``ctrl_clk``
-pins, as the sign-off timer lists it for the port budgets (functional mode,
-in ps). The rows are from release-1.0, the bank's counted from the bank's
-own clock pin.
+Clock arrival at the sinks, from the ``clk`` and ``ctrl_clk`` pins, as
+``make layout-figures`` reads it in signoff-full-2 (functional mode, late
+rising arrival with the 5% derates taken off, in ps; the bank's counted from
+the bank's own pin):
 
 =================== ======== ===================== ===================== =====================
 Sinks               Count    SS min/mean/max       TT min/mean/max       FF min/mean/max
 =================== ======== ===================== ===================== =====================
-top, ``clk``        1,493    762 / 790 / 812       560 / 588 / 607       443 / 468 / 483
-top, ``ctrl_clk``   57       787 / 788 / 788       540 / 541 / 541       397 / 397 / 398
-bank, from its pin  1,513    241 / 257 / 272       162 / 175 / 196       120 / 132 / 156
+top, ``clk``        1,493    520 / 545 / 575       369 / 390 / 409       276 / 300 / 322
+top, ``ctrl_clk``   57       555 / 556 / 556       396 / 396 / 397       303 / 304 / 305
+bank ``clk`` pins   8        280 / 299 / 322       216 / 233 / 254       176 / 192 / 211
+bank, from its pin  1,513    218 / 227 / 237       155 / 163 / 171       119 / 126 / 135
+bank SRAMs, from    16       158 / 172 / 185       117 / 130 / 143       94 / 106 / 119
+its pin
+flat, banks'        12,104   459 / 488 / 522       346 / 372 / 402       278 / 301 / 330
+registers
 =================== ======== ===================== ===================== =====================
 
-The spread of the top's ``clk`` registers is 50.4 ps at SS, 46.3 ps at TT and
-40.8 ps at FF, and that of the bank's registers 31.8, 34.1 and 35.1 ps. The
-bank's registers on port paths lie within 24 ps of their mean at every corner.
-In the clock figures of release-1.0 (``make clock-figures``, with the 5%
-derates taken off), the bank pins were clocked between 482 and 542 ps at SS.
-In the flat view the banks' registers were clocked between 726 and 818 ps,
-against 773 to 825 ps for the top's own registers.
+In release-1.0 the top's ``clk`` registers were reached at a mean of 803 ps at
+SS and the bank pins at 482 to 542 ps. The tree passes up to 16 cells from
+the ``clk`` pin to a top register, the delay cells included, and 4 inside a
+bank.
 
-Every port budget counts from the mean arrival at the cache's registers (790
-ps at SS, 588 ps at TT, 468 ps at FF in release-1.0). The chip's clock tree
-must therefore treat the ``clk`` pin as a sink with that insertion delay, so
-that the core's registers on the other side of each port are clocked at the
-same time as the cache's. Any difference between the two is taken directly
-from the port budgets below.
+Every port budget counts from the mean arrival at the cache's registers. The
+constraints name a reference register beside the mean at each corner, and
+the sign-off timer, with its own extraction, clocks it at 534.5 ps at SS,
+382.3 ps at TT and 294.4 ps at FF in signoff-full-2 (790, 588 and 468 ps in
+release-1.0). The chip's clock tree must therefore treat the ``clk`` pin as a
+sink with that insertion delay, so that the core's registers on the other
+side of each port are clocked at the same time as the cache's. Any difference
+between the two is taken directly from the port budgets below.
 
 **ctrl_clk.** ``ctrl_clk`` is ``clk`` divided by two outside the block. Its
 rising edges must arrive at the ``ctrl_clk`` pin together with a rising edge
@@ -184,35 +202,22 @@ clocks is timed as an ordinary single-cycle path from the nearest edge. Either
 phase of the division times alike. The testbench runs one phase only, with
 ``ctrl_clk`` rising on the first rising edge of ``clk``.
 
-The 57 registers of ``ctrl_clk`` have a small tree, and without help they
-would be clocked hundreds of picoseconds ahead of the registers of ``clk``.
-In release 1.0 the clock-tree stage (``delay_clock`` in its ``flow/cts.tcl``) puts a
-chain of BUFx2 cells at the ``ctrl_clk`` pin, one at a time, until the mean
-arrival at its registers is within 10 ps of that of ``clk`` at SS, on
-placement's wire estimates. In route-top-10 the chain holds 31 buffers (777.8
-ps against 784.9 ps when it was built). The chain assumes the following:
-
-* both pins are driven edge-aligned, as above, with no skew of the chip's own
-  between them;
-* the match holds at SS only. After routing, ``ctrl_clk`` reaches its
-  registers 2 ps ahead of the mean of ``clk`` at SS, 48 ps ahead at TT and
-  71 ps ahead at FF (release-1.0), because the chain and the tree of
-  ``clk`` do not scale alike across corners. Hold repair covers the
-  difference at FF;
-* the chain sits at the pin on the west edge, next to the AXI4-Lite
-  registers, and its length is found anew by every run of the stage.
+The copied tree reaches the 57 registers of ``ctrl_clk`` 10.4 ps after the
+mean of ``clk``'s top registers at SS, 6.6 ps at TT and 4.4 ps at FF
+(signoff-full-2's layout figures). In release 1.0 a chain of 31 buffers at
+the pin, matched at SS only, left ``ctrl_clk`` 0.4 ps from ``clk`` at SS and
+48 and 72.7 ps ahead at TT and FF. The copy assumes that both pins are driven
+edge-aligned, as above, with no skew of the chip's own between them.
 
 We did not time the block with skew between the two pins, and any such skew
 adds to the paths between the clocks. Among the endpoints whose worst path
-starts on the other clock, the least setup slack at SS in release-1.0 is
-+255.4 ps, from the input ``scan_in[35]`` (budgeted against ``clk``) to the
-scan input of ``u_ctrl.w_data_q``, a ``ctrl_clk`` register, in the
-functional mode's timing; between registers it is +438.7 ps
-(``u_fill.live_q[2]`` to ``u_ctrl.s_axi_rdata[4]``). The least hold slack is
-+27.9 ps at SS (``u_ctrl.replays_q[23]`` to ``u_ctrl.s_axi_rdata[23]``). A
-crossing path can hide behind a worse path to the same endpoint, so the safe
-bounds are the block's worst slacks, +22.3 ps (setup, SS) and +15.7 ps (hold,
-FF). The chip should derive both clocks from one point of its tree.
+crosses between the clocks, the least setup slack at SS in signoff-full-2's
+sign-off timing is +360.6 ps (``u_fill.live_q[1]`` to
+``u_ctrl.s_axi_rdata[4]``) and the least hold slack +66.5 ps at FF
+(``u_ctrl.races_q[1]`` to ``u_ctrl.s_axi_rdata[1]``). A crossing path can
+hide behind a worse path to the same endpoint, so the safe bounds are the
+block's worst slacks, +87.2 ps (setup, SS) and +17.4 ps (hold, FF). The chip
+should derive both clocks from one point of its tree.
 
 Resets
 ------
@@ -264,9 +269,10 @@ dropped.
 
 The testbench's ``resets`` run asserts each reset alone in mid-traffic and
 makes accesses in the first cycles after each. It passed in both levels'
-sign-off runs of release-1.0. The reset simulation from an all-X start
-showed every valid, ready and credit output known from cycle 4 at the latest,
-on the RTL and on the final netlist of route-top-10 (release-1.0).
+sign-off runs of signoff-full-2 (and of release-1.0). The reset simulation
+from an all-X start showed every valid, ready and credit output known from
+cycle 4 at the latest, on the RTL and on the final netlist of route-top-18
+(signoff-full-2).
 
 Scan
 ----
@@ -294,16 +300,18 @@ the west edge, banks 2, 3, 6 and 7 (bits 8 to 15 and 24 to 31) on the east.
 The longest chain is 498 flops, so a load takes 498 shift cycles (4.98 us).
 Every scan flop lies on a chain, 1,513 in each bank and 1,550 in the top.
 
-Lengths are from the flow's chain reports of route-bank-7 and route-top-10.
-The inversions were measured by the scan shift simulation of release-1.0 on
-route-bank-7 and route-top-10, which ran without delays and so shows
-connectivity, not shift timing. Every chain's length and inversion matched the
-chain reports. Shift timing in release-1.0 reads +5,026 ps of setup at SS
-and +15.7 ps of hold at FF. Flat timing in release-1.0, on sign-off's
-netlists and extraction of both levels, holds the shift case on the scan
-flops' SE pins so that the registers behind clock gates are timed too. It
-reads +5.1 ps of hold at FF in shift mode, on the input ``snoop_addr[10]``
-into ``u_snoop.s1_line[10]``.
+Lengths and inversions were measured by the scan shift simulation of
+signoff-full-2 on the final netlists of bank-tree-1 and route-top-18, which
+ran without delays and so shows connectivity, not shift timing; every chain
+matched the expected length and inversion, as in release-1.0. Shift timing
+in signoff-full-2 reads +5,122 ps of setup at SS and +17.4 ps of hold at FF
+at the top, and +5,524 ps and +11.0 ps in the bank. Flat timing, on
+sign-off's netlists and extraction of both levels, holds the shift case on
+the scan flops' SE pins so that the registers behind clock gates are timed
+too. In signoff-full-2 it reads +21.6 ps of hold at SS and +13.0 ps at FF in
+shift mode, the latter inside a bank (``u_bank0/f3_set[2]`` to
+``u_bank0/valid_q[28][0]``); release-1.0 read +5.1 ps at FF on the input
+``snoop_addr[10]``.
 
 Port budgets
 ------------
@@ -343,11 +351,14 @@ loaded with 5 fF, so the chip's drivers must be no weaker and its loads no
 larger. The minimum delay is 0 for every port, so the block was closed for
 hold with no outside delay and the chip's side must bring its own hold margin.
 
-The budgets leave little over in release-1.0. The worst setup path at SS is
-an input, ``fetch_req_va[25]`` to ``u_fetch.f1_va[25]`` at +22.3 ps, and the
-worst hold path of a port at FF is an input, ``s_axi_awaddr[7]`` to
-``u_ctrl.aw_addr_q[5]`` at +20.1 ps. The chip cannot borrow from the cache's
-side of any port.
+In signoff-full-2's sign-off timing the worst setup path of a port at SS is
+the scan input ``scan_in[24]``, which passes through the top to ``u_bank6``,
+at +117.1 ps in functional mode; among the other ports it is ``rst_n`` into
+``u_fill.fill_event`` at +164.9 ps. The worst hold path of a port at FF is an
+input, ``s_axi_awaddr[9]`` to ``u_ctrl.aw_addr_q[7]`` at +20.5 ps. In
+release-1.0 the worst setup path at SS was an input, ``fetch_req_va[25]`` to
+``u_fetch.f1_va[25]`` at +22.3 ps. The chip still cannot borrow from the
+cache's side of any port beyond these slacks.
 
 Restricted cell list
 --------------------
@@ -374,9 +385,9 @@ compares the result with the expected list. The list only removes cells. The
 kit's DRC and LVS decks, LEF and Liberty therefore apply unchanged to
 everything placed in the block.
 
-The Vt count of the hand-off run on release-1.0's build found no excluded
-cell in either routed database, with SLVT at 5.4% of the bank's cells and
-7.1% of the top's.
+The Vt count of signoff-full-2 found no excluded cell in either final
+database, with SLVT at 8.6% of the bank's cells and 3.9% of the top's (5.4%
+and 7.1% in release-1.0).
 
 Hand-off views
 --------------
@@ -491,9 +502,9 @@ of each level at SS, TT and FF, both with the derates.
 What was not measured
 ---------------------
 
-* DRC outside the windows that the deck sampled in release-1.0 (57 of the
-  bank's 285, 640 of the top's 3,200), and in the rules that stock blocks
-  break too, which it does not judge.
+* DRC outside the windows that the deck sampled in signoff-full-2 (57 of
+  the bank's 285, 640 of the top's 3,200, as in release-1.0), and in the
+  rules that stock blocks break too, which it does not judge.
 * The GDS, databases, DEF, netlists and SPEF beyond sign-off itself. The
   simulation netlists were not simulated, and the top's abstract was not
   placed in another design.

@@ -51,11 +51,12 @@ worst paths touch an SRAM.
 The worst paths: the bank's setup at SS is the clock-gating check of
 ``u_fill_gate.u_icg`` from ``fill_valid``, and its hold at FF the input
 ``scan_in[3]`` into ``s3_set[2]``. The top's setup at SS is
-``u_fetch.fetch_rsp_replay`` to ``u_ctrl.replays_q[31]`` (``clk`` to
-``ctrl_clk``), and its hold at FF ``u_fill.beat_data_q[149]`` to
+``u_fetch.fetch_rsp_replay`` to ``u_ctrl.replays_q[31]``, both on ``clk``,
+and its hold at FF ``u_fill.beat_data_q[149]`` to
 ``u_fill.beat_data_q[148]`` on the fill unit's scan chain. The top read the
 bank at SS and TT through OpenROAD's late views and at FF through the bank's
-nominal early view.
+nominal early view. Flat timing's worst hold at FF lies inside a bank
+(``u_bank0/f3_set[2]`` to ``u_bank0/valid_q[28][0]``, +13.0 ps in both modes).
 
 Own checks
 ----------

@@ -26,7 +26,7 @@ wrote the record: every recorded figure is equal to the record's precision.
 | Release | Commit | Run | Verdict | Headline figures |
 |---|---|---|---|---|
 | 1.0 | 8840798 | release-1.0 (`runs/release-1.0.rst`) | SIGNOFF PASS at both levels, release bars | setup +16.7 / +22.3 ps SS, hold +7.9 / +15.7 ps FF (bank / top); `clk` at the top's registers 803.1 ps at SS; 21,469 hold buffers; 565.3 mW at the workload (e) |
-| 1.1 | not released | layouts route-top-18 with bank-tree-1 (`runs/top-tree.rst`, `runs/bank-tree.rst`) | partial sign-off runs only (see *Release 1.1*) | `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; 564.3 mW at the workload (e); flat setup +87.2 ps SS, hold +13.0 ps FF |
+| 1.1 | not released | layouts route-top-18 with bank-tree-1 (`runs/top-tree.rst`, `runs/bank-tree.rst`); signoff-full-2 (`runs/signoff-full-2.rst`) | SIGNOFF PASS at both levels with `--record` (signoff-full-2); no release run yet | `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; 564.3 mW at the workload (e); flat setup +87.2 ps SS, hold +13.0 ps FF |
 
 ## Targets and results
 
@@ -156,14 +156,18 @@ sign-off's. They are the flow's at commit 49a0c90; the top's was rebuilt at
 1bc00b1 to the same DEF byte for byte, and no later commit touches the bank's
 layout scripts. The release run itself, one `make signoff
 SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
+The whole sign-off with `--record`, signoff-full-2 (`runs/signoff-full-2.rst`,
+155 min), gave SIGNOFF PASS at both levels on these layouts, and its own
+checks, flat timing and layout figures passed; its figures stand in
+`runs/signoff.csv` for the release run to be compared with.
 
 | Figure | 1.0 (release-1.0) | 1.1 target | Now (route-top-18, bank-tree-1) | State |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS (--release) | SIGNOFF PASS (--release), flat timing and own checks pass | bank: slack, clocks, electrical pass (signoff-bank-7); top: slack (30 of 30, setup +87.2 ps SS, hold +17.4 ps FF), clocks and electrical pass (signoff-top-9); flat timing passes | open: whole runs, `--record` and the release run |
-| mean `clk` arrival at the top's registers, SS (`make clock-figures`) | 803.1 ps | at most 600 ps | 545.3 ps | met on the flow's figures |
-| `ctrl_clk` registers' mean against the top's `clk` registers, SS / TT / FF | 0.4 / 48 / 72.7 ps | within 25 ps | 10.4 / 6.6 / 4.4 ps (later) | met on the flow's figures |
-| hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537) | missed, in `signoff/pending` |
-| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.3 mW: bank 69.107 mW (69.097, signoff-bank-8), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
+| sign-off, both levels | SIGNOFF PASS (--release) | SIGNOFF PASS (--release), flat timing and own checks pass | SIGNOFF PASS at both levels with `--record` (signoff-full-2): setup +17.3 / +87.2 ps SS, hold +11.0 / +17.4 ps FF (bank / top); own checks, flat timing (func setup +87.2 ps SS, hold +13.0 ps FF) and layout figures pass | open: the release run |
+| mean `clk` arrival at the top's registers, SS (`make clock-figures`) | 803.1 ps | at most 600 ps | 545.3 ps (signoff-full-2's layout figures) | met |
+| `ctrl_clk` registers' mean against the top's `clk` registers, SS / TT / FF | 0.4 / 48 / 72.7 ps | within 25 ps | 10.4 / 6.6 / 4.4 ps later (signoff-full-2's layout figures) | met |
+| hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537; signoff-full-2's layout figures) | missed, in `signoff/pending` |
+| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.310 mW (signoff-full-2; 565.349 in release-1.0): bank 69.107 mW (69.097), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
 | the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18 and signoff-top-9) |
 | CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 55 s on a clean clone of 4bcc24e with the machine to itself, 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | met while other work leaves CI about eight cores |
 
@@ -198,10 +202,9 @@ the hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
 
 Open:
 
-- release 1.1: the whole sign-off runs of both levels on route-top-18 and
-  bank-tree-1, `--record`, the release run on a fresh clone, `make handoff`,
-  `make model-accuracy`, and the integration notes and hand-off record at
-  1.1's figures (they describe release 1.0);
+- release 1.1: the release run on a fresh clone, with `make handoff` and
+  `make model-accuracy` on its build (the whole runs with `--record` passed
+  as signoff-full-2);
 - the hold buffers of 1.1 miss their target (12,873 against 12,000) after
   three attempts: the bank's tree (2,093 to 1,167 a bank), the top's trunk and
   register tree (4,725 to 3,537), and a hold margin of 8 ps in place of 15 at
