@@ -395,9 +395,10 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/icache_bank`` and
 ``build/handoff/icache`` from the final databases of both levels and lists
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
-passed. It was last run on the build of release-1.0 (commit 8840798, 24
-minutes), the bank of route-bank-7 and the top of route-top-10, listed 48
-files and passed each of its checks. The parasitics and the timing models of
+passed. It was last run on the build of signoff-full-2 (19 minutes), the
+bank of bank-tree-1 and the top of route-top-18, listed 48 files and passed
+each of its checks (``runs/handoff.rst``, *On the 1.1 layouts*); in
+release-1.0 it ran on route-bank-7 and route-top-10. The parasitics and the timing models of
 both levels were written on OpenROAD's extraction of the final DEF.
 
 =========================== ============================================ =========================================
@@ -456,9 +457,10 @@ those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
 top with the banks' hand-off views). ``make model-accuracy`` compares the
 bank's views with flat timing on the 20 worst paths across the bank boundary
 and the top's views with the routed top's own timing at 34 ports, at SS and
-FF; it fails on any difference over 10 ps. On release-1.0's build the
-largest differences were 4.9 ps (bank, SS), 4.6 ps (bank, FF), 1.7 ps (top,
-SS) and 0.8 ps (top, FF), against up to 183 ps with OpenROAD's views
+FF; it fails on any difference over 10 ps. On signoff-full-2's build the
+largest differences were 8.8 ps (bank, SS, the hold of ``win_data[228]``),
+7.8 ps (bank, FF), 4.0 ps (top, SS) and 1.7 ps (top, FF); on release-1.0's
+4.9, 4.6, 1.7 and 0.8 ps, against up to 183 ps with OpenROAD's views
 (``runs/handoff.rst``).
 
 Up to release 1.0 the views inside the flow were OpenROAD's: the top was
@@ -495,8 +497,9 @@ so hold at SS and TT on those paths is still read through a late view, and
 setup at FF through the early one. Flat timing keeps judging those paths. In
 route-top-11 the worst hold at FF from a bank output reads +44.9 ps through
 the early view and +49.0 ps through OpenROAD's, and the sign-off command's
-slack group reads +29.6 ps of setup at SS and +16.0 ps of hold at FF. The
-hand-off views are unchanged, so the chip still gets a late and an early view
+slack group reads +29.6 ps of setup at SS and +16.0 ps of hold at FF; on
+the 1.1 layouts, signoff-full-2 reads +87.2 ps and +17.4 ps. The hand-off
+views are unchanged in kind, so the chip still gets a late and an early view
 of each level at SS, TT and FF, both with the derates.
 
 What was not measured

@@ -231,6 +231,70 @@ The flow's own views are unchanged, and with them the top's closure and
 sign-off read the bank boundary optimistically by the amounts in the last
 column. Flat timing judges those paths.
 
+On the 1.1 layouts
+------------------
+
+``make -j 6 handoff`` and then ``make -j 2 model-accuracy`` were run on the
+build of signoff-full-2 (commit 387fc23 for the scripts; the layouts are
+bank-tree-1 and route-top-18, ``runs/signoff-full-2.rst``), once that run had
+ended. The hand-off took 19 minutes and listed 48 files; model accuracy took
+5 minutes and wrote ``runs/model_accuracy.csv`` again. Every check passed.
+Lines from the logs:
+
+.. code-block:: text
+
+   check_lef: icache_bank: 670 signal pins on M5, 2 supply pins, size 186.192 by 149.04 um, obstructions on M1 M2 M3 M4 M5, 0 misses: pass
+   check_lef: icache: 865 signal pins on M4 M5, 2 supply pins, size 791.856 by 395.82 um, obstructions on M1 M2 M3 M4 M5 M6 M7, 0 misses: pass
+   plain_sdc: icache func ss: 865 ports, largest difference 0.000 ps, 0 over 1 ps: pass
+   plain_sdc: icache_bank shift ff: 670 ports, largest difference 0.001 ps, 0 over 1 ps: pass
+   sim_netlist: 384770 physical-only instances removed, 14122 statements kept, into build/handoff/icache_bank/icache_bank_sim.v
+   sim_netlist: 2642847 physical-only instances removed, 19540 statements kept, into build/handoff/icache/icache_sim.v
+   view_derate: 1063 arcs; clock-to-output moved +19.1 to +74.3 ps late, -239.2 to +1.4 ps early
+   view_derate: 1259 arcs; clock-to-output moved +17.6 to +77.5 ps late, -85.3 to -35.8 ps early
+   handoff: 48 files listed in build/handoff/MANIFEST
+   model_accuracy: bank SS: 20 points, largest difference 8.8 ps, 0 over 10 ps: pass
+   model_accuracy: bank FF: 20 points, largest difference 7.8 ps, 0 over 10 ps: pass
+   model_accuracy: top SS: 34 points, largest difference 4.0 ps, 0 over 10 ps: pass
+   model_accuracy: top FF: 34 points, largest difference 1.7 ps, 0 over 10 ps: pass
+
+All twelve plain SDC files agreed with the originals within 0.001 ps. The two
+``view_derate`` lines are the bank's and the top's at SS (the SS lines of
+the log that the views' clock-to-output ranges are read from; the bank's TT
+and FF lines read +14.2 to +56.2 and +11.3 to +43.6 ps late). The top's GDS
+was read once with KLayout's Python module: one top cell, ``icache``, with
+eight ``icache_bank`` instances in R0 without mirroring, at x = 6.048,
+203.904, 401.76 and 599.616 um and y = 79.92 and 240.84 um, the bank cell
+186.192 x 149.04 um. The Vt mix of the final databases:
+
+============ ======== ====== ======= ====== ======= ========= ======= =========
+Level        Cells    LVT    RVT     SLVT   SLVT %  Physical  Macros  Excluded
+============ ======== ====== ======= ====== ======= ========= ======= =========
+icache_bank  14,106   2,043  10,851  1,212  8.6     384,770   16      0
+icache       19,532   7,878  10,900  754    3.9     2,642,847 8       0
+============ ======== ====== ======= ====== ======= ========= ======= =========
+
+Model accuracy, the difference between the view and the timing it stands for
+(a positive one means the view reads more slack), in ps:
+
+==== ============ ===== =============== ============== ==============
+View Paths        Check Worst reference SS             FF
+==== ============ ===== =============== ============== ==============
+bank bank inputs  setup +118.6 (SS)     +2.4 to +3.0   +1.8 to +2.1
+bank bank inputs  hold  +79.7 (FF)      -0.6 to +0.0   -0.4 to +0.4
+bank bank outputs setup +139.2 (SS)     -4.7 to +5.0   -0.5 to +7.8
+bank bank outputs hold  +54.7 (FF)      +4.4 to +8.8   +2.6 to +4.4
+top  inputs       setup +193.7 (SS)     +3.6 to +3.7   +1.5 to +1.6
+top  inputs       hold  +35.4 (FF)      +0.7 to +0.9   +0.2 to +0.3
+top  outputs      setup +156.8 (SS)     -0.4 to -0.3   -0.3 to -0.2
+top  outputs      hold  +66.6 (FF)      +3.9 to +4.0   +1.6 to +1.7
+==== ============ ===== =============== ============== ==============
+
+The largest difference, +8.8 ps of hold at SS on ``u_bank6/win_data[228]``,
+is within the 10 ps bar but nearly twice release-1.0's largest (4.9 ps): the
+bank's early view reads a bank output's hold up to 8.8 ps too kindly at SS,
+where that output's flat hold slack is +86.1 ps (+67.3 ps at FF). Why the bank's
+output rows moved more than its input rows was not looked into.
+
 Not checked
 -----------
 

@@ -1,109 +1,109 @@
 view,corner,group,check,point,reference,reference_slack_ps,model_slack_ps,difference_ps,estimate
-bank,SS,bank input,setup,u_bank4/req_reuse,flat,95.7,98.3,2.6,
-bank,SS,bank input,setup,u_bank7/fill_data[74],flat,103.1,105.9,2.8,
-bank,SS,bank input,setup,u_bank7/commit_valid,flat,127.9,129.9,2.0,
-bank,SS,bank input,setup,u_bank3/fill_data[37],flat,134.2,136.6,2.4,
-bank,SS,bank input,setup,u_bank7/commit_set[0],flat,134.8,137.6,2.8,
-bank,SS,bank input,hold,u_bank1/alloc_way[1],flat,160.3,160.3,0.0,
-bank,SS,bank input,hold,u_bank1/fill_half,flat,161.9,162.1,0.2,
-bank,SS,bank input,hold,u_bank1/snp_tag[21],flat,164.4,164.5,0.1,
-bank,SS,bank input,hold,u_bank1/alloc_valid,flat,169.2,170.9,1.7,
-bank,SS,bank input,hold,u_bank1/snp_tag[7],flat,169.5,169.4,-0.1,
-bank,SS,bank output,setup,u_bank0/win_data[119],flat,32.2,33.6,1.4,
-bank,SS,bank output,setup,u_bank0/win_data[97],flat,39.3,37.8,-1.5,
-bank,SS,bank output,setup,u_bank0/win_data[56],flat,41.6,37.4,-4.2,
-bank,SS,bank output,setup,u_bank0/win_data[194],flat,49.2,46.5,-2.7,
-bank,SS,bank output,setup,u_bank0/win_data[160],flat,50.1,49.4,-0.7,
-bank,SS,bank output,hold,u_bank1/ret_way[0],flat,141.9,146.8,4.9,
-bank,SS,bank output,hold,u_bank1/ret_miss,flat,143.1,146.6,3.5,
-bank,SS,bank output,hold,u_bank5/snp_hit,flat,186.2,190.3,4.1,
-bank,SS,bank output,hold,u_bank6/win_data[200],flat,201.3,204.0,2.7,
-bank,SS,bank output,hold,u_bank6/win_mask[4],flat,205.5,206.3,0.8,
-bank,FF,bank input,setup,u_bank7/fill_data[56],flat,467.6,467.9,0.3,
-bank,FF,bank input,setup,u_bank7/commit_tag[17],flat,467.7,468.9,1.2,
-bank,FF,bank input,setup,u_bank7/commit_tag[7],flat,474.0,475.3,1.3,
-bank,FF,bank input,setup,u_bank7/commit_set[0],flat,477.1,478.3,1.2,
-bank,FF,bank input,setup,u_bank7/commit_tag[3],flat,478.6,479.5,0.9,
-bank,FF,bank input,hold,u_bank1/alloc_way[1],flat,92.5,92.7,0.2,
-bank,FF,bank input,hold,u_bank1/alloc_valid,flat,92.5,93.5,1.0,
-bank,FF,bank input,hold,u_bank2/tag_ptag[17],flat,101.9,101.9,0.0,
-bank,FF,bank input,hold,u_bank2/tag_ptag[0],flat,102.9,102.9,0.0,
-bank,FF,bank input,hold,u_bank2/alloc_way[1],flat,103.2,103.2,0.0,
-bank,FF,bank output,setup,u_bank0/win_data[119],flat,453.0,457.6,4.6,
-bank,FF,bank output,setup,u_bank0/win_data[80],flat,453.2,454.1,0.9,
-bank,FF,bank output,setup,u_bank0/win_data[230],flat,457.3,457.7,0.4,
-bank,FF,bank output,setup,u_bank0/win_data[176],flat,460.9,462.5,1.6,
-bank,FF,bank output,setup,u_bank0/win_data[36],flat,465.2,466.9,1.7,
-bank,FF,bank output,hold,u_bank1/ret_miss,flat,42.6,44.1,1.5,
-bank,FF,bank output,hold,u_bank1/ret_way[0],flat,50.5,52.7,2.2,
-bank,FF,bank output,hold,u_bank1/ret_way[1],flat,59.6,61.5,1.9,
-bank,FF,bank output,hold,u_bank6/win_mask[4],flat,76.3,76.7,0.4,
-bank,FF,bank output,hold,u_bank6/win_data[200],flat,82.6,84.0,1.4,
-top,SS,fetch input,setup,fetch_req_va[25],routed top,21.1,22.2,1.1,
-top,SS,fetch input,hold,fetch_req_va[25],routed top,195.1,195.8,0.7,
-top,SS,fetch input,setup,fetch_req_va[46],routed top,21.7,22.9,1.2,
-top,SS,fetch input,hold,fetch_req_va[46],routed top,190.6,191.2,0.6,
-top,SS,fetch output,setup,fetch_rsp_replay,routed top,236.8,236.4,-0.4,
-top,SS,fetch output,hold,fetch_rsp_replay,routed top,326.2,327.8,1.6,
-top,SS,fetch output,setup,fetch_rsp_data[111],routed top,285.6,285.2,-0.4,
-top,SS,fetch output,hold,fetch_rsp_data[111],routed top,259.2,260.8,1.6,
-top,SS,fill input,setup,fill_data[197],routed top,151.6,152.8,1.2,
-top,SS,fill input,hold,fill_data[197],routed top,185.8,186.3,0.5,
-top,SS,fill input,setup,fill_data[194],routed top,154.9,156.1,1.2,
-top,SS,fill input,hold,fill_data[194],routed top,182.1,182.6,0.5,
-top,SS,fill output,setup,fill_credit,routed top,385.4,384.8,-0.6,
-top,SS,fill output,hold,fill_credit,routed top,244.8,246.4,1.6,
-top,SS,snoop input,setup,snoop_addr[32],routed top,244.1,245.3,1.2,
-top,SS,snoop input,hold,snoop_addr[32],routed top,128.3,128.9,0.6,
-top,SS,snoop input,setup,snoop_addr[11],routed top,244.3,245.5,1.2,
-top,SS,snoop input,hold,snoop_addr[11],routed top,128.5,129.1,0.6,
-top,SS,snoop output,setup,snoop_rsp_valid,routed top,320.9,320.4,-0.5,
-top,SS,snoop output,hold,snoop_rsp_valid,routed top,288.7,290.4,1.7,
-top,SS,snoop output,setup,snoop_rsp_hit,routed top,351.4,351.0,-0.4,
-top,SS,snoop output,hold,snoop_rsp_hit,routed top,274.3,275.8,1.5,
-top,SS,ITLB tag input,setup,itlb_ptag[18],routed top,76.4,77.6,1.2,
-top,SS,ITLB tag input,hold,itlb_ptag[18],routed top,130.0,130.6,0.6,
-top,SS,ITLB tag input,setup,itlb_ptag[2],routed top,76.9,78.1,1.2,
-top,SS,ITLB tag input,hold,itlb_ptag[2],routed top,129.5,130.1,0.6,
-top,SS,AXI input,setup,s_axi_araddr[11],routed top,438.1,438.8,0.7,
-top,SS,AXI input,hold,s_axi_araddr[11],routed top,53.2,54.0,0.8,
-top,SS,AXI input,setup,s_axi_araddr[3],routed top,438.2,438.8,0.6,
-top,SS,AXI input,hold,s_axi_araddr[3],routed top,66.1,66.8,0.7,
-top,SS,AXI output,setup,s_axi_rdata[1],routed top,1188.9,1188.6,-0.3,
-top,SS,AXI output,hold,s_axi_rdata[1],routed top,148.2,149.2,1.0,
-top,SS,AXI output,setup,s_axi_rdata[23],routed top,1189.2,1188.6,-0.6,
-top,SS,AXI output,hold,s_axi_rdata[23],routed top,149.3,150.5,1.2,
-top,FF,fetch input,setup,fetch_req_va[5],routed top,292.4,293.0,0.6,
-top,FF,fetch input,hold,fetch_req_va[5],routed top,90.0,90.2,0.2,
-top,FF,fetch input,setup,fetch_req_va[4],routed top,292.5,293.1,0.6,
-top,FF,fetch input,hold,fetch_req_va[4],routed top,90.7,90.9,0.2,
-top,FF,fetch output,setup,fetch_rsp_replay,routed top,409.3,409.1,-0.2,
-top,FF,fetch output,hold,fetch_rsp_replay,routed top,169.9,170.6,0.7,
-top,FF,fetch output,setup,fetch_rsp_data[125],routed top,443.9,443.7,-0.2,
-top,FF,fetch output,hold,fetch_rsp_data[125],routed top,144.5,145.2,0.7,
-top,FF,fill input,setup,fill_half,routed top,423.0,423.5,0.5,
-top,FF,fill input,hold,fill_half,routed top,77.6,77.8,0.2,
-top,FF,fill input,setup,fill_data[197],routed top,427.2,427.8,0.6,
-top,FF,fill input,hold,fill_data[197],routed top,70.8,71.0,0.2,
-top,FF,fill output,setup,fill_credit,routed top,536.5,536.2,-0.3,
-top,FF,fill output,hold,fill_credit,routed top,112.7,113.4,0.7,
-top,FF,snoop input,setup,snoop_addr[32],routed top,448.0,448.5,0.5,
-top,FF,snoop input,hold,snoop_addr[32],routed top,61.0,61.2,0.2,
-top,FF,snoop input,setup,snoop_addr[11],routed top,448.0,448.5,0.5,
-top,FF,snoop input,hold,snoop_addr[11],routed top,60.9,61.1,0.2,
-top,FF,snoop output,setup,snoop_rsp_valid,routed top,525.4,525.1,-0.3,
-top,FF,snoop output,hold,snoop_rsp_valid,routed top,120.2,121.0,0.8,
-top,FF,snoop output,setup,snoop_rsp_hit,routed top,530.8,530.6,-0.2,
-top,FF,snoop output,hold,snoop_rsp_hit,routed top,117.1,117.7,0.6,
-top,FF,ITLB tag input,setup,itlb_ptag[14],routed top,277.6,278.1,0.5,
-top,FF,ITLB tag input,hold,itlb_ptag[14],routed top,61.1,61.3,0.2,
-top,FF,ITLB tag input,setup,itlb_ptag[18],routed top,279.0,279.6,0.6,
-top,FF,ITLB tag input,hold,itlb_ptag[18],routed top,61.2,61.4,0.2,
-top,FF,AXI input,setup,s_axi_araddr[3],routed top,925.2,925.5,0.3,
-top,FF,AXI input,hold,s_axi_araddr[3],routed top,26.3,26.6,0.3,
-top,FF,AXI input,setup,s_axi_araddr[11],routed top,925.4,925.6,0.2,
-top,FF,AXI input,hold,s_axi_araddr[11],routed top,23.1,23.4,0.3,
-top,FF,AXI output,setup,s_axi_rdata[23],routed top,1291.7,1291.5,-0.2,
-top,FF,AXI output,hold,s_axi_rdata[23],routed top,65.2,65.8,0.6,
-top,FF,AXI output,setup,s_axi_rresp[0],routed top,1291.8,1291.6,-0.2,
-top,FF,AXI output,hold,s_axi_rresp[0],routed top,65.2,65.6,0.4,
+bank,SS,bank input,setup,u_bank4/req_reuse,flat,118.6,121.3,2.7,
+bank,SS,bank input,setup,u_bank7/fill_valid,flat,126.6,129.4,2.8,
+bank,SS,bank input,setup,u_bank7/commit_tag[24],flat,135.0,137.5,2.5,
+bank,SS,bank input,setup,u_bank7/req_reuse,flat,139.4,142.4,3.0,
+bank,SS,bank input,setup,u_bank0/req_reuse,flat,141.1,143.5,2.4,
+bank,SS,bank input,hold,u_bank1/alloc_way[0],flat,213.0,212.5,-0.5,
+bank,SS,bank input,hold,u_bank1/alloc_set[4],flat,213.2,213.2,0.0,
+bank,SS,bank input,hold,u_bank1/alloc_way[1],flat,213.8,213.7,-0.1,
+bank,SS,bank input,hold,u_bank1/snp_set[2],flat,218.4,218.0,-0.4,
+bank,SS,bank input,hold,u_bank1/fill_data[175],flat,227.6,227.0,-0.6,
+bank,SS,bank output,setup,u_bank0/win_data[76],flat,139.2,144.2,5.0,
+bank,SS,bank output,setup,u_bank0/win_data[201],flat,175.3,170.6,-4.7,
+bank,SS,bank output,setup,u_bank4/win_data[157],flat,175.5,173.0,-2.5,
+bank,SS,bank output,setup,u_bank0/win_data[6],flat,175.6,175.7,0.1,
+bank,SS,bank output,setup,u_bank3/win_data[122],flat,178.8,177.2,-1.6,
+bank,SS,bank output,hold,u_bank6/win_data[136],flat,80.6,88.6,8.0,
+bank,SS,bank output,hold,u_bank1/ret_miss,flat,85.2,89.6,4.4,
+bank,SS,bank output,hold,u_bank6/win_data[228],flat,86.1,94.9,8.8,
+bank,SS,bank output,hold,u_bank6/win_data[213],flat,91.4,99.1,7.7,
+bank,SS,bank output,hold,u_bank6/win_data[196],flat,91.4,97.8,6.4,
+bank,FF,bank input,setup,u_bank7/commit_tag[2],flat,544.7,546.7,2.0,
+bank,FF,bank input,setup,u_bank7/commit_tag[11],flat,553.1,555.1,2.0,
+bank,FF,bank input,setup,u_bank7/commit_tag[9],flat,555.8,557.6,1.8,
+bank,FF,bank input,setup,u_bank7/commit_tag[10],flat,558.4,560.5,2.1,
+bank,FF,bank input,setup,u_bank7/commit_tag[27],flat,560.3,562.2,1.9,
+bank,FF,bank input,hold,u_bank1/fill_data[170],flat,79.7,79.4,-0.3,
+bank,FF,bank input,hold,u_bank1/alloc_valid,flat,80.5,80.9,0.4,
+bank,FF,bank input,hold,u_bank2/alloc_valid,flat,83.0,83.1,0.1,
+bank,FF,bank input,hold,u_bank1/alloc_set[2],flat,86.4,86.2,-0.2,
+bank,FF,bank input,hold,u_bank1/alloc_way[1],flat,86.5,86.1,-0.4,
+bank,FF,bank output,setup,u_bank0/win_data[76],flat,485.0,492.8,7.8,
+bank,FF,bank output,setup,u_bank0/win_data[124],flat,501.6,505.2,3.6,
+bank,FF,bank output,setup,u_bank0/win_data[213],flat,505.1,510.3,5.2,
+bank,FF,bank output,setup,u_bank0/win_data[122],flat,507.6,510.5,2.9,
+bank,FF,bank output,setup,u_bank0/win_data[149],flat,510.8,510.3,-0.5,
+bank,FF,bank output,hold,u_bank1/ret_miss,flat,54.7,57.3,2.6,
+bank,FF,bank output,hold,u_bank1/ret_way[0],flat,58.7,61.5,2.8,
+bank,FF,bank output,hold,u_bank6/win_data[136],flat,66.9,70.8,3.9,
+bank,FF,bank output,hold,u_bank6/win_data[239],flat,67.3,70.3,3.0,
+bank,FF,bank output,hold,u_bank6/win_data[228],flat,67.3,71.7,4.4,
+top,SS,fetch input,setup,fetch_req_va[47],routed top,238.0,241.7,3.7,
+top,SS,fetch input,hold,fetch_req_va[47],routed top,106.6,107.4,0.8,
+top,SS,fetch input,setup,fetch_req_va[31],routed top,238.7,242.4,3.7,
+top,SS,fetch input,hold,fetch_req_va[31],routed top,105.9,106.6,0.7,
+top,SS,fetch output,setup,fetch_rsp_replay,routed top,156.8,156.5,-0.3,
+top,SS,fetch output,hold,fetch_rsp_replay,routed top,388.6,392.6,4.0,
+top,SS,fetch output,setup,fetch_rsp_data[60],routed top,171.5,171.2,-0.3,
+top,SS,fetch output,hold,fetch_rsp_data[60],routed top,368.6,372.6,4.0,
+top,SS,fill input,setup,fill_valid,routed top,282.7,286.3,3.6,
+top,SS,fill input,hold,fill_valid,routed top,147.6,148.5,0.9,
+top,SS,fill input,setup,fill_data[13],routed top,291.1,294.8,3.7,
+top,SS,fill input,hold,fill_data[13],routed top,143.4,144.1,0.7,
+top,SS,fill output,setup,fill_credit,routed top,449.5,449.2,-0.3,
+top,SS,fill output,hold,fill_credit,routed top,179.0,183.0,4.0,
+top,SS,snoop input,setup,snoop_addr[15],routed top,274.1,277.8,3.7,
+top,SS,snoop input,hold,snoop_addr[15],routed top,162.1,162.8,0.7,
+top,SS,snoop input,setup,snoop_addr[1],routed top,280.6,284.2,3.6,
+top,SS,snoop input,hold,snoop_addr[1],routed top,161.2,161.9,0.7,
+top,SS,snoop output,setup,snoop_rsp_hit,routed top,409.3,409.0,-0.3,
+top,SS,snoop output,hold,snoop_rsp_hit,routed top,219.8,223.8,4.0,
+top,SS,snoop output,setup,snoop_rsp_valid,routed top,457.9,457.6,-0.3,
+top,SS,snoop output,hold,snoop_rsp_valid,routed top,172.5,176.5,4.0,
+top,SS,ITLB tag input,setup,itlb_ptag[3],routed top,193.7,197.4,3.7,
+top,SS,ITLB tag input,hold,itlb_ptag[3],routed top,97.2,97.9,0.7,
+top,SS,ITLB tag input,setup,itlb_ptag[26],routed top,195.6,199.3,3.7,
+top,SS,ITLB tag input,hold,itlb_ptag[26],routed top,104.7,105.4,0.7,
+top,SS,AXI input,setup,s_axi_araddr[11],routed top,533.5,537.1,3.6,
+top,SS,AXI input,hold,s_axi_araddr[11],routed top,89.8,90.5,0.7,
+top,SS,AXI input,setup,s_axi_araddr[10],routed top,533.8,537.4,3.6,
+top,SS,AXI input,hold,s_axi_araddr[10],routed top,91.0,91.7,0.7,
+top,SS,AXI output,setup,s_axi_rdata[1],routed top,1180.1,1179.7,-0.4,
+top,SS,AXI output,hold,s_axi_rdata[1],routed top,154.8,158.7,3.9,
+top,SS,AXI output,setup,s_axi_rdata[5],routed top,1187.0,1186.7,-0.3,
+top,SS,AXI output,hold,s_axi_rdata[5],routed top,152.2,156.2,4.0,
+top,FF,fetch input,setup,fetch_req_va[5],routed top,390.0,391.5,1.5,
+top,FF,fetch input,hold,fetch_req_va[5],routed top,46.0,46.2,0.2,
+top,FF,fetch input,setup,fetch_req_va[4],routed top,392.3,393.8,1.5,
+top,FF,fetch input,hold,fetch_req_va[4],routed top,45.0,45.3,0.3,
+top,FF,fetch output,setup,fetch_rsp_data[23],routed top,343.1,342.9,-0.2,
+top,FF,fetch output,hold,fetch_rsp_data[23],routed top,217.7,219.4,1.7,
+top,FF,fetch output,setup,fetch_rsp_data[60],routed top,351.6,351.4,-0.2,
+top,FF,fetch output,hold,fetch_rsp_data[60],routed top,213.2,214.8,1.6,
+top,FF,fill input,setup,fill_valid,routed top,480.4,482.0,1.6,
+top,FF,fill input,hold,fill_valid,routed top,66.9,67.1,0.2,
+top,FF,fill input,setup,fill_data[13],routed top,482.0,483.6,1.6,
+top,FF,fill input,hold,fill_data[13],routed top,67.6,67.8,0.2,
+top,FF,fill output,setup,fill_credit,routed top,565.2,565.0,-0.2,
+top,FF,fill output,hold,fill_credit,routed top,86.7,88.4,1.7,
+top,FF,snoop input,setup,snoop_addr[15],routed top,489.7,491.3,1.6,
+top,FF,snoop input,hold,snoop_addr[15],routed top,60.4,60.6,0.2,
+top,FF,snoop input,setup,snoop_addr[1],routed top,490.5,492.0,1.5,
+top,FF,snoop input,hold,snoop_addr[1],routed top,58.8,59.0,0.2,
+top,FF,snoop output,setup,snoop_rsp_hit,routed top,531.3,531.1,-0.2,
+top,FF,snoop output,hold,snoop_rsp_hit,routed top,116.2,117.8,1.6,
+top,FF,snoop output,setup,snoop_rsp_valid,routed top,568.7,568.5,-0.2,
+top,FF,snoop output,hold,snoop_rsp_valid,routed top,82.7,84.4,1.7,
+top,FF,ITLB tag input,setup,itlb_ptag[26],routed top,344.7,346.3,1.6,
+top,FF,ITLB tag input,hold,itlb_ptag[26],routed top,40.9,41.1,0.2,
+top,FF,ITLB tag input,setup,itlb_ptag[5],routed top,345.8,347.4,1.6,
+top,FF,ITLB tag input,hold,itlb_ptag[5],routed top,39.9,40.1,0.2,
+top,FF,AXI input,setup,s_axi_araddr[11],routed top,953.5,955.0,1.5,
+top,FF,AXI input,hold,s_axi_araddr[11],routed top,35.4,35.6,0.2,
+top,FF,AXI input,setup,s_axi_araddr[3],routed top,953.5,955.1,1.6,
+top,FF,AXI input,hold,s_axi_araddr[3],routed top,38.5,38.7,0.2,
+top,FF,AXI output,setup,s_axi_rdata[1],routed top,1288.6,1288.4,-0.2,
+top,FF,AXI output,hold,s_axi_rdata[1],routed top,68.1,69.7,1.6,
+top,FF,AXI output,setup,s_axi_rdata[5],routed top,1290.5,1290.2,-0.3,
+top,FF,AXI output,hold,s_axi_rdata[5],routed top,66.6,68.3,1.7,
