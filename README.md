@@ -228,5 +228,5 @@ Open:
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
 `signoff/pending` holds one row of the project's own, the hold buffers of
-1.1. No check of the sign-off command is known to fail on the current
-layouts, but only the groups named above have been run on them.
+1.1. Every check of the sign-off command passed on the current layouts in
+the whole runs of signoff-full-2; the release run has not been made.
