@@ -107,6 +107,12 @@ Not done
 - No release run yet: that is one ``make signoff SIGNOFF_ARGS=--release`` on
   a fresh clone with an empty ``build/``, compared with this record.
 - This run did not start from an empty ``build/``; the layouts it read are
-  those that the route-top-18 and bank-tree-1 records describe.
+  those that the route-top-18 and bank-tree-1 records describe. A fresh clone
+  of commit bd7b5e4 with an empty ``build/`` then built both levels' layouts
+  and views (``make -j 4`` of the bank's and the top's route, GDS and view
+  targets, 13 minutes): the final DEF and GDS of both levels, the top's ECO
+  DEF and netlist, and the bank's LEF, SS Liberty and early FF Liberty equal
+  this run's byte for byte, and the SPEF files differ only in their date
+  line.
 - The run's own log is not committed; the figures above are read from it,
   from the sign-off reports and from the files that the layout figures wrote.
