@@ -292,8 +292,16 @@ top  outputs      hold  +66.6 (FF)      +3.9 to +4.0   +1.6 to +1.7
 The largest difference, +8.8 ps of hold at SS on ``u_bank6/win_data[228]``,
 is within the 10 ps bar but nearly twice release-1.0's largest (4.9 ps): the
 bank's early view reads a bank output's hold up to 8.8 ps too kindly at SS,
-where that output's flat hold slack is +86.1 ps (+67.3 ps at FF). Why the bank's
-output rows moved more than its input rows was not looked into.
+where that output's flat hold slack is +86.1 ps (+67.3 ps at FF). A probe
+of that one path at SS (OpenSTA, the same netlists, SPEF and SDC as the
+check, with a full clock report) found the clock at ``u_bank6/clk`` within
+1 ps in both, the same reconvergence credit (7.9 ps), and the difference in
+the bank's clock-to-output: 341.3 ps through the early view against 333.6 ps
+flat (``u_bank6/f4_word[2]`` through ``u_bank6/output3777``). About 2 ps of
+it come from the load: the view sees 2.6 fF at the pin, while flat the
+bank's output buffer drives 2.0 fF. The rest was not traced; the views are
+timed on the flow's extraction of the bank and flat timing on sign-off's,
+which may account for it, but that was not tried.
 
 Not checked
 -----------
