@@ -299,9 +299,15 @@ check, with a full clock report) found the clock at ``u_bank6/clk`` within
 the bank's clock-to-output: 341.3 ps through the early view against 333.6 ps
 flat (``u_bank6/f4_word[2]`` through ``u_bank6/output3777``). About 2 ps of
 it come from the load: the view sees 2.6 fF at the pin, while flat the
-bank's output buffer drives 2.0 fF. The rest was not traced; the views are
-timed on the flow's extraction of the bank and flat timing on sign-off's,
-which may account for it, but that was not tried.
+bank's output buffer drives 2.0 fF. The extraction is not the cause: the
+bank's SS arcs timed again on sign-off's netlist and SPEF in place of the
+flow's (``scripts/view_timing.tcl``, 6 minutes, outside the make targets)
+gave the same figures for ``win_data[228]`` (earliest rise 342.1 ps at a
+5 ps clock and 5 fF), and ``scripts/view_derate.py`` the same clock-to-output
+ranges. The view is timed at the constraints' 5 fF and carries OpenROAD's
+slope of about 2.9 ps a femtofarad below it, while the output buffer's own
+slope at these loads is steeper; how much of the remaining 5 ps that explains
+was not measured.
 
 Not checked
 -----------
