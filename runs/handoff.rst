@@ -304,10 +304,10 @@ bank's SS arcs timed again on sign-off's netlist and SPEF in place of the
 flow's (``scripts/view_timing.tcl``, 6 minutes, outside the make targets)
 gave the same figures for ``win_data[228]`` (earliest rise 342.1 ps at a
 5 ps clock and 5 fF), and ``scripts/view_derate.py`` the same clock-to-output
-ranges. The view is timed at the constraints' 5 fF and carries OpenROAD's
-slope of about 2.9 ps a femtofarad below it, while the output buffer's own
-slope at these loads is steeper; how much of the remaining 5 ps that explains
-was not measured.
+ranges. Nor is the slope against load: the view is timed at the
+constraints' 5 fF and carries OpenROAD's slope of about 2.9 ps a femtofarad
+below it, which matches the output buffer's own (BUFx2 at SS, 2.7 to 2.9 ps
+a femtofarad between 1.44 and 5.76 fF). The remaining 5 ps were not traced.
 
 Not checked
 -----------
