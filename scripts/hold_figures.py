@@ -62,12 +62,13 @@ def read_components(path):
 
 # STAGES
 # Each stage's DEF is compared with the one before it, so every hold<N> cell of the routed
-# database is traced to the stage that added it, and every one that went to the stage that
-# took it out. The hold names a stage added must be those its log reports from hold repair,
-# give or take what its other repairs report: they can take a hold buffer out again, and setup
-# repair can place a buffer under a hold<N> name of its own (bank-tree-1: hold6127 and
-# hold6141 at global route, while hold5002 went). So, for each stage, with H the hold buffers
-# its log reports, I and R the buffers that its other repairs report inserted and removed:
+# database, the trace's last stage, is traced to the stage that added it, and every one that
+# went to the stage that took it out. The hold names a stage added must be those its log
+# reports from hold repair, give or take what its other repairs report: they can take a hold
+# buffer out again, and setup repair can place a buffer under a hold<N> name of its own
+# (bank-tree-1: hold6127 and hold6141 at global route, while hold5002 went). So, for each
+# stage, with H the hold buffers its log reports, I and R the buffers that its other repairs
+# report inserted and removed:
 #   H - R <= hold names added <= H + I,   hold names taken out <= R
 def stage_of(path):
     return os.path.basename(path).split(".")[0]
@@ -77,43 +78,37 @@ def hold_names(path):
     return {name for name, _, _ in read_components(path)[1] if HOLD_NAME.match(name)}
 
 
-def log_counts(folder, stage, patterns):
-    path = os.path.join(folder, "logs", stage + ".log")
-    if not os.path.isfile(path):
-        return None
+def log_counts(path, patterns):
     with open(path) as source:
         text = source.read()
     return [sum(int(count) for count in pattern.findall(text)) for pattern in patterns]
 
 
-def trace_hold_buffers(def_path, patterns):
+# The routed database's own hold names come from the caller, which has read its DEF already
+def trace_hold_buffers(def_path, routed_names, patterns):
     folder = os.path.dirname(def_path)
     last = stage_of(def_path)
     logs = sorted(glob.glob(os.path.join(folder, "logs", "[0-9]_*.log")))
     if not logs:
         raise Missing("no stage logs in %s" % os.path.join(folder, "logs"))
+    counts = {stage_of(log): log_counts(log, patterns) for log in logs if stage_of(log) <= last}
     defs = sorted(path for path in glob.glob(os.path.join(folder, "[0-9]_*.def"))
-                  if stage_of(path) <= last)
+                  if stage_of(path) < last)
+    defs.append(def_path)
     stages = [stage_of(path) for path in defs]
-    for log in logs:
-        stage = stage_of(log)
-        counts = log_counts(folder, stage, patterns)
-        if stage <= last and stage not in stages and any(counts):
-            raise Missing("%s reports repairs, and there is no %s.def" % (log, stage))
+    for stage, logged in counts.items():
+        if stage not in stages and any(logged):
+            raise Missing("%s.log reports repairs, and there is no %s.def" % (stage, stage))
     trace = []
     before = set()
-    for path in defs:
-        stage = stage_of(path)
-        now = hold_names(path)
+    for path, stage in zip(defs, stages):
+        now = routed_names if stage == last else hold_names(path)
         added = len(now - before)
         removed = len(before - now)
-        counts = log_counts(folder, stage, patterns)
-        if counts is None:
-            if added or removed:
-                raise Missing("%s adds %d and takes out %d hold<N> cells, and has no log"
-                              % (stage, added, removed))
-            counts = [0, 0, 0]
-        hold, inserted, taken = counts
+        if stage not in counts and (added or removed):
+            raise Missing("%s adds %d and takes out %d hold<N> cells, and has no log"
+                          % (stage, added, removed))
+        hold, inserted, taken = counts.get(stage, [0, 0, 0])
         if not hold - taken <= added <= hold + inserted:
             raise Missing("%s adds %d hold<N> cells, but its log reports %d hold buffers, "
                           "%d other buffers inserted and %d removed"
@@ -123,7 +118,7 @@ def trace_hold_buffers(def_path, patterns):
                           % (stage, removed, taken))
         trace.append((stage, hold, added, removed))
         before = now
-    return trace, before
+    return trace
 
 
 def main():
@@ -162,10 +157,7 @@ def main():
             if wrong:
                 raise Missing("%d hold<N> cells are not buffers from timing repair, such as %s"
                               % (len(wrong), wrong[0]))
-            trace, traced = trace_hold_buffers(path, patterns)
-            if traced != {name for name, _, _ in holds}:
-                raise Missing("%d hold<N> buffers, but the stage DEFs trace %d"
-                              % (len(holds), len(traced)))
+            trace = trace_hold_buffers(path, {name for name, _, _ in holds}, patterns)
             for stage, hold, added, removed in trace:
                 if hold or added or removed:
                     traces.append("%s %s: hold repair reports %d, hold<N> cells added %d, "
