@@ -157,7 +157,7 @@ sign-off's. They are the flow's at commit 49a0c90; the top's was rebuilt at
 layout scripts. The release run itself, one `make signoff
 SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
 The whole sign-off with `--record`, signoff-full-2 (`runs/signoff-full-2.rst`,
-155 min), gave SIGNOFF PASS at both levels on these layouts, and its own
+commit b487cfa, 155 min), gave SIGNOFF PASS at both levels on these layouts, and its own
 checks, flat timing and layout figures passed; its figures stand in
 `runs/signoff.csv` for the release run to be compared with.
 
