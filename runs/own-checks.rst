@@ -212,8 +212,8 @@ The check now traces each ``hold<N>`` cell through the stage DEFs up to the
 routed one. For each stage, with H the hold buffers its log reports and I and
 R the buffers its other repairs report inserted and removed, the hold names
 the stage adds must number between H - R and H + I, and those it takes out
-at most R; the routed DEF's hold cells must be those the trace ends with. A
-stage that changes hold names without a log, or a log that reports repairs
+at most R; the routed DEF is the trace's last stage (until commit b45fe34 it
+was read a second time and compared with itself). A stage that changes hold names without a log, or a log that reports repairs
 without its stage's DEF, fails. The bound is looser than the first version:
 a hold pass missing from a log goes unseen if the stage's other repairs
 report at least as many buffers inserted.
