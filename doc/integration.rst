@@ -9,15 +9,19 @@ spine along the south edge. The behaviour at the ports is specified in
 cache plan*.
 
 Every figure names the run that produced it. The layout described here is
-that of release 1.1: route-top-18 with the bank of bank-tree-1, whose clock
-distribution the plan describes (section *Clock distribution*). It was signed
-off by signoff-full-2, a whole ``make signoff`` with the sign-off command's
-``--record`` at commit b487cfa: both levels passed (SIGNOFF PASS, 28 checks
-at the bank and 29 at the top), and so did the own checks, the floorplan
-check, flat timing and the layout figures. Release 1.1's own run, one
-``make signoff`` with the release bars on a fresh clone, compares its figures
-with that record and has not been made yet. The hand-off views and the model
-accuracy below were made on signoff-full-2's build.
+that of release 1.1 (commit da00016): route-top-18 with the bank of
+bank-tree-1, whose clock distribution the plan describes (section *Clock
+distribution*). Its release run, release-1.1, was one ``make signoff`` with
+the sign-off command's release bars on a fresh clone of that commit with an
+empty ``build/``: both levels passed (SIGNOFF PASS, 29 checks at the bank and
+30 at the top), every recorded figure equal to that of signoff-full-2, the
+whole run with ``--record`` at commit b487cfa, and so did the own checks, the
+floorplan check, flat timing and the layout figures. The figures below that
+name signoff-full-2 were read from that run; release-1.1 gave the same values
+for the figures of the record and for the own checks' figures that its run
+record lists (``runs/release-1.1.rst``). The hand-off views and the
+model accuracy below were made on signoff-full-2's build and made again by
+``make handoff`` and ``make model-accuracy`` on release-1.1's.
 
 Release 1.0 (commit 8840798, run release-1.0) had route-top-10 with the bank
 of route-bank-7, a 16-cell-deep tree at the top and a chain of buffers on
@@ -395,9 +399,10 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/icache_bank`` and
 ``build/handoff/icache`` from the final databases of both levels and lists
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
-passed. It was last run on the build of signoff-full-2 (19 minutes), the
-bank of bank-tree-1 and the top of route-top-18, listed 48 files and passed
-each of its checks (``runs/handoff.rst``, *On the 1.1 layouts*); in
+passed. It was last run on the build of release-1.1 (18 minutes), the bank
+of bank-tree-1 and the top of route-top-18, listed 48 files and passed each of
+its checks, as on signoff-full-2's build (``runs/handoff.rst``, *On the 1.1
+layouts* and *On release 1.1's build*); in
 release-1.0 it ran on route-bank-7 and route-top-10. The parasitics and the timing models of
 both levels were written on OpenROAD's extraction of the final DEF.
 
@@ -457,8 +462,8 @@ those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
 top with the banks' hand-off views). ``make model-accuracy`` compares the
 bank's views with flat timing on the 20 worst paths across the bank boundary
 and the top's views with the routed top's own timing at 34 ports, at SS and
-FF; it fails on any difference over 10 ps. On signoff-full-2's build the
-largest differences were 8.8 ps (bank, SS, the hold of ``win_data[228]``),
+FF; it fails on any difference over 10 ps. On signoff-full-2's build and
+again on release-1.1's the largest differences were 8.8 ps (bank, SS, the hold of ``win_data[228]``),
 7.8 ps (bank, FF), 4.0 ps (top, SS) and 1.7 ps (top, FF); on release-1.0's
 4.9, 4.6, 1.7 and 0.8 ps, against up to 183 ps with OpenROAD's views
 (``runs/handoff.rst``).

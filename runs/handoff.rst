@@ -309,6 +309,16 @@ constraints' 5 fF and carries OpenROAD's slope of about 2.9 ps a femtofarad
 below it, which matches the output buffer's own (BUFx2 at SS, 2.7 to 2.9 ps
 a femtofarad between 1.44 and 5.76 fF). The remaining 5 ps were not traced.
 
+On release 1.1's build
+----------------------
+
+The release run release-1.1 (commit da00016, ``runs/release-1.1.rst``) ran
+``make -j 6 handoff`` in 18 minutes and ``make -j 2 model-accuracy`` in 5 on
+its build, a fresh clone with an empty ``build/``. Every line quoted above
+from signoff-full-2's build came out the same, the twelve plain SDC files
+agreed with the originals within 0.001 ps, the MANIFEST listed 48 files, and
+``runs/model_accuracy.csv`` was written again byte for byte as committed.
+
 Not checked
 -----------
 

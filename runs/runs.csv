@@ -75,3 +75,5 @@ signoff-top-9,icache,partial sign-off run,87.2,0,17.4,,,313432.4,top-tree.rst,ro
 signoff-top-10,icache,partial sign-off run,,,,,,313432.4,top-tree.rst,route-top-18; power only: the top's own cells 11.429 mW (12.572 in release-1.0); block 564.3 mW (e) with eight banks of signoff-bank-8
 signoff-full-2,icache_bank,signed off,17.3,0,11.0,,0,27750.1,signoff-full-2.rst,make signoff --record at b487cfa on the build of bank-tree-1; SIGNOFF PASS (28 checks); 1167 hold buffers
 signoff-full-2,icache,signed off,87.2,0,17.4,,0,313432.4,signoff-full-2.rst,make signoff --record at b487cfa on the build of route-top-18; SIGNOFF PASS (29 checks); own checks flat timing and layout figures pass; 3537 hold buffers; 564.310 mW (e)
+release-1.1,icache_bank,signed off (release),17.3,0,11.0,,0,27750.1,release-1.1.rst,make signoff --release from a clean checkout at da00016; SIGNOFF PASS (29 checks); record check passes; 1167 hold buffers
+release-1.1,icache,signed off (release),87.2,0,17.4,,0,313432.4,release-1.1.rst,make signoff --release from a clean checkout at da00016; SIGNOFF PASS (30 checks); own checks flat timing and layout figures pass; 3537 hold buffers; 564.310 mW (e); make handoff and make model-accuracy on the same build

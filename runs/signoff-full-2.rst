@@ -104,8 +104,10 @@ databases since commit e93adba (``runs/own-checks.rst``, *Hold buffers*).
 Not done
 --------
 
-- No release run yet: that is one ``make signoff SIGNOFF_ARGS=--release`` on
-  a fresh clone with an empty ``build/``, compared with this record.
+- This run is not the release run. That is release-1.1
+  (``runs/release-1.1.rst``), one ``make signoff SIGNOFF_ARGS=--release`` on
+  a fresh clone of commit da00016 with an empty ``build/``, compared with
+  this record.
 - This run did not start from an empty ``build/``; the layouts it read are
   those that the route-top-18 and bank-tree-1 records describe. A fresh clone
   of commit bd7b5e4 with an empty ``build/`` then built both levels' layouts

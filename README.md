@@ -8,60 +8,62 @@ at 850 MHz, as eight identical hardened color banks (`icache_bank`, 16 SRAM
 macros each) and a top (`icache`) with the fetch pipeline, the snoop unit, the
 fill unit with its race table, and AXI4-Lite control registers.
 
-![routed top](runs/route-top.png)
+![routed top of release 1.1 (route-top-18; the release run drew the same picture)](runs/route-top-18.png)
 
-**Release 1.0 is signed off at both levels.** It is commit 8840798. One
+**Release 1.1 is signed off at both levels.** It is commit da00016. One
 `make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with an
-empty `build/` (release-1.0, `runs/release-1.0.rst`) gave SIGNOFF PASS at
+empty `build/` (release-1.1, `runs/release-1.1.rst`) gave SIGNOFF PASS at
 the bank (29 checks) and at the top (30 checks) with the sign-off command's
 release bars, under which nothing may stand open and every figure is compared
-with the record of signoff-full-1; the own checks, the
-floorplan check, flat timing and the layout figures passed in the same run,
-and `make handoff` and `make model-accuracy` passed on its build. The release
-measured the same layouts as signoff-full-1 (commit 0df8457), the run that
-wrote the record: every recorded figure is equal to the record's precision.
+with the record of signoff-full-2; the own checks, the floorplan check, flat
+timing and the layout figures passed in the same run, and `make handoff` and
+`make model-accuracy` passed on its build. Every recorded figure is equal to
+signoff-full-2's to the record's precision. Release 1.0 stays named by its
+commit, 8840798 (release-1.0, `runs/release-1.0.rst`).
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Headline figures |
 |---|---|---|---|---|
 | 1.0 | 8840798 | release-1.0 (`runs/release-1.0.rst`) | SIGNOFF PASS at both levels, release bars | setup +16.7 / +22.3 ps SS, hold +7.9 / +15.7 ps FF (bank / top); `clk` at the top's registers 803.1 ps at SS; 21,469 hold buffers; 565.3 mW at the workload (e) |
-| 1.1 | not released | layouts route-top-18 with bank-tree-1 (`runs/top-tree.rst`, `runs/bank-tree.rst`); signoff-full-2 (`runs/signoff-full-2.rst`) | SIGNOFF PASS at both levels with `--record` (signoff-full-2); no release run yet | `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; 564.3 mW at the workload (e); flat setup +87.2 ps SS, hold +13.0 ps FF |
+| 1.1 | da00016 | release-1.1 (`runs/release-1.1.rst`) | SIGNOFF PASS at both levels, release bars | setup +17.3 / +87.2 ps SS, hold +11.0 / +17.4 ps FF (bank / top); `clk` at the top's registers 545.3 ps at SS; `ctrl_clk` within 10.4 ps of `clk` at every corner; 12,873 hold buffers; 564.3 mW at the workload (e); flat setup +87.2 ps SS, hold +13.0 ps FF |
 
 ## Targets and results
 
-Figures are from release-1.0, the release's `make signoff` from a clean
-checkout at commit 8840798 (`runs/release-1.0.rst`), unless the row names
-another run in `runs/runs.csv`; signoff-full-1 (commit 0df8457) gave the same
-figures. Figures that rest on the SRAM macros' typical-only Liberty (derated
-10% either way) are estimates, as marked.
+Figures are from release-1.1, the release's `make signoff` from a clean
+checkout at commit da00016 (`runs/release-1.1.rst`), unless the row names
+another run in `runs/runs.csv`; signoff-full-2 (commit b487cfa) gave the same
+figures. Release 1.0's are in `runs/release-1.0.rst`. Figures that rest on
+the SRAM macros' typical-only Liberty (derated 10% either way) are
+estimates, as marked.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +16.7 ps SS, hold +7.9 ps FF (estimate: SRAM paths) | release-1.0, SIGNOFF PASS |
-| Core clock, top | 1.176 ns, every mode and corner | setup +22.3 ps SS, hold +15.7 ps FF | release-1.0, SIGNOFF PASS |
-| Flat timing, top with banks | met at SS and FF, both modes | func setup +32.2 ps SS, hold +9.0 ps FF; shift hold +5.1 ps FF (estimate: SRAM paths) | release-1.0, `make flat-timing` |
-| Windows per cycle on hits | 1.0 | 1.000 | release-1.0, bench `+test=workload` |
-| Snoops per cycle | 1.0 | 1.000 | release-1.0, bench `+test=workload` |
-| Fetch latency | at most 6 cycles | 5 | release-1.0, bench, every run |
-| Snoop latency | at most 6 cycles | 5 | release-1.0, bench, every run |
-| Coverage | 90% lines and branches | 100% and 100%, both levels | release-1.0 |
-| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | release-1.0 (`runs/mutants.rst`) |
-| Bank utilization | 54% routed | 54.6% (sign-off), 54.4% (floorplan check, cells and macros over the die) | release-1.0 |
-| Top channels | at most 12 um | 11.88 um | release-1.0, floorplan figures |
-| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | release-1.0 (goal `die_area_um2`) |
-| Cells, bank | about 19,000 (limit 38,000) | 15,152 routed | release-1.0 |
-| Cells, top | about 12,000 (limit 24,000) | 20,696 routed | release-1.0 |
-| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.32% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.54% | release-1.0, `make ir-figures` |
-| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, release-1.0 |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +17.3 ps SS, hold +11.0 ps FF (estimate: SRAM paths) | release-1.1, SIGNOFF PASS |
+| Core clock, top | 1.176 ns, every mode and corner | setup +87.2 ps SS, hold +17.4 ps FF | release-1.1, SIGNOFF PASS |
+| Flat timing, top with banks | met at SS and FF, both modes | func setup +87.2 ps SS, hold +13.0 ps FF; shift hold +13.0 ps FF (estimate: SRAM paths) | release-1.1, `make flat-timing` |
+| Windows per cycle on hits | 1.0 | 1.000 | release-1.1, bench `+test=workload` |
+| Snoops per cycle | 1.0 | 1.000 | release-1.1, bench `+test=workload` |
+| Fetch latency | at most 6 cycles | 5 | release-1.1, bench, every run |
+| Snoop latency | at most 6 cycles | 5 | release-1.1, bench, every run |
+| Coverage | 90% lines and branches | 100% and 100%, both levels | release-1.1 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | release-1.1 (`runs/mutants.rst`) |
+| Bank utilization | 54% routed | 54.3% (sign-off), 54.1% (floorplan check, cells and macros over the die) | release-1.1 |
+| Top channels | at most 12 um | 11.88 um | release-1.1, floorplan figures |
+| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | release-1.1 (goal `die_area_um2`) |
+| Cells, bank | about 19,000 (limit 38,000) | 14,106 routed | release-1.1 |
+| Cells, top | about 12,000 (limit 24,000) | 19,532 routed | release-1.1 |
+| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.31% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.53% | release-1.1, `make ir-figures` |
+| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, release-1.1 |
 
-Cells by threshold voltage in the routed databases of release-1.0 (`make
-vt-mix`, limit 35% SLVT, no cell of the restricted list):
+Cells by threshold voltage in the routed databases of release-1.1 (`make
+vt-mix`, limit 35% SLVT, no cell of the restricted list; hold buffers by
+`make layout-figures`):
 
 | Level | Cells | LVT | RVT | SLVT | Excluded cells | Hold buffers |
 |---|---|---|---|---|---|---|
-| bank (each of eight) | 15,152 | 1,798 | 12,540 | 814 (5.4%) | 0 | 2,093 |
-| top | 20,696 | 8,407 | 10,829 | 1,460 (7.1%) | 0 | 4,725 |
+| bank (each of eight) | 14,106 | 2,043 | 10,851 | 1,212 (8.6%) | 0 | 1,167 |
+| top | 19,532 | 7,878 | 10,900 | 754 (3.9%) | 0 | 3,537 |
 
 ## Using it
 
@@ -146,29 +148,30 @@ within 4.9 ps. Integration notes: `doc/integration.rst`.
 
 ## Release 1.1
 
-Release 1.1 changes the clock plan, the clock-tree stage of both levels and
-the views that the top's closure and sign-off read; the outline,
-the pins, the RTL, the testbench and every locked limit stay as in 1.0. The
-clock distribution is derived in the plan (section *Clock distribution*) and
-was reviewed once (the design review, section *Clock distribution review*).
-Its layouts are routed and measured on the flow's extraction, which is made as
-sign-off's. They are the flow's at commit 49a0c90; the top's was rebuilt at
-1bc00b1 to the same DEF byte for byte, and no later commit touches the bank's
-layout scripts. The release run itself, one `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone after `--record`, has not been made.
-The whole sign-off with `--record`, signoff-full-2 (`runs/signoff-full-2.rst`,
-commit b487cfa, 155 min), gave SIGNOFF PASS at both levels on these layouts, and its own
-checks, flat timing and layout figures passed; its figures stand in
-`runs/signoff.csv` for the release run to be compared with.
+Release 1.1 is commit da00016. It changes the clock plan, the clock-tree stage
+of both levels and the views that the top's closure and sign-off read; the
+outline, the pins, the RTL, the testbench and every locked limit stay as in
+1.0. The clock distribution is derived in the plan (section *Clock
+distribution*) and was reviewed once (the design review, section *Clock
+distribution review*). The layouts are the flow's at commit 49a0c90; the
+top's was rebuilt at 1bc00b1 to the same DEF byte for byte, and no later
+commit touches the bank's layout scripts. The whole sign-off with `--record`,
+signoff-full-2 (`runs/signoff-full-2.rst`, commit b487cfa), wrote the record
+in `runs/signoff.csv`. The release run, release-1.1 (`runs/release-1.1.rst`),
+was one `make signoff SIGNOFF_ARGS=--release` on a fresh clone of da00016
+with an empty `build/` (168 min), then `make handoff` (18 min) and
+`make model-accuracy` (5 min) on the same build. Both levels passed with
+the release bars, every recorded figure equal to signoff-full-2's, and the
+own checks, flat timing and layout figures passed in the same run.
 
-| Figure | 1.0 (release-1.0) | 1.1 target | Now (route-top-18, bank-tree-1) | State |
+| Figure | 1.0 (release-1.0) | 1.1 target | 1.1 (release-1.1) | State |
 |---|---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS (--release) | SIGNOFF PASS (--release), flat timing and own checks pass | SIGNOFF PASS at both levels with `--record` (signoff-full-2): setup +17.3 / +87.2 ps SS, hold +11.0 / +17.4 ps FF (bank / top); own checks, flat timing (func setup +87.2 ps SS, hold +13.0 ps FF) and layout figures pass | open: the release run |
-| mean `clk` arrival at the top's registers, SS (`make clock-figures`) | 803.1 ps | at most 600 ps | 545.3 ps (signoff-full-2's layout figures) | met |
-| `ctrl_clk` registers' mean against the top's `clk` registers, SS / TT / FF | 0.4 / 48 / 72.7 ps | within 25 ps | 10.4 / 6.6 / 4.4 ps later (signoff-full-2's layout figures) | met |
-| hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537; signoff-full-2's layout figures) | missed, in `signoff/pending` |
-| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.310 mW (signoff-full-2; 565.349 in release-1.0): bank 69.107 mW (69.097), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
-| the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18 and signoff-top-9) |
+| sign-off, both levels | SIGNOFF PASS (--release) | SIGNOFF PASS (--release), flat timing and own checks pass | SIGNOFF PASS at both levels with `--release`: setup +17.3 / +87.2 ps SS, hold +11.0 / +17.4 ps FF (bank / top); own checks, flat timing (func setup +87.2 ps SS, hold +13.0 ps FF) and layout figures pass | met |
+| mean `clk` arrival at the top's registers, SS (`make clock-figures`) | 803.1 ps | at most 600 ps | 545.3 ps (release-1.1's layout figures) | met |
+| `ctrl_clk` registers' mean against the top's `clk` registers, SS / TT / FF | 0.4 / 48 / 72.7 ps | within 25 ps | 10.4 / 6.6 / 4.4 ps later (release-1.1's layout figures) | met |
+| hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537; release-1.1's layout figures) | missed, in `signoff/pending` |
+| workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.310 mW (release-1.1; 565.349 in release-1.0): bank 69.107 mW (69.097), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
+| the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18, signoff-top-9 and release-1.1) |
 | CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 55 s on a clean clone of 4bcc24e with the machine to itself, 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | met while other work leaves CI about eight cores |
 
 What changed, with the runs that measured it:
@@ -198,13 +201,12 @@ list, constraints of both modes, synthesis, floorplans, scan, placement, clock
 trees and routing of both levels, the top's timing ECO, whole sign-off of both
 levels from a clean checkout, flat timing, the own checks and layout figures,
 the hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
-(`doc/integration.rst`) and release 1.0 (release-1.0, above).
+(`doc/integration.rst`), release 1.0 (release-1.0) and release 1.1
+(release-1.1, above), each with `make handoff` and `make model-accuracy` on
+its build.
 
 Open:
 
-- release 1.1: the release run on a fresh clone, with `make handoff` and
-  `make model-accuracy` on its build (the whole runs with `--record` passed
-  as signoff-full-2);
 - the hold buffers of 1.1 miss their target (12,873 against 12,000) after
   three attempts: the bank's tree (2,093 to 1,167 a bank), the top's trunk and
   register tree (4,725 to 3,537), and a hold margin of 8 ps in place of 15 at
@@ -228,5 +230,5 @@ Open:
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
 `signoff/pending` holds one row of the project's own, the hold buffers of
-1.1. Every check of the sign-off command passed on the current layouts in
-the whole runs of signoff-full-2; the release run has not been made.
+1.1. Every check of the sign-off command passed with the release bars on the
+layouts of 1.1 in release-1.1.
