@@ -187,7 +187,10 @@ too) it passed in 15 min 40 s on a clean clone with an empty ``HOME``. The
 1-minute load was 1.0 at the start; layout and partial sign-off runs of about
 four to six cores ran beside it for most of its length. On 4bcc24e (records
 and the README on top of that) it passed in 17 min 55 s with the machine to
-itself, the 1-minute load 0.0 at the start and 2.9 at the end.
+itself, the 1-minute load 0.0 at the start and 2.9 at the end. On f6492e9
+(release 1.1's run record), on the replaced build machine that made the
+release run release-1.1 and once that run had ended, it passed in 17 min
+45 s with the machine to itself.
 
 Open points
 -----------
