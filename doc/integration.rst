@@ -463,8 +463,9 @@ top with the banks' hand-off views). ``make model-accuracy`` compares the
 bank's views with flat timing on the 20 worst paths across the bank boundary
 and the top's views with the routed top's own timing at 34 ports, at SS and
 FF; it fails on any difference over 10 ps. On signoff-full-2's build and
-again on release-1.1's the largest differences were 8.8 ps (bank, SS, the hold of ``win_data[228]``),
-7.8 ps (bank, FF), 4.0 ps (top, SS) and 1.7 ps (top, FF); on release-1.0's
+again on release-1.1's the largest differences were 8.8 ps (bank, SS, the
+hold of ``win_data[228]``), 7.8 ps (bank, FF), 4.0 ps (top, SS) and 1.7 ps
+(top, FF); on release-1.0's
 4.9, 4.6, 1.7 and 0.8 ps, against up to 183 ps with OpenROAD's views
 (``runs/handoff.rst``).
 

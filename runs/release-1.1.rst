@@ -214,10 +214,11 @@ Earlier attempts
 
 - A first release run of commit da00016, on a fresh clone on the build
   machine before this one, ended ``make signoff`` with SIGNOFF PASS at both
-  levels in 80 minutes, with the verdicts and figures above. The machine was
-  replaced while ``make handoff`` ran, and nothing of that run was kept, its
-  log included; this run started again from a fresh clone on the replaced
-  machine.
+  levels in 80 minutes; its verdicts and recorded figures, as read from its
+  log at the time, were those above. The machine was replaced while ``make
+  handoff`` ran, and nothing of that run was kept, its log included, so
+  those figures can no longer be checked; this run started again from a
+  fresh clone on the replaced machine.
 
 Not done
 --------
