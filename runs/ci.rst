@@ -192,8 +192,9 @@ itself, the 1-minute load 0.0 at the start and 2.9 at the end. On f6492e9
 release run release-1.1 and once that run had ended, it passed in 17 min
 45 s with the machine to itself. On 1ec17a7 and on 8fa1137 (records only),
 each on a clean clone with the machine to itself, it passed in 17 min 13 s
-and in 21 min 19 s: on this machine alone CI is not always under 20
-minutes, and the third run's extra time was not traced.
+and in 21 min 19 s, and on 4000f6c (records only) in 20 min 33 s, the
+1-minute load peaking at 17.9: on this machine alone CI is not always under
+20 minutes, and the extra time of the last two runs was not traced.
 
 Open points
 -----------

@@ -172,7 +172,7 @@ own checks, flat timing and layout figures passed in the same run.
 | hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537; release-1.1's layout figures) | missed, in `signoff/pending` |
 | workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.310 mW (release-1.1; 565.349 in release-1.0): bank 69.107 mW (69.097), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
 | the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18, signoff-top-9 and release-1.1) |
-| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 45 s, 17 min 13 s and 21 min 19 s on clean clones of f6492e9, 1ec17a7 and 8fa1137 (release 1.1's records) and 17 min 55 s on 4bcc24e, each with the machine to itself; 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | met in four of five runs; one run alone took 21 min 19 s, not traced |
+| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 45 s, 17 min 13 s, 21 min 19 s and 20 min 33 s on clean clones of f6492e9, 1ec17a7, 8fa1137 and 4000f6c (release 1.1's records) and 17 min 55 s on 4bcc24e, each with the machine to itself; 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | not always met: two of the last four runs alone took over 20 minutes, not traced |
 
 What changed, with the runs that measured it:
 
