@@ -172,7 +172,7 @@ own checks, flat timing and layout figures passed in the same run.
 | hold buffers, 8 x bank + top | 21,469 | at most 12,000 | 12,873 (8 x 1,167 + 3,537; release-1.1's layout figures) | missed, in `signoff/pending` |
 | workload power, banks and top (e) | 565.3 mW | below 565.3 mW, clock network's share before and after | 564.310 mW (release-1.1; 565.349 in release-1.0): bank 69.107 mW (69.097), top's own cells 11.429 mW (12.572, signoff-top-10); clock-tree cells of the block 7.02 mW, 1.24% (6.35 mW, 1.12%), hold buffers 1.65 mW (2.51) | met, an estimate (e) |
 | the top's hold on paths from bank outputs | nominal late-only view | an early view of the bank at FF, derated once | the bank's nominal early view at FF in the top's closure and sign-off | met (route-top-11 and signoff-top-8; route-top-18, signoff-top-9 and release-1.1) |
-| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 45 s, 17 min 13 s, 21 min 19 s and 20 min 33 s on clean clones of f6492e9, 1ec17a7, 8fa1137 and 4000f6c (release 1.1's records) and 17 min 55 s on 4bcc24e, each with the machine to itself; 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | not always met: two of the last four runs alone took over 20 minutes, not traced |
+| CI on this machine (`runs/ci.rst`) | 24 min 32 s | at most 20 min, every check kept | 17 min 45 s, 17 min 13 s, 21 min 19 s and 20 min 33 s on clean clones of f6492e9, 1ec17a7, 8fa1137 and 4000f6c (release 1.1's records) and 17 min 55 s on 4bcc24e, each with the machine to itself; 15 min 40 s on 49a0c90 beside four to six cores of other work (`runs/ci.rst`) | not always met: two of the last four runs alone took over 20 minutes, not traced; in `signoff/pending` |
 
 What changed, with the runs that measured it:
 
@@ -226,9 +226,12 @@ Open:
 - the top's registers are 57 ps after the banks' at SS and level at FF, since
   the delay cells that balance them scale unlike the trunk, and north bank
   pins are reached 39 to 48 ps after south ones (the design review, C4 and C6);
+- CI on the present build machine, alone, took 17 min 13 s to 21 min 19 s
+  in the runs on release 1.1's records, so the 20-minute target is not always
+  met; the row stands in `signoff/pending` (`runs/ci.rst`);
 - five of the six surviving mutants rest on assertions that hold over the
   testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` holds one row of the project's own, the hold buffers of
-1.1. Every check of the sign-off command passed with the release bars on the
+`signoff/pending` holds two rows of the project's own, the hold buffers of
+1.1 and the CI time on the present build machine. Every check of the sign-off command passed with the release bars on the
 layouts of 1.1 in release-1.1.
