@@ -10,6 +10,7 @@
     "rtl/icache_reset.sv",
     "rtl/icache_fetch.sv",
     "rtl/icache_snoop.sv",
+    "rtl/icache_retry.sv",
     "rtl/icache_fill.sv",
     "rtl/icache_ctrl.sv",
     "rtl/icache.sv"

@@ -114,8 +114,9 @@ same line to this cache is unanswered only after that snoop's response.
 Replacement
 ~~~~~~~~~~~
 
-A fetch that misses allocates a way of its bank and set (when an entry and a
-miss credit are free and no other fill holds that bank and set). The way is
+A fetch that misses allocates a way of its bank and set when an entry and a
+miss credit are free, no other fill holds that bank and set, and the retry
+reservation (below) lets it. The way is
 the lowest-numbered way whose line is not valid in the fetch's cycle 3, else
 the way chosen by a tree pseudo-LRU of three bits per set, all zero after a
 core reset:
@@ -222,6 +223,39 @@ FLUSH_BUSY has been read as 0 sees no line that was valid before the flush. The
 flush takes effect in the ``clk`` domain; a flush written while the core is in
 reset is dropped, and so is one pending when the control reset is asserted.
 
+Retry reservation
+~~~~~~~~~~~~~~~~~
+
+A retry table of six places and one retry reservation serve a line that keeps
+getting replays in turn. A line here is a bank with PA[39:6]. A fetch is
+*counted* when ``itlb_hit`` was high in its cycle 1 and ``fetch_req_ready`` is
+high in its cycle 5. At the end of cycle 5 of each counted fetch:
+
+* a window frees the place of its line;
+* a replay of a line that has a place sets the place's count to 0, and marks
+  the line *retried* if the fetch was refused, or if it allocated and the line
+  had already allocated while it held this place. A fetch is refused when it
+  did not allocate and no fill of its line was outstanding in its bank in its
+  cycle 4;
+* a replay of a line without a place takes the lowest-numbered free place,
+  with a count of 0, not retried, and marked as allocated if it allocated;
+* a replay adds 1 to the count of every other place. A place whose count is
+  already 5 is freed instead, and the replay can take it. So a place is lost
+  after six replays of other lines, and six places are always enough.
+
+The reservation is free after a core reset. In a cycle in which it is free, it
+is taken by the first retried place that is not freed in that cycle, searching
+from a rotating pointer through places 0 to 5 and around, and the pointer then
+moves to the place after it. It holds from the next cycle. It ends at the end
+of a cycle in which its place is freed, a snoop of its line is in cycle 1, or a
+flush starts, and it is free from the next cycle.
+
+While a line holds the reservation, a fetch of any other line is refused
+allocation in its cycle 4. Only while a fill of the holding line is
+outstanding in its bank are fetches of other banks allowed to allocate. A fill
+is outstanding from the cycle after its fetch's cycle 4 to cycle *s*\ +3 of
+its commit.
+
 Resets
 ------
 
@@ -237,8 +271,8 @@ Core reset alone (``rst_n``):
 * Every transfer accepted before the readies fell is answered as usual: each
   fetch whose cycle 5 falls while the reset is in progress gets a replay, and
   every accepted snoop gets its response (miss once the valid bits are clear).
-* All valid bits, held lines, fill entries, credits and event counters are
-  cleared. Miss requests are not sent while the reset is in progress. The
+* All valid bits, held lines, fill entries, retry table places, the retry
+  reservation, credits and event counters are cleared. Miss requests are not sent while the reset is in progress. The
   control registers keep their state, except that a pending flush is dropped.
 * The L2 drops every outstanding read and beat of this link while ``rst_n`` is
   low, and returns no miss credit for requests sent before the reset. The cache
@@ -286,10 +320,14 @@ Repeated fetch of one address     A fetch that follows, in the same bank, a requ
                                   returned no window reads the cache arrays again, so a
                                   retried address hits once its line is valid.
 No entry or no miss credit        The fetch gets a replay and nothing is allocated.
+Retry reservation of another line The fetch gets a replay and nothing is allocated (see
+                                  Retry reservation).
 ================================= ==========================================================
 
-A line that is fetched again and again, with no snoop or flush of it, is
-returned as a window in the end.
+A line that is fetched again and again with ``itlb_hit`` high, with no snoop
+or flush of it and no core reset, is returned as a window in the end, whatever
+else is fetched and whatever the L2's latencies, as long as fewer than six
+counted fetches of other lines get replays between any two fetches of it.
 
 Throughput and latency
 ----------------------

@@ -103,6 +103,8 @@ module icache (
   logic [2:0]  miss_bank;
   logic [33:0] miss_line;
   logic [1:0]  miss_way;
+  logic        result_valid;
+  logic        result_window;
   logic        window_event;
 
   icache_fetch u_fetch (
@@ -134,6 +136,8 @@ module icache (
     .miss_bank        (miss_bank),
     .miss_line        (miss_line),
     .miss_way         (miss_way),
+    .result_valid     (result_valid),
+    .result_window    (result_window),
     .window_event     (window_event)
   );
 
@@ -169,6 +173,8 @@ module icache (
     .miss_bank       (miss_bank),
     .miss_line       (miss_line),
     .miss_way        (miss_way),
+    .result_valid    (result_valid),
+    .result_window   (result_window),
     .snp_valid       (snp_valid),
     .snp_line        (snp_line),
     .flush_start     (flush_start),

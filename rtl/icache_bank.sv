@@ -338,8 +338,8 @@ module icache_bank #(
   logic [3:0] f4_word;
 
   always_ff @(posedge clk) begin
-    f4_hit <= f3_hit;
-    f4_miss <= f3_miss;
+    f4_hit <= f3_hit && !reset_q;
+    f4_miss <= f3_miss && !reset_q;
     f4_way <= 2'(victim);
     f4_word <= f3_word;
   end

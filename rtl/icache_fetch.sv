@@ -32,6 +32,8 @@ module icache_fetch (
   output logic [2:0]   miss_bank,
   output logic [33:0]  miss_line,
   output logic [1:0]   miss_way,
+  output logic         result_valid,
+  output logic         result_window,
 
   output logic         window_event
 );
@@ -163,6 +165,8 @@ module icache_fetch (
   end
 
   assign miss_valid = f4_valid && |ret_miss && !force_replay;
+  assign result_valid = f4_valid && f4_itlb_hit && !force_replay;
+  assign result_window = window;
   assign miss_bank = f4_bank;
   assign miss_line = {f4_ptag, f4_set};
 

@@ -10,6 +10,8 @@ module icache_fill (
   input  logic [2:0]   miss_bank,
   input  logic [33:0]  miss_line,
   input  logic [1:0]   miss_way,
+  input  logic         result_valid,
+  input  logic         result_window,
   input  logic         snp_valid,
   input  logic [33:0]  snp_line,
   input  logic         flush_start,
@@ -62,12 +64,22 @@ module icache_fill (
   logic       have_free;
   logic [1:0] free_entry;
   logic       set_busy;
+  logic       own_fill;
   logic       allocate;
+
+  // RETRY RESERVATION
+  logic        held;
+  logic [2:0]  held_bank;
+  logic [33:0] held_line;
+  logic        held_fill;
+  logic        reserve_ok;
 
   always_comb begin
     have_free = 1'b0;
     free_entry = '0;
     set_busy = 1'b0;
+    own_fill = 1'b0;
+    held_fill = 1'b0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (!live_q[entry]) begin
         have_free = 1'b1;
@@ -76,10 +88,22 @@ module icache_fill (
       if (live_q[entry] && bank_q[entry] == miss_bank && line_q[entry][5:0] == miss_line[5:0]) begin
         set_busy = 1'b1;
       end
+      if (live_q[entry] && bank_q[entry] == miss_bank && line_q[entry] == miss_line) begin
+        own_fill = 1'b1;
+      end
+      if (live_q[entry] && bank_q[entry] == held_bank && line_q[entry] == held_line) begin
+        held_fill = 1'b1;
+      end
     end
   end
 
-  assign allocate = miss_valid && have_free && !set_busy && credits_q != 2'd0 && !reset;
+  // While a line holds the reservation no other line is allocated, and while its own fill is
+  // outstanding no other line of its bank
+  assign reserve_ok = !held
+                      || (miss_bank == held_bank && miss_line == held_line)
+                      || (held_fill && miss_bank != held_bank);
+
+  assign allocate = miss_valid && have_free && !set_busy && credits_q != 2'd0 && !reset && reserve_ok;
 
   always_ff @(posedge clk) begin
     miss_credit_q <= miss_credit;
@@ -102,6 +126,23 @@ module icache_fill (
     alloc_way <= miss_way;
     alloc_set <= miss_line[5:0];
   end
+
+  icache_retry u_retry (
+    .clk              (clk),
+    .reset            (reset),
+    .result_valid     (result_valid),
+    .result_window    (result_window),
+    .result_allocated (allocate),
+    .result_own_fill  (own_fill),
+    .result_bank      (miss_bank),
+    .result_line      (miss_req_addr),
+    .snp_valid        (snp_valid),
+    .snp_line         (snp_line),
+    .flush_start      (flush_start),
+    .held             (held),
+    .held_bank        (held_bank),
+    .held_line        (held_line)
+  );
 
   // B0 FILL PINS
   logic         beat_valid_q;

@@ -1,0 +1,170 @@
+// Retry table and retry reservation, so that a line that keeps getting replays is served in turn.
+module icache_retry (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        result_valid,
+  input  logic        result_window,
+  input  logic        result_allocated,
+  input  logic        result_own_fill,
+  input  logic [2:0]  result_bank,
+  input  logic [33:0] result_line,
+
+  input  logic        snp_valid,
+  input  logic [33:0] snp_line,
+  input  logic        flush_start,
+
+  output logic        held,
+  output logic [2:0]  held_bank,
+  output logic [33:0] held_line
+);
+
+  localparam int PLACES = 6;
+
+  // CYCLE 5 OF EACH FETCH
+  // The line comes from the miss request register, which takes the cycle 4 line every cycle
+  logic       seen_q;
+  logic       window_q;
+  logic       allocated_q;
+  logic       own_fill_q;
+  logic [2:0] bank_q;
+
+  always_ff @(posedge clk) begin
+    seen_q <= result_valid && !reset;
+    window_q <= result_window;
+    allocated_q <= result_allocated;
+    own_fill_q <= result_own_fill;
+    bank_q <= result_bank;
+  end
+
+  // RETRY TABLE
+  logic              used_q [PLACES];
+  logic              retried_q [PLACES];
+  logic              filled_q [PLACES];
+  logic [2:0]        others_q [PLACES];
+  logic [2:0]        place_bank_q [PLACES];
+  logic [33:0]       place_line_q [PLACES];
+  logic [PLACES-1:0] match;
+  logic [PLACES-1:0] evict;
+  logic [PLACES-1:0] leave;
+  logic              replay;
+  logic              insert;
+  logic              free_found;
+  logic [2:0]        free_place;
+
+  assign replay = seen_q && !window_q;
+
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      match[place] = seen_q && used_q[place] && place_bank_q[place] == bank_q && place_line_q[place] == result_line;
+      evict[place] = replay && used_q[place] && !match[place] && others_q[place] == 3'(PLACES - 1);
+      leave[place] = (match[place] && window_q) || evict[place];
+    end
+  end
+
+  assign insert = replay && !(|match);
+
+  always_comb begin
+    free_found = 1'b0;
+    free_place = '0;
+    for (int place = PLACES - 1; place >= 0; place--) begin
+      if (!used_q[place] || evict[place]) begin
+        free_found = 1'b1;
+        free_place = 3'(place);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < PLACES; place++) begin
+      if (reset) begin
+        used_q[place] <= 1'b0;
+      end else if (insert && free_found && free_place == 3'(place)) begin
+        used_q[place] <= 1'b1;
+        retried_q[place] <= 1'b0;
+        filled_q[place] <= allocated_q;
+        others_q[place] <= '0;
+        place_bank_q[place] <= bank_q;
+        place_line_q[place] <= result_line;
+      end else if (leave[place]) begin
+        used_q[place] <= 1'b0;
+      end else if (match[place]) begin
+        others_q[place] <= '0;
+        filled_q[place] <= filled_q[place] || allocated_q;
+        if (!own_fill_q && (!allocated_q || filled_q[place])) begin
+          retried_q[place] <= 1'b1;
+        end
+      end else if (replay && used_q[place]) begin
+        others_q[place] <= others_q[place] + 3'd1;
+      end
+    end
+  end
+
+  // RESERVATION
+  logic              held_q;
+  logic [2:0]        holder_q;
+  logic [2:0]        pointer_q;
+  logic [PLACES-1:0] ready;
+  logic              grant_found;
+  logic [2:0]        grant_place;
+  logic              release_now;
+
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      ready[place] = used_q[place] && retried_q[place] && !leave[place];
+    end
+  end
+
+  // First ready place at or after the pointer, in rotation
+  always_comb begin
+    int place;
+    grant_found = 1'b0;
+    grant_place = '0;
+    for (int step = PLACES - 1; step >= 0; step--) begin
+      place = int'(pointer_q) + step;
+      if (place >= PLACES) begin
+        place = place - PLACES;
+      end
+      if (ready[place]) begin
+        grant_found = 1'b1;
+        grant_place = 3'(place);
+      end
+    end
+  end
+
+  logic holder_leaves;
+
+  always_comb begin
+    held_bank = '0;
+    held_line = '0;
+    holder_leaves = 1'b0;
+    for (int place = 0; place < PLACES; place++) begin
+      if (holder_q == 3'(place)) begin
+        held_bank = place_bank_q[place];
+        held_line = place_line_q[place];
+        holder_leaves = leave[place];
+      end
+    end
+  end
+
+  assign held = held_q;
+
+  assign release_now = holder_leaves || (snp_valid && snp_line == held_line) || flush_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_q <= 1'b0;
+      holder_q <= '0;
+      pointer_q <= '0;
+    end else if (held_q) begin
+      if (release_now) begin
+        held_q <= 1'b0;
+      end
+    end else if (grant_found) begin
+      held_q <= 1'b1;
+      holder_q <= grant_place;
+      pointer_q <= grant_place == 3'(PLACES - 1) ? 3'd0 : grant_place + 3'd1;
+    end
+  end
+
+endmodule
