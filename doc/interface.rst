@@ -243,10 +243,12 @@ high in its cycle 5. At the end of cycle 5 of each counted fetch:
   already 5 is freed instead, and the replay can take it. So a place is lost
   after six replays of other lines, and six places are always enough.
 
-The reservation is free after a core reset. In a cycle in which it is free, it
-is taken by the first retried place that is not freed in that cycle, searching
-from a rotating pointer through places 0 to 5 and around, and the pointer then
-moves to the place after it. It holds from the next cycle. It ends at the end
+The reservation is free after a core reset. In a cycle in which it is free, the
+first retried place found by searching from a rotating pointer through places 0
+to 5 and around takes it, and the pointer moves to the place after it. The
+search reads the table as it stood at the start of the cycle, and if the place
+it finds is freed in that cycle, nothing takes the reservation in that cycle.
+It holds from the next cycle. It ends at the end
 of a cycle in which its place is freed, a snoop of its line is in cycle 1, or a
 flush starts, and it is free from the next cycle.
 

@@ -104,18 +104,15 @@ module icache_retry (
   logic              held_q;
   logic [2:0]        holder_q;
   logic [2:0]        pointer_q;
-  logic [PLACES-1:0] ready;
   logic              grant_found;
   logic [2:0]        grant_place;
+  logic              grant_leaves;
+  logic              holder_leaves;
   logic              release_now;
 
-  always_comb begin
-    for (int place = 0; place < PLACES; place++) begin
-      ready[place] = used_q[place] && retried_q[place] && !leave[place];
-    end
-  end
-
-  // First ready place at or after the pointer, in rotation
+  // First retried place at or after the pointer, in rotation. The choice is made from the
+  // table as it stood at the start of the cycle, off the compare path, and is dropped if
+  // that place is freed in the same cycle.
   always_comb begin
     int place;
     grant_found = 1'b0;
@@ -125,24 +122,26 @@ module icache_retry (
       if (place >= PLACES) begin
         place = place - PLACES;
       end
-      if (ready[place]) begin
+      if (used_q[place] && retried_q[place]) begin
         grant_found = 1'b1;
         grant_place = 3'(place);
       end
     end
   end
 
-  logic holder_leaves;
-
   always_comb begin
     held_bank = '0;
     held_line = '0;
     holder_leaves = 1'b0;
+    grant_leaves = 1'b0;
     for (int place = 0; place < PLACES; place++) begin
       if (holder_q == 3'(place)) begin
         held_bank = place_bank_q[place];
         held_line = place_line_q[place];
         holder_leaves = leave[place];
+      end
+      if (grant_place == 3'(place)) begin
+        grant_leaves = leave[place];
       end
     end
   end
@@ -160,7 +159,7 @@ module icache_retry (
       if (release_now) begin
         held_q <= 1'b0;
       end
-    end else if (grant_found) begin
+    end else if (grant_found && !grant_leaves) begin
       held_q <= 1'b1;
       holder_q <= grant_place;
       pointer_q <= grant_place == 3'(PLACES - 1) ? 3'd0 : grant_place + 3'd1;
