@@ -254,7 +254,9 @@ is set, the held line is not invalidated in that cycle, and its tag equals the
 ITLB tag; otherwise it gets a replay and never allocates. In the top, each bank
 keeps the VA of its last request and a valid bit. The bit is cleared in F4 of
 every request of that bank that returns no window (the clear wins over an F1
-update in the same cycle), so a retried address reads the arrays again.
+update in the same cycle), so a retried address reads the arrays again. A
+bank's F4 hit and miss are cleared while its registered reset is high,
+because the line register reloads from unread macro outputs in that cycle.
 
 **Window.** The window starting at word *w* holds words *w* to min(*w*+7, 15) of
 the line; the rotate is four levels of 2:1 selection by the bits of *w*. The
@@ -329,6 +331,54 @@ writes it) in the same bank and way.
 
 A marked fill still writes its data and tags but never sets valid; the next
 fetch of the line misses again.
+
+Retry reservation
+~~~~~~~~~~~~~~~~~
+
+Without help, a fetch that keeps being refused can lose every time. A miss
+credit that always comes back in a cycle in which another line's miss is in
+F4, a set that a stream of other misses always takes first, and a victim
+choice that evicts a line filled for a fetch that has not yet had its window
+each starve a retried line with legal traffic. The fill unit therefore keeps
+a retry table and one retry reservation, whose rules are given in the
+interface note (*Retry reservation*). The table is updated in F5 of every
+fetch from registered F4 results, and its line is read from the miss request
+register, which takes the F4 line in every cycle.
+
+A line that gets replays takes a place. Its place lasts while fewer than six
+replays of other lines come between its fetches. A fetch that gets a replay
+has either been refused, or allocated, or found its own fill outstanding, and
+a fill completes in bounded time. So a line that never gets its window is
+refused or allocated again, and its second refusal or second allocation in its
+place marks it retried. Ordinary misses, which allocate once and hit after
+their fill, never take the reservation.
+
+The reservation passes over the retried places in rotation, so a retried line
+takes it within six grants. While a line holds it and has no fill
+outstanding, no other line allocates, so the fills in flight drain, the miss
+credits come back, its set frees and its next miss allocates. While its fill
+is outstanding, only other banks allocate, so once the fills in flight drain
+nothing writes a macro of its bank or evicts its line, and after the fill
+nothing allocates until its window. Each holding ends with the line's window,
+with the loss of its place (a line that is no longer fetched loses it after
+six replays of other lines), with a snoop of the line or with a flush. The
+cost is paid only under contention. The windows of hits and the snoops are
+never held back.
+
+============================== ================== ==========================================
+Quantity                       Value              Derivation
+============================== ================== ==========================================
+places                         6                  a place outlives five replays of other
+                                                  lines, so six places never overflow
+bits a place                   43                 PA[39:6], bank, count, retried, allocated,
+                                                  in use
+top scan flops on ``clk``      1,765              1,493 before the table; three chains stay
+                                                  under 600 flops (at most 1,800)
+============================== ================== ==========================================
+
+Six places are as many as the top's three ``clk`` chains hold. They allow five
+replays of other lines between two fetches of a retried line, more than a
+fetch unit that runs ahead or a second thread puts there.
 
 Control registers
 -----------------
