@@ -19,7 +19,7 @@ include scripts/survivors.mk
 .PHONY: help ci lock design-check design-check-top design-check-bank bench early early-bank early-top
 .PHONY: design-check-top-bench design-check-bank-bench design-check-top-coverage design-check-bank-coverage
 .PHONY: design-check-top-mutants design-check-bank-mutants
-.PHONY: floorplan-check floorplan-check-bank floorplan-check-top signoff clean
+.PHONY: floorplan-check floorplan-check-bank floorplan-check-top floorplan-check-bad-inputs signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (README)"
@@ -84,13 +84,41 @@ early-bank: $(BANK_DIR)/3_place.odb
 early-top: $(TOP_DIR)/3_place.odb bank-views
 	signoff run signoff/icache.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/3_place.def
 
-floorplan-check: floorplan-check-bank floorplan-check-top
+floorplan-check: floorplan-check-bank floorplan-check-top floorplan-check-bad-inputs
 
 floorplan-check-bank: $(BANK_DIR)/3_place.odb
 	scripts/check_floorplan.py --level icache_bank $(BANK_DIR)
 
 floorplan-check-top: $(TOP_DIR)/3_place.odb $(BANK_LEF)
 	scripts/check_floorplan.py --level icache $(TOP_DIR)
+
+# BAD INPUTS OF THE FLOORPLAN CHECK
+# Each level's check is run on a copy of its placed DEF that breaks one target, and must fail
+# there on that target alone: the bank's die 4.32 um taller, under the utilization band, and
+# the top with the channel between bank columns 1 and 2 widened to 30 um. The copies are
+# written by tests/cases/floorplan/bad_def.py.
+FLOORPLAN_BAD_DIR := $(CHECKS_DIR)/floorplan/bad
+
+# Arguments: level, what the copy breaks, the failing check expected
+define expect_floorplan_failure
+	@if scripts/check_floorplan.py --level $(1) --def $(FLOORPLAN_BAD_DIR)/$(1).def $(FLOW_DIR)/$(1) \
+	  > $(FLOORPLAN_BAD_DIR)/$(1).log 2>&1; then \
+	  cat $(FLOORPLAN_BAD_DIR)/$(1).log; echo "floorplan-check: FAIL, $(2) was not caught"; exit 1; \
+	fi
+	@grep '^FAIL' $(FLOORPLAN_BAD_DIR)/$(1).log | sed -n 1,2p
+	@test "$$(grep -c '^FAIL' $(FLOORPLAN_BAD_DIR)/$(1).log)" = 1 \
+	  && grep -q '^FAIL $(3):' $(FLOORPLAN_BAD_DIR)/$(1).log \
+	  || { cat $(FLOORPLAN_BAD_DIR)/$(1).log; echo "floorplan-check: FAIL, $(2) failed for another reason"; exit 1; }
+	@echo "floorplan-check: $(2) caught"
+endef
+
+floorplan-check-bad-inputs: $(BANK_DIR)/3_place.odb $(TOP_DIR)/3_place.odb $(BANK_LEF)
+	@rm -rf $(FLOORPLAN_BAD_DIR) && mkdir -p $(FLOORPLAN_BAD_DIR)
+	tests/cases/floorplan/bad_def.py taller --by 4.32 $(BANK_DIR)/3_place.def $(FLOORPLAN_BAD_DIR)/icache_bank.def
+	tests/cases/floorplan/bad_def.py channel --column 1 --width 30 --bank-lef $(BANK_LEF) \
+	  $(TOP_DIR)/3_place.def $(FLOORPLAN_BAD_DIR)/icache.def
+	$(call expect_floorplan_failure,icache_bank,the bank's die 4.32 um taller,utilization)
+	$(call expect_floorplan_failure,icache,the 30 um channel between bank columns 1 and 2,bank channels at most 12 um)
 
 # CI runs these with make -j 7 -O, so each target must name all that it reads. The six
 # sign-off runs take six jobs from the start, and the layout with its checks and the

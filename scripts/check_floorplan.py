@@ -6,7 +6,12 @@ import sys
 from collections import defaultdict, deque
 
 # TARGETS
+# The bank's 54% is its target once routed, before fill. The placed bank has no clock tree or
+# hold buffers yet, which its floorplan plans at 240 um2, 0.9 point. The band, one point either
+# way, holds both: the bank reads 53.6% placed and 54.1% routed. A die two of the floorplan's
+# 2.16 um height steps taller or shorter moves either figure 1.5 points or more, out of it.
 UTILIZATION_TARGET = {"icache_bank": 54.0, "icache": None}
+UTILIZATION_BAND = 1.0
 TOP_SIGNAL_LAYER = {"icache_bank": "M5", "icache": "M7"}
 TOP_SUPPLY_LAYER = {"icache_bank": "M5", "icache": "M9"}
 MACRO_HALO = 2.0
@@ -201,9 +206,12 @@ def check_utilization(checks, level, design, sizes):
     utilization = 100.0 * used / die
     target = UTILIZATION_TARGET[level]
     detail = "%.1f%% of the die's %.0f um2" % (utilization, die)
+    ok = True
     if target:
-        detail += ", target %.0f%% once routed" % target
-    checks.report(True, "utilization", detail)
+        low, high = target - UTILIZATION_BAND, target + UTILIZATION_BAND
+        ok = low <= utilization <= high
+        detail += ", target %.0f%% once routed, %.0f%% to %.0f%% allowed" % (target, low, high)
+    checks.report(ok, "utilization", detail)
     checks.figures += [("utilization_pct", "%.2f" % utilization), ("die_area_um2", "%.1f" % die)]
 
 
@@ -224,17 +232,25 @@ def check_keepouts(checks, design, sizes, macros):
                   "%d, such as %s" % (len(inside), inside[0]) if inside else "")
 
 
-def gaps_between(macros):
+# The channel from each macro to its neighbour east and to its neighbour north: the nearest
+# macro that way among those that overlap it by over 1 um across
+def neighbour_gaps(macros):
     horizontal = []
     vertical = []
     for a in macros.values():
+        ax0, ay0, ax1, ay1 = a["box"]
+        east = []
+        north = []
         for b in macros.values():
-            ax0, ay0, ax1, ay1 = a["box"]
             bx0, by0, bx1, by1 = b["box"]
             if bx0 >= ax1 - 0.001 and min(ay1, by1) - max(ay0, by0) > 1.0:
-                horizontal.append(bx0 - ax1)
+                east.append(bx0 - ax1)
             if by0 >= ay1 - 0.001 and min(ax1, bx1) - max(ax0, bx0) > 1.0:
-                vertical.append(by0 - ay1)
+                north.append(by0 - ay1)
+        if east:
+            horizontal.append(min(east))
+        if north:
+            vertical.append(min(north))
     return horizontal, vertical
 
 
@@ -246,9 +262,8 @@ def check_macros(checks, level, design, macros):
         ok = len(macros) == 8 and not flipped
         checks.report(ok, "eight banks, none flipped",
                       "" if ok else "%d banks, flipped: %s" % (len(macros), ", ".join(flipped)))
-        horizontal, vertical = gaps_between(macros)
-        widest = max(min((g for g in horizontal if g >= 0), default=0.0),
-                     min((g for g in vertical if g >= 0), default=0.0))
+        horizontal, vertical = neighbour_gaps(macros)
+        widest = max(horizontal + vertical, default=0.0)
         checks.report(widest <= TOP_CHANNEL_MAX, "bank channels at most %.0f um" % TOP_CHANNEL_MAX,
                       "widest %.3f um" % widest)
         checks.figures.append(("widest_bank_channel_um", "%.3f" % widest))
