@@ -235,8 +235,8 @@ each from a register of its own clock. No flop has an asynchronous reset.
 pipeline valid bits, which have no reset, drain. ``ctrl_rst_n`` must stay low
 for at least 4 ``ctrl_clk`` cycles.
 
-Cycle *c* is a cycle with ``rst_n`` low, and cycle *r* is the first with it
-high again.
+Cycle *c* is the first cycle with ``rst_n`` low, and cycle *r* is the first
+with it high again.
 
 =============================== ===================================== ===================================
 Ports                           While ``rst_n`` is in effect          After it
@@ -245,8 +245,8 @@ Ports                           While ``rst_n`` is in effect          After it
 ``snoop_ready``                                                       accepted in that cycle
 ``fetch_rsp_*``                 every fetch accepted before the       normal responses
                                 readies fell is answered, with a
-                                replay if its cycle 5 falls in the
-                                reset
+                                replay if its cycle 5 is *c* + 2 or
+                                later
 ``snoop_rsp_*``                 every accepted snoop is answered,     normal responses
                                 a miss once the valid bits are clear
 ``miss_req_*``                  no request is sent                    two miss credits held, first request
@@ -261,15 +261,15 @@ AXI4-Lite, ``ctrl_clk``         unaffected, and the registers keep    unaffected
 =============================== ===================================== ===================================
 
 The L2 must drop every outstanding read and beat of this link while ``rst_n``
-is low, and must be out of reset by *r* + 10. All valid bits, held lines,
-fill entries, credits and event counters are cleared.
+is low, and must be out of reset by *r* + 10. All valid bits, held lines, the
+record of each bank's last request, fill entries, the retry table and
+reservation, credits and event counters are cleared.
 
 A control reset (``ctrl_rst_n``) alone holds every AXI4-Lite ready and valid
-output low while the registered ``ctrl_rst_n`` is low, and abandons a
-transfer in progress. The slave accepts a transfer in the first ``ctrl_clk``
-cycle after the registered reset rises. Fetches, snoops and fills go on, and
-the event counters keep counting. A flush pending at the control reset is
-dropped.
+output low while the registered ``ctrl_rst_n`` is low, and abandons a transfer
+in progress. The slave accepts a transfer from the second ``ctrl_clk`` cycle
+with ``ctrl_rst_n`` high. Fetches, snoops and fills go on, and the event
+counters keep counting. A flush pending at the control reset is dropped.
 
 The testbench's ``resets`` run asserts each reset alone in mid-traffic and
 makes accesses in the first cycles after each. It passed in both levels'

@@ -79,8 +79,9 @@ miss_credit             in    one credit returned per cycle in which it is high
 
 The cache holds two miss credits after a core reset and sends a request only
 while it holds one. A request is sent in cycle 5 of the fetch that missed, the
-same cycle as that fetch's replay. The L2 must return each credit, and never
-more credits than requests taken.
+same cycle as that fetch's replay. A credit returned in cycle *x* is free for a
+fetch whose cycle 4 is *x+2* or later. The L2 must return each credit, and
+never more credits than requests taken.
 
 Fills
 ~~~~~
@@ -104,8 +105,11 @@ reset, the first in cycle *r+10* where cycle *r* is the first with ``rst_n``
 high, and one more for every beat it takes, in cycle 2 of the beat or, while
 earlier credits are still waiting, as soon after as it can.
 
-A beat whose ``fill_id`` names no outstanding request is ignored, and so is
-every beat while ``rst_n`` is low.
+A beat whose ``fill_id`` names no outstanding request is ignored but still
+earns its credit, and every beat while ``rst_n`` is low is ignored. Once both
+beats of a request are in, its line is committed. The commit starts in a cycle
+*s* no earlier than cycle 2 of the last beat, at most one every other cycle and
+the lowest id first.
 
 Two outstanding requests may name the same line (the same line in two banks),
 with different ids. The L2 serves a read that reaches it while its snoop of the
@@ -155,9 +159,9 @@ snoop_rsp_hit           out   the line was held in some bank and is now invalid
 A snoop invalidates the line in every bank that holds it. Responses come in
 order, one for each accepted snoop. The response is a hit exactly when some
 bank held the line valid at the snoop's check (cycle 3). A snoop that matches
-only an outstanding fill answers miss and marks it (see the ordering rules),
-so that fill never makes its line valid. The L2 can send one snoop every
-cycle.
+only an outstanding fill, with its cycle 1 no later than cycle 2 of the fill's
+last beat, answers miss and marks it (see the ordering rules), so that fill
+never makes its line valid. The L2 can send one snoop every cycle.
 
 Control (AXI4-Lite, ``ctrl_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,11 +177,13 @@ not implemented.
 
 The write address and the write data are accepted independently, in either
 order or together. If the later of the two handshakes is in ``ctrl_clk`` cycle
-*k*, the write response is valid from cycle *k+2*, and the next write is
-accepted only after the response handshake. A read address is accepted when
-no read response is pending; if its handshake is in cycle *k*, the read data is
-valid from cycle *k+1* and is the register's value at the edge that ends cycle
-*k*. Address bits [1:0] are ignored.
+*k*, the write response is valid from cycle *k+2*. ``s_axi_awready`` and
+``s_axi_wready`` are each high while their channel holds no accepted transfer
+and no write response is pending, so the next write is accepted only after the
+response handshake. A read address is accepted when no read response is
+pending; if its handshake is in cycle *k*, the read data is valid from cycle
+*k+1* and is the register's value at the edge that ends cycle *k*. Address bits
+[1:0] are ignored.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,26 +208,36 @@ Offset  Name         Type Reset       Contents
 ======= ============ ==== =========== =============================================
 0x000   ID           RO   0x49430100  block identifier and version
 0x004   CTRL         WO   0           bit 0 FLUSH: writing 1 starts a flush; reads 0
-0x008   STATUS       RO   0           bit 0 FLUSH_BUSY; bits [6:4] ENTRIES, fills outstanding (0 to 4)
+0x008   STATUS       RO   0           bit 0 FLUSH_BUSY; bits [6:4] ENTRIES, fills outstanding
+                                      (0 to 4), each from its fetch's cycle 5 to cycle *s*\ +3
+                                      of its commit; other bits 0
 0x010   WINDOWS      RO   0           windows returned
 0x014   REPLAYS      RO   0           replays returned
 0x018   FILLS        RO   0           miss requests sent
 0x01C   SNOOP_HITS   RO   0           snoop responses with hit
-0x020   RACES        RO   0           snoops that matched an outstanding fill
+0x020   RACES        RO   0           snoops whose cycle 1 found a fill of their line
+                                      outstanding, once each, including a snoop in cycle
+                                      *s*\ +1 to *s*\ +3 of the fill's commit, which no
+                                      longer stops the fill
 ======= ============ ==== =========== =============================================
 
-The counters count every event in the ``clk`` domain, wrap at 2^32 and are
-cleared by the core reset only. A write takes effect only for byte lanes whose
-``wstrb`` bit is set. A write to CTRL answers OKAY. A write to any other
-address, or a read of an address not in the table, answers SLVERR and changes
-nothing (read data zero).
+The counters wrap at 2^32. A counter takes an event at the end of the ``clk``
+cycle in which the event shows at the ports: the response for WINDOWS, REPLAYS
+and SNOOP_HITS, and the miss request for FILLS. RACES takes a snoop at the end
+of its cycle 2. Only the core reset clears the counters, at the end of every
+cycle from *c+2* to *r+1* (see Resets). A write takes effect only for byte
+lanes whose ``wstrb`` bit is set. A write to CTRL answers OKAY. A write to any
+other address, or a read of an address not in the table, answers SLVERR and
+changes nothing (read data zero).
 
 A flush clears every valid bit in all banks, stops every outstanding fill from
 making its line valid and drops every held line. FLUSH_BUSY is set from the
-cycle in which the write response is valid until the flush is complete. A fetch accepted after
-FLUSH_BUSY has been read as 0 sees no line that was valid before the flush. The
-flush takes effect in the ``clk`` domain; a flush written while the core is in
-reset is dropped, and so is one pending when the control reset is asserted.
+cycle in which the write response is valid until the flush is complete, and the
+flush is complete before the slave can accept the next write. A fetch accepted
+after FLUSH_BUSY has been read as 0 sees no line that was valid before the
+flush. The flush takes effect in the ``clk`` domain; a flush written while the
+core is in reset is dropped, and so is one pending when the control reset is
+asserted.
 
 Retry reservation
 ~~~~~~~~~~~~~~~~~
@@ -267,14 +283,18 @@ including in the middle of traffic.
 
 Core reset alone (``rst_n``):
 
-* If ``rst_n`` is low in cycle *c*, ``fetch_req_ready`` and ``snoop_ready``
-  are low from cycle *c+2*. If cycle *r* is the first with ``rst_n`` high, both
-  are high from cycle *r+8*, and a request is accepted in that cycle.
-* Every transfer accepted before the readies fell is answered as usual: each
-  fetch whose cycle 5 falls while the reset is in progress gets a replay, and
-  every accepted snoop gets its response (miss once the valid bits are clear).
-* All valid bits, held lines, fill entries, retry table places, the retry
-  reservation, credits and event counters are cleared. Miss requests are not sent while the reset is in progress. The
+* If cycle *c* is the first with ``rst_n`` low, ``fetch_req_ready`` and
+  ``snoop_ready`` are low from cycle *c+2*. If cycle *r* is the first with
+  ``rst_n`` high, both are high from cycle *r+8*, and a request is accepted
+  in that cycle.
+* Every transfer accepted before the readies fell is answered. Fetch responses
+  in cycles *c* and *c+1* are as usual, a fetch whose cycle 5 falls in cycle
+  *c+2* or later gets a replay, and every accepted snoop gets its response
+  (miss once the valid bits are clear).
+* All valid bits, held lines, the top's record of each bank's last request,
+  fill entries, retry table places, the retry reservation, credits and event
+  counters are cleared, so each bank's first fetch after the reset reads the
+  arrays. Miss requests are not sent while the reset is in progress. The
   control registers keep their state, except that a pending flush is dropped.
 * The L2 drops every outstanding read and beat of this link while ``rst_n`` is
   low, and returns no miss credit for requests sent before the reset. The cache
@@ -283,8 +303,8 @@ Core reset alone (``rst_n``):
 Control reset alone (``ctrl_rst_n``):
 
 * All AXI ready and valid outputs are low while the registered ``ctrl_rst_n``
-  is low, and the slave accepts a transfer in the first ``ctrl_clk`` cycle
-  after it rises. A transfer in progress is abandoned.
+  is low, and the slave accepts a transfer from the second ``ctrl_clk`` cycle
+  with ``ctrl_rst_n`` high. A transfer in progress is abandoned.
 * The cache keeps running. Fetches, snoops and fills are not affected, and the
   event counters keep counting.
 

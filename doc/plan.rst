@@ -21,7 +21,10 @@ color *i*: 64 sets of ``WAYS`` = 4 ways. Per way, a bank has two
 so 16 macros a bank and 128 in the block. Valid bits (64 x 4) and tree
 pseudo-LRU bits (64 x 3) are flops. The RTL parameter ``WAYS`` takes 2 or 4,
 since the tree needs a power of two; four ways, the top of the allowed range,
-still come to half the estimated 19,000 cells a bank at first synthesis.
+still come to half the estimated 19,000 cells a bank at first synthesis. With
+``WAYS`` = 2 the tree is one bit per set, which names the older way. The victim
+is the lowest-numbered invalid way, else that way, and a use points the bit at
+the other way.
 
 ========================= ============ ============
 Level                     Module       Instances
@@ -384,8 +387,10 @@ Control registers
 -----------------
 
 The AXI4-Lite slave and the registers are clocked by ``ctrl_clk``. A write of
-1 to CTRL.FLUSH toggles a request bit. In the ``clk`` domain the flush starts
-in the first cycle *p* in which the request differs from its copy: all live
+1 to CTRL.FLUSH toggles a request bit at the edge from which the write
+response is valid. In the ``clk`` domain the flush starts in the first cycle
+*p* in which the request differs from its copy, the first ``clk`` cycle of the
+``ctrl_clk`` cycle in which the write response is first valid. All live
 entries are marked at the end of *p*, and all banks clear every valid bit and
 drop their held lines in *p* + 2, so a commit's *keep* (decided in T1) sees the
 mark before the clear. While either reset is in progress, the copy follows the
