@@ -243,7 +243,8 @@ Retry reservation
 ~~~~~~~~~~~~~~~~~
 
 A retry table of six places and one retry reservation serve a line that keeps
-getting replays in turn. A line here is a bank with PA[39:6]. A fetch is
+getting replays in turn. A line here is PA[39:6] fetched through one bank (a
+synonym in another bank is another line). A fetch is
 *counted* when ``itlb_hit`` was high in its cycle 1 and ``fetch_req_ready`` is
 high in its cycle 5. At the end of cycle 5 of each counted fetch:
 
@@ -253,26 +254,28 @@ high in its cycle 5. At the end of cycle 5 of each counted fetch:
   had already allocated while it held this place. A fetch is refused when it
   did not allocate and no fill of its line was outstanding in its bank in its
   cycle 4;
-* a replay of a line without a place takes the lowest-numbered free place,
-  with a count of 0, not retried, and marked as allocated if it allocated;
 * a replay adds 1 to the count of every other place. A place whose count is
-  already 5 is freed instead, and the replay can take it. So a place is lost
-  after six replays of other lines, and six places are always enough.
+  already 5 is freed instead, so a place is lost after six replays of other
+  lines;
+* a replay of a line without a place takes the lowest-numbered place that is
+  free or freed by this replay, with a count of 0, not retried, and marked as
+  allocated if it allocated. Six places are always enough.
 
 The reservation is free after a core reset. In a cycle in which it is free, the
 first retried place found by searching from a rotating pointer through places 0
 to 5 and around takes it, and the pointer moves to the place after it. The
-search reads the table as it stood at the start of the cycle, and if the place
-it finds is freed in that cycle, nothing takes the reservation in that cycle.
-It holds from the next cycle. It ends at the end
-of a cycle in which its place is freed, a snoop of its line is in cycle 1, or a
-flush starts, and it is free from the next cycle.
+search reads the table as it stood at the start of the cycle. If the place it
+finds is freed in that cycle, nothing takes the reservation and the pointer
+stays. The reservation holds from the cycle after it was taken, and ends at the
+end of a later cycle in which its place is freed, a snoop of its line is in
+cycle 1, or a flush starts. It is free from the next cycle.
 
 While a line holds the reservation, a fetch of any other line is refused
 allocation in its cycle 4. Only while a fill of the holding line is
 outstanding in its bank are fetches of other banks allowed to allocate. A fill
 is outstanding from the cycle after its fetch's cycle 4 to cycle *s*\ +3 of
-its commit.
+its commit. While a line holds the reservation, no request to its bank is
+marked as a reuse, so each reads the arrays.
 
 Resets
 ------
@@ -338,18 +341,23 @@ Same line in two banks            Both can miss, allocate and fill with differen
 Held line invalidated in the      A fetch that would use a held line in the cycle of its
 cycle it is used                  invalidation (snoop, allocation of its way, flush) or later
                                   gets a replay.
-Repeated fetch of one address     A fetch that follows, in the same bank, a request that
-                                  returned no window reads the cache arrays again, so a
-                                  retried address hits once its line is valid.
+Repeated fetch of one address     A fetch is a reuse of its bank's held line when the last
+                                  request to that bank had the same VA[47:6], no request to
+                                  that bank that returned no window had its cycle 4 in or
+                                  after that request's cycle 1 and before the fetch's cycle
+                                  1, and in the fetch's cycle 1 no line of that bank holds
+                                  the retry reservation. Any other fetch reads the cache
+                                  arrays, so a retried address hits once its line is valid.
 No entry or no miss credit        The fetch gets a replay and nothing is allocated.
 Retry reservation of another line The fetch gets a replay and nothing is allocated (see
                                   Retry reservation).
 ================================= ==========================================================
 
-A line that is fetched again and again with ``itlb_hit`` high, with no snoop
-or flush of it and no core reset, is returned as a window in the end, whatever
-else is fetched and whatever the L2's latencies, as long as fewer than six
-counted fetches of other lines get replays between any two fetches of it.
+A line that is fetched again and again through one bank with ``itlb_hit``
+high, with no snoop or flush of it and no core reset, is returned as a window in
+the end, whatever else is fetched and whatever the L2's latencies, as long as
+fewer than six counted fetches of other lines get replays between any two
+consecutive counted fetches of it.
 
 Throughput and latency
 ----------------------

@@ -257,7 +257,9 @@ is set, the held line is not invalidated in that cycle, and its tag equals the
 ITLB tag; otherwise it gets a replay and never allocates. In the top, each bank
 keeps the VA of its last request and a valid bit. The bit is cleared in F4 of
 every request of that bank that returns no window (the clear wins over an F1
-update in the same cycle), so a retried address reads the arrays again. A
+update in the same cycle), so a retried address reads the arrays again. No
+request to the bank of the line that holds the retry reservation is marked as
+a reuse. A
 bank's F4 hit and miss are cleared while its registered reset is high,
 because the line register reloads from unread macro outputs in that cycle.
 
@@ -353,8 +355,10 @@ replays of other lines come between its fetches. A fetch that gets a replay
 has either been refused, or allocated, or found its own fill outstanding, and
 a fill completes in bounded time. So a line that never gets its window is
 refused or allocated again, and its second refusal or second allocation in its
-place marks it retried. Ordinary misses, which allocate once and hit after
-their fill, never take the reservation.
+place marks it retried. An ordinary miss, which allocates once and hits after
+its fill, takes the reservation only if a later fetch of it is refused again,
+for example by a tag macro that its own commit or a snoop's lend keeps busy
+just after the fill, and then only until its next window.
 
 The reservation passes over the retried places in rotation, so a retried line
 takes it within six grants. While a line holds it and has no fill
@@ -362,11 +366,14 @@ outstanding, no other line allocates, so the fills in flight drain, the miss
 credits come back, its set frees and its next miss allocates. While its fill
 is outstanding, only other banks allocate, so once the fills in flight drain
 nothing writes a macro of its bank or evicts its line, and after the fill
-nothing allocates until its window. Each holding ends with the line's window,
-with the loss of its place (a line that is no longer fetched loses it after
-six replays of other lines), with a snoop of the line or with a flush. The
-cost is paid only under contention. The windows of hits and the snoops are
-never held back.
+nothing allocates until its window. No request to its bank is a reuse while
+it holds, because a reuse is marked by VA alone: two threads that fetch one VA
+mapped to two lines would otherwise keep the second one from the arrays for
+good, each fetch of it a reuse of the first one's window. Each holding ends
+with the line's window, with the loss of its place (a line that is no longer
+fetched loses it after six replays of other lines), with a snoop of the line
+or with a flush. The cost is paid only under contention. The windows of hits
+and the snoops are never held back.
 
 ============================== ================== ==========================================
 Quantity                       Value              Derivation

@@ -105,6 +105,8 @@ module icache (
   logic [1:0]  miss_way;
   logic        result_valid;
   logic        result_window;
+  logic        reserve_held;
+  logic [2:0]  reserve_bank;
   logic        window_event;
 
   icache_fetch u_fetch (
@@ -138,6 +140,8 @@ module icache (
     .miss_way         (miss_way),
     .result_valid     (result_valid),
     .result_window    (result_window),
+    .reserve_held     (reserve_held),
+    .reserve_bank     (reserve_bank),
     .window_event     (window_event)
   );
 
@@ -178,6 +182,8 @@ module icache (
     .snp_valid       (snp_valid),
     .snp_line        (snp_line),
     .flush_start     (flush_start),
+    .reserve_held    (reserve_held),
+    .reserve_bank    (reserve_bank),
     .miss_req_valid  (miss_req_valid),
     .miss_req_id     (miss_req_id),
     .miss_req_addr   (miss_req_addr),

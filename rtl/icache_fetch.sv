@@ -34,6 +34,8 @@ module icache_fetch (
   output logic [1:0]   miss_way,
   output logic         result_valid,
   output logic         result_window,
+  input  logic         reserve_held,
+  input  logic [2:0]   reserve_bank,
 
   output logic         window_event
 );
@@ -67,7 +69,10 @@ module icache_fetch (
 
   assign req_set = f1_va[11:6];
   assign req_word = f1_va[5:2];
-  assign req_reuse = last_valid[f1_bank] && last_va[f1_bank] == f1_va[47:6];
+  // The bank of the line holding the retry reservation reads its arrays on every request, so
+  // a reuse against another line of the same VA can't keep that line from them
+  assign req_reuse = last_valid[f1_bank] && last_va[f1_bank] == f1_va[47:6]
+                     && !(reserve_held && reserve_bank == f1_bank);
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_last
     clock_gate u_gate (

@@ -40,6 +40,8 @@ module icache_fill (
   output logic [1:0]   alloc_way,
   output logic [5:0]   alloc_set,
 
+  output logic         reserve_held,
+  output logic [2:0]   reserve_bank,
   output logic [2:0]   entries,
   output logic         race_event,
   output logic         fill_event
@@ -104,6 +106,9 @@ module icache_fill (
                       || (held_fill && miss_bank != held_bank);
 
   assign allocate = miss_valid && have_free && !set_busy && credits_q != 2'd0 && !reset && reserve_ok;
+
+  assign reserve_held = held;
+  assign reserve_bank = held_bank;
 
   always_ff @(posedge clk) begin
     miss_credit_q <= miss_credit;
