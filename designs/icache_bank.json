@@ -53,7 +53,11 @@
       "+test=review_fill",
       "+test=retry",
       "+test=sweep",
-      "+test=victims"
+      "+test=victims",
+      "+test=retry_replace",
+      "+test=retry_credit",
+      "+test=retry_set",
+      "+test=reset_reuse"
     ]
   },
   "spec": "doc/plan.rst",

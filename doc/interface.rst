@@ -261,7 +261,8 @@ high in its cycle 5. At the end of cycle 5 of each counted fetch:
   free or freed by this replay, with a count of 0, not retried, and marked as
   allocated if it allocated. Six places are always enough.
 
-The reservation is free after a core reset. In a cycle in which it is free, the
+The reservation is free and the pointer is at place 0 after a core reset. In a
+cycle in which it is free, the
 first retried place found by searching from a rotating pointer through places 0
 to 5 and around takes it, and the pointer moves to the place after it. The
 search reads the table as it stood at the start of the cycle. If the place it

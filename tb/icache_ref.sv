@@ -737,6 +737,441 @@ module icache_ref
     end
   end
 
+  // RETRY TABLE AND RETRY RESERVATION
+  // The interface's Retry reservation rules. The table follows from what the
+  // ports show (counted fetches, their responses and miss requests), except
+  // where a fetch's refusal depends on whether a fill of its line was still
+  // outstanding (its end, cycle s+3 of the commit, is known only to lie
+  // between cycles 5 and 14 after the fill's last beat). The reservation and
+  // its pointer also depend on the cycle in which a flush starts, and the
+  // pointer is not known after a core reset. So the model keeps every state
+  // that the rules allow (hypotheses), drops each one that a miss request or
+  // a refusal contradicts, and fails when none is left:
+  // * a miss request of a fetch whose cycle 4 falls while another line held
+  //   the reservation (other banks only while a fill of that line was
+  //   outstanding in its bank);
+  // * a fetch that certainly missed, in whose cycle 4 a miss credit, a fill
+  //   entry and its bank and set were certainly free and the reservation let
+  //   it allocate, but that sent no miss request. A fetch is certainly a miss
+  //   when the replacement model holds its line invalid in cycle 3, it is no
+  //   reuse, and no commit in its bank can have held a fetch tag macro in its
+  //   cycle 2 (such a fetch is unknown, not a miss, in the plan's hit rule).
+  // A credit is taken as free from the third cycle after its return, which
+  // the interface does not fix.
+  localparam int RT_PLACES     = 6;
+  localparam int RT_FREE       = 7;
+  localparam int RT_HYP_LIMIT  = 256;
+  localparam int RT_CREDIT_LAG = 3;    // a credit returned in cycle x is surely free from x+3
+  localparam int RT_LIVE_MIN   = 5;    // a fill is outstanding at least to its last beat + 5 (s >= beat + 2)
+  localparam int RT_LIVE_MAX   = 14;   // and at most to its last beat + 14
+  localparam int RT_FLUSH_SPAN = 8;    // a flush starts within 8 cycles of its write
+
+  typedef struct packed {
+    logic        used;
+    logic [2:0]  bank;
+    logic [33:0] line;
+    logic [2:0]  count;
+    logic        retried;
+    logic        allocated;
+  } rt_place_t;
+
+  typedef struct packed {
+    rt_place_t [RT_PLACES-1:0] places;
+    logic [2:0]   holder;       // place holding the reservation in this cycle, RT_FREE if free
+    logic [2:0]   pointer;
+    logic         held_prev;    // reservation in the previous cycle
+    logic [2:0]   prev_bank;
+    logic [33:0]  prev_line;
+    logic         flush_wait;   // a flush written and not yet started
+  } rt_state_t;
+
+  rt_state_t rt_hyps[$];
+  bit        rt_trace = 0;
+  // The take stops at the first retried place from the pointer, and takes
+  // nothing in a cycle in which that place is freed; the RTL does so. With
+  // +rt_skip_freed the search passes over a place freed in that cycle to the
+  // next retried one, the other reading of "the first retried place that is
+  // not freed in that cycle".
+  bit        rt_skip_freed = 0;
+  initial rt_skip_freed = $test$plusargs("rt_skip_freed");
+  initial rt_trace = $test$plusargs("rt_trace");
+  bit        rt_lost          = 1;     // states unknown until the first core reset ends
+  longint    rt_flush_last    = -1;    // last cycle in which a written flush may start
+  bit        rt_flush_drop    = 0;     // a written flush may be dropped
+  int        rt_live_keys[$];          // fills that may still be outstanding
+  longint    rt_credits[$];            // miss credits since the core reset
+  longint    rt_requests[$];           // miss requests since the core reset
+  longint    rt_credit_base   = 2;
+
+  // Fetch answered in this cycle
+  bit          rt_ev_valid   = 0;
+  bit          rt_ev_counted = 0;
+  bit          rt_ev_window  = 0;
+  bit          rt_ev_alloc   = 0;
+  bit          rt_ev_free    = 0;      // allocation was certainly possible but for the reservation
+  int          rt_ev_bank    = 0;
+  logic [33:0] rt_ev_line    = '0;
+
+  // Figures
+  longint rt_updates      = 0;
+  longint rt_exact        = 0;   // updates with one state left
+  longint rt_checks       = 0;   // fetches whose allocation the reservation rules decided
+  longint rt_hyp_max      = 0;
+  longint rt_lost_cycles  = 0;
+  longint rt_taken        = 0;   // reservations taken, in states that are certain
+
+  function automatic void rt_reset_states();
+    rt_state_t h;
+    rt_hyps.delete();
+    h = '0;
+    h.holder = 3'(RT_FREE);
+    for (int p = 0; p < RT_PLACES; p++) begin
+      h.pointer = 3'(p);
+      rt_hyps.push_back(h);
+    end
+    rt_lost       = 0;
+    rt_flush_last = -1;
+    rt_flush_drop = 0;
+  endfunction
+
+  // 0: not outstanding in cycle x, 1: certainly outstanding, 2: perhaps
+  function automatic int rt_fill_outstanding(int b, logic [33:0] line, longint x);
+    int result;
+    fill_t f;
+    result = 0;
+    foreach (rt_live_keys[i]) begin
+      f = fills[rt_live_keys[i]];
+      if (f.bank != b || f.line != line || f.request > x || f.kill_reset <= x) continue;
+      if (f.halves != 2'b11 || x <= f.done + RT_LIVE_MIN) return 1;
+      if (x <= f.done + RT_LIVE_MAX) result = 2;
+    end
+    return result;
+  endfunction
+
+  // An allocation in cycle x was certainly not refused for a credit, an entry or the set
+  function automatic bit rt_resources_free(int b, logic [33:0] line, longint x);
+    longint credits;
+    int     live;
+    fill_t  f;
+    credits = rt_credit_base;
+    foreach (rt_credits[i]) if (rt_credits[i] <= x - RT_CREDIT_LAG) credits++;
+    foreach (rt_requests[i]) if (rt_requests[i] <= x) credits--;
+    if (credits < 1) return 0;
+    live = 0;
+    foreach (rt_live_keys[i]) begin
+      f = fills[rt_live_keys[i]];
+      if (f.request > x || f.kill_reset <= x) continue;
+      if (f.halves == 2'b11 && x > f.done + RT_LIVE_MAX) continue;
+      live++;
+      if (f.bank == b && f.line[5:0] == line[5:0]) return 0;
+    end
+    return live < 4;
+  endfunction
+
+  // The fetch certainly missed: its line is not valid in its bank in cycle 3
+  function automatic bit rt_certain_miss(int b, logic [33:0] line, longint handshake, bit reuse);
+    int s;
+    int w;
+    s = int'(line[5:0]);
+    if (reuse || set_lost[b][s]) return 0;
+    // A way whose fetch tag macro a commit (T1 or T2, s+1 and s+2) holds in
+    // the fetch's cycle 2 leaves the fetch unknown rather than a miss
+    foreach (rt_live_keys[i]) begin
+      fill_t f;
+      f = fills[rt_live_keys[i]];
+      if (f.bank == b && f.halves == 2'b11 && f.kill_reset > handshake + 2 &&
+          handshake + 2 >= f.done + 3 && handshake + 2 <= f.done + RT_LIVE_MAX - 1) return 0;
+    end
+    w = way_of(b, s, line, handshake + 3);
+    return w < 0 || way_state_at(b, s, w, handshake + 3) == WAY_INVALID;
+  endfunction
+
+  // Called from the fetch response, before the miss request is recorded
+  function automatic void rt_fetch_event(fetch_t f, int bank, logic [33:0] line, bit reuse);
+    rt_ev_valid   = 1;
+    rt_ev_counted = f.tlb_hit && fetch_req_ready === 1'b1 && rst_n === 1'b1 && !in_reset;
+    rt_ev_window  = !fetch_rsp_replay && fetch_rsp_mask != 0;
+    rt_ev_alloc   = miss_req_valid === 1'b1;
+    rt_ev_bank    = bank;
+    rt_ev_line    = line;
+    rt_ev_free    = 0;
+    if (rt_ev_counted && fetch_rsp_replay && !rt_ev_alloc && episodes.size() > 0 && episodes[$].high != NEVER &&
+        f.handshake >= episodes[$].high + 8) begin
+      rt_ev_free = rt_certain_miss(bank, line, f.handshake, reuse) && rt_resources_free(bank, line, f.handshake + 4);
+    end
+  endfunction
+
+  function automatic bit rt_holds(rt_state_t h, int b, logic [33:0] line);
+    return h.holder != 3'(RT_FREE) && int'(h.places[h.holder].bank) == b && h.places[h.holder].line == line;
+  endfunction
+
+  function automatic string rt_place_text(rt_place_t p);
+    return $sformatf("line %h of bank %0d (count %0d, retried %0d, allocated %0d)", p.line, p.bank, p.count,
+                     p.retried, p.allocated);
+  endfunction
+
+  // The next state of h at the end of this cycle, with the fetch's refusal
+  // and the flush start given
+  function automatic rt_state_t rt_next(rt_state_t h, bit refused, bit flush_start, bit snoop_end, bit take,
+                                        output bit ok);
+    rt_state_t n;
+    bit [RT_PLACES-1:0] freed;
+    int own;
+    int slot;
+    n  = h;
+    ok = 1;
+    freed = '0;
+    n.held_prev = h.holder != 3'(RT_FREE);
+    n.prev_bank = n.held_prev ? h.places[h.holder].bank : 3'd0;
+    n.prev_line = n.held_prev ? h.places[h.holder].line : 34'd0;
+    if (flush_start) n.flush_wait = 0;
+
+    // Table
+    if (rt_ev_valid && rt_ev_counted) begin
+      own = -1;
+      for (int p = 0; p < RT_PLACES; p++) begin
+        if (h.places[p].used && int'(h.places[p].bank) == rt_ev_bank && h.places[p].line == rt_ev_line) own = p;
+      end
+      if (rt_ev_window) begin
+        if (own >= 0) begin
+          freed[own] = 1;
+          n.places[own] = '0;
+        end
+      end else begin
+        for (int p = 0; p < RT_PLACES; p++) begin
+          if (p == own || !h.places[p].used) continue;
+          if (h.places[p].count == 3'd5) begin
+            freed[p] = 1;
+            n.places[p] = '0;
+          end else begin
+            n.places[p].count = h.places[p].count + 3'd1;
+          end
+        end
+        if (own >= 0) begin
+          n.places[own].count = '0;
+          if (refused || (rt_ev_alloc && h.places[own].allocated)) n.places[own].retried = 1;
+          if (rt_ev_alloc) n.places[own].allocated = 1;
+        end else begin
+          slot = -1;
+          for (int p = RT_PLACES - 1; p >= 0; p--) if (!n.places[p].used) slot = p;
+          if (slot < 0) begin
+            ok = 0;   // six places are always enough
+            return n;
+          end
+          n.places[slot].used      = 1;
+          n.places[slot].bank      = 3'(rt_ev_bank);
+          n.places[slot].line      = rt_ev_line;
+          n.places[slot].count     = '0;
+          n.places[slot].retried   = 0;
+          n.places[slot].allocated = rt_ev_alloc;
+        end
+      end
+    end
+
+    // Reservation
+    if (h.holder == 3'(RT_FREE)) begin
+      if (take) begin
+        for (int i = 0; i < RT_PLACES; i++) begin
+          int p;
+          p = (int'(h.pointer) + i) % RT_PLACES;
+          if (h.places[p].used && h.places[p].retried && freed[p] && !rt_skip_freed) break;
+          if (h.places[p].used && h.places[p].retried && !freed[p]) begin
+            n.holder  = 3'(p);
+            n.pointer = 3'((p + 1) % RT_PLACES);
+            break;
+          end
+        end
+      end
+    end else if (freed[h.holder] || flush_start || snoop_end) begin
+      n.holder = 3'(RT_FREE);
+    end
+    return n;
+  endfunction
+
+  function automatic bit rt_snoop_ends(rt_state_t h);
+    if (h.holder == 3'(RT_FREE)) return 0;
+    foreach (snoops[i]) begin
+      if (snoops[i].handshake == cycle - 1 && snoops[i].line == h.places[h.holder].line) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void rt_flush_written(bit dropped);
+    if (rt_lost) return;
+    foreach (rt_hyps[i]) rt_hyps[i].flush_wait = 1;
+    rt_flush_last = cycle + RT_FLUSH_SPAN;
+    rt_flush_drop = rt_flush_drop || dropped;
+  endfunction
+
+  // End of each cycle
+  function automatic void rt_step();
+    rt_state_t kept[$];
+    rt_state_t next[$];
+    rt_state_t n;
+    int        outstanding;
+    int        holder_fill;
+    bit        forbid;
+    bit        allow;
+    bit        ok;
+    bit        refusals[$];
+    bit        starts[$];
+    bit        ends[$];
+    bit        takes[$];
+    string     holders;
+
+    // Fills that may still be outstanding, credits and requests
+    for (int i = rt_live_keys.size() - 1; i >= 0; i--) begin
+      fill_t f;
+      f = fills[rt_live_keys[i]];
+      if (f.kill_reset < cycle - 2 || (f.halves == 2'b11 && f.done + RT_LIVE_MAX < cycle - 2)) rt_live_keys.delete(i);
+    end
+    while (rt_credits.size() > 0 && rt_credits[0] < cycle - 40) begin
+      rt_credit_base++;
+      void'(rt_credits.pop_front());
+    end
+    while (rt_requests.size() > 0 && rt_requests[0] < cycle - 40) begin
+      rt_credit_base--;
+      void'(rt_requests.pop_front());
+    end
+
+    if (in_reset || rst_n !== 1'b1) begin
+      rt_reset_states();
+      rt_ev_valid = 0;
+      return;
+    end
+    if (rt_lost) begin
+      rt_lost_cycles++;
+      rt_ev_valid = 0;
+      return;
+    end
+
+    // Allocation of the fetch answered now, decided in its cycle 4 (the previous cycle)
+    if (rt_ev_valid && rt_ev_counted && (rt_ev_alloc || rt_ev_free)) begin
+      kept.delete();
+      holders = "";
+      foreach (rt_hyps[i]) begin
+        forbid = 0;
+        allow  = 0;
+        if (!rt_hyps[i].held_prev || (int'(rt_hyps[i].prev_bank) == rt_ev_bank && rt_hyps[i].prev_line == rt_ev_line)) begin
+          allow = 1;
+        end else begin
+          holders = $sformatf("%s line %h of bank %0d,", holders, rt_hyps[i].prev_line, rt_hyps[i].prev_bank);
+          holder_fill = int'(rt_hyps[i].prev_bank) == rt_ev_bank ? 0 :
+                        rt_fill_outstanding(int'(rt_hyps[i].prev_bank), rt_hyps[i].prev_line, cycle - 1);
+          forbid = holder_fill == 0;
+          allow  = holder_fill == 1;
+        end
+        if (rt_ev_alloc ? !forbid : !allow) kept.push_back(rt_hyps[i]);
+      end
+      rt_checks++;
+      if (kept.size() == 0) begin
+        if (rt_ev_alloc) begin
+          fail($sformatf("miss request for line %h of bank %0d in the cycle after its fetch's cycle 4, in which the retry reservation was held by%s and no fill of that line was outstanding in another bank",
+                         rt_ev_line, rt_ev_bank, holders));
+        end else begin
+          fail($sformatf("fetch of line %h in bank %0d missed and was refused allocation with a miss credit, a fill entry and its set free and the retry reservation letting it (free, its own, or held by a line of another bank with a fill outstanding)",
+                         rt_ev_line, rt_ev_bank));
+        end
+        kept = rt_hyps;
+      end
+      rt_hyps = kept;
+    end
+
+    // Refusal of the fetch answered now
+    refusals.delete();
+    if (rt_ev_valid && rt_ev_counted && !rt_ev_window && !rt_ev_alloc) begin
+      outstanding = rt_fill_outstanding(rt_ev_bank, rt_ev_line, cycle - 1);
+      if (outstanding != 1) refusals.push_back(1);
+      if (outstanding != 0) refusals.push_back(0);
+    end else begin
+      refusals.push_back(0);
+    end
+
+    // Next states
+    next.delete();
+    foreach (rt_hyps[i]) begin
+      starts.delete();
+      starts.push_back(0);
+      if (rt_hyps[i].flush_wait) starts.push_back(1);
+      foreach (refusals[r]) begin
+        foreach (starts[s]) begin
+          // A flush or a snoop in the cycle in which a free reservation is taken may or may not end it
+          takes.delete();
+          takes.push_back(1);
+          if (rt_hyps[i].holder == 3'(RT_FREE) && starts[s]) takes.push_back(0);
+          ends.delete();
+          ends.push_back(rt_snoop_ends(rt_hyps[i]));
+          foreach (takes[k]) begin
+            n = rt_next(rt_hyps[i], refusals[r], starts[s], ends[0], takes[k], ok);
+            if (!ok) begin
+              fail($sformatf("retry table model: no free place for line %h of bank %0d", rt_ev_line, rt_ev_bank));
+              continue;
+            end
+            if (cycle >= rt_flush_last && n.flush_wait) begin
+              if (!rt_flush_drop) continue;
+              n.flush_wait = 0;
+            end
+            next.push_back(n);
+          end
+        end
+      end
+    end
+    if (cycle >= rt_flush_last) rt_flush_drop = 0;
+
+    // Distinct states
+    rt_hyps.delete();
+    foreach (next[i]) begin
+      bit seen;
+      seen = 0;
+      foreach (rt_hyps[j]) begin
+        if (rt_hyps[j] == next[i]) begin
+          seen = 1;
+          break;
+        end
+      end
+      if (!seen) rt_hyps.push_back(next[i]);
+    end
+    if (rt_trace && (rt_ev_valid || rt_hyps.size() != 1 || rt_hyps[0].holder != 3'(RT_FREE))) begin
+      if (rt_ev_valid) $display("%0d   retry: fetch of line %h bank %0d counted %0d window %0d alloc %0d free %0d",
+                                cycle, rt_ev_line, rt_ev_bank, rt_ev_counted, rt_ev_window, rt_ev_alloc, rt_ev_free);
+      foreach (rt_hyps[i]) begin
+        $display("%0d   retry state %0d: holder %0d pointer %0d flush %0d", cycle, i, rt_hyps[i].holder,
+                 rt_hyps[i].pointer, rt_hyps[i].flush_wait);
+        for (int p = 0; p < RT_PLACES; p++) begin
+          if (rt_hyps[i].places[p].used) $display("%0d     place %0d: %s", cycle, p, rt_place_text(rt_hyps[i].places[p]));
+        end
+      end
+    end
+    if (rt_hyps.size() > rt_hyp_max) rt_hyp_max = rt_hyps.size();
+    if (rt_ev_valid && rt_ev_counted) begin
+      rt_updates++;
+      if (rt_hyps.size() == 1) rt_exact++;
+    end
+    if (rt_hyps.size() == 1 && !rt_hyps[0].held_prev && rt_hyps[0].holder != 3'(RT_FREE)) rt_taken++;
+    if (rt_hyps.size() > RT_HYP_LIMIT || rt_hyps.size() == 0) begin
+      rt_lost = 1;
+      rt_hyps.delete();
+    end
+    rt_ev_valid = 0;
+  endfunction
+
+  function automatic void rt_credit_returned();
+    rt_credits.push_back(cycle);
+  endfunction
+
+  function automatic void rt_request_sent(int key);
+    rt_requests.push_back(cycle);
+    rt_live_keys.push_back(key);
+  endfunction
+
+  function automatic void rt_core_reset_end();
+    rt_credits.delete();
+    rt_requests.delete();
+    rt_credit_base = 2;
+    rt_reset_states();
+  endfunction
+
+
   // RESET EVENTS
   function automatic void core_reset_start();
     replacement_reset(0);
@@ -768,6 +1203,7 @@ module icache_ref
     for (int i = 0; i < 8; i++) begin
       credit_ready.push_back(cycle + 10);
     end
+    rt_core_reset_end();
     for (int i = 0; i < COUNTERS; i++) begin
       count[i] = 0;
     end
@@ -795,6 +1231,7 @@ module icache_ref
     end
 
     reuse = maybe_reuse(bank, f.serial, f.previous, f.handshake);
+    rt_fetch_event(f, bank, make_line(f.ptag, va_set(f.va)), reuse);
     fetch_kind[f.serial] = fetch_rsp_replay ? RSP_REPLAY : (fetch_rsp_mask != 0 ? RSP_WINDOW : RSP_TLBMISS);
 
     if (!f.tlb_hit) begin
@@ -921,6 +1358,7 @@ module icache_ref
     bank_set = bank * 64 + int'(line[5:0]);
     alloc_times[bank_set].push_back(cycle);
     replacement_allocate(bank, line, f.handshake, fill_serial - 1);
+    rt_request_sent(fill_serial - 1);
     count[CNT_FILLS]++;
     miss_requests_total++;
   endfunction
@@ -1244,6 +1682,7 @@ module icache_ref
         record.dropped  = in_reset || (episodes.size() > 0 && cycle < episodes[$].high + 12);
         flushes.push_back(record);
         replacement_flush_written(cycle);
+        rt_flush_written(record.dropped);
       end
     end
 
@@ -1368,6 +1807,7 @@ module icache_ref
         end
         if (miss_credit) begin
           miss_credits++;
+          rt_credit_returned();
         end
       end
       if (!(episodes[$].high == NEVER && cycle < episodes[$].low + 2)) begin
@@ -1420,6 +1860,7 @@ module icache_ref
       if (ctrl_edge) begin
         axi_edge();
       end
+      rt_step();
     end
 
     for (int i = 0; i < COUNTERS; i++) begin

@@ -2289,6 +2289,216 @@ module icache_tb;
     l2_defaults();
   endtask
 
+  // FORWARD PROGRESS OF RETRIED FETCHES
+  // Each run fetches lines on a fixed schedule against an L2 of fixed
+  // latencies, and checks that every line of the schedule returns a window
+  // within retry_bound cycles of the start and of its previous window, and
+  // in the last retry_bound cycles (Ordering and collisions: a line that is
+  // fetched again and again is returned as a window in the end).
+  int          sched_ticket[$];
+  int          sched_line[$];
+  longint      sched_cycle[$];
+
+  function automatic void sched_fetch(logic [47:0] va, int line_index);
+    sched_ticket.push_back(fetch(va));
+    sched_line.push_back(line_index);
+    sched_cycle.push_back(cycle + 1);
+  endfunction
+
+  task automatic check_progress(string name, string labels[$], int bound, longint start, longint stop);
+    longint last[$];
+    longint widest[$];
+    int     windows[$];
+    int     replays[$];
+    int     kind;
+    foreach (labels[i]) begin
+      last.push_back(start);
+      widest.push_back(0);
+      windows.push_back(0);
+      replays.push_back(0);
+    end
+    foreach (sched_ticket[i]) begin
+      wait_fetch(sched_ticket[i], kind);
+      if (sched_line[i] < 0) continue;
+      if (kind == RSP_WINDOW) begin
+        if (sched_cycle[i] - last[sched_line[i]] > bound) begin
+          fail($sformatf("%s: line %s returns no window from cycle %0d to %0d (bound %0d)", name,
+                         labels[sched_line[i]], last[sched_line[i]], sched_cycle[i], bound));
+        end
+        if (sched_cycle[i] - last[sched_line[i]] > widest[sched_line[i]]) begin
+          widest[sched_line[i]] = sched_cycle[i] - last[sched_line[i]];
+        end
+        last[sched_line[i]] = sched_cycle[i];
+        windows[sched_line[i]]++;
+      end else begin
+        replays[sched_line[i]]++;
+      end
+    end
+    foreach (labels[i]) begin
+      $display("%s: line %s %0d windows, %0d replays, longest wait for a window %0d cycles, last window fetched in cycle %0d",
+               name, labels[i], windows[i], replays[i], widest[i], last[i]);
+      if (stop - last[i] > bound) begin
+        fail($sformatf("%s: line %s returns no window from cycle %0d to the end in %0d (bound %0d), %0d windows, %0d replays",
+                       name, labels[i], last[i], stop, bound, windows[i], replays[i]));
+      end
+    end
+    sched_ticket.delete();
+    sched_line.delete();
+    sched_cycle.delete();
+  endtask
+
+  // One cold snoop, so that every run has one
+  task automatic cold_snoop();
+    bit hit;
+    wait_snoop(snoop(cold_line()), hit);
+    if (hit) fail("snoop of a line never cached answered hit");
+  endtask
+
+  task automatic l2_latencies(int first_beat, int credit);
+    // The L2 sends a read's first beat latency + 1 cycles after its request
+    // and the second in the cycle after; credit_delay d returns the credit
+    // d + 1 cycles after the request.
+    l2_defaults();
+    l2_fixed(first_beat - 1);
+    l2.half_order       = 1;
+    l2.credit_delay_min = credit - 1;
+    l2.credit_delay_max = credit - 1;
+  endtask
+
+  localparam int RETRY_BOUND = 200;
+
+  // Replacement: five lines of one bank and set fetched in turn, one fetch every
+  // other cycle; beats in cycles 4 and 5 after the miss request, the credit
+  // in cycle 6. A line just filled for a fetch that still retries must not
+  // be the victim of another line before it has returned its window.
+  task automatic test_retry_replace();
+    logic [47:0] lines[$];
+    string       labels[$];
+    longint      start;
+    for (int i = 0; i < 5; i++) begin
+      logic [35:0] page;
+      page = page_of(30, i, 5);
+      page_tag[page] = {1'b0, 27'h0A5_0000 + 27'(i)};
+      lines.push_back(make_va(page, 17, 0));
+      labels.push_back(i == 0 ? "A" : i == 1 ? "B" : i == 2 ? "C" : i == 3 ? "D" : "E");
+    end
+    l2_latencies(4, 6);
+    step(4);
+    start = cycle + 1;
+    for (int t = 0; t < 1500; t++) begin
+      if (t % 2 == 0) sched_fetch(with_word(lines[(t / 2) % 5], (t / 10) % 16), (t / 2) % 5);
+      step();
+    end
+    drain();
+    check_progress("retry_replace", labels, RETRY_BOUND, start, cycle - 8);
+    drain_fills();
+    cold_snoop();
+    check_counters_quiet();
+    l2_defaults();
+  endtask
+
+  // Cases B and C: line L of bank a fetched in cycles 6n, and in every odd
+  // cycle a fetch of a new line (a new physical tag each time) that
+  // misses: in bank b at the next set each time (credits), or in L's own
+  // bank and set (the set). The stream runs alone for 60 cycles before L's
+  // first fetch, so that L meets it in its steady state.
+  task automatic retry_stream(string name, int bank_l, int set_l, int bank_s, bit same_set, int first_beat,
+                              int credit, int cycles);
+    logic [47:0] l;
+    logic [35:0] page;
+    string       labels[$];
+    longint      start;
+    int          fresh;
+    page = page_of(31 + bank_s, 0, bank_l);
+    page_tag[page] = {1'b0, 27'h0B0_0000 + 27'(bank_l)};
+    l = make_va(page, set_l, 0);
+    labels.push_back("L");
+    l2_latencies(first_beat, credit);
+    step(4);
+    fresh = 0;
+    // cycle + 1 even, so that the schedule's cycles 6n are even
+    if ((cycle + 1) % 2 != 0) step();
+    start = cycle + 1 + 60;
+    for (int t = 0; t < cycles + 60; t++) begin
+      if (t % 6 == 0 && t >= 60) begin
+        sched_fetch(with_word(l, (t / 6) % 16), 0);
+      end else if (t % 2 == 1) begin
+        page = page_of(40 + bank_s, 1 + fresh, bank_s);
+        page_tag[page] = {1'b0, 27'h0C0_0000 + 27'(fresh)};
+        sched_fetch(make_va(page, same_set ? set_l : (set_l + 1 + fresh) % 64, 0), -1);
+        fresh++;
+      end
+      step();
+    end
+    drain();
+    check_progress(name, labels, RETRY_BOUND, start, cycle - 8);
+    drain_fills();
+    cold_snoop();
+    check_counters_quiet();
+    l2_defaults();
+  endtask
+
+  task automatic test_retry_credit();
+    retry_stream("retry_credit", 2, 9, 6, 0, 4, 5, 1500);
+  endtask
+
+  task automatic test_retry_set();
+    retry_stream("retry_set", 4, 33, 4, 1, 1, 1, 1500);
+  endtask
+
+  // Core reset around a reuse: line L is valid and returns windows, fetched
+  // in most cycles so that most of its fetches are reuses of the held line,
+  // with fetches of another bank and cold snoops between. rst_n is first low
+  // in cycle c + offset, where c is the cycle in which a fetch of L that
+  // follows one of L is accepted. Each offset from -6 to +8 is run once; the
+  // core is reset for 16 cycles and L is filled again after it. The ports
+  // are checked by the reference; the bank's own bound checks (the
+  // survivors bench) see whether a window is reported in the bank's reset.
+  task automatic test_reset_reuse();
+    logic [47:0] l;
+    logic [47:0] m;
+    logic [47:0] other;
+    logic [47:0] warm[$];
+    int          tries;
+    int          kind;
+    longint      c;
+    l     = make_va(page_of(33, 0, 1), 20, 0);
+    m     = make_va(page_of(33, 1, 1), 21, 0);
+    other = make_va(page_of(33, 2, 6), 22, 0);
+    warm  = {l, m, other};
+    for (int offset = -6; offset <= 8; offset++) begin
+      l2_defaults();
+      warm_together(warm);
+      fetch_once(l, kind);
+      if (kind != RSP_WINDOW) fail($sformatf("reset_reuse: L gives no window before the reset at offset %0d", offset));
+      // Traffic: L, L, other, L, L, M, ... from cycle c - 8; the fetch of L
+      // at c (index 8) follows the one at c - 1.
+      c = cycle + 1 + 8;
+      for (int i = 0; i < 24; i++) begin
+        if (fetch_queue.size() == 0) begin
+          case (i % 6)
+            2:       void'(fetch(other));
+            5:       void'(fetch(m));
+            default: void'(fetch(with_word(l, i % 16)));
+          endcase
+        end
+        if (i % 4 == 1) void'(snoop(cold_line()));
+        // rst_n is set low at the falling edge of cycle cycle + 1
+        if (cycle + 1 == c + offset) begin
+          fork
+            core_reset(16);
+          join_none
+        end
+        step();
+      end
+      at_cycle(c + offset + 16 + 12);
+      drain();
+      drain_fills();
+      retry_until_window(l, 1, 300, tries);
+    end
+    check_counters_quiet();
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -2324,6 +2534,10 @@ module icache_tb;
       "retry":       test_retry();
       "sweep":       test_sweep();
       "victims":     test_victims();
+      "retry_replace": test_retry_replace();
+      "retry_credit":  test_retry_credit();
+      "retry_set":     test_retry_set();
+      "reset_reuse":   test_reset_reuse();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2336,6 +2550,9 @@ module icache_tb;
              scoreboard.flushes.size());
     $display("replacement: %0d victims predicted, %0d unknown, %0d windows checked",
              scoreboard.victims_predicted, scoreboard.victims_unknown, scoreboard.replacement_checks);
+    $display("retry reservation: %0d table updates (%0d with one state), %0d allocations judged, %0d reservations taken, at most %0d states, %0d cycles unknown",
+             scoreboard.rt_updates, scoreboard.rt_exact, scoreboard.rt_checks, scoreboard.rt_taken,
+             scoreboard.rt_hyp_max, scoreboard.rt_lost_cycles);
     $display("FIGURE fetch_latency_cycles %0d", scoreboard.fetch_latency_max);
     $display("FIGURE snoop_latency_cycles %0d", scoreboard.snoop_latency_max);
     $display("FIGURE cycles %0d", cycle);
