@@ -68,7 +68,8 @@
       "+test=retry_replace",
       "+test=retry_credit",
       "+test=retry_set",
-      "+test=reset_reuse"
+      "+test=reset_reuse",
+      "+test=retry_reuse"
     ]
   },
   "spec": "doc/interface.rst",

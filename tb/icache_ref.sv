@@ -493,8 +493,10 @@ module icache_ref
 
   // Whether a fetch read the arrays: it did unless it may have been a reuse
   // of the held line, which needs the bank's previous fetch to have the
-  // same line address and not to have answered without a window before it.
+  // same line address and not to have answered without a window before it,
+  // and no line of the bank to hold the retry reservation in its cycle 1.
   function automatic bit maybe_reuse(int b, int serial, int previous, longint handshake);
+    if (rt_bank_held.exists(handshake + 1) && rt_bank_held[handshake + 1][b]) return 0;
     if (previous < 0 || !fetch_line_va.exists(previous)) return 0;
     if (fetch_line_va[previous] != fetch_line_va[serial]) return 0;
     if (fetch_kind.exists(previous) && fetch_kind[previous] != RSP_WINDOW &&
@@ -786,6 +788,7 @@ module icache_ref
   } rt_state_t;
 
   rt_state_t rt_hyps[$];
+  bit [7:0]  rt_bank_held[longint];    // banks with a line certainly holding the reservation, by cycle
   bit        rt_trace = 0;
   // The take stops at the first retried place from the pointer, and takes
   // nothing in a cycle in which that place is freed; the RTL does so. With
@@ -1018,6 +1021,17 @@ module icache_ref
     bit        ends[$];
     bit        takes[$];
     string     holders;
+    bit [7:0]  held;
+
+    // Banks certainly held in this cycle
+    held = '1;
+    if (in_reset || rst_n !== 1'b1 || rt_lost || rt_hyps.size() == 0) held = '0;
+    foreach (rt_hyps[i]) begin
+      if (rt_hyps[i].holder == 3'(RT_FREE)) held = '0;
+      else held &= 8'(1) << rt_hyps[i].places[rt_hyps[i].holder].bank;
+    end
+    rt_bank_held[cycle] = held;
+    if (rt_bank_held.exists(cycle - 64)) rt_bank_held.delete(cycle - 64);
 
     // Fills that may still be outstanding, credits and requests
     for (int i = rt_live_keys.size() - 1; i >= 0; i--) begin

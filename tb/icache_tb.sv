@@ -2499,6 +2499,62 @@ module icache_tb;
     check_counters_quiet();
   endtask
 
+  // Two threads fetch one VA X of one bank, translated to line M (valid) for
+  // thread A and to line L (not cached) for thread B. A is accepted in
+  // cycles 6n and B lag cycles later (1 to 5), so that each fetch follows
+  // one of the other thread with the same VA[47:6]. A fetch must not be
+  // taken as a reuse of the other line while its own line holds the retry
+  // reservation, or L is never allocated (and once L is valid, M can starve
+  // the same way). Each lag uses its own set and lines.
+  task automatic retry_reuse_round(int lag, int cycles);
+    logic [35:0] page;
+    logic [47:0] x;
+    logic [27:0] tag_l;
+    string       labels[$];
+    string       name;
+    longint      start;
+    int          tries;
+    page = page_of(34, lag, 3);
+    page_tag[page] = {1'b0, 27'h0D0_0000 + 27'(lag)};
+    tag_l = {1'b0, 27'h0E0_0000 + 27'(lag)};
+    x = make_va(page, 40 + lag, 0);
+    labels = {"M", "L"};
+    name = $sformatf("retry_reuse lag %0d", lag);
+
+    // M valid, L not
+    l2_defaults();
+    retry_until_window(x, 1, 300, tries);
+    drain_fills();
+
+    l2_latencies(4, 5);
+    step(4);
+    start = cycle + 1;
+    for (int t = 0; t < cycles; t++) begin
+      if (t % 6 == 0) begin
+        sched_fetch(with_word(x, (t / 6) % 16), 0);
+      end else if (t % 6 == lag) begin
+        sched_fetch(with_word(x, (t / 6) % 16), 1);
+        ticket_ptag[sched_ticket[$]] = tag_l;
+      end
+      step();
+    end
+    drain();
+    check_progress(name, labels, RETRY_BOUND, start, cycle - 8);
+    if (!miss_seen_count.exists(make_line(tag_l, va_set(x)))) begin
+      fail($sformatf("%s: no miss request for line L", name));
+    end
+    drain_fills();
+  endtask
+
+  task automatic test_retry_reuse();
+    for (int lag = 1; lag <= 5; lag++) begin
+      retry_reuse_round(lag, 500);
+    end
+    cold_snoop();
+    check_counters_quiet();
+    l2_defaults();
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -2538,6 +2594,7 @@ module icache_tb;
       "retry_credit":  test_retry_credit();
       "retry_set":     test_retry_set();
       "reset_reuse":   test_reset_reuse();
+      "retry_reuse":   test_retry_reuse();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
