@@ -55,7 +55,11 @@ cycle 5. There are three kinds:
   mask bit *i* is set for every *i* with *w+i* at most 15. Words past the end of
   the line are zero.
 * Replay: ``fetch_rsp_replay`` is high, mask and data are zero. A miss, a
-  conflict with a fill or an invalidation, or a core reset gives a replay.
+  conflict with a fill or an invalidation, a reuse that finds another line
+  held, or a core reset gives a replay. Each bank holds the line of its last
+  request that read the arrays, while that request and every reuse since
+  returned windows and the line stays valid. A reuse (see the ordering rules)
+  reads no arrays and returns a window only from that held line.
 * Translation miss: ``itlb_hit`` was low in cycle 1. Mask, data and replay are
   zero. Nothing is allocated.
 
