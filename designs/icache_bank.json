@@ -58,7 +58,8 @@
       "+test=retry_credit",
       "+test=retry_set",
       "+test=reset_reuse",
-      "+test=retry_reuse"
+      "+test=retry_reuse",
+      "+test=retry_marks"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2554,6 +2554,113 @@ module icache_tb;
     check_counters_quiet();
     l2_defaults();
   endtask
+  // ALLOCATED MARKS OF THE RETRY TABLE
+  // Each half starts from a reset table and fills its first places in a
+  // known order, with the miss credits held by the L2 so that a third line is
+  // refused. Whether a later allocation marks its line retried depends only
+  // on its own place's allocated mark, and is seen as the refusal or the
+  // allocation of a line of another bank once every fill has completed.
+  task automatic expect_request(logic [47:0] va, string reason);
+    int     kind;
+    longint start;
+    start = cycle;
+    fetch_once(va, kind);
+    if (kind != RSP_REPLAY) begin
+      fail($sformatf("%s: fetch of va %h answered kind %0d, expected a replay", reason, va, kind));
+    end
+    if (!(miss_seen_cycle.exists(line_of(va)) && miss_seen_cycle[line_of(va)] >= start)) begin
+      fail($sformatf("%s: no miss request for va %h", reason, va));
+    end
+  endtask
+
+  task automatic invalidate(logic [47:0] va, string reason);
+    bit hit;
+    wait_snoop(snoop(line_of(va)), hit);
+    if (!hit) fail($sformatf("%s: snoop of va %h answered miss", reason, va));
+  endtask
+
+  task automatic test_retry_marks();
+    logic [47:0] x1;
+    logic [47:0] x2;
+    logic [47:0] y;
+    logic [47:0] z1;
+    logic [47:0] z2;
+    logic [47:0] l;
+    logic [47:0] x;
+    logic [47:0] w;
+    logic [47:0] z;
+    int          kind;
+    int          tries;
+
+    l2_defaults();
+    l2_fixed(4);
+    l2.credit_delay_min = 2;
+    l2.credit_delay_max = 2;
+
+    // Places 0 and 1 allocated, place 2 refused
+    x1 = make_va(page_of(35, 0, 5), 3, 0);
+    x2 = make_va(page_of(35, 1, 6), 3, 0);
+    y  = make_va(page_of(35, 2, 7), 3, 0);
+    z1 = make_va(page_of(35, 3, 0), 3, 0);
+    z2 = make_va(page_of(35, 4, 1), 3, 0);
+    l2.hold_credits = 1;
+    expect_request(x1, "retry_marks X1");
+    expect_request(x2, "retry_marks X2");
+    expect_replay_without_request(y, "retry_marks Y without a credit");
+
+    // Y allocates for the first time in its place: not retried
+    l2.hold_credits = 0;
+    step(10);
+    expect_request(y, "retry_marks Y first allocation");
+    drain_fills();
+    step(20);
+    expect_request(z1, "retry_marks Z1 after a first allocation");
+
+    // Y allocates again in the same place: retried, so it holds the reservation
+    invalidate(y, "retry_marks Y");
+    step(10);
+    expect_request(y, "retry_marks Y second allocation");
+    drain_fills();
+    step(20);
+    expect_replay_without_request(z2, "retry_marks Z2 while Y holds the reservation");
+    retry_until_window(y, 1, 300, tries);
+    retry_until_window(z2, 1, 300, tries);
+
+    // Place 0 allocated, place 1 allocated, place 2 refused, after a core reset
+    drain_fills();
+    core_reset(16);
+    step(12);
+    l  = make_va(page_of(35, 8, 1), 5, 0);
+    x  = make_va(page_of(35, 9, 2), 5, 0);
+    w  = make_va(page_of(35, 10, 3), 5, 0);
+    z  = make_va(page_of(35, 11, 4), 5, 0);
+    l2.hold_credits = 1;
+    l2.hold_beats   = 1;
+    expect_request(l, "retry_marks L");
+    expect_request(x, "retry_marks X");
+    expect_replay_without_request(w, "retry_marks W without a credit");
+
+    // A replay of L behind its own fill keeps the mark of its place
+    fetch_once(l, kind);
+    if (kind != RSP_REPLAY) fail($sformatf("retry_marks: L answered kind %0d behind its own fill", kind));
+    l2.hold_beats   = 0;
+    l2.hold_credits = 0;
+    drain_fills();
+    step(20);
+
+    // L allocates again in place 0: retried, so Z is refused after L's fill
+    invalidate(l, "retry_marks L");
+    expect_request(l, "retry_marks L second allocation");
+    drain_fills();
+    step(20);
+    expect_replay_without_request(z, "retry_marks Z while L holds the reservation");
+    retry_until_window(l, 1, 300, tries);
+    retry_until_window(z, 1, 300, tries);
+
+    drain_fills();
+    check_counters_quiet();
+    l2_defaults();
+  endtask
 
   // WATCHDOG
   initial begin
@@ -2595,6 +2702,7 @@ module icache_tb;
       "retry_set":     test_retry_set();
       "reset_reuse":   test_reset_reuse();
       "retry_reuse":   test_retry_reuse();
+      "retry_marks":   test_retry_marks();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
