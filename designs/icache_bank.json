@@ -53,13 +53,7 @@
       "+test=review_fill",
       "+test=retry",
       "+test=sweep",
-      "+test=victims",
-      "+test=retry_replace",
-      "+test=retry_credit",
-      "+test=retry_set",
-      "+test=reset_reuse",
-      "+test=retry_reuse",
-      "+test=retry_marks"
+      "+test=victims"
     ]
   },
   "spec": "doc/plan.rst",

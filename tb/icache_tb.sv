@@ -2691,10 +2691,28 @@ module icache_tb;
         test_fills();
       end
       "flush":       test_flush();
-      "resets":      test_resets();
+      "resets": begin
+        test_resets();
+        reset_all();
+        test_reset_reuse();
+      end
       "review_loop": test_review_loop();
       "review_fill": test_review_fill();
-      "retry":       test_retry();
+      // The sign-off command takes at most twelve runs, so the retry table's runs follow the
+      // retry run, each from a reset
+      "retry": begin
+        test_retry();
+        reset_all();
+        test_retry_replace();
+        reset_all();
+        test_retry_credit();
+        reset_all();
+        test_retry_set();
+        reset_all();
+        test_retry_reuse();
+        reset_all();
+        test_retry_marks();
+      end
       "sweep":       test_sweep();
       "victims":     test_victims();
       "retry_replace": test_retry_replace();
