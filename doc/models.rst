@@ -4,7 +4,8 @@ Protocol models
 The fill, snoop and fetch protocol of the instruction cache is checked with
 two Murphi models. They were written from the plan at the same time as the
 first RTL of the fill and snoop units, not before it, and passed on the plan
-as written, so that RTL needed no change from them. The link model
+as written, so that RTL needed no change from them. The traffic runs of the
+pipeline model were added later, with the retry reservation. The link model
 (``model/link.m``) holds the messages between the cache and the L2. The
 pipeline model (``model/pipe.m``) holds one bank and the top's fetch, fill and
 snoop logic cycle by cycle. ``make model`` (``model/model.mk``) generates each
@@ -89,15 +90,23 @@ a request, snoop or beat, so inputs enter at F1, S1 and B1.
 * Flush: start in p, marks at the end of p, clear in p+2.
 * L2: takes a read in F5 and reads its data at once, unless a snoop of the
   line is in S1 to S4, in which case it reads after the response. The credit
-  comes back with the read.
+  comes back with the read, except in the stream run, where the L2 returns it
+  in any later cycle.
+* Retry table and reservation (traffic runs only): places {line, retried,
+  allocated, count}, the holding place and the rotating pointer. A register
+  loaded in F4 brings each fetch's outcome to the table in its cycle 5. F4
+  refuses allocation to every line other than the holder, and F1 marks no
+  reuse, while the reservation holds.
 
 Size: one bank, two sets, two ways (symmetric), tags 0 and 1, two entries and
 one miss credit. Line A (tag 0) and line B (tag 1) share set 0, line C (tag 0)
 is in set 1, so A and C lie in one page. The page has one VA per set, and the
-ITLB maps the VA of set 0 to A or B.
+ITLB maps the VA of set 0 to A or B. The traffic runs have one way and two
+table places, and the stream run adds line D (tag 2) in set 0. All lines of
+set 0 share its VA.
 
-The model is run twice, from the same file, with the inputs split so that
-each run ends in time:
+The model is run four times, from the same file, with the inputs split so
+that each run ends in time:
 
 ============= ============================ ====================================
 Run           Requests                     Other inputs
@@ -105,6 +114,9 @@ Run           Requests                     Other inputs
 pipe          A and C                      snoops of A and C
 pipe_progress VA of set 0 mapped to A or   snoops of A, flushes, progress runs
               B                            (opened by A or by an ITLB miss)
+pipe_traffic  A and B, one way             beats in any cycle after the read
+pipe_stream   A, B and D, one way          miss credits in any cycle, beats as
+                                           soon as they are due
 ============= ============================ ====================================
 
 A progress run starts from any state with a request for A (or for its VA
@@ -116,6 +128,26 @@ reachable from every state of such a run, which for a run without choices
 means that it comes. Because the start state is any state, this covers the
 retried line after a miss and fill, after an ITLB miss, after a snoop of the
 held line, after a flush and after a remap of its VA to B.
+
+The traffic runs check the retry reservation against other requests. From
+reset, A and the other lines of set 0 are fetched in any cycle, with fewer
+than two fetches of other lines between two fetches of A, which is the
+interface's limit scaled to two places. A waits from any replay to its next
+window. Other requests can keep A from its window through only two events:
+
+* another line allocates, and takes the miss credit, the set or (with one
+  way) the line A has just filled;
+* another line returns a window just before a fetch of A, which is then a
+  reuse by VA and gets a replay without reading the arrays.
+
+Both are counted (an allocation only while A waits), and the count goes back
+to 0 at A's window. Without the reservation, a run that starves A makes the
+count grow without end, so the invariant asks that it stays below 5. With
+the reservation, the highest count reached is 4 in both runs. One way is the
+smallest size at which another line's allocation evicts A's new line, which
+in four ways under the pseudo-LRU order takes five lines. Line D gives a stream of misses
+that takes the credit and the set from A without A ever allocating, which B
+alone can do only with snoops of B.
 
 =============================================== ===============================
 Property                                        Checked
@@ -134,33 +166,46 @@ one live entry per set, credit never lost       invariant
 at most one write or lend per fetch tag macro   every cycle
 reuse only of a line of the same set            F3
 a line fetched again and again is returned      liveness, progress run
+other lines keep a waiting line from its        invariant, traffic runs
+window fewer than 5 times
+a replayed line always finds a free place       every cycle, traffic runs
 =============================================== ===============================
 
 Cover points show that the runs reach a reuse window, a valid set by a fill,
-a snoop in S1 while its line's fill is past cycle s, and (in the pipe run) a
-snoop that hits a valid line of the other set while the fetch tag macro of its
-way is lent.
+a snoop in S1 while its line's fill is past cycle *s* (pipe and progress
+runs), a snoop that hits a valid line of the other set while the fetch tag
+macro of its way is lent (pipe run) and a miss refused by the reservation
+(traffic runs).
 
 Results
 -------
+
+``make model`` on four threads of a shared machine:
 
 ======================= ========== ======= ========
 Run                     States     Time    Result
 ======================= ========== ======= ========
 link                    235,064    3 s     pass
-pipe                    3,001,801  180 s   pass
-pipe_progress           1,056,222  200 s   pass
+pipe                    3,001,801  195 s   pass
+pipe_progress           1,056,222  198 s   pass
+pipe_traffic            291,623    7 s     pass
+pipe_stream             2,545,374  117 s   pass
 ======================= ========== ======= ========
 
-Times are on four threads of a shared machine. The pipe runs take about half
-as long on an idle one. About 80% of the progress run is its liveness check,
-which rumur runs on one thread.
+The pipe runs take about half as long on an idle machine. About 80% of the
+progress run is its liveness check, which rumur runs on one thread. The
+traffic runs leave the liveness property out: with their inputs free it only
+asks for a window that some path reaches, and rumur had not finished it on
+the stream run after three minutes on one thread.
 
 What the models leave out
 -------------------------
 
 * More than one bank in the pipeline model, so reuse against a request to
-  another bank and synonyms are only in the link model.
+  another bank and synonyms are only in the link model. For the reservation,
+  the misses of other banks that take the credit are stood in for by misses
+  of A's own set, and the rule that lets other banks allocate while the
+  holder's fill is outstanding is not exercised.
 * A second line in the link model, which took 7.8 million states and three
   minutes with both liveness checks.
 * Words and the rotate: the whole line register is checked on every window.
@@ -168,10 +213,19 @@ What the models leave out
   flush start never in the same cycle.
 * Beats of one fill in the pipeline model come half 0 first. The fetch side
   treats a write of either half alike, and the link model has both orders.
-* Slow miss credit returns in the pipeline model, where the credit comes back
-  with the read. With one credit a second miss still waits for it.
+* Slow miss credit returns outside the stream run. With one credit a second
+  miss still waits for it.
 * In the pipe run: line B, flushes and ITLB misses. In the progress run: set
   1, line C and the second entry, which needs another set.
+* In the traffic runs: set 1, the second way, snoops, flushes and ITLB
+  misses, so no holding ends by a snoop or a flush there. A version with
+  snoops of B in place of line D, slow credits and free beats had not
+  finished after 5.7 million states and 300 s. The stream run sends beats as
+  soon as they are due.
+* Six places and a place lost after six replays of other lines: the model
+  has two places, lost on the second. The limit on A's fetches counts fetches
+  of other lines, not their replays, so a window of another line between two
+  fetches of A is also left out.
 * Core reset in the pipeline model. The control clock, the AXI4-Lite slave and
   the event counters.
 * Any pseudo-LRU order: the victim is any way, chosen at each miss.
@@ -212,13 +266,25 @@ RTL.
   request (*r*+13 at the earliest).
 * While ``rst_n`` is low the cache ignores beats and miss credits and answers
   every snoop it has accepted.
+* The retry table takes a fetch's outcome in its cycle 5 from a register
+  loaded in F4, and the search for a holder reads the table as it was at the
+  start of the cycle. A line marked retried in cycle 5 can take the
+  reservation in cycle 6 and holds it from cycle 7.
+* A fetch is refused when no entry of its line was live at the start of its
+  cycle 4. A fetch whose cycle 4 is *s*\ +3 of its own fill's commit is not
+  refused.
+* A request is not marked as a reuse when the reservation holds in its F1. A
+  reservation taken in that cycle holds only from the next one and does not
+  stop the reuse.
 
 Counterexamples
 ---------------
 
-The plan, as written, passes both models. The counterexamples below come from
-versions of the models with one rule of the plan taken out, and from a first
-version of the progress check, and they show what each rule protects.
+The plan and the interface note, as written, pass both models. The
+counterexamples below come from versions of the models with one rule taken
+out, and from a first version of the progress check, and they show what each
+rule protects. The traffic runs take out the whole retry reservation with
+``RESERVATION: false``.
 
 **L2 ordering rule removed** (link model). Two fill credits are granted. The
 L2 starts a write of the line and sends its snoop, and the cache answers miss
@@ -250,18 +316,39 @@ window in the end and not within a count. The check is now the liveness
 property, and the testbench must time out in cycles after the last beat, not
 in retries.
 
+**Retry reservation removed** (traffic run, a few seconds). A misses and
+fills, and B, fetched before A's next fetch, misses and evicts it. From then
+on B is fetched, and A in the next cycle. Each fetch of
+B reads the arrays and returns a window, and the fetch of A after it is
+marked as a reuse by VA, finds B in the line register and gets a replay. A
+never reads the arrays, and nothing allocates. The count reaches 5 after
+about 30 cycles. The stream run ends the same way. This is the case of two threads that fetch one VA mapped to two
+lines.
+
+**Reuse rule removed** (traffic run, a few seconds). With the
+reservation in but requests marked as reuses while it holds, the run ends in
+the same pattern. A is refused twice and takes the reservation, so B can't
+allocate, but B is already valid and its windows keep every fetch of A a
+reuse.
+
+**Retry reservation and reuse removed** (traffic run, a few seconds).
+With no reuse at all, the shortest case is the victim choice. A misses,
+allocates and fills. B is fetched after A's fill has started and before A's
+next fetch, misses once A's entry is free and evicts A's line with its
+allocation. A's next fetch misses and evicts B in turn. Each line allocates
+every time and neither returns a window. The count reaches 5 after about
+100 cycles.
+
+**Retry reservation and reuse removed** (stream run, about 40 s). B and D
+miss in turn, and each evicts the other. The L2 holds the miss credit back
+until the cycle before the next miss is in F4, so the credit always goes to
+B or D. A is fetched so that its F2 falls in T2 of the other line's commit,
+when the fetch tag macro is lent and the new line is valid in F3. A gets a
+replay without allocating, and its next fetch comes after the next miss has
+taken the credit and the set. The count reaches 5 after about 55 cycles.
+
 Changes to the documents
 ------------------------
 
-The plan needs no change for the models to pass. The interface note
-(*Instruction cache interface*) is loose in one place. The row "Fill and
-snoop, same line" of the ordering table and the Snoops section say that a
-snoop reaching its cycle 1 while a fill of the line is outstanding marks the
-fill, and that the fill never makes the line valid. A snoop whose cycle 1 falls
-in *s*+1 to *s*+3 of the fill's commit finds the entry still live, but the
-fill does make the line valid. The snoop then reads the new tag and valid bit,
-answers hit and invalidates the line, so no window of it is returned after the
-response. Both places should read "while a fill of the line is outstanding and
-its commit has not started", with a sentence that a later snoop hits the new
-line. The decisions above belong in the plan's sections on the fetch
-pipeline, the fill unit and race table, and the control registers.
+None. The plan and the interface note state every decision above, and both
+models pass on them as written.

@@ -4,7 +4,7 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(MODEL_DIR)/../build/model
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
-MODEL_RUNS := link pipe pipe_progress
+MODEL_RUNS := link pipe pipe_progress pipe_traffic pipe_stream
 
 .PHONY: model
 model:
@@ -15,6 +15,10 @@ model:
 	cp $(MODEL_DIR)/pipe.m $(MODEL_BUILD)/pipe.m
 	sed 's/^  PROGRESS_RUN: false;/  PROGRESS_RUN: true;/' $(MODEL_DIR)/pipe.m > $(MODEL_BUILD)/pipe_progress.m
 	@grep -q '^  PROGRESS_RUN: true;' $(MODEL_BUILD)/pipe_progress.m || { echo "model: progress run not selected"; exit 1; }
+	sed 's/^  TRAFFIC_RUN: false;/  TRAFFIC_RUN: true;/' $(MODEL_DIR)/pipe.m > $(MODEL_BUILD)/pipe_traffic.m
+	sed 's/^  STREAM: false;/  STREAM: true;/' $(MODEL_BUILD)/pipe_traffic.m > $(MODEL_BUILD)/pipe_stream.m
+	@grep -q '^  TRAFFIC_RUN: true;' $(MODEL_BUILD)/pipe_traffic.m || { echo "model: traffic run not selected"; exit 1; }
+	@grep -q '^  STREAM: true;' $(MODEL_BUILD)/pipe_stream.m || { echo "model: stream run not selected"; exit 1; }
 	@failed=""; \
 	for run in $(MODEL_RUNS); do \
 	  echo "model: $$run"; \

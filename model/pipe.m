@@ -1,29 +1,39 @@
 -- SIZES
 
 const
+  PROGRESS_RUN: false;
+  TRAFFIC_RUN: false;
+  STREAM: false;                 -- traffic run with line D and slow credits
+  RESERVATION: true;
+
   SETS: 2;
-  WAYS: 2;
-  TAGS: 2;
+  WAYS: TRAFFIC_RUN ? 1 : 2;
+  TAGS: STREAM ? 3 : 2;
   ENTRIES: 2;
   CREDITS: 1;
   SNOOPS: 1;                     -- snoops in S1 to S5 at once
-  PROGRESS_RUN: false;
+  PLACES: 2;                     -- retry table places
+  AGAINST_LIMIT: 5;
 
-  -- Lines A and B share set 0 and C is in set 1, A and C in one page.
-  -- requests: none, A, B, C, and two that open a progress run: the VA of A
-  -- with an ITLB miss, and A
-  FETCH_CHOICES: 6;
+  -- Lines A, B and D share set 0 and C is in set 1, A and C in one page.
+  -- requests: none, A, B, C, two that open a progress run (the VA of A with
+  -- an ITLB miss, and A) and D
+  FETCH_CHOICES: STREAM ? 7 : 6;
+  FETCH_A: 1;
   FETCH_B: 2;
   FETCH_C: 3;
   FETCH_MISS: 4;
   FETCH_TARGET: 5;
-  -- L2 and control inputs: none, snoop of A, snoop of C, flush
+  FETCH_D: 6;
+  -- L2 and control inputs: none, snoop of A or C, flush
   SNOOP_CHOICES: 4;
   SNOOP_A: 1;
   SNOOP_C: 2;
   FLUSH: 3;
   -- beats: none, the next half of one entry
   BEAT_CHOICES: 1 + ENTRIES;
+  -- miss credits: with the read, or in any later cycle in the stream run
+  CREDIT_CHOICES: STREAM ? 2 : 1;
 
 type
   set_t: 0..SETS - 1;
@@ -32,6 +42,9 @@ type
   half_t: 0..1;
   entry_t: 0..ENTRIES - 1;
   credit_t: 0..CREDITS;
+  line_t: 0..SETS * TAGS - 1;           -- set * TAGS + tag, A is 0
+  place_t: 0..PLACES - 1;
+  count_t: 0..PLACES - 1;
 
   -- half line in a data macro, named by the tag of its line
   data_t: record
@@ -98,6 +111,23 @@ type
     flushed: boolean;                     -- live when a flush started and cleared
   end;
 
+  place_rec: record
+    used: boolean;
+    line: line_t;
+    retried: boolean;
+    allocated: boolean;
+    others: count_t;                      -- replays of other lines since its own
+  end;
+
+  -- a counted fetch at the end of its cycle 5, as the retry table sees it
+  outcome_t: record
+    valid: boolean;
+    window: boolean;
+    allocated: boolean;
+    own_fill: boolean;
+    line: line_t;
+  end;
+
 -- STATE
 
 var
@@ -127,10 +157,19 @@ var
   b2: beat_t;
   entries: array [entry_t] of entry_rec;
   credits: credit_t;
+  owed: credit_t;                         -- credits the L2 has yet to return
+
+  outcome: outcome_t;
+  places: array [place_t] of place_rec;
+  reserved: boolean;
+  holder: place_t;
+  pointer: place_t;
 
   flush_stage: 0..2;
 
-  progress: boolean;                      -- A fetched every cycle, L2 prompt
+  progress: boolean;                      -- A fetched every cycle, or A waiting in a traffic run
+  others: count_t;                        -- fetches of other lines since the last of A
+  against: 0..AGAINST_LIMIT;              -- requests of other lines that kept A waiting
 
 -- FUNCTIONS
 
@@ -160,6 +199,23 @@ end;
 function live_entry(e: entry_t): boolean;
 begin
   return entries[e].phase != FREE;
+end;
+
+function line_of(set: set_t; tag: tag_t): line_t;
+begin
+  return set * TAGS + tag;
+end;
+
+function fill_of(set: set_t; tag: tag_t): boolean;
+begin
+  for d: entry_t do
+    if live_entry(d) then
+      if entries[d].set = set & entries[d].tag = tag then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- marks count only up to cycle s, where T1 takes keep from them
@@ -241,21 +297,22 @@ begin
   return n;
 end;
 
-function inputs_ok(fetch_in: 0..FETCH_CHOICES - 1; snoop_in: 0..SNOOP_CHOICES - 1;
-                   beat_in: 0..BEAT_CHOICES - 1; victim_in: boolean): boolean;
+function credit_due(): boolean;
 begin
-  if !victim_in & !(f3.valid & f3.itlb_hit & !f3.reuse) then
+  return owed > 0 | requests_out() > 0;
+end;
+
+function inputs_ok(fetch_in: 0..FETCH_CHOICES - 1; snoop_in: 0..SNOOP_CHOICES - 1;
+                   beat_in: 0..BEAT_CHOICES - 1; victim_in: boolean;
+                   credit_in: 0..CREDIT_CHOICES - 1): boolean;
+begin
+  if !victim_in & (WAYS = 1 | !(f3.valid & f3.itlb_hit & !f3.reuse)) then
     return false;
   end;
-  -- The two runs split the inputs: set 0 alone with both of its lines,
-  -- flushes and progress runs in one, both sets with A and C in the other.
-  if PROGRESS_RUN then
-    if fetch_in = FETCH_C | snoop_in = SNOOP_C then
-      return false;
-    end;
-  elsif fetch_in = FETCH_B | fetch_in = FETCH_MISS | fetch_in = FETCH_TARGET | snoop_in = FLUSH then
+  if credit_in = 1 & !credit_due() then
     return false;
   end;
+
   if !beat_ok(beat_in) then
     return false;
   end;
@@ -267,13 +324,32 @@ begin
     return false;
   end;
 
-  if (fetch_in = FETCH_MISS | fetch_in = FETCH_TARGET) & progress then
+  -- The runs split the inputs: A and C with their snoops in one, set 0 with
+  -- flushes and ITLB misses in another, and A and B alone in the traffic runs.
+  if TRAFFIC_RUN then
+    if fetch_in = FETCH_C | fetch_in = FETCH_MISS | fetch_in = FETCH_TARGET
+       | snoop_in = SNOOP_A | snoop_in = SNOOP_C | snoop_in = FLUSH then
+      return false;
+    end;
+    -- The stream run has prompt beats. Both runs allow fewer than PLACES
+    -- fetches of other lines between two fetches of A.
+    if STREAM & beat_in = 0 & any_beat_ok() then
+      return false;
+    end;
+    return (fetch_in != FETCH_B & fetch_in != FETCH_D) | others < PLACES - 1;
+  elsif PROGRESS_RUN then
+    if fetch_in = FETCH_C | snoop_in = SNOOP_C then
+      return false;
+    end;
+  elsif fetch_in = FETCH_B | fetch_in = FETCH_MISS | fetch_in = FETCH_TARGET
+        | snoop_in = FLUSH then
     return false;
   end;
 
   -- one line fetched every cycle, with a prompt L2 and a fixed victim
   if progress then
-    return fetch_in = 1 & snoop_in = 0 & victim_in & (beat_in != 0 | !any_beat_ok());
+    return fetch_in = FETCH_A & snoop_in = 0 & victim_in
+           & (beat_in != 0 | !any_beat_ok());
   end;
   return true;
 end;
@@ -315,8 +391,22 @@ begin
     entries[e].phase := FREE;
   end;
   credits := CREDITS;
+  owed := 0;
+
+  undefine outcome;
+  outcome.valid := false;
+  for p: place_t do
+    undefine places[p];
+    places[p].used := false;
+  end;
+  reserved := false;
+  undefine holder;
+  pointer := 0;
+
   flush_stage := 0;
   progress := false;
+  others := 0;
+  against := 0;
 end;
 
 -- ONE CLOCK CYCLE
@@ -325,8 +415,9 @@ ruleset fetch_in: 0..FETCH_CHOICES - 1 do
 ruleset snoop_in: 0..SNOOP_CHOICES - 1 do
 ruleset beat_in: 0..BEAT_CHOICES - 1 do
 ruleset victim_in: boolean do
+ruleset credit_in: 0..CREDIT_CHOICES - 1 do
 rule "cycle"
-  inputs_ok(fetch_in, snoop_in, beat_in, victim_in)
+  inputs_ok(fetch_in, snoop_in, beat_in, victim_in, credit_in)
 ==>
 var
   inval: array [way_t] of array [set_t] of boolean;
@@ -359,7 +450,23 @@ var
   s1: snoop_t;
   b1: beat_t;
   lent_hit: boolean;
+  late_snoop: boolean;
+  reserve_ok: boolean;
+  own_fill: boolean;
+  line: line_t;
+  next_outcome: outcome_t;
+  match: array [place_t] of boolean;
+  evict: array [place_t] of boolean;
+  leave: array [place_t] of boolean;
+  ready: array [place_t] of boolean;
+  replay: boolean;
+  insert: boolean;
+  free_found: boolean;
+  free_place: place_t;
+  grant: place_t;
+  refused: boolean;
 begin
+  refused := false;
 
   -- INPUTS
   -- Requests, snoops and beats enter at F1, S1 and B1: the pin registers
@@ -377,15 +484,19 @@ begin
       f1.itlb_hit := false;
       progress := true;
     else
-      f1.set := (fetch_in - 1) / TAGS;
-      f1.ptag := (fetch_in - 1) % TAGS;
+      f1.set := fetch_in = FETCH_C ? 1 : 0;
+      switch fetch_in
+      case FETCH_B: f1.ptag := 1;
+      case FETCH_D: f1.ptag := 2;
+      else f1.ptag := 0;
+      endswitch;
     end;
   end;
   clear_snoop(s1);
   if snoop_in != 0 & snoop_in != FLUSH then
     s1.valid := true;
     s1.tag := 0;
-    s1.set := snoop_in - 1;
+    s1.set := snoop_in = SNOOP_C ? 1 : 0;
   end;
   clear_beat(b1);
   if beat_in != 0 then
@@ -486,6 +597,8 @@ begin
   -- F4
   last_clear := false;
   alloc := false;
+  undefine next_outcome;
+  next_outcome.valid := false;
   if f4.valid then
     result := f4.result;
     if result = WINDOW then
@@ -501,7 +614,15 @@ begin
           end;
         end;
       end;
-      if !found & credits > 0 then
+      -- While a line holds the reservation no other line allocates.
+      reserve_ok := true;
+      if reserved then
+        reserve_ok := places[holder].line = line_of(f4.set, f4.ptag);
+      end;
+      if !reserve_ok & !found & credits > 0 then
+        refused := true;
+      end;
+      if !found & credits > 0 & reserve_ok then
         for d: entry_t do
           if !alloc & !live_entry(d) then
             alloc := true;
@@ -522,7 +643,30 @@ begin
     if result != WINDOW then
       last_clear := true;
     end;
-    if progress & f4.target & result = WINDOW then
+
+    -- outcome for the retry table
+    if result != NONE then
+      line := line_of(f4.set, f4.ptag);
+      own_fill := fill_of(f4.set, f4.ptag);
+      next_outcome.valid := true;
+      next_outcome.window := result = WINDOW;
+      next_outcome.allocated := alloc;
+      next_outcome.own_fill := own_fill;
+      next_outcome.line := line;
+      -- A waits from a replay to its next window.
+      if TRAFFIC_RUN then
+        if alloc & line != 0 & progress & against < AGAINST_LIMIT then
+          against := against + 1;
+        end;
+        if line = 0 then
+          progress := result != WINDOW;
+          if result = WINDOW then
+            against := 0;
+          end;
+        end;
+      end;
+    end;
+    if progress & f4.target & result = WINDOW & !TRAFFIC_RUN then
       progress := false;
     end;
   end;
@@ -534,6 +678,10 @@ begin
   if f3.valid then
     n4.valid := true;
     n4.target := f3.set = 0 & f3.itlb_hit & f3.ptag = 0;
+    if f3.itlb_hit then
+      n4.set := f3.set;
+      n4.ptag := f3.ptag;
+    end;
     if !f3.itlb_hit then
       result := NONE;
     elsif f3.reuse then
@@ -543,6 +691,9 @@ begin
         cover "reuse window" true;
       else
         result := REPLAY;
+        if TRAFFIC_RUN & n4.target & held_ok & against < AGAINST_LIMIT then
+          against := against + 1;
+        end;
       end;
     else
       hits := 0;
@@ -577,8 +728,6 @@ begin
         result := REPLAY;
       else
         result := MISS;
-        n4.set := f3.set;
-        n4.ptag := f3.ptag;
         -- either way, in loop order
         found := false;
         for w: way_t do
@@ -700,6 +849,7 @@ begin
   end;
 
   -- MARKS
+  late_snoop := false;
   -- Marks of cycle c act from c+1, so an entry at T1 now has taken keep
   -- without them and the marks of this cycle go only to earlier phases.
   if s1.valid then
@@ -709,7 +859,7 @@ begin
           if markable(d) then
             entries[d].marked := true;
           else
-            cover "snoop of a line in the cycles after its commit started" true;
+            late_snoop := true;
           end;
         end;
       end;
@@ -813,11 +963,86 @@ begin
   end;
 
   -- CREDITS
-  -- The L2 returns the credit as it takes the read. Slower returns are in
-  -- the link model.
-  credits := credits + requests;
+  -- The L2 returns the credit as it takes the read, except in the stream run.
+  owed := owed + requests;
+  if credit_in = 1 | (!STREAM & owed > 0) then
+    owed := owed - 1;
+    credits := credits + 1;
+  end;
   if alloc then
     credits := credits - 1;
+  end;
+
+  -- RETRY TABLE
+  -- The table takes the outcome of cycle 5, one cycle after F4, and the
+  -- reservation is decided on the table as it stands at the start of the cycle.
+  replay := outcome.valid & !outcome.window;
+  insert := replay;
+  for p: place_t do
+    match[p] := outcome.valid & places[p].used & places[p].line = outcome.line;
+    evict[p] := replay & places[p].used & !match[p] & places[p].others = PLACES - 1;
+    leave[p] := (match[p] & outcome.window) | evict[p];
+    ready[p] := places[p].used & places[p].retried;
+    if match[p] then
+      insert := false;
+    end;
+  end;
+  free_found := false;
+  for p: place_t do
+    if !free_found & (!places[p].used | evict[p]) then
+      free_found := true;
+      free_place := p;
+    end;
+  end;
+  assert !insert | free_found "retry table full";
+
+  -- A retried place that is freed in this cycle stops the search.
+  if RESERVATION then
+    if reserved then
+      if leave[holder] | snoop_in = FLUSH
+         | (s1.valid & line_of(s1.set, s1.tag) = places[holder].line) then
+        reserved := false;
+        undefine holder;
+      end;
+    else
+      found := false;
+      for step: place_t do
+        grant := (pointer + step) % PLACES;
+        if !found & ready[grant] then
+          found := true;
+          if !leave[grant] then
+            reserved := true;
+            holder := grant;
+            pointer := (grant + 1) % PLACES;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  for p: place_t do
+    if insert & free_found & free_place = p then
+      places[p].used := true;
+      places[p].line := outcome.line;
+      places[p].retried := false;
+      places[p].allocated := outcome.allocated;
+      places[p].others := 0;
+    elsif leave[p] then
+      undefine places[p];
+      places[p].used := false;
+    elsif match[p] then
+      places[p].others := 0;
+      if !outcome.own_fill & (!outcome.allocated | places[p].allocated) then
+        places[p].retried := true;
+      end;
+      places[p].allocated := places[p].allocated | outcome.allocated;
+    elsif replay & places[p].used then
+      places[p].others := places[p].others + 1;
+    end;
+  end;
+  -- Only the traffic runs keep the table, to stay in time.
+  if TRAFFIC_RUN then
+    outcome := next_outcome;
   end;
 
   -- FLUSH
@@ -847,7 +1072,7 @@ begin
   clear_fetch(f2);
   if f1.valid then
     f2 := f1;
-    f2.reuse := last_valid & last_set = f1.set;
+    f2.reuse := last_valid & last_set = f1.set & !reserved;
     last_set := f1.set;
     last_valid := true;
   end;
@@ -859,7 +1084,17 @@ begin
   end;
 
   -- The progress run has set 0 alone and can't reach this.
-  cover "snoop reads a lent fetch tag of another set" lent_hit | PROGRESS_RUN;
+  cover "snoop reads a lent fetch tag of another set" lent_hit | PROGRESS_RUN | TRAFFIC_RUN;
+  cover "snoop of a line in the cycles after its commit started" late_snoop | TRAFFIC_RUN;
+  cover "miss refused by the reservation" refused | !TRAFFIC_RUN | !RESERVATION;
+
+  if TRAFFIC_RUN then
+    if fetch_in = FETCH_A then
+      others := 0;
+    elsif fetch_in = FETCH_B | fetch_in = FETCH_D then
+      others := others + 1;
+    end;
+  end;
 
   -- ARRAYS
   -- Tags and data of a way that is invalid and not being filled never reach
@@ -884,12 +1119,12 @@ begin
     end;
   end;
 end;
-end; end; end; end;
+end; end; end; end; end;
 
 -- PROPERTIES
 
 invariant "miss credits are never lost"
-  credits + requests_out() = CREDITS;
+  credits + requests_out() + owed = CREDITS;
 
 invariant "valid lines hold their own fresh data"
   forall w: way_t do forall s: set_t do
@@ -914,7 +1149,15 @@ invariant "one live entry per set"
     (d != c & entries[d].phase != FREE & entries[c].phase != FREE) -> entries[d].set != entries[c].set
   end end;
 
--- Every run in which A is fetched every cycle returns a window of A. Such a
--- run has no choices left, so a reachable window is a window in the end.
+-- Other lines keep A from its window only by allocating (which takes the
+-- credit, the set or A's way) or by a window just before a fetch of A, which
+-- then replays as a reuse. Both are counted while A waits and must stay
+-- bounded, so A can't be kept waiting for good.
+invariant "other lines keep a waiting line from its window a bounded number of times"
+  against < AGAINST_LIMIT;
+
+-- Every run in which A alone is fetched returns a window of A. Such a run
+-- has no choices left, so a reachable window is a window in the end. The
+-- traffic runs leave it out because it would take them an hour on one thread.
 liveness "a line fetched again and again is returned"
-  !progress;
+  !progress | TRAFFIC_RUN;
