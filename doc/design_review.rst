@@ -258,3 +258,72 @@ cases are those of the plan's draft, on route-top-16 with bank-tree-1.
      - low
      - The channel holds the trunk's north bank buffers and the top's pin buffers, which the floorplan check allows; the load cells are stated and counted in the plan.
      - floorplan check
+
+Forward progress review
+-----------------------
+
+Tests at the ports and the design's own bound check found four faults in the
+RTL of release 1.1 (P1 to P4). The retry reservation that mends the first
+three changes the fill unit, so the plan's section *Retry reservation* and
+the interface's rules were reviewed once more by an engineer who had no part
+in them, working from the documents alone (P5 to P10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Five lines of one bank and set fetched in turn, one fetch every other cycle: a line filled for a fetch that is still retrying is taken as the victim of another line's miss before its next fetch, and two of the five lines never return a window.
+     - high
+     - The retry table and retry reservation: a line refused twice, or allocated twice, while it keeps its place takes the reservation in turn, and while it holds, no other line allocates (other banks may while its own fill is outstanding), so nothing evicts it before its window.
+     - bench ``retry`` (its replacement part); model ``pipe_traffic``
+   * - P2
+     - A line fetched every six cycles while a new line of another bank misses in every odd cycle: each miss credit comes back in a cycle in which a stream miss is in F4, and the line never allocates.
+     - high
+     - As P1: while the line holds the reservation, the credits come back to it.
+     - bench ``retry`` (its credit part); model ``pipe_stream``
+   * - P3
+     - As P2 with the stream in the line's own bank and set: each fill of the stream frees the set for the next stream miss first.
+     - high
+     - As P1: while the line holds the reservation, its set frees for it.
+     - bench ``retry`` (its set part); model ``pipe_stream``
+   * - P4
+     - A reuse accepted in the first cycle of a core reset hits in the bank's first reset cycle, on a line register that the reset reloaded from macro outputs that no fetch read. The top forces the replay, so the ports were right.
+     - medium
+     - The bank's F4 hit and miss are cleared while its registered reset is high.
+     - bench ``resets`` (its reuse part) with the bound check ``array_read_check`` (``make survivors``)
+   * - P5
+     - Two threads fetch one VA mapped to two lines, the first valid, one cycle apart every six cycles: the second is always marked as a reuse of the first by VA alone, fails on the held tag and never reads the arrays, so the reservation could not help it.
+     - high
+     - No request to the bank of the line that holds the reservation is marked as a reuse.
+     - bench ``retry`` (its reuse part); model ``pipe_traffic``
+   * - P6
+     - The guarantee spoke of a line, which the plan defines by its physical address, while the table keeps a line per bank: one physical line fetched alternately through two banks is counted as two lines, each with too many other replays between its fetches.
+     - medium
+     - The guarantee holds for a line fetched again and again through one bank, and says so.
+     - interface, *Ordering and collisions*
+   * - P7
+     - The ordering row for a repeated fetch said that a fetch after one that returned no window reads the arrays, which is not so while that one is still in flight.
+     - medium
+     - The row gives the reuse condition exactly.
+     - bench, every run (the reference model's reuse rule)
+   * - P8
+     - The plan said that an ordinary miss never takes the reservation, but a fetch right after its own fill can be refused by a tag macro that the commit or a snoop's lend keeps busy, and a second refusal marks it.
+     - low
+     - The plan states when an ordinary miss takes it and what it costs (no other allocation until its next window).
+     - plan, *Retry reservation*
+   * - P9
+     - Insertion into a place freed by the same replay, the pointer after a dropped grant, a snoop or flush in the cycle of a grant, and the pointer after a core reset were not stated, and a verifier could not predict the refusals.
+     - low
+     - The interface states each.
+     - bench, every run (the reference model's retry table)
+   * - P10
+     - Six places allow five replays of other lines between two fetches of a retried line. A fetch unit that refetches one cycle after its replay puts five there, so a redirect one cycle later, or a second thread in the bubble, loses the place.
+     - low
+     - None in the design: six places are as many as the top's scan chains hold. The interface states the bound.
+     - interface, *Ordering and collisions*
