@@ -2589,6 +2589,7 @@ module icache_tb;
     logic [47:0] x;
     logic [47:0] w;
     logic [47:0] z;
+    logic [47:0] others[5];
     int          kind;
     int          tries;
 
@@ -2654,6 +2655,36 @@ module icache_tb;
     drain_fills();
     step(20);
     expect_replay_without_request(z, "retry_marks Z while L holds the reservation");
+    retry_until_window(l, 1, 300, tries);
+    retry_until_window(z, 1, 300, tries);
+
+    // Places 0 to 4 allocated by other banks, L allocated in place 5
+    drain_fills();
+    core_reset(16);
+    step(12);
+    for (int i = 0; i < 5; i++) begin
+      others[i] = make_va(page_of(35, 12 + i, i), 7, 0);
+      expect_request(others[i], $sformatf("retry_marks line %0d of place %0d", i, i));
+    end
+    drain_fills();
+    l  = make_va(page_of(35, 17, 6), 7, 0);
+    z  = make_va(page_of(35, 18, 7), 7, 0);
+    l2.hold_beats = 1;
+    expect_request(l, "retry_marks L in place 5");
+
+    // A replay of L behind its own fill keeps the mark of place 5
+    fetch_once(l, kind);
+    if (kind != RSP_REPLAY) fail($sformatf("retry_marks: L of place 5 answered kind %0d behind its own fill", kind));
+    l2.hold_beats = 0;
+    drain_fills();
+    step(20);
+
+    // L allocates again in place 5: retried, so Z is refused after L's fill
+    invalidate(l, "retry_marks L of place 5");
+    expect_request(l, "retry_marks L second allocation in place 5");
+    drain_fills();
+    step(20);
+    expect_replay_without_request(z, "retry_marks Z while L of place 5 holds the reservation");
     retry_until_window(l, 1, 300, tries);
     retry_until_window(z, 1, 300, tries);
 
