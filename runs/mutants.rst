@@ -202,3 +202,30 @@ not change.
 
 The testbench's twelve runs take about 6.4 s on the RTL in Verilator and
 19.5 s on the netlist that the mutant check builds.
+
+The retry reservation
+---------------------
+
+The retry table added to the top's RTL moved the draw, which follows each
+expression's text, so the same survivors carry new numbers: top 6 (the
+rotate's mask, top 5 above), top 103 (bank 5's ``array_read``, top 102
+above), bank 28, 90 and 103 (a tree bit's reset value, bank 28, 90 and 104
+above) and bank 102 (the tree's reset lost). ``make survivors`` backs them as
+before, now over the bench's twelve runs with the retry runs inside them.
+
+================================ ============================ ============================
+Run                              Top (all / control)          Bank (all / control)
+================================ ============================ ============================
+signoff-full-3 (280b3ab)         28 of 30 / 19 of 20          29 of 30 / 17 of 20
+``--only mutants`` at 56189a7    29 of 30 / 19 of 20
+================================ ============================ ============================
+
+The one new survivor of signoff-full-3, top 23, rebuilt the allocated mark
+of place 5 alone from a place that does not exist, so a fetch of the line
+behind its own fill cleared it and the line's second allocation did not take
+the reservation. The testbench's ``retry_marks`` part now puts a line into
+place 5 and allocates it twice, and another bank's line must then get a
+replay with no miss request. Top 22 (a place's clear written to the place
+with bit 0 inverted, in the retried mark's logic) was proved equivalent by
+the command.
+

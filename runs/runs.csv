@@ -77,3 +77,10 @@ signoff-full-2,icache_bank,signed off,17.3,0,11.0,,0,27750.1,signoff-full-2.rst,
 signoff-full-2,icache,signed off,87.2,0,17.4,,0,313432.4,signoff-full-2.rst,make signoff --record at b487cfa on the build of route-top-18; SIGNOFF PASS (29 checks); own checks flat timing and layout figures pass; 3537 hold buffers; 564.310 mW (e)
 release-1.1,icache_bank,signed off (release),17.3,0,11.0,,0,27750.1,release-1.1.rst,make signoff --release from a clean checkout at da00016; SIGNOFF PASS (29 checks); record check passes; 1167 hold buffers
 release-1.1,icache,signed off (release),87.2,0,17.4,,0,313432.4,release-1.1.rst,make signoff --release from a clean checkout at da00016; SIGNOFF PASS (30 checks); own checks flat timing and layout figures pass; 3537 hold buffers; 564.310 mW (e); make handoff and make model-accuracy on the same build
+route-bank-8,icache_bank,routed,26.7,0,12.2,,0,27750.1,signoff-full-3.rst,the bank's F4 hit and miss cleared in its reset (103ee16); flow of release 1.1 unchanged; 14354 cells
+route-top-19,icache,routed,88.6,0,17.2,,0,313432.4,signoff-full-3.rst,retry table and reservation (fcb56ba); 1822 scan flops on chains of 589/589/587 and 57; 20578 cells
+route-top-20,icache,routed,69.9,0,17.1,,0,313432.4,signoff-full-3.rst,no reuse in the holding line's bank (ebbd75b); 21042 cells
+signoff-bank-9,icache_bank,partial sign-off run,25.6,0,12.6,,,27750.1,signoff-full-3.rst,route-bank-8; slack (36 of 36) and electrical pass
+signoff-top-11,icache,partial sign-off run,70.2,0,17.1,,,313432.4,signoff-full-3.rst,route-top-20 with route-bank-8; slack (30 of 30) and electrical pass
+signoff-full-3,icache_bank,signed off,25.6,0,12.6,,0,27750.1,signoff-full-3.rst,make signoff --record from a clean checkout at 280b3ab; SIGNOFF PASS (27 checks; lock checked in the working copy); 1356 hold buffers
+signoff-full-3,icache,signed off,70.2,0,17.1,,0,313432.4,signoff-full-3.rst,make signoff --record from a clean checkout at 280b3ab; SIGNOFF PASS (28 checks; lock checked in the working copy); own checks flat timing (+37.5 ps SS setup; +4.9 ps SS hold) and layout figures pass; 2974 hold buffers; 565.106 mW (e)

@@ -8,18 +8,19 @@ at 850 MHz, as eight identical hardened color banks (`icache_bank`, 16 SRAM
 macros each) and a top (`icache`) with the fetch pipeline, the snoop unit, the
 fill unit with its race table, and AXI4-Lite control registers.
 
-![routed top of release 1.1 (route-top-18; the release run drew the same picture)](runs/route-top-18.png)
+![routed top of signoff-full-3](runs/signoff-full-3.png)
 
-**Release 1.1 is signed off at both levels.** It is commit da00016. One
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with an
-empty `build/` (release-1.1, `runs/release-1.1.rst`) gave SIGNOFF PASS at
-the bank (29 checks) and at the top (30 checks) with the sign-off command's
-release bars, under which nothing may stand open and every figure is compared
-with the record of signoff-full-2; the own checks, the floorplan check, flat
-timing and the layout figures passed in the same run, and `make handoff` and
-`make model-accuracy` passed on its build. Every recorded figure is equal to
-signoff-full-2's to the record's precision. Release 1.0 stays named by its
-commit, 8840798 (release-1.0, `runs/release-1.0.rst`).
+**The RTL with the retry reservation is signed off at both levels.** Its last
+RTL change is ebbd75b. One `make signoff SIGNOFF_ARGS=--record` on a fresh
+clone of 280b3ab with an empty `build/` (signoff-full-3,
+`runs/signoff-full-3.rst`) gave SIGNOFF PASS at the bank (27 checks) and at
+the top (28 checks), with the lock checked in the working copy, and the own
+checks, the floorplan check, flat timing and the layout figures passed in
+the same run; `make handoff` and `make model-accuracy` ran on its build.
+Later commits change the testbench and documents only. No release run has
+been made of this RTL: release 1.1 (da00016, `runs/release-1.1.rst`) and
+release 1.0 (8840798, `runs/release-1.0.rst`) stay the releases, each named
+by its commit.
 
 ## Releases
 
@@ -30,40 +31,40 @@ commit, 8840798 (release-1.0, `runs/release-1.0.rst`).
 
 ## Targets and results
 
-Figures are from release-1.1, the release's `make signoff` from a clean
-checkout at commit da00016 (`runs/release-1.1.rst`), unless the row names
-another run in `runs/runs.csv`; signoff-full-2 (commit b487cfa) gave the same
-figures. Release 1.0's are in `runs/release-1.0.rst`. Figures that rest on
-the SRAM macros' typical-only Liberty (derated 10% either way) are
-estimates, as marked.
+Figures are from signoff-full-3, `make signoff` from a clean checkout at
+commit 280b3ab (`runs/signoff-full-3.rst`), unless the row names another run
+in `runs/runs.csv`. Release 1.1's are in `runs/release-1.1.rst` and release
+1.0's in `runs/release-1.0.rst`. Figures that rest on the SRAM macros'
+typical-only Liberty (derated 10% either way) are estimates, as marked.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +17.3 ps SS, hold +11.0 ps FF (estimate: SRAM paths) | release-1.1, SIGNOFF PASS |
-| Core clock, top | 1.176 ns, every mode and corner | setup +87.2 ps SS, hold +17.4 ps FF | release-1.1, SIGNOFF PASS |
-| Flat timing, top with banks | met at SS and FF, both modes | func setup +87.2 ps SS, hold +13.0 ps FF; shift hold +13.0 ps FF (estimate: SRAM paths) | release-1.1, `make flat-timing` |
-| Windows per cycle on hits | 1.0 | 1.000 | release-1.1, bench `+test=workload` |
-| Snoops per cycle | 1.0 | 1.000 | release-1.1, bench `+test=workload` |
-| Fetch latency | at most 6 cycles | 5 | release-1.1, bench, every run |
-| Snoop latency | at most 6 cycles | 5 | release-1.1, bench, every run |
-| Coverage | 90% lines and branches | 100% and 100%, both levels | release-1.1 |
-| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the six survivors backed by `make survivors` | release-1.1 (`runs/mutants.rst`) |
-| Bank utilization | 54% routed | 54.3% (sign-off), 54.1% (floorplan check, cells and macros over the die) | release-1.1 |
-| Top channels | at most 12 um | 11.88 um | release-1.1, floorplan figures |
-| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | release-1.1 (goal `die_area_um2`) |
-| Cells, bank | about 19,000 (limit 38,000) | 14,106 routed | release-1.1 |
-| Cells, top | about 12,000 (limit 24,000) | 19,532 routed | release-1.1 |
-| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.31% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.53% | release-1.1, `make ir-figures` |
-| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, release-1.1 |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +25.6 ps SS, hold +12.6 ps FF (estimate: SRAM paths) | signoff-full-3, SIGNOFF PASS |
+| Core clock, top | 1.176 ns, every mode and corner | setup +70.2 ps SS, hold +17.1 ps FF | signoff-full-3, SIGNOFF PASS |
+| Flat timing, top with banks | met at SS and FF, both modes | func setup +37.5 ps SS, hold +4.9 ps SS and +12.6 ps FF; shift hold +12.2 ps SS (estimate: SRAM paths) | signoff-full-3, `make flat-timing` |
+| Windows per cycle on hits | 1.0 | 1.000 | signoff-full-3, bench `+test=workload` |
+| Snoops per cycle | 1.0 | 1.000 | signoff-full-3, bench `+test=workload` |
+| Fetch latency | at most 6 cycles | 5 | signoff-full-3, bench, every run |
+| Snoop latency | at most 6 cycles | 5 | signoff-full-3, bench, every run |
+| A retried line is returned in the end | every legal input | under the bound that the interface states (fewer than six replays of other lines between two fetches of it) | bench `retry` and `resets`, model `pipe_traffic` and `pipe_stream` |
+| Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-3 |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, bank 29 and 17; the bank's four and the top's two old survivors backed by `make survivors`, the top's new one caught by a later run (`runs/mutants.rst`) | signoff-full-3 |
+| Bank utilization | 54% routed | 54.1% (floorplan check, cells and macros over the die, band 53% to 55%) | signoff-full-3 |
+| Top channels | at most 12 um | 11.88 um, the widest between neighbouring banks | signoff-full-3, floorplan figures |
+| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-3 (goal `die_area_um2`) |
+| Cells, bank | about 19,000 (limit 38,000) | 14,354 routed | signoff-full-3 |
+| Cells, top | about 12,000 (limit 24,000) | 21,042 routed | signoff-full-3 |
+| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.31% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.53% | signoff-full-3, `make ir-figures` |
+| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, signoff-full-3 |
 
-Cells by threshold voltage in the routed databases of release-1.1 (`make
+Cells by threshold voltage in the routed databases of signoff-full-3 (`make
 vt-mix`, limit 35% SLVT, no cell of the restricted list; hold buffers by
 `make layout-figures`):
 
 | Level | Cells | LVT | RVT | SLVT | Excluded cells | Hold buffers |
 |---|---|---|---|---|---|---|
-| bank (each of eight) | 14,106 | 2,043 | 10,851 | 1,212 (8.6%) | 0 | 1,167 |
-| top | 19,532 | 7,878 | 10,900 | 754 (3.9%) | 0 | 3,537 |
+| bank (each of eight) | 14,354 | 1,068 | 11,484 | 1,802 (12.6%) | 0 | 1,356 |
+| top | 21,042 | 8,331 | 11,225 | 1,486 (7.1%) | 0 | 2,974 |
 
 ## Using it
 
@@ -75,7 +76,8 @@ It runs the restricted cell-list check, the sign-off command's lock, design,
 bench, mutant and coverage checks on both levels, the checks behind the
 surviving mutants, the flow of the bank to its routed views and of the top
 through placement, with equivalence of the placed bank, the early sign-off
-check of both placed levels, and the floorplan check. CI runs it as
+check of both placed levels, and the floorplan check, which must also fail on
+a bank of the wrong utilization and a top with one wide channel. CI runs it as
 `make -j 7 -O -k ci THREADS=4` (`.ci/run`), with six sign-off runs of the
 design checks beside the layout. On the present build machine that takes 18
 to 19 minutes while other work holds up to five cores, and 24 minutes beside
@@ -188,32 +190,61 @@ What changed, with the runs that measured it:
 - CI runs its design checks as six sign-off runs beside the layout
   (`runs/ci.rst`).
 
+## Forward progress after release 1.1
+
+Tests at the ports showed that, on release 1.1's RTL, a line fetched again
+and again could be refused for good by the victim choice, the miss credits or
+its set, whatever its retries, and the bank's bound check fired on a reuse in
+the first cycle of a core reset. The fill unit now keeps a retry table of six
+lines and one retry reservation (the interface note, section *Retry
+reservation*; the plan, section *Retry reservation*): a line refused twice,
+or allocated twice, while it keeps its place takes the reservation in turn,
+and while it holds it no other line allocates and no request to its bank is a
+reuse. The bank's F4 result is cleared in its reset. The guarantee holds while
+fewer than six replays of other lines come between two fetches of the line,
+and the design review's section *Forward progress review* lists the cases,
+the review of the new rules and the runs that cover them. Hits, snoops and
+both latencies are unchanged (bench figures of signoff-full-3).
+
+| Figure | release-1.1 | signoff-full-3 |
+|---|---|---|
+| setup SS, bank / top | +17.3 / +87.2 ps | +25.6 / +70.2 ps |
+| hold FF, bank / top | +11.0 / +17.4 ps | +12.6 / +17.1 ps |
+| flat timing, func | +87.2 ps SS setup, +13.0 ps FF hold | +37.5 ps SS setup, +4.9 ps SS hold, +12.6 ps FF hold |
+| top scan flops, `clk` chains | 1,493 | 1,765 (589, 589 and 587 a chain, at most 600) |
+| cells routed, bank / top | 14,106 / 19,532 | 14,354 / 21,042 |
+| hold buffers, 8 x bank + top | 12,873 | 13,822 (8 x 1,356 + 2,974) |
+| mean `clk` at the top's registers, SS | 545.3 ps | 551.0 ps |
+| `ctrl_clk` registers against `clk`'s, SS / TT / FF | 10.4 / 6.6 / 4.4 ps later | 23.0 / 5.1 ps earlier, 5.4 ps later |
+| workload power (e) | 564.310 mW | 565.106 mW |
+
+No layout script changed, and no ECO or metal-change script or patch stands
+outside the flow: the top's timing ECO is a stage of the flow (`5_3_eco`)
+and ran on the new layout as on release 1.1's.
+
 ## Status
 
-RTL freeze is declared at commit 12b52bc, the last change to `rtl/`. From
+RTL freeze is declared at commit ebbd75b, the last change to `rtl/`. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
 Closed: specification and design review, protocol models, RTL of both
 levels, testbench (100% line and branch coverage, mutant bars met at both
-levels, the six survivors backed by a proof and assertions), restricted cell
-list, constraints of both modes, synthesis, floorplans, scan, placement, clock
-trees and routing of both levels, the top's timing ECO, whole sign-off of both
-levels from a clean checkout, flat timing, the own checks and layout figures,
-the hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
-(`doc/integration.rst`), release 1.0 (release-1.0) and release 1.1
-(release-1.1, above), each with `make handoff` and `make model-accuracy` on
-its build.
+levels), restricted cell list, constraints of both modes, synthesis,
+floorplans, scan, placement, clock trees and routing of both levels, the
+top's timing ECO, whole sign-off of both levels from a clean checkout
+(signoff-full-3), flat timing, the own checks and layout figures, the
+hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
+(`doc/integration.rst`), releases 1.0 and 1.1, and the forward progress of a
+retried line.
 
 Open:
 
-- the hold buffers of 1.1 miss their target (12,873 against 12,000) after
-  three attempts: the bank's tree (2,093 to 1,167 a bank), the top's trunk and
-  register tree (4,725 to 3,537), and a hold margin of 8 ps in place of 15 at
-  the top's tree and global route, which left 3,578 because the timing ECO
-  repaired what the margin had left. Half of the top's buffers (1,774) sit on
-  the fill-data inputs, whose registers see the 5% derates on 300 ps of
-  insertion at FF against a minimum input delay of 0; the row stands in
+- the hold buffers miss their target (13,822 against 12,000; 12,873 in
+  release 1.1) after three attempts on release 1.1's layouts; the bank's
+  count rose with its new layout. Half of the top's buffers sit on the
+  fill-data inputs, whose registers see the 5% derates on 300 ps of insertion
+  at FF against a minimum input delay of 0; the row stands in
   `signoff/pending`;
 - the top's closure and sign-off read the bank through nominal views, one a
   corner: OpenROAD's late views at SS and TT, and the bank's early view at FF.
@@ -223,15 +254,20 @@ Open:
 - the bank's own input hold check assumes a minimum input delay of 0, which
   the plan's derivation shows is up to 23 ps too kind at FF (the plan, section
   *Hold budget at the bank's edge*); flat timing judges those paths;
-- the top's registers are 57 ps after the banks' at SS and level at FF, since
-  the delay cells that balance them scale unlike the trunk, and north bank
-  pins are reached 39 to 48 ps after south ones (the design review, C4 and C6);
+- the top's registers are 65 ps after the banks' at SS and 6 ps at FF
+  (signoff-full-3), since the delay cells that balance them scale unlike the
+  trunk, and the bank pins are reached within 50 ps of each other at SS, north
+  ones last (the design review, C4 and C6);
 - CI on the present build machine, alone, took 17 min 13 s to 21 min 19 s
   in the runs on release 1.1's records, so the 20-minute target is not always
   met; the row stands in `signoff/pending` (`runs/ci.rst`);
-- five of the six surviving mutants rest on assertions that hold over the
-  testbench's runs, not on proofs (`runs/mutants.rst`).
+- the forward-progress guarantee is bounded (fewer than six replays of other
+  lines between two fetches of the line), and the model's traffic runs check
+  it at two places, one bank and one way, without snoops (the models note,
+  *What the models leave out*);
+- five of the six older surviving mutants rest on assertions that hold over
+  the testbench's runs, not on proofs (`runs/mutants.rst`).
 
-`signoff/pending` holds two rows of the project's own, the hold buffers of
-1.1 and the CI time on the present build machine. Every check of the sign-off command passed with the release bars on the
-layouts of 1.1 in release-1.1.
+`signoff/pending` holds two rows of the project's own, the hold buffers and
+the CI time on the present build machine. Every check of the sign-off command
+passed on the layouts of signoff-full-3.
