@@ -319,6 +319,60 @@ from signoff-full-2's build came out the same, the twelve plain SDC files
 agreed with the originals within 0.001 ps, the MANIFEST listed 48 files, and
 ``runs/model_accuracy.csv`` was written again byte for byte as committed.
 
+On signoff-full-3's build
+-------------------------
+
+The whole sign-off run signoff-full-3 (commit 280b3ab, the RTL with the retry
+table, run record *Forward progress and its sign-off (signoff-full-3)*) was
+made on a fresh clone with an empty ``build/``. Once it had ended, the
+hand-off and model accuracy were run on its build:
+
+.. code-block:: sh
+
+   make -j 6 handoff
+   make -j 2 model-accuracy
+
+The hand-off took 13 minutes and listed 48 files. Model accuracy took 4
+minutes and wrote ``runs/model_accuracy.csv`` again. Every check passed: both
+abstracts, the simulation netlists, the Vt count (SLVT 12.6% of the bank's
+cells and 7.1% of the top's, no excluded cell) and the twelve plain SDC files,
+which agreed with the originals within 0.001 ps. Lines from the logs:
+
+.. code-block:: text
+
+   check_lef: icache_bank: 670 signal pins on M5, 2 supply pins, size 186.192 by 149.04 um, obstructions on M1 M2 M3 M4 M5, 0 misses: pass
+   check_lef: icache: 865 signal pins on M4 M5, 2 supply pins, size 791.856 by 395.82 um, obstructions on M1 M2 M3 M4 M5 M6 M7, 0 misses: pass
+   plain_sdc: icache func ss: 865 ports, largest difference 0.000 ps, 0 over 1 ps: pass
+   sim_netlist: 384362 physical-only instances removed, 14370 statements kept, into build/handoff/icache_bank/icache_bank_sim.v
+   sim_netlist: 2627248 physical-only instances removed, 21050 statements kept, into build/handoff/icache/icache_sim.v
+   view_derate: 1063 arcs; clock-to-output moved +17.2 to +72.9 ps late, -232.1 to +7.8 ps early
+   view_derate: 1259 arcs; clock-to-output moved +17.9 to +79.8 ps late, -99.7 to -31.5 ps early
+   handoff: 48 files listed in build/handoff/MANIFEST
+   model_accuracy: bank SS: 20 points, largest difference 8.9 ps, 0 over 10 ps: pass
+   model_accuracy: bank FF: 20 points, largest difference 9.4 ps, 0 over 10 ps: pass
+   model_accuracy: top SS: 34 points, largest difference 4.1 ps, 0 over 10 ps: pass
+   model_accuracy: top FF: 34 points, largest difference 1.7 ps, 0 over 10 ps: pass
+
+The two ``view_derate`` lines are the bank's and the top's at SS. The largest
+difference between a view and the timing it stands for, in ps:
+
+==== ====== =========== ============== ====================================
+View Corner release-1.1 signoff-full-3 Point in signoff-full-3
+==== ====== =========== ============== ====================================
+bank SS     8.8         8.9            hold of ``u_bank6/win_data[149]``
+bank FF     7.8         9.4            setup of ``u_bank0/win_data[133]``
+top  SS     4.0         4.1            hold of ``snoop_rsp_valid``
+top  FF     1.7         1.7            hold of ``fetch_rsp_data[18]``
+==== ====== =========== ============== ====================================
+
+All four are under the 10 ps bar, but the bank's FF figure rose by 1.6 ps and
+is now 0.6 ps from it. Both bank figures are on outputs with wide flat slack
+(+161.7 ps of hold at SS and +447.6 ps of setup at FF), and the cause of the
+rise was not traced. The top's GDS was read once with KLayout's Python
+module: one top cell, ``icache``, with eight ``icache_bank`` instances of
+186.192 x 149.04 um at x = 6.048, 203.904, 401.76 and 599.616 um and y =
+79.92 and 240.84 um, the floorplan's positions.
+
 Not checked
 -----------
 
