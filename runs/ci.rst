@@ -196,6 +196,12 @@ and in 21 min 19 s, and on 4000f6c (records only) in 20 min 33 s, the
 1-minute load peaking at 17.9: on this machine alone CI is not always under
 20 minutes, and the extra time of the last two runs was not traced.
 
+The build machine was replaced once more before the retry reservation. On
+bd55954 (the run record of signoff-full-3, with the retry runs inside the
+bench's twelve) CI passed in 11 min 26 s on a clean clone with an empty
+``HOME`` and the machine to itself. The top's mutant check ended last, at
+684 s. One run does not show how much that time varies on this machine.
+
 Open points
 -----------
 

@@ -16,7 +16,7 @@ clone of 280b3ab with an empty `build/` (signoff-full-3,
 `runs/signoff-full-3.rst`) gave SIGNOFF PASS at the bank (27 checks) and at
 the top (28 checks), with the lock checked in the working copy, and the own
 checks, the floorplan check, flat timing and the layout figures passed in
-the same run; `make handoff` and `make model-accuracy` ran on its build.
+the same run; `make handoff` and `make model-accuracy` passed on its build.
 Later commits change the testbench and documents only. No release run has
 been made of this RTL: release 1.1 (da00016, `runs/release-1.1.rst`) and
 release 1.0 (8840798, `runs/release-1.0.rst`) stay the releases, each named
@@ -258,9 +258,11 @@ Open:
   (signoff-full-3), since the delay cells that balance them scale unlike the
   trunk, and the bank pins are reached within 50 ps of each other at SS, north
   ones last (the design review, C4 and C6);
-- CI on the present build machine, alone, took 17 min 13 s to 21 min 19 s
-  in the runs on release 1.1's records, so the 20-minute target is not always
-  met; the row stands in `signoff/pending` (`runs/ci.rst`);
+- CI on the build machine of release 1.1, alone, took 17 min 13 s to 21 min
+  19 s, so the 20-minute target was not always met there; on the present
+  machine one run alone took 11 min 26 s (bd55954). The row stays in
+  `signoff/pending` until more runs here show how much that varies
+  (`runs/ci.rst`);
 - the forward-progress guarantee is bounded (fewer than six replays of other
   lines between two fetches of the line), and the model's traffic runs check
   it at two places, one bank and one way, without snoops (the models note,
@@ -269,5 +271,5 @@ Open:
   the testbench's runs, not on proofs (`runs/mutants.rst`).
 
 `signoff/pending` holds two rows of the project's own, the hold buffers and
-the CI time on the present build machine. Every check of the sign-off command
+the CI time. Every check of the sign-off command
 passed on the layouts of signoff-full-3.
