@@ -79,10 +79,10 @@ through placement, with equivalence of the placed bank, the early sign-off
 check of both placed levels, and the floorplan check, which must also fail on
 a bank of the wrong utilization and a top with one wide channel. CI runs it as
 `make -j 7 -O -k ci THREADS=4` (`.ci/run`), with six sign-off runs of the
-design checks beside the layout. On the present build machine that takes 18
-to 19 minutes while other work holds up to five cores, and 24 minutes beside
-seven, against 22 to 25 minutes with the earlier four jobs (run record
-*CI time*, section *Seven jobs*). Outside CI:
+design checks beside the layout. On the build machine of release 1.1 that
+took 18 to 19 minutes while other work held up to five cores, and 24 minutes
+beside seven (run record *CI time*, section *Seven jobs*); on the present one
+it took 11 min 26 s alone. Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X,
