@@ -790,13 +790,6 @@ module icache_ref
   rt_state_t rt_hyps[$];
   bit [7:0]  rt_bank_held[longint];    // banks with a line certainly holding the reservation, by cycle
   bit        rt_trace = 0;
-  // The take stops at the first retried place from the pointer, and takes
-  // nothing in a cycle in which that place is freed; the RTL does so. With
-  // +rt_skip_freed the search passes over a place freed in that cycle to the
-  // next retried one, the other reading of "the first retried place that is
-  // not freed in that cycle".
-  bit        rt_skip_freed = 0;
-  initial rt_skip_freed = $test$plusargs("rt_skip_freed");
   initial rt_trace = $test$plusargs("rt_trace");
   bit        rt_lost          = 1;     // states unknown until the first core reset ends
   longint    rt_flush_last    = -1;    // last cycle in which a written flush may start
@@ -977,10 +970,12 @@ module icache_ref
         for (int i = 0; i < RT_PLACES; i++) begin
           int p;
           p = (int'(h.pointer) + i) % RT_PLACES;
-          if (h.places[p].used && h.places[p].retried && freed[p] && !rt_skip_freed) break;
-          if (h.places[p].used && h.places[p].retried && !freed[p]) begin
-            n.holder  = 3'(p);
-            n.pointer = 3'((p + 1) % RT_PLACES);
+          // The first retried place takes it, unless that place is freed in this cycle
+          if (h.places[p].used && h.places[p].retried) begin
+            if (!freed[p]) begin
+              n.holder  = 3'(p);
+              n.pointer = 3'((p + 1) % RT_PLACES);
+            end
             break;
           end
         end

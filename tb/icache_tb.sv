@@ -819,13 +819,15 @@ module icache_tb;
   endtask
 
   // MISSES AND FILLS
+  function automatic bit requested_since(logic [47:0] va, longint start);
+    return miss_seen_cycle.exists(line_of(va)) && miss_seen_cycle[line_of(va)] >= start;
+  endfunction
+
   task automatic fetch_until_request(logic [47:0] va, int limit);
-    logic [33:0] line;
     longint      start;
     int          kind;
-    line  = line_of(va);
     start = cycle;
-    while (!(miss_seen_cycle.exists(line) && miss_seen_cycle[line] >= start)) begin
+    while (!requested_since(va, start)) begin
       fetch_once(va, kind);
       if (cycle - start > limit) begin
         fail($sformatf("no miss request for va %h", va));
@@ -834,7 +836,8 @@ module icache_tb;
     end
   endtask
 
-  task automatic expect_replay_without_request(logic [47:0] va, string reason);
+  // One fetch that must get a replay, with or without its miss request
+  task automatic expect_replay(logic [47:0] va, bit request, string reason);
     int     kind;
     longint start;
     start = cycle;
@@ -842,9 +845,16 @@ module icache_tb;
     if (kind != RSP_REPLAY) begin
       fail($sformatf("%s: fetch of va %h answered kind %0d, expected a replay", reason, va, kind));
     end
-    if (miss_seen_cycle.exists(line_of(va)) && miss_seen_cycle[line_of(va)] >= start) begin
+    if (request && !requested_since(va, start)) begin
+      fail($sformatf("%s: no miss request for va %h", reason, va));
+    end
+    if (!request && requested_since(va, start)) begin
       fail($sformatf("%s: miss request sent for va %h", reason, va));
     end
+  endtask
+
+  task automatic expect_replay_without_request(logic [47:0] va, string reason);
+    expect_replay(va, 0, reason);
   endtask
 
   function automatic bit beats_interleaved(int first, int count);
@@ -2219,7 +2229,7 @@ module icache_tb;
       foreach (fresh[b]) begin
         if (allocated[b]) continue;
         wait_fetch(tickets[b], kind);
-        allocated[b] = miss_seen_cycle.exists(line_of(fresh[b])) && miss_seen_cycle[line_of(fresh[b])] >= start;
+        allocated[b] = requested_since(fresh[b], start);
       end
       step(2);
     end
@@ -2561,16 +2571,7 @@ module icache_tb;
   // on its own place's allocated mark, and is seen as the refusal or the
   // allocation of a line of another bank once every fill has completed.
   task automatic expect_request(logic [47:0] va, string reason);
-    int     kind;
-    longint start;
-    start = cycle;
-    fetch_once(va, kind);
-    if (kind != RSP_REPLAY) begin
-      fail($sformatf("%s: fetch of va %h answered kind %0d, expected a replay", reason, va, kind));
-    end
-    if (!(miss_seen_cycle.exists(line_of(va)) && miss_seen_cycle[line_of(va)] >= start)) begin
-      fail($sformatf("%s: no miss request for va %h", reason, va));
-    end
+    expect_replay(va, 1, reason);
   endtask
 
   task automatic invalidate(logic [47:0] va, string reason);
