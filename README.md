@@ -48,7 +48,7 @@ typical-only Liberty (derated 10% either way) are estimates, as marked.
 | Snoop latency | at most 6 cycles | 5 | signoff-full-3, bench, every run |
 | A retried line is returned in the end | every legal input | under the bound that the interface states (fewer than six replays of other lines between two fetches of it) | bench `retry` and `resets`, model `pipe_traffic` and `pipe_stream` |
 | Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-3 |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19, bank 29 and 17; the bank's four and the top's two old survivors backed by `make survivors`, the top's new one caught by a later run (`runs/mutants.rst`) | signoff-full-3 |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 19, bank 29 and 17; the bank's four and the top's two old survivors backed by `make survivors`, the top's new one caught by the testbench of 56189a7, 29 of 30 in `signoff run --only mutants` there (`runs/mutants.rst`) | signoff-full-3; 56189a7 |
 | Bank utilization | 54% routed | 54.1% (floorplan check, cells and macros over the die, band 53% to 55%) | signoff-full-3 |
 | Top channels | at most 12 um | 11.88 um, the widest between neighbouring banks | signoff-full-3, floorplan figures |
 | Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-3 (goal `die_area_um2`) |
