@@ -246,29 +246,34 @@ asserted.
 Retry reservation
 ~~~~~~~~~~~~~~~~~
 
-A retry table of six places and one retry reservation serve a line that keeps
-getting replays in turn. A line here is PA[39:6] fetched through one bank (a
+A retry table of sixteen places and one retry reservation serve a line that
+keeps getting replays in turn. A line here is PA[39:6] fetched through one bank (a
 synonym in another bank is another line). A fetch is
 *counted* when ``itlb_hit`` was high in its cycle 1 and ``fetch_req_ready`` is
 high in its cycle 5. At the end of cycle 5 of each counted fetch:
 
 * a window frees the place of its line;
-* a replay of a line that has a place sets the place's count to 0, and marks
+* a replay of a line that has a place renews the place, and marks
   the line *retried* if the fetch was refused, or if it allocated and the line
   had already allocated while it held this place. A fetch is refused when it
   did not allocate and no fill of its line was outstanding in its bank in its
   cycle 4;
-* a replay adds 1 to the count of every other place. A place whose count is
-  already 5 is freed instead, so a place is lost after six replays of other
-  lines;
+* a replay of another line frees a place when both of these hold: its line's
+  last counted fetch had its cycle 5 sixteen or more cycles before, and five
+  or more replays of other lines have come since then, this one not counted.
+  A place is therefore kept while its line's counted fetches come at most
+  sixteen cycles apart, whatever other lines are fetched between them, and
+  also while fewer than six replays of other lines come between them;
 * a replay of a line without a place takes the lowest-numbered place that is
-  free or freed by this replay, with a count of 0, not retried, and marked as
-  allocated if it allocated. Six places are always enough.
+  free or freed by this replay, not retried, and marked as allocated if it
+  allocated. Sixteen places are always enough: every other line that keeps a
+  place had its last replay in the fifteen cycles before, or among the last
+  five replays before this one.
 
 The reservation is free and the pointer is at place 0 after a core reset. In a
 cycle in which it is free, the
 first retried place found by searching from a rotating pointer through places 0
-to 5 and around takes it, and the pointer moves to the place after it. The
+to 15 and around takes it, and the pointer moves to the place after it. The
 search reads the table as it stood at the start of the cycle. If the place it
 finds is freed in that cycle, nothing takes the reservation and the pointer
 stays. The reservation holds from the cycle after it was taken, and ends at the
@@ -361,8 +366,10 @@ Retry reservation of another line The fetch gets a replay and nothing is allocat
 A line that is fetched again and again through one bank with ``itlb_hit``
 high, with no snoop or flush of it and no core reset, is returned as a window in
 the end, whatever else is fetched and whatever the L2's latencies, as long as
-fewer than six counted fetches of other lines get replays between any two
-consecutive counted fetches of it.
+its counted fetches come at most sixteen cycles apart (handshake to handshake):
+for example a fetch unit that fetches a replayed line again up to eleven
+cycles after the replay, or two threads that each do so with the other's
+fetches between.
 
 Throughput and latency
 ----------------------

@@ -19,7 +19,13 @@ module icache_retry (
   output logic [33:0] held_line
 );
 
-  localparam int PLACES = 6;
+  // A place is lost only to a replay of another line that comes both LIMIT cycles or more after
+  // its line's last counted fetch and after OTHERS - 1 replays of other lines. So the lines
+  // that keep places had their last replay among the last OTHERS replays or in the last
+  // LIMIT - 1 cycles, and LIMIT places never run out.
+  localparam int PLACES = 16;
+  localparam int LIMIT = 16;
+  localparam int OTHERS = 6;
 
   // CYCLE 5 OF EACH FETCH
   // The line comes from the miss request register, which takes the cycle 4 line every cycle
@@ -41,6 +47,7 @@ module icache_retry (
   logic              used_q [PLACES];
   logic              retried_q [PLACES];
   logic              filled_q [PLACES];
+  logic [3:0]        age_q [PLACES];
   logic [2:0]        others_q [PLACES];
   logic [2:0]        place_bank_q [PLACES];
   logic [33:0]       place_line_q [PLACES];
@@ -50,14 +57,15 @@ module icache_retry (
   logic              replay;
   logic              insert;
   logic              free_found;
-  logic [2:0]        free_place;
+  logic [3:0]        free_place;
 
   assign replay = seen_q && !window_q;
 
   always_comb begin
     for (int place = 0; place < PLACES; place++) begin
       match[place] = seen_q && used_q[place] && place_bank_q[place] == bank_q && place_line_q[place] == result_line;
-      evict[place] = replay && used_q[place] && !match[place] && others_q[place] == 3'(PLACES - 1);
+      evict[place] = replay && used_q[place] && !match[place] && age_q[place] == 4'(LIMIT - 1)
+                     && others_q[place] == 3'(OTHERS - 1);
       leave[place] = (match[place] && window_q) || evict[place];
     end
   end
@@ -70,7 +78,7 @@ module icache_retry (
     for (int place = PLACES - 1; place >= 0; place--) begin
       if (!used_q[place] || evict[place]) begin
         free_found = 1'b1;
-        free_place = 3'(place);
+        free_place = 4'(place);
       end
     end
   end
@@ -79,33 +87,44 @@ module icache_retry (
     for (int place = 0; place < PLACES; place++) begin
       if (reset) begin
         used_q[place] <= 1'b0;
-      end else if (insert && free_found && free_place == 3'(place)) begin
+      end else if (insert && free_found && free_place == 4'(place)) begin
         used_q[place] <= 1'b1;
         retried_q[place] <= 1'b0;
         filled_q[place] <= allocated_q;
+        age_q[place] <= '0;
         others_q[place] <= '0;
         place_bank_q[place] <= bank_q;
         place_line_q[place] <= result_line;
       end else if (leave[place]) begin
         used_q[place] <= 1'b0;
       end else if (match[place]) begin
+        age_q[place] <= '0;
         others_q[place] <= '0;
         filled_q[place] <= filled_q[place] || allocated_q;
         if (!own_fill_q && (!allocated_q || filled_q[place])) begin
           retried_q[place] <= 1'b1;
         end
-      end else if (replay && used_q[place]) begin
-        others_q[place] <= others_q[place] + 3'd1;
+      end else if (used_q[place]) begin
+        if (age_q[place] != 4'(LIMIT - 1)) begin
+          age_q[place] <= age_q[place] + 4'd1;
+        end
+        if (replay && others_q[place] != 3'(OTHERS - 1)) begin
+          others_q[place] <= others_q[place] + 3'd1;
+        end
       end
     end
   end
 
   // RESERVATION
   logic              held_q;
-  logic [2:0]        holder_q;
-  logic [2:0]        pointer_q;
+  logic [3:0]        holder_q;
+  logic [3:0]        pointer_q;
+  logic [2:0]        holder_bank_q;
+  logic [33:0]       holder_line_q;
   logic              grant_found;
-  logic [2:0]        grant_place;
+  logic [3:0]        grant_place;
+  logic [2:0]        grant_bank;
+  logic [33:0]       grant_line;
   logic              grant_leaves;
   logic              holder_leaves;
   logic              release_now;
@@ -124,29 +143,33 @@ module icache_retry (
       end
       if (used_q[place] && retried_q[place]) begin
         grant_found = 1'b1;
-        grant_place = 3'(place);
+        grant_place = 4'(place);
       end
     end
   end
 
   always_comb begin
-    held_bank = '0;
-    held_line = '0;
     holder_leaves = 1'b0;
     grant_leaves = 1'b0;
+    grant_bank = '0;
+    grant_line = '0;
     for (int place = 0; place < PLACES; place++) begin
-      if (holder_q == 3'(place)) begin
-        held_bank = place_bank_q[place];
-        held_line = place_line_q[place];
+      if (holder_q == 4'(place)) begin
         holder_leaves = leave[place];
       end
-      if (grant_place == 3'(place)) begin
+      if (grant_place == 4'(place)) begin
         grant_leaves = leave[place];
+        grant_bank = place_bank_q[place];
+        grant_line = place_line_q[place];
       end
     end
   end
 
+  // The holder's line is copied at the grant, so the fill unit's F4 compare reads a register.
+  // A place is written again only after it was freed, which ends the holding.
   assign held = held_q;
+  assign held_bank = holder_bank_q;
+  assign held_line = holder_line_q;
 
   assign release_now = holder_leaves || (snp_valid && snp_line == held_line) || flush_start;
 
@@ -162,7 +185,14 @@ module icache_retry (
     end else if (grant_found && !grant_leaves) begin
       held_q <= 1'b1;
       holder_q <= grant_place;
-      pointer_q <= grant_place == 3'(PLACES - 1) ? 3'd0 : grant_place + 3'd1;
+      pointer_q <= grant_place == 4'(PLACES - 1) ? 4'd0 : grant_place + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held_q && grant_found && !grant_leaves) begin
+      holder_bank_q <= grant_bank;
+      holder_line_q <= grant_line;
     end
   end
 
