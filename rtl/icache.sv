@@ -5,8 +5,8 @@ module icache (
   input  logic         rst_n,
   input  logic         ctrl_rst_n,
   input  logic         scan_en,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out,
+  input  logic [36:0]  scan_in,
+  output logic [36:0]  scan_out,
 
   input  logic         fetch_req_valid,
   input  logic [47:0]  fetch_req_va,
@@ -246,7 +246,7 @@ module icache (
 
   // BANKS
   // The top's own chains are stitched after placement
-  assign scan_out[35:32] = 4'b0;
+  assign scan_out[36:32] = 5'b0;
 
   icache_bank u_bank0 (
     .clk          (clk),

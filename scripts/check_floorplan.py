@@ -16,7 +16,7 @@ TOP_SIGNAL_LAYER = {"icache_bank": "M5", "icache": "M7"}
 TOP_SUPPLY_LAYER = {"icache_bank": "M5", "icache": "M9"}
 MACRO_HALO = 2.0
 MAX_CHAIN = 600
-CHAINS = {"icache_bank": range(0, 4), "icache": range(32, 36)}
+CHAINS = {"icache_bank": range(0, 4), "icache": range(32, 37)}
 BANK_CHANNEL = (20.0, 30.0)
 TOP_CHANNEL_MAX = 12.0
 

@@ -67,8 +67,8 @@ module icache_tb;
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
   logic         scan_en = 1'b0;
-  logic [35:0]  scan_in = '0;
-  logic [35:0]  scan_out;
+  logic [36:0]  scan_in = '0;
+  logic [36:0]  scan_out;
 
   icache dut (
     .clk              (clk),

@@ -53,8 +53,8 @@ if {$placed != 8} {
 # east, with clock, reset and scan enable between the snoop and ITLB groups. AXI4-Lite and its
 # clock and reset use the west edge beside the spine. Each bank's scan bits go to the side
 # edge nearer its column, since the chain ports have a functional budget like every other
-# port. Of the top's own chains, those of clk (32 to 34) go to the east edge, and the ctrl_clk
-# chain (35), whose registers sit by the AXI4-Lite pins, to the west edge: on the east edge its
+# port. Of the top's own chains, those of clk (32 to 35) go to the east edge, and the ctrl_clk
+# chain (36), whose registers sit by the AXI4-Lite pins, to the west edge: on the east edge its
 # scan output crossed the whole spine and missed its budget by 61 ps in one layout.
 set groups [list \
     [get_ports {fill_*}] {0.01 0.33} \
@@ -74,9 +74,9 @@ foreach {ports span} $groups {
 
 set west [get_ports {s_axi_* ctrl_clk ctrl_rst_n}]
 set east {}
-for {set bit 0} {$bit < 36} {incr bit} {
+for {set bit 0} {$bit < 37} {incr bit} {
     set ports [get_ports [list scan_in\[$bit\] scan_out\[$bit\]]]
-    if {$bit == 35 || ($bit < 32 && ($bit / 4) % 4 < 2)} {
+    if {$bit == 36 || ($bit < 32 && ($bit / 4) % 4 < 2)} {
         lappend west {*}$ports
     } else {
         lappend east {*}$ports

@@ -54,7 +54,7 @@ module reset_x_tb;
   logic         s_axi_rvalid;
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
-  logic [35:0]  scan_out;
+  logic [36:0]  scan_out;
 
   icache dut (
     .clk             (clk),
@@ -62,7 +62,7 @@ module reset_x_tb;
     .rst_n           (rst_n),
     .ctrl_rst_n      (ctrl_rst_n),
     .scan_en         (1'b0),
-    .scan_in         (36'b0),
+    .scan_in         (37'b0),
     .scan_out        (scan_out),
     .fetch_req_valid (fetch_req_valid),
     .fetch_req_va    (48'b0),

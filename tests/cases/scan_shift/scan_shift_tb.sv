@@ -4,7 +4,7 @@
 module scan_shift_tb;
 
 `ifdef SCAN_LEVEL_TOP
-  localparam int CHAINS = 36;
+  localparam int CHAINS = 37;
 `else
   localparam int CHAINS = 4;
 `endif
