@@ -54,6 +54,7 @@ module icache_retry (
   logic [PLACES-1:0] match;
   logic [PLACES-1:0] evict;
   logic [PLACES-1:0] leave;
+  logic [PLACES-1:0] free;
   logic              replay;
   logic              insert;
   logic              free_found;
@@ -67,6 +68,7 @@ module icache_retry (
       evict[place] = replay && used_q[place] && !match[place] && age_q[place] == 4'(LIMIT - 1)
                      && others_q[place] == 3'(OTHERS - 1);
       leave[place] = (match[place] && window_q) || evict[place];
+      free[place] = !used_q[place] || evict[place];
     end
   end
 
@@ -76,7 +78,7 @@ module icache_retry (
     free_found = 1'b0;
     free_place = '0;
     for (int place = PLACES - 1; place >= 0; place--) begin
-      if (!used_q[place] || evict[place]) begin
+      if (free[place]) begin
         free_found = 1'b1;
         free_place = 4'(place);
       end
@@ -89,22 +91,38 @@ module icache_retry (
         used_q[place] <= 1'b0;
       end else if (insert && free_found && free_place == 4'(place)) begin
         used_q[place] <= 1'b1;
-        retried_q[place] <= 1'b0;
-        filled_q[place] <= allocated_q;
-        age_q[place] <= '0;
-        others_q[place] <= '0;
-        place_bank_q[place] <= bank_q;
-        place_line_q[place] <= result_line;
       end else if (leave[place]) begin
         used_q[place] <= 1'b0;
+      end
+    end
+  end
+
+  // Every free place takes the fields of each replay, so that the place chosen for it is
+  // already written, and the choice stays off these paths
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < PLACES; place++) begin
+      if (free[place]) begin
+        if (replay) begin
+          retried_q[place] <= 1'b0;
+          filled_q[place] <= allocated_q;
+          place_bank_q[place] <= bank_q;
+          place_line_q[place] <= result_line;
+        end
       end else if (match[place]) begin
-        age_q[place] <= '0;
-        others_q[place] <= '0;
         filled_q[place] <= filled_q[place] || allocated_q;
         if (!own_fill_q && (!allocated_q || filled_q[place])) begin
           retried_q[place] <= 1'b1;
         end
-      end else if (used_q[place]) begin
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < PLACES; place++) begin
+      if (free[place] || match[place]) begin
+        age_q[place] <= '0;
+        others_q[place] <= '0;
+      end else begin
         if (age_q[place] != 4'(LIMIT - 1)) begin
           age_q[place] <= age_q[place] + 4'd1;
         end
@@ -121,6 +139,10 @@ module icache_retry (
   logic [3:0]        pointer_q;
   logic [2:0]        holder_bank_q;
   logic [33:0]       holder_line_q;
+  logic [PLACES-1:0] ready;
+  logic [PLACES-1:0] ready_ahead;
+  logic [PLACES-1:0] pick;
+  logic [PLACES-1:0] grant;
   logic              grant_found;
   logic [3:0]        grant_place;
   logic [2:0]        grant_bank;
@@ -133,40 +155,35 @@ module icache_retry (
   // table as it stood at the start of the cycle, off the compare path, and is dropped if
   // that place is freed in the same cycle.
   always_comb begin
-    int place;
-    grant_found = 1'b0;
-    grant_place = '0;
-    for (int step = PLACES - 1; step >= 0; step--) begin
-      place = int'(pointer_q) + step;
-      if (place >= PLACES) begin
-        place = place - PLACES;
-      end
-      if (used_q[place] && retried_q[place]) begin
-        grant_found = 1'b1;
-        grant_place = 4'(place);
-      end
+    for (int place = 0; place < PLACES; place++) begin
+      ready[place] = used_q[place] && retried_q[place];
+      ready_ahead[place] = ready[place] && 4'(place) >= pointer_q;
     end
+    pick = |ready_ahead ? ready_ahead : ready;
+    grant = pick & ~(pick - PLACES'(1));
   end
 
+  assign grant_found = |ready;
+
   always_comb begin
-    holder_leaves = 1'b0;
-    grant_leaves = 1'b0;
+    grant_place = '0;
     grant_bank = '0;
     grant_line = '0;
+    holder_leaves = 1'b0;
     for (int place = 0; place < PLACES; place++) begin
+      grant_place = grant_place | (grant[place] ? 4'(place) : 4'd0);
+      grant_bank = grant_bank | (grant[place] ? place_bank_q[place] : 3'd0);
+      grant_line = grant_line | (grant[place] ? place_line_q[place] : 34'd0);
       if (holder_q == 4'(place)) begin
         holder_leaves = leave[place];
       end
-      if (grant_place == 4'(place)) begin
-        grant_leaves = leave[place];
-        grant_bank = place_bank_q[place];
-        grant_line = place_line_q[place];
-      end
     end
   end
 
-  // The holder's line is copied at the grant, so the fill unit's F4 compare reads a register.
-  // A place is written again only after it was freed, which ends the holding.
+  assign grant_leaves = |(grant & leave);
+
+  // The holder's line is copied while the reservation is free, so the fill unit's F4 compare
+  // reads a register. A place is written again only after it was freed, which ends the holding.
   assign held = held_q;
   assign held_bank = holder_bank_q;
   assign held_line = holder_line_q;
@@ -185,12 +202,12 @@ module icache_retry (
     end else if (grant_found && !grant_leaves) begin
       held_q <= 1'b1;
       holder_q <= grant_place;
-      pointer_q <= grant_place == 4'(PLACES - 1) ? 4'd0 : grant_place + 4'd1;
+      pointer_q <= grant_place + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!held_q && grant_found && !grant_leaves) begin
+    if (!held_q) begin
       holder_bank_q <= grant_bank;
       holder_line_q <= grant_line;
     end
