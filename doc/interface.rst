@@ -200,8 +200,8 @@ ctrl_clk         in    control clock, ``clk`` divided by two, rising edges align
 rst_n            in    core reset, active low, synchronous to ``clk``
 ctrl_rst_n       in    control reset, active low, synchronous to ``ctrl_clk``
 scan_en          in    scan shift enable; 0 in functional mode
-scan_in[35:0]    in    scan chain inputs (32 for the banks, 4 for the top)
-scan_out[35:0]   out   scan chain outputs
+scan_in[36:0]    in    scan chain inputs (32 for the banks, 5 for the top)
+scan_out[36:0]   out   scan chain outputs
 ================ ===== ========================================================
 
 Control registers
@@ -366,10 +366,9 @@ Retry reservation of another line The fetch gets a replay and nothing is allocat
 A line that is fetched again and again through one bank with ``itlb_hit``
 high, with no snoop or flush of it and no core reset, is returned as a window in
 the end, whatever else is fetched and whatever the L2's latencies, as long as
-its counted fetches come at most sixteen cycles apart (handshake to handshake):
-for example a fetch unit that fetches a replayed line again up to eleven
-cycles after the replay, or two threads that each do so with the other's
-fetches between.
+its counted fetches come at most sixteen cycles apart, handshake to handshake.
+A fetch unit that fetches a replayed line again at most eleven cycles after
+the replay meets this, whatever a second thread fetches in between.
 
 Throughput and latency
 ----------------------

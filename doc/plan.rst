@@ -350,8 +350,15 @@ interface note (*Retry reservation*). The table is updated in F5 of every
 fetch from registered F4 results, and its line is read from the miss request
 register, which takes the F4 line in every cycle.
 
-A line that gets replays takes a place. Its place lasts while fewer than six
-replays of other lines come between its fetches. A fetch that gets a replay
+A line that gets replays takes a place. Its place lasts while its fetches come
+at most sixteen cycles apart, whatever is fetched between them. A fetch unit
+that fetches a replayed line again in the cycle after the replay does so six
+cycles after the last fetch, so sixteen cycles leave room for ten cycles of
+redirect or of a second thread's fetches. A line that is no longer fetched
+loses its place at the first replay of another line that comes sixteen cycles
+or more after its last fetch and after five other replays. The second
+condition keeps a place through quiet spells, when no other line is refused
+and the reservation costs nothing. A fetch that gets a replay
 has either been refused, or allocated, or found its own fill outstanding, and
 a fill completes in bounded time. So a line that never gets its window is
 refused or allocated again, and its second refusal or second allocation in its
@@ -361,7 +368,7 @@ for example by a tag macro that its own commit or a snoop's lend keeps busy
 just after the fill, and then only until its next window.
 
 The reservation passes over the retried places in rotation, so a retried line
-takes it within six grants. While a line holds it and has no fill
+takes it within sixteen grants. While a line holds it and has no fill
 outstanding, no other line allocates, so the fills in flight drain, the miss
 credits come back, its set frees and its next miss allocates. While its fill
 is outstanding, only other banks allocate, so once the fills in flight drain
@@ -370,25 +377,28 @@ nothing allocates until its window. No request to its bank is a reuse while
 it holds, because a reuse is marked by VA alone: two threads that fetch one VA
 mapped to two lines would otherwise keep the second one from the arrays for
 good, each fetch of it a reuse of the first one's window. Each holding ends
-with the line's window, with the loss of its place (a line that is no longer
-fetched loses it after six replays of other lines), with a snoop of the line
-or with a flush. The cost is paid only under contention. The windows of hits
+with the line's window, with the loss of its place (only once the line is no
+longer fetched), with a snoop of the line or with a flush. The cost is paid only under contention. The windows of hits
 and the snoops are never held back.
 
 ============================== ================== ==========================================
 Quantity                       Value              Derivation
 ============================== ================== ==========================================
-places                         6                  a place outlives five replays of other
-                                                  lines, so six places never overflow
-bits a place                   43                 PA[39:6], bank, count, retried, allocated,
-                                                  in use
-top scan flops on ``clk``      1,765              1,493 before the table; three chains stay
-                                                  under 600 flops (at most 1,800)
+cycles a place lasts unfetched 16                 a refetch in the cycle after the replay
+                                                  comes 6 cycles after the last fetch
+places                         16                 every line that keeps a place was replayed
+                                                  in the last 15 cycles or among the last
+                                                  5 replays, and one replay ends a cycle
+bits a place                   47                 PA[39:6], bank, age (4), count (3),
+                                                  retried, allocated, in use
+holder copy                    37                 the held line and bank, so that F4
+                                                  compares a register
+top scan flops on ``clk``      2,298              1,500 besides the table; four chains of
+                                                  at most 575 flops (600 allowed)
 ============================== ================== ==========================================
 
-Six places are as many as the top's three ``clk`` chains hold. They allow five
-replays of other lines between two fetches of a retried line, more than a
-fetch unit that runs ahead or a second thread puts there.
+The table's flops take the top past three chains, so the top has a fifth
+chain port of its own: four chains of ``clk`` and one of ``ctrl_clk``.
 
 Control registers
 -----------------
@@ -564,5 +574,5 @@ snp_hit               out   S4        snoop hit in this bank
 ===================== ===== ========= =============================================
 
 ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` complete
-the bank's ports. The top's ``scan_in[35:0]`` and ``scan_out[35:0]`` carry the
-banks' chains (bits 4*i* to 4*i*+3 for bank *i*) and the top's own four.
+the bank's ports. The top's ``scan_in[36:0]`` and ``scan_out[36:0]`` carry the
+banks' chains (bits 4*i* to 4*i*+3 for bank *i*) and the top's own five.
