@@ -760,27 +760,30 @@ module icache_ref
   //   cycle 2 (such a fetch is unknown, not a miss, in the plan's hit rule).
   // A credit is taken as free from the third cycle after its return, which
   // the interface does not fix.
-  localparam int RT_PLACES     = 6;
-  localparam int RT_FREE       = 7;
-  localparam int RT_HYP_LIMIT  = 256;
-  localparam int RT_CREDIT_LAG = 3;    // a credit returned in cycle x is surely free from x+3
-  localparam int RT_LIVE_MIN   = 5;    // a fill is outstanding at least to its last beat + 5 (s >= beat + 2)
-  localparam int RT_LIVE_MAX   = 14;   // and at most to its last beat + 14
-  localparam int RT_FLUSH_SPAN = 8;    // a flush starts within 8 cycles of its write
+  localparam int RT_PLACES       = 16;
+  localparam int RT_FREE         = 16;
+  localparam int RT_KEEP_CYCLES  = 16;   // a place is freed no sooner than this after its line's last fetch
+  localparam int RT_KEEP_REPLAYS = 5;    // and only once this many replays of other lines have come since
+  localparam int RT_HYP_LIMIT    = 256;
+  localparam int RT_CREDIT_LAG   = 3;    // a credit returned in cycle x is surely free from x+3
+  localparam int RT_LIVE_MIN     = 5;    // a fill is outstanding at least to its last beat + 5 (s >= beat + 2)
+  localparam int RT_LIVE_MAX     = 14;   // and at most to its last beat + 14
+  localparam int RT_FLUSH_SPAN   = 8;    // a flush starts within 8 cycles of its write
 
   typedef struct packed {
     logic        used;
     logic [2:0]  bank;
     logic [33:0] line;
-    logic [2:0]  count;
+    logic [63:0] last;         // cycle 5 of its line's last counted fetch
+    logic [2:0]  count;        // replays of other lines since, up to RT_KEEP_REPLAYS
     logic        retried;
     logic        allocated;
   } rt_place_t;
 
   typedef struct packed {
     rt_place_t [RT_PLACES-1:0] places;
-    logic [2:0]   holder;       // place holding the reservation in this cycle, RT_FREE if free
-    logic [2:0]   pointer;
+    logic [4:0]   holder;       // place holding the reservation in this cycle, RT_FREE if free
+    logic [3:0]   pointer;
     logic         held_prev;    // reservation in the previous cycle
     logic [2:0]   prev_bank;
     logic [33:0]  prev_line;
@@ -820,9 +823,9 @@ module icache_ref
     rt_state_t h;
     rt_hyps.delete();
     h = '0;
-    h.holder = 3'(RT_FREE);
+    h.holder = 5'(RT_FREE);
     for (int p = 0; p < RT_PLACES; p++) begin
-      h.pointer = 3'(p);
+      h.pointer = 4'(p);
       rt_hyps.push_back(h);
     end
     rt_lost       = 0;
@@ -898,12 +901,12 @@ module icache_ref
   endfunction
 
   function automatic bit rt_holds(rt_state_t h, int b, logic [33:0] line);
-    return h.holder != 3'(RT_FREE) && int'(h.places[h.holder].bank) == b && h.places[h.holder].line == line;
+    return h.holder != 5'(RT_FREE) && int'(h.places[h.holder].bank) == b && h.places[h.holder].line == line;
   endfunction
 
   function automatic string rt_place_text(rt_place_t p);
-    return $sformatf("line %h of bank %0d (count %0d, retried %0d, allocated %0d)", p.line, p.bank, p.count,
-                     p.retried, p.allocated);
+    return $sformatf("line %h of bank %0d (fetched in cycle %0d, count %0d, retried %0d, allocated %0d)", p.line,
+                     p.bank, p.last, p.count, p.retried, p.allocated);
   endfunction
 
   // The next state of h at the end of this cycle, with the fetch's refusal
@@ -917,7 +920,7 @@ module icache_ref
     n  = h;
     ok = 1;
     freed = '0;
-    n.held_prev = h.holder != 3'(RT_FREE);
+    n.held_prev = h.holder != 5'(RT_FREE);
     n.prev_bank = n.held_prev ? h.places[h.holder].bank : 3'd0;
     n.prev_line = n.held_prev ? h.places[h.holder].line : 34'd0;
     if (flush_start) n.flush_wait = 0;
@@ -936,14 +939,15 @@ module icache_ref
       end else begin
         for (int p = 0; p < RT_PLACES; p++) begin
           if (p == own || !h.places[p].used) continue;
-          if (h.places[p].count == 3'd5) begin
+          if (cycle - longint'(h.places[p].last) >= RT_KEEP_CYCLES && h.places[p].count == 3'(RT_KEEP_REPLAYS)) begin
             freed[p] = 1;
             n.places[p] = '0;
-          end else begin
+          end else if (h.places[p].count != 3'(RT_KEEP_REPLAYS)) begin
             n.places[p].count = h.places[p].count + 3'd1;
           end
         end
         if (own >= 0) begin
+          n.places[own].last  = 64'(cycle);
           n.places[own].count = '0;
           if (refused || (rt_ev_alloc && h.places[own].allocated)) n.places[own].retried = 1;
           if (rt_ev_alloc) n.places[own].allocated = 1;
@@ -951,12 +955,13 @@ module icache_ref
           slot = -1;
           for (int p = RT_PLACES - 1; p >= 0; p--) if (!n.places[p].used) slot = p;
           if (slot < 0) begin
-            ok = 0;   // six places are always enough
+            ok = 0;   // sixteen places are always enough
             return n;
           end
           n.places[slot].used      = 1;
           n.places[slot].bank      = 3'(rt_ev_bank);
           n.places[slot].line      = rt_ev_line;
+          n.places[slot].last      = 64'(cycle);
           n.places[slot].count     = '0;
           n.places[slot].retried   = 0;
           n.places[slot].allocated = rt_ev_alloc;
@@ -965,7 +970,7 @@ module icache_ref
     end
 
     // Reservation
-    if (h.holder == 3'(RT_FREE)) begin
+    if (h.holder == 5'(RT_FREE)) begin
       if (take) begin
         for (int i = 0; i < RT_PLACES; i++) begin
           int p;
@@ -973,21 +978,21 @@ module icache_ref
           // The first retried place takes it, unless that place is freed in this cycle
           if (h.places[p].used && h.places[p].retried) begin
             if (!freed[p]) begin
-              n.holder  = 3'(p);
-              n.pointer = 3'((p + 1) % RT_PLACES);
+              n.holder  = 5'(p);
+              n.pointer = 4'((p + 1) % RT_PLACES);
             end
             break;
           end
         end
       end
     end else if (freed[h.holder] || flush_start || snoop_end) begin
-      n.holder = 3'(RT_FREE);
+      n.holder = 5'(RT_FREE);
     end
     return n;
   endfunction
 
   function automatic bit rt_snoop_ends(rt_state_t h);
-    if (h.holder == 3'(RT_FREE)) return 0;
+    if (h.holder == 5'(RT_FREE)) return 0;
     foreach (snoops[i]) begin
       if (snoops[i].handshake == cycle - 1 && snoops[i].line == h.places[h.holder].line) return 1;
     end
@@ -1022,7 +1027,7 @@ module icache_ref
     held = '1;
     if (in_reset || rst_n !== 1'b1 || rt_lost || rt_hyps.size() == 0) held = '0;
     foreach (rt_hyps[i]) begin
-      if (rt_hyps[i].holder == 3'(RT_FREE)) held = '0;
+      if (rt_hyps[i].holder == 5'(RT_FREE)) held = '0;
       else held &= 8'(1) << rt_hyps[i].places[rt_hyps[i].holder].bank;
     end
     rt_bank_held[cycle] = held;
@@ -1107,7 +1112,7 @@ module icache_ref
           // A flush or a snoop in the cycle in which a free reservation is taken may or may not end it
           takes.delete();
           takes.push_back(1);
-          if (rt_hyps[i].holder == 3'(RT_FREE) && starts[s]) takes.push_back(0);
+          if (rt_hyps[i].holder == 5'(RT_FREE) && starts[s]) takes.push_back(0);
           ends.delete();
           ends.push_back(rt_snoop_ends(rt_hyps[i]));
           foreach (takes[k]) begin
@@ -1140,7 +1145,7 @@ module icache_ref
       end
       if (!seen) rt_hyps.push_back(next[i]);
     end
-    if (rt_trace && (rt_ev_valid || rt_hyps.size() != 1 || rt_hyps[0].holder != 3'(RT_FREE))) begin
+    if (rt_trace && (rt_ev_valid || rt_hyps.size() != 1 || rt_hyps[0].holder != 5'(RT_FREE))) begin
       if (rt_ev_valid) $display("%0d   retry: fetch of line %h bank %0d counted %0d window %0d alloc %0d free %0d",
                                 cycle, rt_ev_line, rt_ev_bank, rt_ev_counted, rt_ev_window, rt_ev_alloc, rt_ev_free);
       foreach (rt_hyps[i]) begin
@@ -1156,7 +1161,7 @@ module icache_ref
       rt_updates++;
       if (rt_hyps.size() == 1) rt_exact++;
     end
-    if (rt_hyps.size() == 1 && !rt_hyps[0].held_prev && rt_hyps[0].holder != 3'(RT_FREE)) rt_taken++;
+    if (rt_hyps.size() == 1 && !rt_hyps[0].held_prev && rt_hyps[0].holder != 5'(RT_FREE)) rt_taken++;
     if (rt_hyps.size() > RT_HYP_LIMIT || rt_hyps.size() == 0) begin
       rt_lost = 1;
       rt_hyps.delete();
@@ -1619,6 +1624,7 @@ module icache_ref
         foreach (flushes[i]) begin
           if (flushes[i].done == NEVER) begin
             flushes[i].dropped = 1;
+            rt_flush_drop      = 1;
           end
         end
       end

@@ -1369,14 +1369,16 @@ module icache_tb;
     end
     drain_fills();
 
-    l2.hold_beats = 1;
+    // The L2 takes a read's latency when the request arrives, so it is set
+    // before the requests, or a late first beat leaves a gap
+    l2.latency_min  = 0;
+    l2.latency_max  = 0;
+    l2.beat_gap_max = 0;
+    l2.hold_beats   = 1;
     for (int bank = 4; bank < 8; bank++) begin
       lines.push_back(make_va(page_of(10, 6, bank), 45, 0));
       fetch_until_request(lines[$], 100);
     end
-    l2.latency_min  = 0;
-    l2.latency_max  = 0;
-    l2.beat_gap_max = 0;
     step(4);
     first_beat = beat_cycles.size();
     l2.hold_beats = 0;
@@ -2377,43 +2379,57 @@ module icache_tb;
 
   localparam int RETRY_BOUND = 200;
 
-  // Replacement: five lines of one bank and set fetched in turn, one fetch every
-  // other cycle; beats in cycles 4 and 5 after the miss request, the credit
-  // in cycle 6. A line just filled for a fetch that still retries must not
-  // be the victim of another line before it has returned its window.
-  task automatic test_retry_replace();
+  // Replacement: count lines of one bank and set fetched in turn, one fetch
+  // every gap cycles. A line just filled for a fetch that still retries must
+  // not be the victim of another line before it has returned its window.
+  task automatic retry_rotation(string name, int count, int gap, int first_beat, int credit, int bound, int cycles);
     logic [47:0] lines[$];
     string       labels[$];
     longint      start;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < count; i++) begin
       logic [35:0] page;
       page = page_of(30, i, 5);
       page_tag[page] = {1'b0, 27'h0A5_0000 + 27'(i)};
       lines.push_back(make_va(page, 17, 0));
-      labels.push_back(i == 0 ? "A" : i == 1 ? "B" : i == 2 ? "C" : i == 3 ? "D" : "E");
+      labels.push_back($sformatf("%c", 8'd65 + 8'(i)));
     end
-    l2_latencies(4, 6);
+    l2_latencies(first_beat, credit);
     step(4);
     start = cycle + 1;
-    for (int t = 0; t < 1500; t++) begin
-      if (t % 2 == 0) sched_fetch(with_word(lines[(t / 2) % 5], (t / 10) % 16), (t / 2) % 5);
+    for (int t = 0; t < cycles; t++) begin
+      if (t % gap == 0) sched_fetch(with_word(lines[(t / gap) % count], (t / (gap * count)) % 16), (t / gap) % count);
       step();
     end
     drain();
-    check_progress("retry_replace", labels, RETRY_BOUND, start, cycle - 8);
+    check_progress(name, labels, bound, start, cycle - 8);
     drain_fills();
     cold_snoop();
     check_counters_quiet();
     l2_defaults();
   endtask
 
-  // Cases B and C: line L of bank a fetched in cycles 6n, and in every odd
-  // cycle a fetch of a new line (a new physical tag each time) that
-  // misses: in bank b at the next set each time (credits), or in L's own
-  // bank and set (the set). The stream runs alone for 60 cycles before L's
-  // first fetch, so that L meets it in its steady state.
+  // Five lines, one fetch every other cycle; beats in cycles 4 and 5 after
+  // the miss request, the credit in cycle 6
+  task automatic test_retry_replace();
+    retry_rotation("retry_replace", 5, 2, 4, 6, RETRY_BOUND, 1500);
+  endtask
+
+  // Ten lines, one fetch every cycle; beats in cycles 5 and 6, the credit in
+  // cycle 1. Each line has nine replays of other lines between its fetches.
+  // The lines take the reservation in turn and each holds it for 20 to 45
+  // cycles, so a line can wait about 300 cycles for its window, and the
+  // bound is twice that of the five-line run.
+  task automatic test_retry_rotation();
+    retry_rotation("retry_rotation", 10, 1, 5, 1, 2 * RETRY_BOUND, 2000);
+  endtask
+
+  // Credits and set: line L of bank a fetched every period cycles (even), and
+  // in every odd cycle a fetch of a new line (a new physical tag each time)
+  // that misses: in bank b at the next set each time (credits), or in L's
+  // own bank and set (the set). The stream runs alone for lead cycles before
+  // L's first fetch, so that L meets it in its steady state.
   task automatic retry_stream(string name, int bank_l, int set_l, int bank_s, bit same_set, int first_beat,
-                              int credit, int cycles);
+                              int credit, int period, int lead, int cycles);
     logic [47:0] l;
     logic [35:0] page;
     string       labels[$];
@@ -2426,12 +2442,12 @@ module icache_tb;
     l2_latencies(first_beat, credit);
     step(4);
     fresh = 0;
-    // cycle + 1 even, so that the schedule's cycles 6n are even
+    // cycle + 1 even, so that the fetches of L fall in even cycles
     if ((cycle + 1) % 2 != 0) step();
-    start = cycle + 1 + 60;
-    for (int t = 0; t < cycles + 60; t++) begin
-      if (t % 6 == 0 && t >= 60) begin
-        sched_fetch(with_word(l, (t / 6) % 16), 0);
+    start = cycle + 1 + lead;
+    for (int t = 0; t < cycles + lead; t++) begin
+      if (t % period == 0 && t >= lead) begin
+        sched_fetch(with_word(l, (t / period) % 16), 0);
       end else if (t % 2 == 1) begin
         page = page_of(40 + bank_s, 1 + fresh, bank_s);
         page_tag[page] = {1'b0, 27'h0C0_0000 + 27'(fresh)};
@@ -2449,11 +2465,23 @@ module icache_tb;
   endtask
 
   task automatic test_retry_credit();
-    retry_stream("retry_credit", 2, 9, 6, 0, 4, 5, 1500);
+    retry_stream("retry_credit", 2, 9, 6, 0, 4, 5, 6, 60, 1500);
   endtask
 
   task automatic test_retry_set();
-    retry_stream("retry_set", 4, 33, 4, 1, 1, 1, 1500);
+    retry_stream("retry_set", 4, 33, 4, 1, 1, 1, 6, 60, 1500);
+  endtask
+
+  // L fetched every 12 or 14 cycles, with six or seven replays of other
+  // lines between its fetches, must keep its place through them
+  task automatic test_retry_set_slow();
+    retry_stream("retry_set period 12", 1, 45, 1, 1, 1, 1, 12, 48, 1200);
+    reset_all();
+    retry_stream("retry_set period 14", 1, 45, 1, 1, 1, 1, 14, 56, 840);
+  endtask
+
+  task automatic test_retry_credit_slow();
+    retry_stream("retry_credit period 12", 7, 60, 0, 0, 4, 5, 12, 48, 1200);
   endtask
 
   // Core reset around a reuse: line L is valid and returns windows, fetched
@@ -2744,15 +2772,24 @@ module icache_tb;
         test_retry_reuse();
         reset_all();
         test_retry_marks();
+        reset_all();
+        test_retry_set_slow();
+        reset_all();
+        test_retry_credit_slow();
+        reset_all();
+        test_retry_rotation();
       end
       "sweep":       test_sweep();
       "victims":     test_victims();
-      "retry_replace": test_retry_replace();
-      "retry_credit":  test_retry_credit();
-      "retry_set":     test_retry_set();
-      "reset_reuse":   test_reset_reuse();
-      "retry_reuse":   test_retry_reuse();
-      "retry_marks":   test_retry_marks();
+      "retry_replace":     test_retry_replace();
+      "retry_credit":      test_retry_credit();
+      "retry_set":         test_retry_set();
+      "reset_reuse":       test_reset_reuse();
+      "retry_reuse":       test_retry_reuse();
+      "retry_marks":       test_retry_marks();
+      "retry_set_slow":    test_retry_set_slow();
+      "retry_credit_slow": test_retry_credit_slow();
+      "retry_rotation":    test_retry_rotation();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
