@@ -323,7 +323,7 @@ in them, working from the documents alone (P5 to P10).
      - The interface states each.
      - bench, every run (the reference model's retry table)
    * - P10
-     - Six places allow five replays of other lines between two fetches of a retried line. A fetch unit that refetches one cycle after its replay puts five there, so a redirect one cycle later, or a second thread in the bubble, loses the place.
-     - low
-     - None in the design: six places are as many as the top's scan chains hold. The interface states the bound.
-     - interface, *Ordering and collisions*
+     - A place was lost after six replays of other lines. A fetch unit that refetches one cycle after its replay puts five there, so a redirect one cycle later, or a second thread in the bubble, loses the place. A line fetched every 12 or 14 cycles while a new line misses in every odd cycle (in its own set, or in the next bank for the credit), or one of ten lines of one set fetched in rotation, loses its place before each of its own fetches, is never marked retried and never returns a window.
+     - high
+     - A replay of another line frees a place only once sixteen cycles have passed since its line's last fetch and five other replays have come since it. The table has sixteen places, which can't run out, and the top a fifth scan chain for its flops.
+     - bench ``retry`` (its parts ``retry_set_slow``, ``retry_credit_slow`` and ``retry_rotation``); model ``pipe_traffic`` and ``pipe_stream``
