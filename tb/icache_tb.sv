@@ -2619,8 +2619,11 @@ module icache_tb;
     logic [47:0] w;
     logic [47:0] z;
     logic [47:0] others[5];
+    logic [47:0] burst[7];
+    int          burst_tickets[7];
     int          kind;
     int          tries;
+    longint      start;
 
     l2_defaults();
     l2_fixed(4);
@@ -2714,6 +2717,52 @@ module icache_tb;
     drain_fills();
     step(20);
     expect_replay_without_request(z, "retry_marks Z while L of place 5 holds the reservation");
+    retry_until_window(l, 1, 300, tries);
+    retry_until_window(z, 1, 300, tries);
+
+    // Places 0 to 6 taken by other banks, L allocated in place 7
+    // The seven fetches go back to back and L comes within a few cycles. Places 0 and 1 have
+    // seen five other replays by then, so L would take one of them once sixteen cycles had
+    // passed since its line's replay.
+    drain_fills();
+    core_reset(16);
+    step(12);
+    l = make_va(page_of(35, 26, 7), 9, 0);
+    w = make_va(page_of(35, 27, 7), 9, 0);
+    z = make_va(page_of(35, 28, 0), 9, 0);
+    l2.hold_credits = 1;
+    l2.hold_beats   = 1;
+    start = cycle;
+    for (int i = 0; i < 7; i++) begin
+      burst[i] = make_va(page_of(35, 19 + i, i), 9, 0);
+      burst_tickets[i] = fetch(burst[i]);
+    end
+
+    // Credits return once line 6 is past its cycle 4, in time for L
+    wait_fetch(burst_tickets[5], kind);
+    l2.hold_credits = 0;
+    expect_request(l, "retry_marks L in place 7");
+    for (int i = 0; i < 7; i++) begin
+      wait_fetch(burst_tickets[i], kind);
+      if (kind != RSP_REPLAY) fail($sformatf("retry_marks: line %0d of place %0d answered kind %0d", i, i, kind));
+      if (requested_since(burst[i], start) != (i < 2)) begin
+        fail($sformatf("retry_marks: line %0d of place %0d %s a miss request", i, i, i < 2 ? "sent no" : "sent"));
+      end
+    end
+
+    // W is refused in the set of L's held fill while place 15 is free, which must leave the
+    // allocated mark of place 7 as it is
+    expect_replay_without_request(w, "retry_marks W in the set of L's fill");
+    l2.hold_beats = 0;
+    drain_fills();
+    step(20);
+
+    // L allocates again in place 7: retried, so Z is refused after L's fill
+    invalidate(l, "retry_marks L of place 7");
+    expect_request(l, "retry_marks L second allocation in place 7");
+    drain_fills();
+    step(20);
+    expect_replay_without_request(z, "retry_marks Z while L of place 7 holds the reservation");
     retry_until_window(l, 1, 300, tries);
     retry_until_window(z, 1, 300, tries);
 
