@@ -93,17 +93,17 @@ a request, snoop or beat, so inputs enter at F1, S1 and B1.
   comes back with the read, except in the stream run, where the L2 returns it
   in any later cycle.
 * Retry table and reservation (traffic runs only): places {line, retried,
-  allocated, count}, the holding place and the rotating pointer. A register
-  loaded in F4 brings each fetch's outcome to the table in its cycle 5. F4
-  refuses allocation to every line other than the holder, and F1 marks no
-  reuse, while the reservation holds.
+  allocated, replays of other lines, age}, the holding place and the rotating
+  pointer. A register loaded in F4 brings each fetch's outcome to the table in
+  its cycle 5. F4 refuses allocation to every line other than the holder, and
+  F1 marks no reuse, while the reservation holds.
 
 Size: one bank, two sets, two ways (symmetric), tags 0 and 1, two entries and
 one miss credit. Line A (tag 0) and line B (tag 1) share set 0, line C (tag 0)
 is in set 1, so A and C lie in one page. The page has one VA per set, and the
-ITLB maps the VA of set 0 to A or B. The traffic runs have one way and two
-table places, and the stream run adds line D (tag 2) in set 0. All lines of
-set 0 share its VA.
+ITLB maps the VA of set 0 to A or B. The traffic runs have one way, one entry
+(they use set 0 alone) and a table place for each line, and the stream run
+adds line D (tag 2) in set 0. All lines of set 0 share its VA.
 
 The model is run four times, from the same file, with the inputs split so
 that each run ends in time:
@@ -130,10 +130,14 @@ retried line after a miss and fill, after an ITLB miss, after a snoop of the
 held line, after a flush and after a remap of its VA to B.
 
 The traffic runs check the retry reservation against other requests. From
-reset, A and the other lines of set 0 are fetched in any cycle, with fewer
-than two fetches of other lines between two fetches of A, which is the
-interface's limit scaled to two places. A waits from any replay to its next
-window. Other requests can keep A from its window through only two events:
+reset, A and the other lines of set 0 are fetched in any cycle, as long as A
+is fetched again at most three cycles after its last fetch or after at most
+one fetch of other lines. The first is the interface's guarantee at the
+model's cycle limit (see below), and it lets two fetches of other lines come
+between two fetches of A, one more than A's place would survive under the
+replay count alone. The second is the replay count alone. A waits from any
+replay to its next window. Other requests can keep A from its window through
+only two events:
 
 * another line allocates, and takes the miss credit, the set or (with one
   way) the line A has just filled;
@@ -142,12 +146,48 @@ window. Other requests can keep A from its window through only two events:
 
 Both are counted (an allocation only while A waits), and the count goes back
 to 0 at A's window. Without the reservation, a run that starves A makes the
-count grow without end, so the invariant asks that it stays below 5. With
-the reservation, the highest count reached is 4 in both runs. One way is the
-smallest size at which another line's allocation evicts A's new line, which
-in four ways under the pseudo-LRU order takes five lines. Line D gives a stream of misses
-that takes the credit and the set from A without A ever allocating, which B
-alone can do only with snoops of B.
+count grow without end, so the invariant asks that it stays below a bound, 5
+in the traffic run and 9 in the stream run. With the reservation, the highest
+count reached is 4 and 8. In the stream run B and D can take the reservation
+in turn ahead of A. Each of them allocates while it holds the reservation.
+When a holding ends, the holder's window just before a fetch of A makes that
+fetch a reuse, and the other line can allocate in the cycle before A takes
+the reservation. With the misses that come before A is retried, these add up
+to 8. One way is the smallest size at which another line's allocation evicts
+A's new line, which in four ways under the pseudo-LRU order takes five lines.
+Line D gives a stream of misses that takes the credit and the set from A
+without A ever allocating, which B alone can do only with snoops of B.
+
+The retry table is scaled down by its two limits. The RTL frees a place at a
+replay of another line when the last counted fetch of the place's line had
+its cycle 5 at least 16 cycles before and at least 5 replays of other lines
+have come since. The model has a cycle limit of 3 and a count limit of 2 in
+place of 16 and 6, so a replay of another line frees a place from the third
+cycle after its line's last counted fetch on, once one other replay has come
+between. Each place holds its age in cycles and its count of replays of
+other lines, which stop at 2 and 1 as ``age_q`` and ``others_q`` stop at 15
+and 5. A keeps its place while its fetches come at most three cycles apart,
+because the first cycle in which a replay of another line could free it is
+the one in which the table takes A's next fetch.
+
+The size of the table follows from the two limits in the same way at both
+scales. When a replay needs a place, every other line that keeps one had its
+last counted fetch, a replay, either less than the cycle limit before, or
+with fewer replays of other lines since than the count limit less one. If
+the oldest of these lines is of the first kind, all of them are, and there is
+at most one per cycle, so there are at most cycle limit less one. If it is of
+the second kind, every other kept line replayed after it and was counted
+against it, so there are at most count limit less one. The cycle limit is
+the larger of the two in the RTL and in the model, so as many places as the
+cycle limit are always enough, 16 in the RTL and 3 in the model. The stream
+run has three lines and three places, which is the size the argument asks
+for, and the traffic run has two of each. A line never holds two places, so
+the check that a replayed line finds a free place can't fail in these runs.
+
+In the stream run each line takes the place of its own number (A 0, B 1,
+D 2) instead of the lowest free place, which keeps the run within its time
+limit. The pointer then meets B and D in one order behind A, and because B
+and D are alike in that run the other order is covered as well.
 
 =============================================== ===============================
 Property                                        Checked
@@ -167,15 +207,16 @@ at most one write or lend per fetch tag macro   every cycle
 reuse only of a line of the same set            F3
 a line fetched again and again is returned      liveness, progress run
 other lines keep a waiting line from its        invariant, traffic runs
-window fewer than 5 times
+window fewer than 5 times (9 in the stream run)
 a replayed line always finds a free place       every cycle, traffic runs
 =============================================== ===============================
 
 Cover points show that the runs reach a reuse window, a valid set by a fill,
 a snoop in S1 while its line's fill is past cycle *s* (pipe and progress
 runs), a snoop that hits a valid line of the other set while the fetch tag
-macro of its way is lent (pipe run) and a miss refused by the reservation
-(traffic runs).
+macro of its way is lent (pipe run), and in the traffic runs a miss refused
+by the reservation and a place of A kept by its age at a replay of another
+line that the count alone would have let free it.
 
 Results
 -------
@@ -185,11 +226,11 @@ Results
 ======================= ========== ======= ========
 Run                     States     Time    Result
 ======================= ========== ======= ========
-link                    235,064    3 s     pass
-pipe                    3,001,801  195 s   pass
-pipe_progress           1,056,222  198 s   pass
-pipe_traffic            291,623    7 s     pass
-pipe_stream             2,545,374  117 s   pass
+link                    235,064    4 s     pass
+pipe                    3,001,801  219 s   pass
+pipe_progress           1,056,222  238 s   pass
+pipe_traffic            582,598    8 s     pass
+pipe_stream             7,593,206  169 s   pass
 ======================= ========== ======= ========
 
 The pipe runs take about half as long on an idle machine. About 80% of the
@@ -222,10 +263,15 @@ What the models leave out
   snoops of B in place of line D, slow credits and free beats had not
   finished after 5.7 million states and 300 s. The stream run sends beats as
   soon as they are due.
-* Six places and a place lost after six replays of other lines: the model
-  has two places, lost on the second. The limit on A's fetches counts fetches
-  of other lines, not their replays, so a window of another line between two
-  fetches of A is also left out.
+* Sixteen places and the limits of 16 cycles and 6 replays: the model has a
+  place for each line and limits of 3 cycles and 2 replays. The limit on A's
+  fetches counts fetches of other lines, not their replays, so when A's
+  fetches are more than three cycles apart a window of another line between
+  them is left out.
+* The lowest free place in the stream run, where each line has a fixed
+  place. A line that leaves the table and comes back into another place
+  while A waits, which can change the order in which the pointer meets the
+  places, is left out there.
 * Core reset in the pipeline model. The control clock, the AXI4-Lite slave and
   the event counters.
 * Any pseudo-LRU order: the victim is any way, chosen at each miss.
@@ -284,7 +330,8 @@ The plan and the interface note, as written, pass both models. The
 counterexamples below come from versions of the models with one rule taken
 out, and from a first version of the progress check, and they show what each
 rule protects. The traffic runs take out the whole retry reservation with
-``RESERVATION: false``.
+``RESERVATION: false``. Cycle counts in the traffic run are those of the
+shortest trace, found on one thread.
 
 **L2 ordering rule removed** (link model). Two fill credits are granted. The
 L2 starts a write of the line and sends its snoop, and the cache answers miss
@@ -316,14 +363,14 @@ window in the end and not within a count. The check is now the liveness
 property, and the testbench must time out in cycles after the last beat, not
 in retries.
 
-**Retry reservation removed** (traffic run, a few seconds). A misses and
-fills, and B, fetched before A's next fetch, misses and evicts it. From then
-on B is fetched, and A in the next cycle. Each fetch of
-B reads the arrays and returns a window, and the fetch of A after it is
-marked as a reuse by VA, finds B in the line register and gets a replay. A
-never reads the arrays, and nothing allocates. The count reaches 5 after
-about 30 cycles. The stream run ends the same way. This is the case of two threads that fetch one VA mapped to two
-lines.
+**Retry reservation removed** (traffic run, a few seconds). B misses and
+fills while the first fetches of A get replays. From then on B is fetched,
+and A in the next cycle. Each fetch of B reads the arrays and returns a
+window, and the fetch of A after it is marked as a reuse by VA, finds B in
+the line register and gets a replay. A never reads the arrays, and nothing
+allocates. The count reaches 5 after 24 cycles. The stream run ends the same
+way and reaches 9 after about 30 cycles. This is the case of two threads that
+fetch one VA mapped to two lines.
 
 **Reuse rule removed** (traffic run, a few seconds). With the
 reservation in but requests marked as reuses while it holds, the run ends in
@@ -336,16 +383,31 @@ With no reuse at all, the shortest case is the victim choice. A misses,
 allocates and fills. B is fetched after A's fill has started and before A's
 next fetch, misses once A's entry is free and evicts A's line with its
 allocation. A's next fetch misses and evicts B in turn. Each line allocates
-every time and neither returns a window. The count reaches 5 after about
-100 cycles.
+every time and neither returns a window. The count reaches 5 after 94
+cycles.
 
-**Retry reservation and reuse removed** (stream run, about 40 s). B and D
+**Retry reservation and reuse removed** (stream run, about 80 s). B and D
 miss in turn, and each evicts the other. The L2 holds the miss credit back
 until the cycle before the next miss is in F4, so the credit always goes to
 B or D. A is fetched so that its F2 falls in T2 of the other line's commit,
 when the fetch tag macro is lent and the new line is valid in F3. A gets a
 replay without allocating, and its next fetch comes after the next miss has
-taken the credit and the set. The count reaches 5 after about 55 cycles.
+taken the credit and the set. The count reaches 9 after about 100 cycles.
+
+**Place freed by the replay count alone** (traffic run, about 12 s). The age
+is taken out of the rule, so a replay of another line frees a place when one
+other replay has come since its line's last counted fetch, however soon that
+line is fetched again. A and B are fetched as A B B A, three cycles from one
+fetch of A to the next. Each time A has been retried and holds the
+reservation, both fetches of B get replays, and the second frees A's place
+and ends the reservation before A's window. The first time, this happens in
+the cycle after A's fill has made its line valid, and B, now retried, takes
+the reservation, allocates and evicts A's line before A reads it. Later B's line
+is valid, and its windows make the fetches of A after them reuses that get
+replays. The count reaches 5 after 45 cycles. The stream run fails the same
+way, with B and D, in about 190 s. With the age in the rule, A's place is
+kept through both replays, because A's fetches are at most three cycles
+apart.
 
 Changes to the documents
 ------------------------

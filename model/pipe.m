@@ -9,11 +9,13 @@ const
   SETS: 2;
   WAYS: TRAFFIC_RUN ? 1 : 2;
   TAGS: STREAM ? 3 : 2;
-  ENTRIES: 2;
+  ENTRIES: TRAFFIC_RUN ? 1 : 2;  -- one per set in use
   CREDITS: 1;
   SNOOPS: 1;                     -- snoops in S1 to S5 at once
-  PLACES: 2;                     -- retry table places
-  AGAINST_LIMIT: 5;
+  PLACES: TAGS;                  -- retry table places, one per line of set 0
+  OTHERS_LIMIT: 2;               -- replays of other lines that free a place
+  AGE_LIMIT: 3;                  -- and cycles since its line's last fetch
+  AGAINST_LIMIT: STREAM ? 9 : 5;
 
   -- Lines A, B and D share set 0 and C is in set 1, A and C in one page.
   -- requests: none, A, B, C, two that open a progress run (the VA of A with
@@ -25,8 +27,9 @@ const
   FETCH_MISS: 4;
   FETCH_TARGET: 5;
   FETCH_D: 6;
-  -- L2 and control inputs: none, snoop of A or C, flush
-  SNOOP_CHOICES: 4;
+  -- L2 and control inputs: none, snoop of A or C, flush (none in the
+  -- traffic runs)
+  SNOOP_CHOICES: TRAFFIC_RUN ? 1 : 4;
   SNOOP_A: 1;
   SNOOP_C: 2;
   FLUSH: 3;
@@ -44,7 +47,8 @@ type
   credit_t: 0..CREDITS;
   line_t: 0..SETS * TAGS - 1;           -- set * TAGS + tag, A is 0
   place_t: 0..PLACES - 1;
-  count_t: 0..PLACES - 1;
+  count_t: 0..OTHERS_LIMIT - 1;
+  age_t: 0..AGE_LIMIT - 1;
 
   -- half line in a data macro, named by the tag of its line
   data_t: record
@@ -117,6 +121,7 @@ type
     retried: boolean;
     allocated: boolean;
     others: count_t;                      -- replays of other lines since its own
+    age: age_t;                           -- cycles since its own
   end;
 
   -- a counted fetch at the end of its cycle 5, as the retry table sees it
@@ -168,7 +173,8 @@ var
   flush_stage: 0..2;
 
   progress: boolean;                      -- A fetched every cycle, or A waiting in a traffic run
-  others: count_t;                        -- fetches of other lines since the last of A
+  others: 0..AGE_LIMIT - 1;               -- fetches of other lines since the last of A
+  since: 1..AGE_LIMIT;                    -- cycles since the last fetch of A
   against: 0..AGAINST_LIMIT;              -- requests of other lines that kept A waiting
 
 -- FUNCTIONS
@@ -327,16 +333,21 @@ begin
   -- The runs split the inputs: A and C with their snoops in one, set 0 with
   -- flushes and ITLB misses in another, and A and B alone in the traffic runs.
   if TRAFFIC_RUN then
-    if fetch_in = FETCH_C | fetch_in = FETCH_MISS | fetch_in = FETCH_TARGET
-       | snoop_in = SNOOP_A | snoop_in = SNOOP_C | snoop_in = FLUSH then
+    if fetch_in = FETCH_C | fetch_in = FETCH_MISS | fetch_in = FETCH_TARGET then
       return false;
     end;
-    -- The stream run has prompt beats. Both runs allow fewer than PLACES
-    -- fetches of other lines between two fetches of A.
+    -- The stream run has prompt beats. Both runs fetch A again at most
+    -- AGE_LIMIT cycles after its last fetch, or after fewer than OTHERS_LIMIT
+    -- fetches of other lines.
     if STREAM & beat_in = 0 & any_beat_ok() then
       return false;
     end;
-    return (fetch_in != FETCH_B & fetch_in != FETCH_D) | others < PLACES - 1;
+    if fetch_in = FETCH_A | since < AGE_LIMIT then
+      return true;
+    elsif fetch_in = 0 then
+      return others < OTHERS_LIMIT;
+    end;
+    return others < OTHERS_LIMIT - 1;
   elsif PROGRESS_RUN then
     if fetch_in = FETCH_C | snoop_in = SNOOP_C then
       return false;
@@ -406,6 +417,7 @@ begin
   flush_stage := 0;
   progress := false;
   others := 0;
+  since := AGE_LIMIT;
   against := 0;
 end;
 
@@ -465,8 +477,10 @@ var
   free_place: place_t;
   grant: place_t;
   refused: boolean;
+  kept_by_age: boolean;
 begin
   refused := false;
+  kept_by_age := false;
 
   -- INPUTS
   -- Requests, snoops and beats enter at F1, S1 and B1: the pin registers
@@ -980,18 +994,33 @@ begin
   insert := replay;
   for p: place_t do
     match[p] := outcome.valid & places[p].used & places[p].line = outcome.line;
-    evict[p] := replay & places[p].used & !match[p] & places[p].others = PLACES - 1;
+    evict[p] := replay & places[p].used & !match[p] & places[p].age = AGE_LIMIT - 1
+                & places[p].others = OTHERS_LIMIT - 1;
     leave[p] := (match[p] & outcome.window) | evict[p];
     ready[p] := places[p].used & places[p].retried;
     if match[p] then
       insert := false;
     end;
+    if replay & places[p].used & !match[p] & !evict[p] & places[p].line = 0
+       & places[p].others = OTHERS_LIMIT - 1 then
+      kept_by_age := true;
+    end;
   end;
+  -- The stream run puts each line in the place of its own number, to stay
+  -- in time. The pointer then meets B and D in one order, and the two lines
+  -- are alike there.
   free_found := false;
-  for p: place_t do
-    if !free_found & (!places[p].used | evict[p]) then
-      free_found := true;
-      free_place := p;
+  if STREAM then
+    if insert then
+      free_place := outcome.line;
+      free_found := !places[free_place].used | evict[free_place];
+    end;
+  else
+    for p: place_t do
+      if !free_found & (!places[p].used | evict[p]) then
+        free_found := true;
+        free_place := p;
+      end;
     end;
   end;
   assert !insert | free_found "retry table full";
@@ -1027,17 +1056,30 @@ begin
       places[p].retried := false;
       places[p].allocated := outcome.allocated;
       places[p].others := 0;
+      places[p].age := 0;
     elsif leave[p] then
       undefine places[p];
       places[p].used := false;
     elsif match[p] then
       places[p].others := 0;
-      if !outcome.own_fill & (!outcome.allocated | places[p].allocated) then
-        places[p].retried := true;
+      places[p].age := 0;
+      -- A retried place never reads its allocated bit again, so the bit is
+      -- dropped to keep the state space small.
+      if !places[p].retried then
+        if !outcome.own_fill & (!outcome.allocated | places[p].allocated) then
+          places[p].retried := true;
+          undefine places[p].allocated;
+        else
+          places[p].allocated := places[p].allocated | outcome.allocated;
+        end;
       end;
-      places[p].allocated := places[p].allocated | outcome.allocated;
-    elsif replay & places[p].used then
-      places[p].others := places[p].others + 1;
+    elsif places[p].used then
+      if places[p].age < AGE_LIMIT - 1 then
+        places[p].age := places[p].age + 1;
+      end;
+      if replay & places[p].others < OTHERS_LIMIT - 1 then
+        places[p].others := places[p].others + 1;
+      end;
     end;
   end;
   -- Only the traffic runs keep the table, to stay in time.
@@ -1087,12 +1129,19 @@ begin
   cover "snoop reads a lent fetch tag of another set" lent_hit | PROGRESS_RUN | TRAFFIC_RUN;
   cover "snoop of a line in the cycles after its commit started" late_snoop | TRAFFIC_RUN;
   cover "miss refused by the reservation" refused | !TRAFFIC_RUN | !RESERVATION;
+  cover "place of A kept by its age after the replay limit" kept_by_age | !TRAFFIC_RUN;
 
   if TRAFFIC_RUN then
     if fetch_in = FETCH_A then
       others := 0;
-    elsif fetch_in = FETCH_B | fetch_in = FETCH_D then
-      others := others + 1;
+      since := 1;
+    else
+      if fetch_in = FETCH_B | fetch_in = FETCH_D then
+        others := others + 1;
+      end;
+      if since < AGE_LIMIT then
+        since := since + 1;
+      end;
     end;
   end;
 
