@@ -1,109 +1,109 @@
 view,corner,group,check,point,reference,reference_slack_ps,model_slack_ps,difference_ps,estimate
-bank,SS,bank input,setup,u_bank7/req_reuse,flat,37.5,41.3,3.8,
-bank,SS,bank input,setup,u_bank4/req_reuse,flat,61.9,65.0,3.1,
-bank,SS,bank input,setup,u_bank7/fill_valid,flat,71.2,73.9,2.7,
-bank,SS,bank input,setup,u_bank7/commit_tag[16],flat,79.7,83.5,3.8,
-bank,SS,bank input,setup,u_bank4/fill_valid,flat,82.0,84.9,2.9,
-bank,SS,bank input,hold,u_bank1/fill_data[36],flat,211.0,210.9,-0.1,
-bank,SS,bank input,hold,u_bank1/fill_data[40],flat,225.4,225.2,-0.2,
-bank,SS,bank input,hold,u_bank1/fill_data[98],flat,225.9,225.7,-0.2,
-bank,SS,bank input,hold,u_bank1/fill_data[32],flat,229.6,229.4,-0.2,
-bank,SS,bank input,hold,u_bank1/alloc_set[2],flat,230.9,230.7,-0.2,
-bank,SS,bank output,setup,u_bank0/win_data[99],flat,60.8,57.3,-3.5,
-bank,SS,bank output,setup,u_bank3/win_data[38],flat,61.8,62.1,0.3,
-bank,SS,bank output,setup,u_bank3/win_data[36],flat,67.1,61.0,-6.1,
-bank,SS,bank output,setup,u_bank3/win_data[40],flat,86.7,86.7,0.0,
-bank,SS,bank output,setup,u_bank0/win_data[70],flat,87.5,85.8,-1.7,
-bank,SS,bank output,hold,u_bank1/ret_way[0],flat,64.8,67.0,2.2,
-bank,SS,bank output,hold,u_bank1/ret_way[1],flat,69.2,71.2,2.0,
-bank,SS,bank output,hold,u_bank2/win_data[80],flat,160.0,164.6,4.6,
-bank,SS,bank output,hold,u_bank6/win_data[149],flat,161.7,170.6,8.9,
-bank,SS,bank output,hold,u_bank1/win_data[18],flat,164.9,169.8,4.9,
-bank,FF,bank input,setup,u_bank7/commit_tag[2],flat,519.5,521.4,1.9,
-bank,FF,bank input,setup,u_bank7/req_reuse,flat,521.8,523.9,2.1,
-bank,FF,bank input,setup,u_bank7/commit_tag[16],flat,528.4,530.2,1.8,
-bank,FF,bank input,setup,u_bank7/commit_tag[22],flat,532.4,534.4,2.0,
-bank,FF,bank input,setup,u_bank7/commit_tag[0],flat,534.6,536.6,2.0,
-bank,FF,bank input,hold,u_bank1/fill_data[36],flat,81.4,81.1,-0.3,
-bank,FF,bank input,hold,u_bank1/fill_data[98],flat,86.2,85.8,-0.4,
-bank,FF,bank input,hold,u_bank1/alloc_valid,flat,86.8,87.5,0.7,
-bank,FF,bank input,hold,u_bank1/alloc_set[2],flat,88.4,88.2,-0.2,
-bank,FF,bank input,hold,u_bank1/fill_data[40],flat,90.6,90.2,-0.4,
-bank,FF,bank output,setup,u_bank3/win_data[38],flat,431.5,432.9,1.4,
-bank,FF,bank output,setup,u_bank0/win_data[135],flat,443.0,443.2,0.2,
-bank,FF,bank output,setup,u_bank0/win_data[133],flat,447.6,457.0,9.4,
-bank,FF,bank output,setup,u_bank3/win_data[176],flat,448.1,449.8,1.7,
-bank,FF,bank output,setup,u_bank3/win_data[27],flat,449.2,451.5,2.3,
-bank,FF,bank output,hold,u_bank1/ret_way[0],flat,46.8,48.0,1.2,
-bank,FF,bank output,hold,u_bank1/ret_way[1],flat,47.9,49.0,1.1,
-bank,FF,bank output,hold,u_bank2/win_data[80],flat,96.8,98.6,1.8,
-bank,FF,bank output,hold,u_bank1/win_data[18],flat,102.1,104.6,2.5,
-bank,FF,bank output,hold,u_bank2/win_data[90],flat,102.3,102.7,0.4,
-top,SS,fetch input,setup,fetch_req_va[25],routed top,160.3,163.9,3.6,
-top,SS,fetch input,hold,fetch_req_va[25],routed top,132.8,133.4,0.6,
-top,SS,fetch input,setup,fetch_req_va[26],routed top,161.3,165.0,3.7,
-top,SS,fetch input,hold,fetch_req_va[26],routed top,131.6,132.3,0.7,
-top,SS,fetch output,setup,fetch_rsp_data[18],routed top,206.8,206.4,-0.4,
-top,SS,fetch output,hold,fetch_rsp_data[18],routed top,333.9,337.9,4.0,
-top,SS,fetch output,setup,fetch_rsp_data[108],routed top,234.2,233.9,-0.3,
-top,SS,fetch output,hold,fetch_rsp_data[108],routed top,326.8,330.8,4.0,
-top,SS,fill input,setup,fill_data[221],routed top,311.5,315.2,3.7,
-top,SS,fill input,hold,fill_data[221],routed top,112.0,112.7,0.7,
-top,SS,fill input,setup,fill_data[144],routed top,311.9,315.6,3.7,
-top,SS,fill input,hold,fill_data[144],routed top,112.1,112.9,0.8,
-top,SS,fill output,setup,fill_credit,routed top,465.9,465.5,-0.4,
-top,SS,fill output,hold,fill_credit,routed top,170.4,174.4,4.0,
-top,SS,snoop input,setup,snoop_addr[18],routed top,345.4,349.0,3.6,
-top,SS,snoop input,hold,snoop_addr[18],routed top,94.4,95.0,0.6,
-top,SS,snoop input,setup,snoop_addr[14],routed top,347.6,351.3,3.7,
-top,SS,snoop input,hold,snoop_addr[14],routed top,92.0,92.7,0.7,
-top,SS,snoop output,setup,snoop_rsp_hit,routed top,448.0,447.6,-0.4,
-top,SS,snoop output,hold,snoop_rsp_hit,routed top,183.8,187.8,4.0,
-top,SS,snoop output,setup,snoop_rsp_valid,routed top,468.9,468.4,-0.5,
-top,SS,snoop output,hold,snoop_rsp_valid,routed top,155.8,159.9,4.1,
-top,SS,ITLB tag input,setup,itlb_ptag[3],routed top,138.7,142.3,3.6,
-top,SS,ITLB tag input,hold,itlb_ptag[3],routed top,132.9,133.6,0.7,
-top,SS,ITLB tag input,setup,itlb_ptag[22],routed top,142.8,146.5,3.7,
-top,SS,ITLB tag input,hold,itlb_ptag[22],routed top,125.5,126.2,0.7,
-top,SS,AXI input,setup,s_axi_araddr[9],routed top,550.5,554.1,3.6,
-top,SS,AXI input,hold,s_axi_araddr[9],routed top,113.3,114.0,0.7,
-top,SS,AXI input,setup,s_axi_araddr[8],routed top,552.0,555.6,3.6,
-top,SS,AXI input,hold,s_axi_araddr[8],routed top,112.3,113.0,0.7,
-top,SS,AXI output,setup,s_axi_rdata[20],routed top,1178.7,1178.3,-0.4,
-top,SS,AXI output,hold,s_axi_rdata[20],routed top,158.0,162.1,4.1,
-top,SS,AXI output,setup,s_axi_wready,routed top,1189.9,1189.5,-0.4,
-top,SS,AXI output,hold,s_axi_wready,routed top,147.4,151.4,4.0,
-top,FF,fetch input,setup,fetch_req_va[25],routed top,374.9,376.5,1.6,
-top,FF,fetch input,hold,fetch_req_va[25],routed top,49.0,49.3,0.3,
-top,FF,fetch input,setup,fetch_req_va[36],routed top,375.1,376.7,1.6,
-top,FF,fetch input,hold,fetch_req_va[36],routed top,49.5,49.8,0.3,
-top,FF,fetch output,setup,fetch_rsp_data[108],routed top,404.0,403.9,-0.1,
-top,FF,fetch output,hold,fetch_rsp_data[108],routed top,176.1,177.7,1.6,
-top,FF,fetch output,setup,fetch_rsp_data[18],routed top,410.2,410.0,-0.2,
-top,FF,fetch output,hold,fetch_rsp_data[18],routed top,169.7,171.4,1.7,
-top,FF,fill input,setup,fill_data[50],routed top,495.0,496.5,1.5,
-top,FF,fill input,hold,fill_data[50],routed top,52.6,52.8,0.2,
-top,FF,fill input,setup,fill_data[28],routed top,495.3,496.9,1.6,
-top,FF,fill input,hold,fill_data[28],routed top,53.3,53.5,0.2,
-top,FF,fill output,setup,fill_credit,routed top,579.1,578.9,-0.2,
-top,FF,fill output,hold,fill_credit,routed top,72.9,74.6,1.7,
-top,FF,snoop input,setup,snoop_addr[18],routed top,512.6,514.2,1.6,
-top,FF,snoop input,hold,snoop_addr[18],routed top,34.3,34.5,0.2,
-top,FF,snoop input,setup,snoop_addr[2],routed top,513.5,515.0,1.5,
-top,FF,snoop input,hold,snoop_addr[2],routed top,33.6,33.8,0.2,
-top,FF,snoop output,setup,snoop_rsp_hit,routed top,561.7,561.5,-0.2,
-top,FF,snoop output,hold,snoop_rsp_hit,routed top,89.2,90.9,1.7,
-top,FF,snoop output,setup,snoop_rsp_valid,routed top,581.3,581.1,-0.2,
-top,FF,snoop output,hold,snoop_rsp_valid,routed top,69.6,71.3,1.7,
-top,FF,ITLB tag input,setup,itlb_ptag[3],routed top,330.1,331.6,1.5,
-top,FF,ITLB tag input,hold,itlb_ptag[3],routed top,47.0,47.2,0.2,
-top,FF,ITLB tag input,setup,itlb_ptag[16],routed top,330.5,332.0,1.5,
-top,FF,ITLB tag input,hold,itlb_ptag[16],routed top,47.8,48.0,0.2,
-top,FF,AXI input,setup,s_axi_araddr[9],routed top,971.4,972.9,1.5,
-top,FF,AXI input,hold,s_axi_araddr[9],routed top,43.2,43.5,0.3,
-top,FF,AXI input,setup,s_axi_araddr[8],routed top,972.1,973.6,1.5,
-top,FF,AXI input,hold,s_axi_araddr[8],routed top,42.8,43.0,0.2,
-top,FF,AXI output,setup,s_axi_rdata[20],routed top,1286.9,1286.6,-0.3,
-top,FF,AXI output,hold,s_axi_rdata[20],routed top,69.3,71.0,1.7,
-top,FF,AXI output,setup,s_axi_wready,routed top,1291.6,1291.3,-0.3,
-top,FF,AXI output,hold,s_axi_wready,routed top,65.4,67.1,1.7,
+bank,SS,bank input,setup,u_bank4/req_reuse,flat,69.3,72.6,3.3,
+bank,SS,bank input,setup,u_bank7/commit_tag[21],flat,96.0,98.2,2.2,
+bank,SS,bank input,setup,u_bank7/commit_way[0],flat,96.8,100.2,3.4,
+bank,SS,bank input,setup,u_bank7/req_reuse,flat,98.4,101.1,2.7,
+bank,SS,bank input,setup,u_bank7/commit_tag[8],flat,102.6,105.9,3.3,
+bank,SS,bank input,hold,u_bank1/fill_data[221],flat,224.9,224.8,-0.1,
+bank,SS,bank input,hold,u_bank0/flush,flat,244.6,244.6,0.0,
+bank,SS,bank input,hold,u_bank1/fill_data[28],flat,248.9,248.7,-0.2,
+bank,SS,bank input,hold,u_bank1/fill_data[160],flat,248.9,248.6,-0.3,
+bank,SS,bank input,hold,u_bank1/fill_data[31],flat,250.6,250.8,0.2,
+bank,SS,bank output,setup,u_bank0/win_data[99],flat,124.3,120.1,-4.2,
+bank,SS,bank output,setup,u_bank0/win_data[27],flat,132.9,133.2,0.3,
+bank,SS,bank output,setup,u_bank0/win_data[233],flat,141.5,141.6,0.1,
+bank,SS,bank output,setup,u_bank0/win_data[198],flat,142.3,140.8,-1.5,
+bank,SS,bank output,setup,u_bank0/win_data[115],flat,143.5,143.4,-0.1,
+bank,SS,bank output,hold,u_bank1/ret_way[1],flat,114.3,116.2,1.9,
+bank,SS,bank output,hold,u_bank1/ret_way[0],flat,146.1,148.3,2.2,
+bank,SS,bank output,hold,u_bank1/win_data[172],flat,180.7,187.6,6.9,
+bank,SS,bank output,hold,u_bank1/win_data[11],flat,188.7,192.0,3.3,
+bank,SS,bank output,hold,u_bank6/win_data[22],flat,201.3,204.9,3.6,
+bank,FF,bank input,setup,u_bank7/commit_set[5],flat,522.3,524.3,2.0,
+bank,FF,bank input,setup,u_bank7/commit_tag[17],flat,528.4,530.1,1.7,
+bank,FF,bank input,setup,u_bank7/commit_tag[8],flat,530.0,531.7,1.7,
+bank,FF,bank input,setup,u_bank7/commit_keep,flat,535.1,537.4,2.3,
+bank,FF,bank input,setup,u_bank7/commit_way[0],flat,540.2,541.8,1.6,
+bank,FF,bank input,hold,u_bank1/fill_data[31],flat,94.5,94.6,0.1,
+bank,FF,bank input,hold,u_bank1/fill_data[28],flat,95.3,95.2,-0.1,
+bank,FF,bank input,hold,u_bank1/fill_data[221],flat,98.3,98.2,-0.1,
+bank,FF,bank input,hold,u_bank1/fill_data[160],flat,100.2,99.7,-0.5,
+bank,FF,bank input,hold,u_bank1/alloc_valid,flat,102.0,102.6,0.6,
+bank,FF,bank output,setup,u_bank0/win_data[14],flat,471.5,476.9,5.4,
+bank,FF,bank output,setup,u_bank0/win_data[46],flat,478.5,483.0,4.5,
+bank,FF,bank output,setup,u_bank0/win_data[8],flat,481.7,488.2,6.5,
+bank,FF,bank output,setup,u_bank0/win_data[115],flat,483.3,484.3,1.0,
+bank,FF,bank output,setup,u_bank0/win_data[5],flat,485.3,489.1,3.8,
+bank,FF,bank output,hold,u_bank1/ret_way[1],flat,62.9,64.0,1.1,
+bank,FF,bank output,hold,u_bank1/ret_way[0],flat,81.7,83.0,1.3,
+bank,FF,bank output,hold,u_bank1/win_data[172],flat,114.9,116.9,2.0,
+bank,FF,bank output,hold,u_bank1/win_data[11],flat,117.6,118.8,1.2,
+bank,FF,bank output,hold,u_bank2/win_data[160],flat,118.7,117.8,-0.9,
+top,SS,fetch input,setup,fetch_req_va[38],routed top,188.7,192.4,3.7,
+top,SS,fetch input,hold,fetch_req_va[38],routed top,127.1,127.8,0.7,
+top,SS,fetch input,setup,fetch_req_va[2],routed top,190.2,193.9,3.7,
+top,SS,fetch input,hold,fetch_req_va[2],routed top,130.4,131.1,0.7,
+top,SS,fetch output,setup,fetch_rsp_data[116],routed top,211.9,211.6,-0.3,
+top,SS,fetch output,hold,fetch_rsp_data[116],routed top,326.4,330.4,4.0,
+top,SS,fetch output,setup,fetch_rsp_data[52],routed top,251.3,250.9,-0.4,
+top,SS,fetch output,hold,fetch_rsp_data[52],routed top,289.1,293.1,4.0,
+top,SS,fill input,setup,fill_data[82],routed top,335.7,339.3,3.6,
+top,SS,fill input,hold,fill_data[82],routed top,104.7,105.3,0.6,
+top,SS,fill input,setup,fill_data[80],routed top,338.1,341.8,3.7,
+top,SS,fill input,hold,fill_data[80],routed top,103.9,104.5,0.6,
+top,SS,fill output,setup,fill_credit,routed top,434.0,433.7,-0.3,
+top,SS,fill output,hold,fill_credit,routed top,201.9,205.9,4.0,
+top,SS,snoop input,setup,snoop_addr[19],routed top,351.1,354.8,3.7,
+top,SS,snoop input,hold,snoop_addr[19],routed top,94.2,94.9,0.7,
+top,SS,snoop input,setup,snoop_addr[15],routed top,356.0,359.7,3.7,
+top,SS,snoop input,hold,snoop_addr[15],routed top,93.8,94.5,0.7,
+top,SS,snoop output,setup,snoop_rsp_valid,routed top,449.8,449.4,-0.4,
+top,SS,snoop output,hold,snoop_rsp_valid,routed top,181.1,185.1,4.0,
+top,SS,snoop output,setup,snoop_rsp_hit,routed top,465.0,464.6,-0.4,
+top,SS,snoop output,hold,snoop_rsp_hit,routed top,173.6,177.7,4.1,
+top,SS,ITLB tag input,setup,itlb_hit,routed top,150.9,154.5,3.6,
+top,SS,ITLB tag input,hold,itlb_hit,routed top,116.0,116.8,0.8,
+top,SS,ITLB tag input,setup,itlb_ptag[15],routed top,156.5,160.2,3.7,
+top,SS,ITLB tag input,hold,itlb_ptag[15],routed top,112.5,113.2,0.7,
+top,SS,AXI input,setup,s_axi_araddr[9],routed top,523.0,526.6,3.6,
+top,SS,AXI input,hold,s_axi_araddr[9],routed top,115.5,116.2,0.7,
+top,SS,AXI input,setup,s_axi_araddr[8],routed top,524.3,527.9,3.6,
+top,SS,AXI input,hold,s_axi_araddr[8],routed top,114.8,115.5,0.7,
+top,SS,AXI output,setup,s_axi_rdata[5],routed top,1116.0,1115.7,-0.3,
+top,SS,AXI output,hold,s_axi_rdata[5],routed top,218.7,222.7,4.0,
+top,SS,AXI output,setup,s_axi_rdata[2],routed top,1133.7,1133.4,-0.3,
+top,SS,AXI output,hold,s_axi_rdata[2],routed top,189.5,193.5,4.0,
+top,FF,fetch input,setup,fetch_req_va[38],routed top,383.7,385.3,1.6,
+top,FF,fetch input,hold,fetch_req_va[38],routed top,46.0,46.2,0.2,
+top,FF,fetch input,setup,fetch_req_va[11],routed top,383.8,385.3,1.5,
+top,FF,fetch input,hold,fetch_req_va[11],routed top,49.9,50.2,0.3,
+top,FF,fetch output,setup,fetch_rsp_data[137],routed top,417.3,417.1,-0.2,
+top,FF,fetch output,hold,fetch_rsp_data[137],routed top,161.3,162.9,1.6,
+top,FF,fetch output,setup,fetch_rsp_data[116],routed top,418.6,418.3,-0.3,
+top,FF,fetch output,hold,fetch_rsp_data[116],routed top,162.0,163.7,1.7,
+top,FF,fill input,setup,fill_valid,routed top,499.8,500.8,1.0,
+top,FF,fill input,hold,fill_valid,routed top,31.6,32.4,0.8,
+top,FF,fill input,setup,fill_data[45],routed top,502.1,503.6,1.5,
+top,FF,fill input,hold,fill_data[45],routed top,48.3,48.5,0.2,
+top,FF,fill output,setup,fill_credit,routed top,561.1,560.9,-0.2,
+top,FF,fill output,hold,fill_credit,routed top,89.5,91.2,1.7,
+top,FF,snoop input,setup,snoop_addr[19],routed top,520.8,522.3,1.5,
+top,FF,snoop input,hold,snoop_addr[19],routed top,34.7,34.9,0.2,
+top,FF,snoop input,setup,snoop_addr[15],routed top,521.1,522.7,1.6,
+top,FF,snoop input,hold,snoop_addr[15],routed top,32.6,32.8,0.2,
+top,FF,snoop output,setup,snoop_rsp_hit,routed top,567.9,567.7,-0.2,
+top,FF,snoop output,hold,snoop_rsp_hit,routed top,82.3,84.0,1.7,
+top,FF,snoop output,setup,snoop_rsp_valid,routed top,570.1,569.9,-0.2,
+top,FF,snoop output,hold,snoop_rsp_valid,routed top,80.0,81.7,1.7,
+top,FF,ITLB tag input,setup,itlb_hit,routed top,337.8,339.3,1.5,
+top,FF,ITLB tag input,hold,itlb_hit,routed top,46.2,46.4,0.2,
+top,FF,ITLB tag input,setup,itlb_ptag[15],routed top,338.3,339.8,1.5,
+top,FF,ITLB tag input,hold,itlb_ptag[15],routed top,46.7,46.9,0.2,
+top,FF,AXI input,setup,s_axi_araddr[9],routed top,954.9,956.4,1.5,
+top,FF,AXI input,hold,s_axi_araddr[9],routed top,45.9,46.1,0.2,
+top,FF,AXI input,setup,s_axi_araddr[8],routed top,955.5,957.0,1.5,
+top,FF,AXI input,hold,s_axi_araddr[8],routed top,45.6,45.8,0.2,
+top,FF,AXI output,setup,s_axi_rdata[5],routed top,1258.5,1258.2,-0.3,
+top,FF,AXI output,hold,s_axi_rdata[5],routed top,95.8,97.5,1.7,
+top,FF,AXI output,setup,s_axi_rdata[2],routed top,1267.1,1266.9,-0.2,
+top,FF,AXI output,hold,s_axi_rdata[2],routed top,86.7,88.4,1.7,

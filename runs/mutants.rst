@@ -229,3 +229,24 @@ replay with no miss request. Top 22 (a place's clear written to the place
 with bit 0 inverted, in the retried mark's logic) was proved equivalent by
 the command.
 
+
+Sixteen places
+--------------
+
+The sixteen-place table moved the draw again. The first top mutant check on
+its RTL (cfa5d8c, with the testbench of ca7a2b7) left one new survivor, top
+15: place 15's allocated mark written into place 7, so that while place 15
+was free every replay overwrote place 7's mark. ``retry_marks`` now puts a
+line into place 7, refuses another line's fetch while place 15 is free, and
+needs the line's second allocation to take the reservation (69607fd); the
+retry run fails on a copy of the retry unit with that change. The two older
+top survivors carry the numbers 6 (the rotate's mask) and 102 (bank 5's
+``array_read``), and ``make survivors`` backs them as before.
+
+================================ ============================ ============================
+Run                              Top (all / control)          Bank (all / control)
+================================ ============================ ============================
+``--only mutants`` at ca7a2b7    28 of 30 / 19 of 20
+``--only mutants`` at 69607fd    29 of 30 / 19 of 20
+signoff-full-4 (69607fd)         29 of 30 / 19 of 20          29 of 30 / 17 of 20
+================================ ============================ ============================

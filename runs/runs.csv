@@ -84,3 +84,7 @@ signoff-bank-9,icache_bank,partial sign-off run,25.6,0,12.6,,,27750.1,signoff-fu
 signoff-top-11,icache,partial sign-off run,70.2,0,17.1,,,313432.4,signoff-full-3.rst,route-top-20 with route-bank-8; slack (30 of 30) and electrical pass
 signoff-full-3,icache_bank,signed off,25.6,0,12.6,,0,27750.1,signoff-full-3.rst,make signoff --record from a clean checkout at 280b3ab; SIGNOFF PASS (27 checks; lock checked in the working copy); 1356 hold buffers
 signoff-full-3,icache,signed off,70.2,0,17.1,,0,313432.4,signoff-full-3.rst,make signoff --record from a clean checkout at 280b3ab; SIGNOFF PASS (28 checks; lock checked in the working copy); own checks flat timing (+37.5 ps SS setup; +4.9 ps SS hold) and layout figures pass; 2974 hold buffers; 565.106 mW (e)
+route-top-21,icache,routed,70.6,0,17.1,,0,313432.4,signoff-full-4.rst,sixteen-place retry table (cfa5d8c); 2298 clk scan flops on four chains of 575/575/575/573 and 57 on ctrl_clk; 23929 cells
+signoff-top-12,icache,partial sign-off run,70.7,0,17.1,,,313432.4,signoff-full-4.rst,route-top-21 with route-bank-8; slack and electrical pass
+signoff-full-4,icache_bank,signed off,25.6,0,12.6,,0,27750.1,signoff-full-4.rst,make signoff --record from a clean checkout at 69607fd; SIGNOFF PASS (27 checks; lock checked in the working copy); layout of route-bank-8 rebuilt byte for byte; 1356 hold buffers
+signoff-full-4,icache,signed off,70.7,0,17.1,,0,313432.4,signoff-full-4.rst,make signoff --record from a clean checkout at 69607fd; SIGNOFF PASS (28 checks; lock checked in the working copy); own checks flat timing (+69.3 ps SS setup; +11.3 ps FF hold) and layout figures pass; 2931 hold buffers; 566.025 mW (e)

@@ -8,17 +8,17 @@ at 850 MHz, as eight identical hardened color banks (`icache_bank`, 16 SRAM
 macros each) and a top (`icache`) with the fetch pipeline, the snoop unit, the
 fill unit with its race table, and AXI4-Lite control registers.
 
-![routed top of signoff-full-3](runs/signoff-full-3.png)
+![routed top of signoff-full-4](runs/signoff-full-4.png)
 
-**The RTL with the retry reservation is signed off at both levels.** Its last
-RTL change is ebbd75b. One `make signoff SIGNOFF_ARGS=--record` on a fresh
-clone of 280b3ab with an empty `build/` (signoff-full-3,
-`runs/signoff-full-3.rst`) gave SIGNOFF PASS at the bank (27 checks) and at
+**The RTL with the sixteen-place retry table is signed off at both levels.**
+Its last RTL change is cfa5d8c. One `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone of 69607fd with an empty `build/` (signoff-full-4,
+`runs/signoff-full-4.rst`) gave SIGNOFF PASS at the bank (27 checks) and at
 the top (28 checks), with the lock checked in the working copy, and the own
 checks, the floorplan check, flat timing and the layout figures passed in
 the same run; `make handoff` and `make model-accuracy` passed on its build.
-Later commits change the testbench and documents only. No release run has
-been made of this RTL: release 1.1 (da00016, `runs/release-1.1.rst`) and
+Later commits change the protocol models and documents only. No release run
+has been made of this RTL: release 1.1 (da00016, `runs/release-1.1.rst`) and
 release 1.0 (8840798, `runs/release-1.0.rst`) stay the releases, each named
 by its commit.
 
@@ -31,40 +31,40 @@ by its commit.
 
 ## Targets and results
 
-Figures are from signoff-full-3, `make signoff` from a clean checkout at
-commit 280b3ab (`runs/signoff-full-3.rst`), unless the row names another run
+Figures are from signoff-full-4, `make signoff` from a clean checkout at
+commit 69607fd (`runs/signoff-full-4.rst`), unless the row names another run
 in `runs/runs.csv`. Release 1.1's are in `runs/release-1.1.rst` and release
 1.0's in `runs/release-1.0.rst`. Figures that rest on the SRAM macros'
 typical-only Liberty (derated 10% either way) are estimates, as marked.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns, every mode and corner | setup +25.6 ps SS, hold +12.6 ps FF (estimate: SRAM paths) | signoff-full-3, SIGNOFF PASS |
-| Core clock, top | 1.176 ns, every mode and corner | setup +70.2 ps SS, hold +17.1 ps FF | signoff-full-3, SIGNOFF PASS |
-| Flat timing, top with banks | met at SS and FF, both modes | func setup +37.5 ps SS, hold +4.9 ps SS and +12.6 ps FF; shift hold +12.2 ps SS (estimate: SRAM paths) | signoff-full-3, `make flat-timing` |
-| Windows per cycle on hits | 1.0 | 1.000 | signoff-full-3, bench `+test=workload` |
-| Snoops per cycle | 1.0 | 1.000 | signoff-full-3, bench `+test=workload` |
-| Fetch latency | at most 6 cycles | 5 | signoff-full-3, bench, every run |
-| Snoop latency | at most 6 cycles | 5 | signoff-full-3, bench, every run |
-| A retried line is returned in the end | every legal input | under the bound that the interface states (fewer than six replays of other lines between two fetches of it) | bench `retry` and `resets`, model `pipe_traffic` and `pipe_stream` |
-| Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-3 |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 19, bank 29 and 17; the bank's four and the top's two old survivors backed by `make survivors`, the top's new one caught by the testbench of 56189a7, 29 of 30 in `signoff run --only mutants` there (`runs/mutants.rst`) | signoff-full-3; 56189a7 |
-| Bank utilization | 54% routed | 54.1% (floorplan check, cells and macros over the die, band 53% to 55%) | signoff-full-3 |
-| Top channels | at most 12 um | 11.88 um, the widest between neighbouring banks | signoff-full-3, floorplan figures |
-| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-3 (goal `die_area_um2`) |
-| Cells, bank | about 19,000 (limit 38,000) | 14,354 routed | signoff-full-3 |
-| Cells, top | about 12,000 (limit 24,000) | 21,042 routed | signoff-full-3 |
-| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.31% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.53% | signoff-full-3, `make ir-figures` |
-| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, signoff-full-3 |
+| Core clock, bank | 1.176 ns, every mode and corner | setup +25.6 ps SS, hold +12.6 ps FF (estimate: SRAM paths) | signoff-full-4, SIGNOFF PASS |
+| Core clock, top | 1.176 ns, every mode and corner | setup +70.7 ps SS, hold +17.1 ps FF | signoff-full-4, SIGNOFF PASS |
+| Flat timing, top with banks | met at SS and FF, both modes | func setup +69.3 ps SS, hold +13.2 ps SS and +11.3 ps FF; shift hold +20.9 ps SS and +12.6 ps FF (estimate: SRAM paths) | signoff-full-4, `make flat-timing` |
+| Windows per cycle on hits | 1.0 | 1.000 | signoff-full-4, bench `+test=workload` |
+| Snoops per cycle | 1.0 | 1.000 | signoff-full-4, bench `+test=workload` |
+| Fetch latency | at most 6 cycles | 5 | signoff-full-4, bench, every run |
+| Snoop latency | at most 6 cycles | 5 | signoff-full-4, bench, every run |
+| A retried line is returned in the end | every legal input | while its fetches come at most sixteen cycles apart, whatever else is fetched (the interface, *Ordering and collisions*); lines fetched every 12 and 14 cycles among a stream of misses and ten lines of one set in rotation keep returning windows | signoff-full-4, bench `retry` (`retry_set_slow`, `retry_credit_slow`, `retry_rotation`) and `resets`; model `pipe_traffic` and `pipe_stream` |
+| Coverage | 90% lines and branches | 100% and 100%, both levels | signoff-full-4 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 19, bank 29 and 17; the bank's four and the top's two survivors backed by `make survivors` (`runs/mutants.rst`) | signoff-full-4 |
+| Bank utilization | 54% routed | 54.1% (floorplan check, cells and macros over the die, band 53% to 55%) | signoff-full-4 |
+| Top channels | at most 12 um | 11.88 um, the widest between neighbouring banks | signoff-full-4, floorplan figures |
+| Outline | bank 27,751 um2, top 313,433 um2 | 27,750.1 um2 and 313,432.4 um2 | signoff-full-4 (goal `die_area_um2`) |
+| Cells, bank | about 19,000 (limit 38,000) | 14,354 routed | signoff-full-4 |
+| Cells, top | about 12,000 (limit 24,000) | 23,929 routed; 10,135 at synthesis | signoff-full-4 |
+| Static IR drop | 3% a rail, shared 0.5% bank and 2.5% top | bank 0.31% VDD, 0.31% VSS; top 1.54% VDD, 2.22% VSS; together 1.86% and 2.53% | signoff-full-4, `make ir-figures` |
+| Layers | bank M1-M5, top M1-M7, M8-M9 power | held | floorplan check, signoff-full-4 |
 
-Cells by threshold voltage in the routed databases of signoff-full-3 (`make
+Cells by threshold voltage in the routed databases of signoff-full-4 (`make
 vt-mix`, limit 35% SLVT, no cell of the restricted list; hold buffers by
 `make layout-figures`):
 
 | Level | Cells | LVT | RVT | SLVT | Excluded cells | Hold buffers |
 |---|---|---|---|---|---|---|
 | bank (each of eight) | 14,354 | 1,068 | 11,484 | 1,802 (12.6%) | 0 | 1,356 |
-| top | 21,042 | 8,331 | 11,225 | 1,486 (7.1%) | 0 | 2,974 |
+| top | 23,929 | 7,960 | 14,397 | 1,572 (6.6%) | 0 | 2,931 |
 
 ## Using it
 
@@ -195,36 +195,42 @@ What changed, with the runs that measured it:
 Tests at the ports showed that, on release 1.1's RTL, a line fetched again
 and again could be refused for good by the victim choice, the miss credits or
 its set, whatever its retries, and the bank's bound check fired on a reuse in
-the first cycle of a core reset. The fill unit now keeps a retry table of six
-lines and one retry reservation (the interface note, section *Retry
+the first cycle of a core reset. The fill unit now keeps a retry table of
+sixteen lines and one retry reservation (the interface note, section *Retry
 reservation*; the plan, section *Retry reservation*): a line refused twice,
 or allocated twice, while it keeps its place takes the reservation in turn,
 and while it holds it no other line allocates and no request to its bank is a
-reuse. The bank's F4 result is cleared in its reset. The guarantee holds while
-fewer than six replays of other lines come between two fetches of the line,
-and the design review's section *Forward progress review* lists the cases,
-the review of the new rules and the runs that cover them. Hits, snoops and
-both latencies are unchanged (bench figures of signoff-full-3).
+reuse. A line keeps its place while its fetches come at most sixteen cycles
+apart, whatever other lines are fetched between them, and loses it only at a
+replay of another line once sixteen cycles and five other replays have passed
+since its own last fetch, so sixteen places never run out. The bank's F4
+result is cleared in its reset. The design review's section *Forward
+progress review* lists the cases, the review of the rules and the runs that
+cover them. Hits, snoops and both latencies are unchanged (bench figures of
+signoff-full-4). The table's flops need a fifth scan chain port at the top:
+`scan_in` and `scan_out` are 37 bits wide, with the `ctrl_clk` chain on bit
+36 (the integration notes, section *Scan*).
 
-| Figure | release-1.1 | signoff-full-3 |
-|---|---|---|
-| setup SS, bank / top | +17.3 / +87.2 ps | +25.6 / +70.2 ps |
-| hold FF, bank / top | +11.0 / +17.4 ps | +12.6 / +17.1 ps |
-| flat timing, func | +87.2 ps SS setup, +13.0 ps FF hold | +37.5 ps SS setup, +4.9 ps SS hold, +12.6 ps FF hold |
-| top scan flops, `clk` chains | 1,493 | 1,765 (589, 589 and 587 a chain, at most 600) |
-| cells routed, bank / top | 14,106 / 19,532 | 14,354 / 21,042 |
-| hold buffers, 8 x bank + top | 12,873 | 13,822 (8 x 1,356 + 2,974) |
-| mean `clk` at the top's registers, SS | 545.3 ps | 551.0 ps |
-| `ctrl_clk` registers against `clk`'s, SS / TT / FF | 10.4 / 6.6 / 4.4 ps later | 23.0 / 5.1 ps earlier, 5.4 ps later |
-| workload power (e) | 564.310 mW | 565.106 mW |
+| Figure | release-1.1 | signoff-full-3 (six places) | signoff-full-4 (sixteen places) |
+|---|---|---|---|
+| setup SS, bank / top | +17.3 / +87.2 ps | +25.6 / +70.2 ps | +25.6 / +70.7 ps |
+| hold FF, bank / top | +11.0 / +17.4 ps | +12.6 / +17.1 ps | +12.6 / +17.1 ps |
+| flat timing, func | +87.2 ps SS setup, +13.0 ps FF hold | +37.5 ps SS setup, +4.9 ps SS hold, +12.6 ps FF hold | +69.3 ps SS setup, +13.2 ps SS hold, +11.3 ps FF hold |
+| top scan flops on `clk` | 1,493 on three chains | 1,765 on three chains (589, 589, 587) | 2,298 on four chains (575, 575, 575, 573) |
+| cells routed, bank / top | 14,106 / 19,532 | 14,354 / 21,042 | 14,354 / 23,929 |
+| hold buffers, 8 x bank + top | 12,873 | 13,822 (8 x 1,356 + 2,974) | 13,779 (8 x 1,356 + 2,931) |
+| mean `clk` at the top's registers, SS | 545.3 ps | 551.0 ps | 550.1 ps |
+| `ctrl_clk` registers against `clk`'s, SS / TT / FF | 10.4 / 6.6 / 4.4 ps later | 23.0 / 5.1 ps earlier, 5.4 ps later | 15.7 / 6.8 / 1.7 ps earlier |
+| workload power (e) | 564.310 mW | 565.106 mW | 566.025 mW |
 
-No layout script changed, and no ECO or metal-change script or patch stands
-outside the flow: the top's timing ECO is a stage of the flow (`5_3_eco`)
-and ran on the new layout as on release 1.1's.
+No layout script changed beyond the fifth chain's pins, and no ECO or
+metal-change script or patch stands outside the flow: the top's timing ECO
+is a stage of the flow (`5_3_eco`) and ran on the new layout as on release
+1.1's.
 
 ## Status
 
-RTL freeze is declared at commit ebbd75b, the last change to `rtl/`. From
+RTL freeze is declared at commit cfa5d8c, the last change to `rtl/`. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
@@ -233,16 +239,16 @@ levels, testbench (100% line and branch coverage, mutant bars met at both
 levels), restricted cell list, constraints of both modes, synthesis,
 floorplans, scan, placement, clock trees and routing of both levels, the
 top's timing ECO, whole sign-off of both levels from a clean checkout
-(signoff-full-3), flat timing, the own checks and layout figures, the
+(signoff-full-4), flat timing, the own checks and layout figures, the
 hand-off views (`make handoff`, `runs/handoff.rst`), the integration notes
 (`doc/integration.rst`), releases 1.0 and 1.1, and the forward progress of a
 retried line.
 
 Open:
 
-- the hold buffers miss their target (13,822 against 12,000; 12,873 in
+- the hold buffers miss their target (13,779 against 12,000; 12,873 in
   release 1.1) after three attempts on release 1.1's layouts; the bank's
-  count rose with its new layout. Half of the top's buffers sit on the
+  count rose with its layout of signoff-full-3. Half of the top's buffers sit on the
   fill-data inputs, whose registers see the 5% derates on 300 ps of insertion
   at FF against a minimum input delay of 0; the row stands in
   `signoff/pending`;
@@ -254,22 +260,32 @@ Open:
 - the bank's own input hold check assumes a minimum input delay of 0, which
   the plan's derivation shows is up to 23 ps too kind at FF (the plan, section
   *Hold budget at the bank's edge*); flat timing judges those paths;
-- the top's registers are 65 ps after the banks' at SS and 6 ps at FF
-  (signoff-full-3), since the delay cells that balance them scale unlike the
-  trunk, and the bank pins are reached within 50 ps of each other at SS, north
-  ones last (the design review, C4 and C6);
+- the top's registers are 62 ps after the banks' at SS and 9 ps at FF
+  (signoff-full-4), since the delay cells that balance them scale unlike the
+  trunk, and the bank pins are reached within 61 ps of each other at SS
+  (the design review, C4 and C6);
+- the workload power estimate of signoff-full-4, 566.025 mW, is 0.7 mW over
+  release 1.1's target of 565.3 mW, which release 1.1 met; the sixteen-place
+  table adds about 0.9 mW at the top;
+- the top's routed cell count, 23,929, is twice the plan's estimate of
+  12,000 (the sign-off size check reads 10,135 at synthesis, against a bar of
+  36,000);
 - CI on the build machine of release 1.1, alone, took 17 min 13 s to 21 min
   19 s, so the 20-minute target was not always met there; on the present
   machine one run alone took 11 min 26 s (bd55954). The row stays in
   `signoff/pending` until more runs here show how much that varies
   (`runs/ci.rst`);
-- the forward-progress guarantee is bounded (fewer than six replays of other
-  lines between two fetches of the line), and the model's traffic runs check
-  it at two places, one bank and one way, without snoops (the models note,
-  *What the models leave out*);
+- the forward-progress guarantee holds while a line's fetches come at most
+  sixteen cycles apart; a fetch unit that waits longer after a replay can
+  still lose its place to a stream of other replays. The model's traffic runs
+  check the rule scaled to 3 cycles and 2 replays, one bank and one way,
+  without snoops, and the stream run with a fixed place for each line (the
+  models note, *What the models leave out*); the testbench's rotation part
+  allows 400 cycles for a window, since ten lines take the reservation in
+  turn;
 - five of the six older surviving mutants rest on assertions that hold over
   the testbench's runs, not on proofs (`runs/mutants.rst`).
 
 `signoff/pending` holds two rows of the project's own, the hold buffers and
 the CI time. Every check of the sign-off command
-passed on the layouts of signoff-full-3.
+passed on the layouts of signoff-full-4.
