@@ -202,6 +202,12 @@ bench's twelve) CI passed in 11 min 26 s on a clean clone with an empty
 ``HOME`` and the machine to itself. The top's mutant check ended last, at
 684 s. One run does not show how much that time varies on this machine.
 
+The machine was replaced again before the sixteen-place retry table. On
+88b1709 (its protocol models, after the testbench of signoff-full-4) CI
+passed in 8 min 53 s on a clean clone with an empty ``HOME``, for its first
+four minutes beside the hand-off views and model accuracy of signoff-full-4
+(six and two jobs).
+
 Open points
 -----------
 

@@ -82,7 +82,7 @@ a bank of the wrong utilization and a top with one wide channel. CI runs it as
 design checks beside the layout. On the build machine of release 1.1 that
 took 18 to 19 minutes while other work held up to five cores, and 24 minutes
 beside seven (run record *CI time*, section *Seven jobs*); on the present one
-it took 11 min 26 s alone. Outside CI:
+it took 8 min 53 s on 88b1709, part of it beside other work. Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X,
@@ -272,7 +272,8 @@ Open:
   36,000);
 - CI on the build machine of release 1.1, alone, took 17 min 13 s to 21 min
   19 s, so the 20-minute target was not always met there; on the present
-  machine one run alone took 11 min 26 s (bd55954). The row stays in
+  machine one run took 8 min 53 s (88b1709), and on the one before it
+  11 min 26 s alone (bd55954). The row stays in
   `signoff/pending` until more runs here show how much that varies
   (`runs/ci.rst`);
 - the forward-progress guarantee holds while a line's fetches come at most
