@@ -9,20 +9,32 @@ spine along the south edge. The behaviour at the ports is specified in
 cache plan*.
 
 Every figure names the run that produced it. The layout described here is
-that of signoff-full-3, one ``make signoff`` with ``--record`` on a fresh
-clone of commit 280b3ab with an empty ``build/``. Its RTL is frozen at
-ebbd75b and holds the retry table and reservation of the interface note
-(section *Retry reservation*). The clock distribution is the one the plan
-describes (section *Clock distribution*). Both levels passed (SIGNOFF PASS,
-27 checks at the bank and 28 at the top), and so did the own checks, the
-floorplan check, flat timing and the layout figures of the same run. The lock
-check was not applicable in the clone and passed in the working copy at the
-same commit. The hand-off views and the model accuracy below were made by
-``make handoff`` and ``make model-accuracy`` on signoff-full-3's build.
+that of signoff-full-4, one ``make signoff`` with ``--record`` on a fresh
+clone of commit 69607fd with an empty ``build/``. Its RTL is frozen at
+cfa5d8c and holds the sixteen-place retry table and the reservation of the
+interface note (section *Retry reservation*). The clock distribution is the
+one the plan describes (section *Clock distribution*). Both levels passed
+(SIGNOFF PASS, 27 checks at the bank and 28 at the top), and so did the own
+checks, the floorplan check, flat timing and the layout figures of the same
+run. The lock check was not applicable in the clone and passed in the working
+copy at the same commit.
+
+signoff-full-5 is a second ``make signoff``, without ``--record``, on a fresh
+clone of 3e7b3c7, which changes no RTL, constraint or layout script after
+69607fd, on another build machine. It passed at both levels (28 checks at
+the bank and 29 at the top, its record check finding every recorded figure
+of signoff-full-4 again) and in every own part, and ``make handoff`` and
+``make model-accuracy`` passed on its build. The figures below that name
+signoff-full-5 were read from that build. Where signoff-full-4 recorded the
+same figure (slacks, power, drop, cells, clock arrivals, chains, view
+accuracy), the two agree.
 
 No release run has been made of this RTL, so the views described here are
-those of signoff-full-3, which is no release run. Release 1.1 is commit
-da00016 (run release-1.1), whose RTL has no retry table.
+those of signoff-full-4 and signoff-full-5, neither a release run. Release
+1.1 is commit da00016 (run release-1.1), whose RTL has neither the retry
+table nor the fifth ``clk`` scan chain: its ``scan_in`` and ``scan_out`` are
+36 bits wide where these are 37, so a chip that took release 1.1's abstract
+and views needs this build's in their place.
 
 Release 1.0 (commit 8840798, run release-1.0) had route-top-10 with the bank
 of route-bank-7, a 16-cell-deep tree at the top and a chain of buffers on
@@ -49,7 +61,7 @@ edge.
 
 Every wide interface leaves on the south edge on M5, in the order of the
 core's front-end spine. The table gives the span that each group occupies in
-the final DEF of signoff-full-3, measured from the west edge to the pin
+the final DEF of signoff-full-5, measured from the west edge to the pin
 centres. The floorplan check of the same run reads the same spans to the
 micron.
 
@@ -57,19 +69,19 @@ micron.
 Group, west to east                          Span on south    Pins
 ============================================ ================ ==========
 fill beats and ``fill_credit``               211.4 to 261.3   261
-miss requests and ``miss_credit``            282.8 to 316.6   38
-snoops and snoop responses                   316.8 to 330.0   38
+miss requests and ``miss_credit``            271.8 to 316.6   38
+snoops and snoop responses                   316.8 to 352.7   38
 ``rst_n``, ``clk``, ``scan_en``              372.3 to 384.5   3
-ITLB tag (``itlb_hit``, ``itlb_ptag``)       389.9 to 395.5   29
+ITLB tag (``itlb_hit``, ``itlb_ptag``)       388.4 to 394.7   29
 fetch requests and ``fetch_req_ready``       443.5 to 506.3   50
 fetch responses                              506.8 to 557.7   266
 ============================================ ================ ==========
 
 The west edge carries the AXI4-Lite slave with ``ctrl_clk`` and
-``ctrl_rst_n`` (between 2.3 and 73.5 um above the south edge) and 17 scan
-bits. The east edge carries the other 19 scan bits. Both edges use M4 and
-keep to the height of the spine. Of the 865 signal pins, 685 are on M5 on the
-south edge, 142 on M4 on the west edge and 38 on M4 on the east edge. Each
+``ctrl_rst_n`` (between 2.3 and 76.8 um above the south edge) and 17 scan
+bits, ``scan_in[36]`` lowest at 2.1 um. The east edge carries the other 20 scan bits. Both edges use M4 and
+keep to the height of the spine. Of the 867 signal pins, 685 are on M5 on the
+south edge, 142 on M4 on the west edge and 40 on M4 on the east edge. Each
 pin is a 0.024 x 0.084 um shape on its track.
 
 The top's abstract obstructs M1 to M7 over the whole die. Its VDD and VSS pins
@@ -111,22 +123,24 @@ Power at the workload (the testbench's sustained run, TT, at 1.176 ns):
 =========================================== ============ =================== ============
 Part                                        Power        Run                 release-1.0
 =========================================== ============ =================== ============
-one bank                                    69.1 mW (e)  signoff-full-3      69.1 mW
-of it, the 16 SRAM macros                   65.9 mW (e)  signoff-full-3      65.9 mW
-of it, the clock-tree cells                 0.76 mW      signoff-full-3      0.67 mW
-top's own cells, banks excluded             12.2 mW      signoff-full-3      12.6 mW
-whole block, eight banks and the top        565.1 mW (e) signoff-full-3      565.3 mW
-of it, every clock-tree cell                7.2 mW       signoff-full-3      6.4 mW
+one bank                                    69.1 mW (e)  signoff-full-5      69.1 mW
+of it, the 16 SRAM macros                   65.9 mW (e)  signoff-full-5      65.9 mW
+of it, the clock-tree cells                 0.76 mW      signoff-full-5      0.67 mW
+top's own cells, banks excluded             13.2 mW      signoff-full-5      12.6 mW
+whole block, eight banks and the top        566.0 mW (e) signoff-full-5      565.3 mW
+of it, every clock-tree cell                7.6 mW       signoff-full-5      6.4 mW
 =========================================== ============ =================== ============
 
 The top's own figure is the block's total less eight banks at the 69.107 mW
 of the bank's own run, and the sum of the power stage's instance table gives
-the same 12.25 mW. The whole block's is the total that the IR stage used. The
+the same 13.17 mW. The whole block's is the total that the IR stage used, 566.025 mW as
+in signoff-full-4, 0.7 mW over release 1.1's 564.3 mW and the target of 565.3 mW
+(the table's flops and compares). The
 clock-tree cells are summed by instance name from the power stage's instance
 tables (the bank's tree buffers and clock gates, and at the top the trunk,
 the register roots, the delay cells, the copied ``ctrl_clk`` tree with its
-load cells, the builder's buffers and the clock gates). They draw 1.28% of
-the block (1.12% in release-1.0). The activity comes from a simulation without
+load cells, the builder's buffers and the clock gates): 0.762 mW a bank and
+1.474 mW at the top. They draw 1.34% of the block (1.12% in release-1.0). The activity comes from a simulation without
 cell delays, so glitch power is left out. The bank's SRAM power is well above
 the plan's 27 mW a bank.
 
@@ -142,7 +156,7 @@ VDD        0.314% (e)        1.54% (e)         1.86% (e)     3%
 VSS        0.314% (e)        2.22% (e)         2.53% (e)     3%
 ========== ================= ================= ============= ========
 
-Both levels' drops are from signoff-full-3, the bank's 2.20 mV on each rail
+Both levels' drops are from signoff-full-5, the same as signoff-full-4's, the bank's 2.20 mV on each rail
 at ``g_way[0].u_snoop_tag.u_macro``, the top's 10.8 mV on VDD and 15.5 mV on
 VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read them from the
 solver's node voltages and the run's reports (release-1.0: 1.86% and 2.54%).
@@ -167,20 +181,20 @@ balanced inside it (the plan, section *Clock distribution*):
   corners.
 
 Clock arrival at the sinks, from the ``clk`` and ``ctrl_clk`` pins, as
-``make layout-figures`` reads it in signoff-full-3 (functional mode, late
+``make layout-figures`` reads it in signoff-full-5 (functional mode, late
 rising arrival with the 5% derates taken off, in ps; the bank's counted from
 the bank's own pin):
 
 =================== ======== ===================== ===================== =====================
 Sinks               Count    SS min/mean/max       TT min/mean/max       FF min/mean/max
 =================== ======== ===================== ===================== =====================
-top, ``clk``        1,765    529.4 / 551.0 / 565.5 381.4 / 393.3 / 410.2 288.3 / 303.6 / 322.1
-top, ``ctrl_clk``   57       527.3 / 528.0 / 528.9 387.4 / 388.2 / 389.1 308.2 / 309.0 / 309.9
-bank ``clk`` pins   8        280.7 / 298.8 / 330.3 216.2 / 232.8 / 261.6 176.5 / 191.6 / 217.7
+top, ``clk``        2,298    537.9 / 550.1 / 571.0 388.8 / 396.1 / 417.9 296.2 / 308.3 / 330.5
+top, ``ctrl_clk``   57       530.5 / 534.4 / 537.0 386.6 / 389.3 / 391.2 304.5 / 306.6 / 308.1
+bank ``clk`` pins   8        281.0 / 300.6 / 342.3 216.5 / 234.5 / 272.2 176.5 / 193.0 / 227.0
 bank, from its pin  1,513    193.5 / 224.4 / 241.9 137.7 / 159.0 / 170.3 104.7 / 122.4 / 134.0
 bank SRAMs, from    16       156.2 / 169.1 / 184.8 115.9 / 128.2 / 143.1 92.9 / 104.8 / 119.2
 its pin
-flat, banks'        12,104   436.5 / 485.9 / 535.6 329.9 / 368.1 / 408.7 264.6 / 297.6 / 335.7
+flat, banks'        12,104   436.7 / 487.8 / 548.0 330.1 / 369.8 / 419.5 264.6 / 299.1 / 345.3
 registers
 =================== ======== ===================== ===================== =====================
 
@@ -190,10 +204,13 @@ the ``clk`` pin to a top register, the delay cells included, and 4 inside a
 bank.
 
 Every port budget counts from the mean arrival at the cache's registers. The
-constraints name a reference register beside the mean at each corner, and
-the sign-off timer, with its own extraction, clocks it at 538.3 ps at SS,
-385.0 ps at TT and 297.5 ps at FF in signoff-full-3 (790, 588 and 468 ps in
-release-1.0). The chip's clock tree must therefore treat the ``clk`` pin as a
+constraints name the register nearest the mean as the reference, in each
+corner's session (``u_fetch.g_last[6].va_q[23]`` at SS,
+``u_fill.beat_data_q[42]`` at TT and ``u_fill.u_retry.age_q[10][2]`` at FF in
+signoff-full-5), and the sign-off timer, with its own extraction, clocks it at
+551.0 ps at SS, 396.3 ps at TT and 308.3 ps at FF (its late arrivals of
+578.6, 416.1 and 323.7 ps with the 5% derate taken off; 790, 588 and 468 ps
+in release-1.0). The chip's clock tree must therefore treat the ``clk`` pin as a
 sink with that insertion delay, so that the core's registers on the other
 side of each port are clocked at the same time as the cache's. Any difference
 between the two is taken directly from the port budgets below.
@@ -206,9 +223,10 @@ clocks is timed as an ordinary single-cycle path from the nearest edge. Either
 phase of the division times alike. The testbench runs one phase only, with
 ``ctrl_clk`` rising on the first rising edge of ``clk``.
 
-The copied tree reaches the 57 registers of ``ctrl_clk`` 23.0 ps before the
-mean of ``clk``'s top registers at SS, 5.1 ps before it at TT and 5.4 ps
-after it at FF (signoff-full-3's layout figures). In release 1.0 a chain of
+The copied tree reaches the 57 registers of ``ctrl_clk`` 15.7 ps before the
+mean of ``clk``'s top registers at SS, 6.8 ps before it at TT and 1.7 ps
+before it at FF (signoff-full-5's layout figures, the same as
+signoff-full-4's). In release 1.0 a chain of
 31 buffers at the pin, matched at SS only, left ``ctrl_clk`` 0.4 ps from
 ``clk`` at SS and 48 and 72.7 ps ahead at TT and FF. The copy assumes that
 both pins are driven edge-aligned, as above, with no skew of the chip's own
@@ -216,12 +234,12 @@ between them.
 
 We did not time the block with skew between the two pins, and any such skew
 adds to the paths between the clocks. Among the endpoints whose worst path
-crosses between the clocks, the least setup slack at SS in signoff-full-3's
-sign-off timing is +332.7 ps (``u_fill.live_q[1]`` to
-``u_ctrl.s_axi_rdata[4]``) and the least hold slack +27.6 ps at FF
-(``u_ctrl.fills_q[2]`` to ``u_ctrl.s_axi_rdata[2]``). A crossing path can
+crosses between the clocks, the least setup slack at SS in signoff-full-5's
+sign-off timing is +331.3 ps (``u_fill.live_q[0]`` to
+``u_ctrl.s_axi_rdata[5]``) and the least hold slack +38.1 ps at FF
+(``u_ctrl.races_q[27]`` to ``u_ctrl.s_axi_rdata[27]``). A crossing path can
 hide behind a worse path to the same endpoint, so the safe bounds are the
-block's worst slacks, +70.2 ps (setup, SS) and +17.1 ps (hold, FF). The chip
+block's worst slacks, +70.7 ps (setup, SS) and +17.1 ps (hold, FF). The chip
 should derive both clocks from one point of its tree.
 
 Resets
@@ -274,14 +292,15 @@ counters keep counting. A flush pending at the control reset is dropped.
 
 The testbench's ``resets`` run asserts each reset alone in mid-traffic and
 makes accesses in the first cycles after each. It passed in both levels'
-sign-off runs of signoff-full-3 (and of release-1.0). The reset simulation
-from an all-X start showed every valid, ready and credit output known from
-cycle 4 at the latest, on the RTL and on the final netlist (signoff-full-3).
+sign-off runs of signoff-full-4 and signoff-full-5 (and of release-1.0). The
+reset simulation from an all-X start showed every valid, ready and credit
+output known from cycle 4 at the latest, on the RTL and on the final netlist
+(signoff-full-4 and signoff-full-5).
 
 Scan
 ----
 
-The block has 36 scan chains: four in each bank and four of the top's own.
+The block has 37 scan chains: four in each bank and five of the top's own.
 ``scan_en`` (south edge, beside ``clk``) is high while shifting and must be
 held low in functional mode, where the constraints set it to 0. While
 shifting, the tester drives both ``clk`` and ``ctrl_clk`` with the same 10 ns
@@ -293,29 +312,29 @@ Chain bits         Chains                   Clock        Flops      Edge       I
 ================== ======================== ============ ========== ========== ========
 4 *i* to 4 *i* + 2 bank *i*, chains 0 to 2  ``clk``      379 each   see below  yes
 4 *i* + 3          bank *i*, chain 3        ``clk``      376        see below  no
-32, 33             top                      ``clk``      589 each   east       yes
-34                 top                      ``clk``      587        east       yes
-35                 top                      ``ctrl_clk`` 57         west       yes
+32 to 34           top                      ``clk``      575 each   east       yes
+35                 top                      ``clk``      573        east       yes
+36                 top                      ``ctrl_clk`` 57         west       yes
 ================== ======================== ============ ========== ========== ========
 
 ``scan_in[n]`` and ``scan_out[n]`` carry chain *n*. The banks' chains use the
 edge nearer their column: banks 0, 1, 4 and 5 (bits 0 to 7 and 16 to 23) on
 the west edge, banks 2, 3, 6 and 7 (bits 8 to 15 and 24 to 31) on the east.
-The longest chain is 589 flops, so a load takes 589 shift cycles (5.89 us).
-Every scan flop lies on a chain, 1,513 in each bank and 1,822 in the top.
+The longest chain is 575 flops, so a load takes 575 shift cycles (5.75 us).
+Every scan flop lies on a chain, 1,513 in each bank and 2,355 in the top.
 
 Lengths and inversions were measured by the scan shift simulation of
-signoff-full-3 on the final netlists of both levels, which ran without delays
+signoff-full-5 on the final netlists of both levels, which ran without delays
 and so shows connectivity, not shift timing. Every chain matched the expected
-length and inversion, as in release-1.0. Shift timing in signoff-full-3 reads
-+5,138 ps of setup at SS and +17.1 ps of hold at FF at the top, and +5,539 ps
-and +12.6 ps in the bank. Flat timing, on sign-off's netlists and extraction
-of both levels, holds the shift case on the scan flops' SE pins so that the
-registers behind clock gates are timed too. In signoff-full-3 it reads
-+12.2 ps of hold at SS and +12.6 ps at FF in shift mode, the former on the
-input ``snoop_addr[33]`` (into ``u_snoop.s1_line[33]``) and the latter inside
-a bank, from ``u_bank0/line_q[219]`` to the scan input of
-``u_bank0/line_q[31]``. Release-1.0 read +5.1 ps at FF on the input
+length and inversion, as in signoff-full-4. The floorplan check of the same
+run traces the same chains in the final DEF. Shift timing in signoff-full-5
+reads +5,111 ps of setup at SS and +17.1 ps of hold at FF at the top, and
++5,539 ps and +12.6 ps in the bank. Flat timing, on sign-off's netlists and
+extraction of both levels, holds the shift case on the scan flops' SE pins so
+that the registers behind clock gates are timed too. In signoff-full-5 it
+reads +20.9 ps of hold at SS and +12.6 ps at FF in shift mode, the former on
+the input ``rst_n`` (into ``u_reset.pin_q``) and the latter inside a bank,
+from ``u_bank0/line_q[219]`` to the scan input of ``u_bank0/line_q[31]``. Release-1.0 read +5.1 ps at FF on the input
 ``snoop_addr[10]``.
 
 Port budgets
@@ -356,12 +375,11 @@ loaded with 5 fF, so the chip's drivers must be no weaker and its loads no
 larger. The minimum delay is 0 for every port, so the block was closed for
 hold with no outside delay and the chip's side must bring its own hold margin.
 
-In signoff-full-3's sign-off timing the worst setup path of a port at SS is
-the scan input ``scan_in[21]``, which passes through the top to ``u_bank5``,
-at +122.5 ps in functional mode. Among the other ports it is ``itlb_ptag[3]``
-into ``u_fetch.itlb_ptag_q[3]`` at +137.4 ps. The worst hold path of a port
-at FF is an input, ``s_axi_awaddr[4]`` to ``u_ctrl.aw_addr_q[2]`` at
-+20.0 ps. In release-1.0 the worst setup path at SS was an input,
+In signoff-full-5's sign-off timing the worst setup path of a port at SS is
+the scan input ``scan_in[25]``, which passes through the top to ``u_bank6``,
+at +134.1 ps in functional mode. Among the other ports it is ``itlb_hit``
+into ``u_fetch.itlb_hit_q`` at +150.0 ps. The worst hold path of a port at FF
+is an input, ``s_axi_rready`` to ``u_ctrl.s_axi_arready`` at +22.0 ps. In release-1.0 the worst setup path at SS was an input,
 ``fetch_req_va[25]`` to ``u_fetch.f1_va[25]`` at +22.3 ps. The chip still
 cannot borrow from the cache's side of any port beyond these slacks.
 
@@ -377,7 +395,7 @@ The product's yield-restricted list removes, in every Vt flavour and corner:
 
 Our build also removes DFFHQx4 in all three flavours, because it has no scan
 twin. SLVT logic cells stay legal up to 35% of the instances of each level,
-which the Vt count checks apart. As built in signoff-full-3 from the 45
+which the Vt count checks apart. As built in signoff-full-5 from the 45
 installed Liberty files, the list removes 323 of 606 cells (207 fractional,
 174 three-high, 33 SLVT sequential and 3 without a scan twin, a cell counting
 under every reason that holds).
@@ -390,9 +408,10 @@ compares the result with the expected list. The list only removes cells. The
 kit's DRC and LVS decks, LEF and Liberty therefore apply unchanged to
 everything placed in the block.
 
-The Vt count of signoff-full-3 found no excluded cell in either final
-database, with SLVT at 12.6% of the bank's cells and 7.1% of the top's (5.4%
-and 7.1% in release-1.0).
+The Vt count of signoff-full-5 found no excluded cell in either final
+database, with SLVT at 12.6% of the bank's cells and 6.6% of the top's
+(1,572 of 23,929; as in signoff-full-4), against 5.4% and 7.1% in
+release-1.0.
 
 Hand-off views
 --------------
@@ -400,16 +419,16 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/icache_bank`` and
 ``build/handoff/icache`` from the final databases of both levels and lists
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
-passed. It was last run on signoff-full-3's build (13 minutes), listed 48
+passed. It was last run on signoff-full-5's build (14 minutes), listed 48
 files and passed each of its checks (the run record *Hand-off views*, section
-*On signoff-full-3's build*). The parasitics and the timing models of both
+*On signoff-full-5's build*); it passed on signoff-full-4's build too. The parasitics and the timing models of both
 levels were written on OpenROAD's extraction of the final DEF.
 
 =========================== ============================================ =========================================
 View                        Contents                                     Check
 =========================== ============================================ =========================================
 ``LEVEL.gds``               the flow's final GDS, the top's with the     the top's read once with KLayout in
-                            eight banks merged                           signoff-full-3: one top cell, eight
+                            eight banks merged                           signoff-full-5: one top cell, eight
                                                                          non-empty bank instances
 ``LEVEL.odb``, ``.def``     the router's final database, which OpenROAD  none
                             cannot read, and its DEF
@@ -462,10 +481,10 @@ those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
 top with the banks' hand-off views). ``make model-accuracy`` compares the
 bank's views with flat timing on the 20 worst paths across the bank boundary
 and the top's views with the routed top's own timing at 34 ports, at SS and
-FF; it fails on any difference over 10 ps. On signoff-full-3's build the
-largest differences were 8.9 ps (bank, SS, the hold of ``win_data[149]``),
-9.4 ps (bank, FF, the setup of ``win_data[133]``), 4.1 ps (top, SS) and
-1.7 ps (top, FF). On release-1.0's they were 4.9, 4.6, 1.7 and 0.8 ps,
+FF; it fails on any difference over 10 ps. On signoff-full-5's build, as on
+signoff-full-4's, the largest differences were 6.9 ps (bank, SS, the hold of
+``u_bank1/win_data[172]``), 6.5 ps (bank, FF, the setup of
+``u_bank0/win_data[8]``), 4.1 ps (top, SS) and 1.7 ps (top, FF). On release-1.0's they were 4.9, 4.6, 1.7 and 0.8 ps,
 against up to 183 ps with OpenROAD's views.
 
 Up to release 1.0 the views inside the flow were OpenROAD's: the top was
@@ -486,7 +505,8 @@ It is written as the hand-off's early view, but timed without the derates,
 because the sign-off command applies the top's 5% to the bank as to every cell.
 It gives each output its earliest clock-to-output, up to 109.9 ps below
 OpenROAD's FF arc (``win_data[149]``, at 5 fF and a 20 ps clock, in
-signoff-full-3's flow), and nominal setup and hold tables. At SS and TT the
+signoff-full-3's flow, on the bank layout that signoff-full-4 and
+signoff-full-5 rebuilt), and nominal setup and hold tables. At SS and TT the
 flow keeps OpenROAD's late views.
 
 ====== ============================= ==================
@@ -504,16 +524,16 @@ setup at FF through the early one. Flat timing keeps judging those paths. In
 route-top-11 the worst hold at FF from a bank output reads +44.9 ps through
 the early view and +49.0 ps through OpenROAD's, and the sign-off command's
 slack group reads +29.6 ps of setup at SS and +16.0 ps of hold at FF. In
-signoff-full-3 the slack group reads +70.2 ps and +17.1 ps, and flat timing
-reads +37.5 ps of setup at SS and +12.6 ps of hold at FF (+4.9 ps at SS) in
-functional mode. The hand-off views are unchanged in kind, so the chip still
+signoff-full-4 and signoff-full-5 the slack group reads +70.7 ps and
++17.1 ps, and flat timing reads +69.3 ps of setup at SS and +11.3 ps of hold
+at FF (+13.2 ps at SS) in functional mode. The hand-off views are unchanged in kind, so the chip still
 gets a late and an early view of each level at SS, TT and FF, both with the
 derates.
 
 What was not measured
 ---------------------
 
-* DRC outside the windows that the deck sampled in signoff-full-3 (57 of
+* DRC outside the windows that the deck sampled in signoff-full-5 (57 of
   the bank's 285, 640 of the top's 3,200, as in release-1.0), and in the
   rules that stock blocks break too, which it does not judge.
 * The GDS, databases, DEF, netlists and SPEF beyond sign-off itself. The

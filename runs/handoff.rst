@@ -373,6 +373,64 @@ module: one top cell, ``icache``, with eight ``icache_bank`` instances of
 186.192 x 149.04 um at x = 6.048, 203.904, 401.76 and 599.616 um and y =
 79.92 and 240.84 um, the floorplan's positions.
 
+On signoff-full-4's and signoff-full-5's builds
+-----------------------------------------------
+
+signoff-full-4 (commit 69607fd, the sixteen-place retry table and the fifth
+``clk`` scan chain, run record *A place that lasts sixteen cycles between
+fetches, and its sign-off (signoff-full-4)*) ran ``make handoff`` (13
+minutes, 48 files) and ``make model-accuracy`` (3 minutes) on its build, and
+both passed; its build was lost with its machine, so its log lines are not
+quoted here beyond the figures of that record.
+signoff-full-5 is a second ``make signoff`` on a fresh clone of 3e7b3c7, which
+changes no RTL, constraint or layout script after 69607fd, on another build
+machine, followed by the same two targets on its build:
+
+.. code-block:: sh
+
+   make signoff WHOLE_RUN_JOBS=12    # 89 min
+   make -j 6 handoff                 # 14 min
+   make -j 2 model-accuracy          # 4 min
+
+Every check passed, and ``runs/model_accuracy.csv`` came out byte for byte as
+committed from signoff-full-4. Lines from the logs:
+
+.. code-block:: text
+
+   check_lef: icache_bank: 670 signal pins on M5, 2 supply pins, size 186.192 by 149.04 um, obstructions on M1 M2 M3 M4 M5, 0 misses: pass
+   check_lef: icache: 867 signal pins on M4 M5, 2 supply pins, size 791.856 by 395.82 um, obstructions on M1 M2 M3 M4 M5 M6 M7, 0 misses: pass
+   plain_sdc: icache func ss: 867 ports, largest difference 0.001 ps, 0 over 1 ps: pass
+   sim_netlist: 384362 physical-only instances removed, 14370 statements kept, into build/handoff/icache_bank/icache_bank_sim.v
+   sim_netlist: 2612889 physical-only instances removed, 23937 statements kept, into build/handoff/icache/icache_sim.v
+   view_derate: 1063 arcs; clock-to-output moved +17.2 to +72.9 ps late, -232.1 to +7.8 ps early
+   view_derate: 1262 arcs; clock-to-output moved +18.0 to +87.2 ps late, -97.6 to -31.5 ps early
+   handoff: 48 files listed in build/handoff/MANIFEST
+   model_accuracy: bank SS: 20 points, largest difference 6.9 ps, 0 over 10 ps: pass
+   model_accuracy: bank FF: 20 points, largest difference 6.5 ps, 0 over 10 ps: pass
+   model_accuracy: top SS: 34 points, largest difference 4.1 ps, 0 over 10 ps: pass
+   model_accuracy: top FF: 34 points, largest difference 1.7 ps, 0 over 10 ps: pass
+
+The two ``view_derate`` lines are the bank's and the top's at SS; the top's
+view has three more arcs than signoff-full-3's 1,259, with one more bit on
+each scan port; the arcs were not compared one by one. The twelve plain SDC files agreed
+with the originals within 0.001 ps. The largest difference between a view and
+the timing it stands for, in ps:
+
+==== ====== ============== ============================== ====================================
+View Corner signoff-full-3 signoff-full-4, signoff-full-5 Point in signoff-full-5
+==== ====== ============== ============================== ====================================
+bank SS     8.9            6.9                            hold of ``u_bank1/win_data[172]``
+bank FF     9.4            6.5                            setup of ``u_bank0/win_data[8]``
+top  SS     4.1            4.1                            hold of ``snoop_rsp_hit``
+top  FF     1.7            1.7                            hold of ``fetch_rsp_data[116]``
+==== ====== ============== ============================== ====================================
+
+The bank's layout is the same in all three runs, and the top's is new; the
+cause of the change in the bank's two figures was not traced. The top's GDS was read once with KLayout's Python module:
+one top cell, ``icache``, with eight ``icache_bank`` instances of 186.192 x
+149.04 um at x = 6.048, 203.904, 401.76 and 599.616 um and y = 79.92 and
+240.84 um, none empty, the floorplan's positions.
+
 Not checked
 -----------
 

@@ -88,3 +88,5 @@ route-top-21,icache,routed,70.6,0,17.1,,0,313432.4,signoff-full-4.rst,sixteen-pl
 signoff-top-12,icache,partial sign-off run,70.7,0,17.1,,,313432.4,signoff-full-4.rst,route-top-21 with route-bank-8; slack and electrical pass
 signoff-full-4,icache_bank,signed off,25.6,0,12.6,,0,27750.1,signoff-full-4.rst,make signoff --record from a clean checkout at 69607fd; SIGNOFF PASS (27 checks; lock checked in the working copy); layout of route-bank-8 rebuilt byte for byte; 1356 hold buffers
 signoff-full-4,icache,signed off,70.7,0,17.1,,0,313432.4,signoff-full-4.rst,make signoff --record from a clean checkout at 69607fd; SIGNOFF PASS (28 checks; lock checked in the working copy); own checks flat timing (+69.3 ps SS setup; +11.3 ps FF hold) and layout figures pass; 2931 hold buffers; 566.025 mW (e)
+signoff-full-5,icache_bank,signed off,25.6,0,12.6,,0,27750.1,signoff-full-4.rst,make signoff (no --record) from a clean checkout at 3e7b3c7 on another build machine; SIGNOFF PASS (28 checks with the record check against signoff-full-4); handoff and model accuracy pass
+signoff-full-5,icache,signed off,70.7,0,17.1,,0,313432.4,signoff-full-4.rst,make signoff (no --record) from a clean checkout at 3e7b3c7 on another build machine; SIGNOFF PASS (29 checks with the record check against signoff-full-4); own checks flat timing and layout figures pass; top picture byte for byte signoff-full-4's

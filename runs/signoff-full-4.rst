@@ -140,6 +140,31 @@ largest differences between the views and flat or routed timing are 6.9 ps
 against 10 ps (signoff-full-3: 8.9, 9.4, 4.1 and 1.7 ps, on the same bank
 layout).
 
+A second whole sign-off (signoff-full-5)
+----------------------------------------
+
+The build of signoff-full-4 was lost with its machine. ``make signoff``
+(without ``--record``, ``WHOLE_RUN_JOBS=12``, 89 minutes), ``make -j 6
+handoff`` (14 minutes) and ``make -j 2 model-accuracy`` (4 minutes) ran on a
+fresh clone of 3e7b3c7, with an empty ``build/`` and ``HOME``, on the
+replacement machine. 3e7b3c7 changes no RTL, constraint or layout script
+after 69607fd. The make target ended with ``signoff: every part passed``:
+
+.. code-block:: text
+
+   SIGNOFF PASS icache_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS icache: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat_timing: func SS setup +69.3 ps, hold +13.2 ps, 0 unannotated drivers, 0 slew and 0 load misses, 0 unchecked endpoints: pass
+   flat_timing: func FF setup +331.6 ps, hold +11.3 ps, 0 unannotated drivers, 0 slew and 0 load misses, 0 unchecked endpoints: pass
+   scan shift of icache: PASS, 37 chains, 2355 scan flops in the netlist
+
+Without ``--record``, the record check compares a run's figures with
+``runs/signoff.csv``: it found every recorded figure of signoff-full-4 again
+(25 items at each level). The top's layout picture came out byte for byte as
+``runs/signoff-full-4.png``, and ``make model-accuracy`` wrote
+``runs/model_accuracy.csv`` unchanged. The integration notes read their
+layout figures from this build.
+
 What failed or stayed open
 --------------------------
 
