@@ -208,6 +208,10 @@ passed in 8 min 53 s on a clean clone with an empty ``HOME``, for its first
 four minutes beside the hand-off views and model accuracy of signoff-full-4
 (six and two jobs).
 
+The machine was replaced once more after signoff-full-4. On b9fe721 (the
+integration notes read from signoff-full-5's build) CI passed in 10 min 25 s
+on a clean clone with an empty ``HOME`` and the machine to itself.
+
 Open points
 -----------
 

@@ -86,7 +86,7 @@ a bank of the wrong utilization and a top with one wide channel. CI runs it as
 design checks beside the layout. On the build machine of release 1.1 that
 took 18 to 19 minutes while other work held up to five cores, and 24 minutes
 beside seven (run record *CI time*, section *Seven jobs*); on the present one
-it took 8 min 53 s on 88b1709, part of it beside other work. Outside CI:
+it took 10 min 25 s alone on b9fe721. Outside CI:
 
 - `make model` runs the protocol models (needs Debian's `rumur`);
 - `make own-checks` runs the scan shift through every chain, the reset from X,
@@ -276,7 +276,8 @@ Open:
   36,000);
 - CI on the build machine of release 1.1, alone, took 17 min 13 s to 21 min
   19 s, so the 20-minute target was not always met there; on the present
-  machine one run took 8 min 53 s (88b1709), and on the one before it
+  machine one run alone took 10 min 25 s (b9fe721), on the one before it
+  8 min 53 s (88b1709, partly beside other work), and on the one before that
   11 min 26 s alone (bd55954). The row stays in
   `signoff/pending` until more runs here show how much that varies
   (`runs/ci.rst`);
