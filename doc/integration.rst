@@ -134,8 +134,8 @@ of it, every clock-tree cell                7.6 mW       signoff-full-5      6.4
 The top's own figure is the block's total less eight banks at the 69.107 mW
 of the bank's own run, and the sum of the power stage's instance table gives
 the same 13.17 mW. The whole block's is the total that the IR stage used, 566.025 mW as
-in signoff-full-4, 0.7 mW over release 1.1's 564.3 mW and the target of 565.3 mW
-(the table's flops and compares). The
+in signoff-full-4: 0.7 mW over the target of below 565.3 mW and 1.7 mW over
+release 1.1's 564.3 mW, mostly for the retry table's flops and compares. The
 clock-tree cells are summed by instance name from the power stage's instance
 tables (the bank's tree buffers and clock gates, and at the top the trunk,
 the register roots, the delay cells, the copied ``ctrl_clk`` tree with its

@@ -125,7 +125,7 @@ at SS and +12.6 ps at FF in ``shift`` (signoff-full-3: setup +37.5 ps, hold
 (e) rests on the SRAM macros' typical-only Liberty, derated 10% either way,
 and is an estimate. The top's own cells take 0.9 mW more than in
 signoff-full-3 (the table's flops and compares), which puts the block over
-release 1.1's 565.3 mW. Mean ``clk`` at the top's registers is 550.1 ps at SS
+the release 1.1 target of below 565.3 mW (release 1.1 read 564.310 mW). Mean ``clk`` at the top's registers is 550.1 ps at SS
 (551.0), and ``ctrl_clk``'s registers are 15.7 ps ahead of them at SS, 6.8 ps
 at TT and 1.7 ps at FF, within the 25 ps target at every corner. The own
 checks passed: scan shift through 4 and 37 chains (1,513 and 2,355 scan
@@ -169,8 +169,8 @@ What failed or stayed open
 --------------------------
 
 - Hold buffers are 13,779 (8 x 1,356 + 2,931) against the 12,000 target.
-- The workload power estimate, 566.025 mW, is 0.7 mW over release 1.1's
-  figure and its target of 565.3 mW.
+- The workload power estimate, 566.025 mW, is 0.7 mW over the target of
+  below 565.3 mW and 1.7 mW over release 1.1's 564.310 mW.
 - The top's routed cells, 23,929, are close to twice the plan's estimate of
   12,000; the sign-off size check reads synthesis (10,135 cells against
   36,000).
