@@ -79,10 +79,10 @@ fetch responses                              506.8 to 557.7   266
 
 The west edge carries the AXI4-Lite slave with ``ctrl_clk`` and
 ``ctrl_rst_n`` (between 2.3 and 76.8 um above the south edge) and 17 scan
-bits, ``scan_in[36]`` lowest at 2.1 um. The east edge carries the other 20 scan bits. Both edges use M4 and
-keep to the height of the spine. Of the 867 signal pins, 685 are on M5 on the
-south edge, 142 on M4 on the west edge and 40 on M4 on the east edge. Each
-pin is a 0.024 x 0.084 um shape on its track.
+bits, ``scan_in[36]`` lowest at 2.1 um. The east edge carries the other 20
+scan bits. Both edges use M4 and keep to the height of the spine. Of the 867
+signal pins, 685 are on M5 on the south edge, 142 on M4 on the west edge and
+40 on M4 on the east edge. Each pin is a 0.024 x 0.084 um shape on its track.
 
 The top's abstract obstructs M1 to M7 over the whole die. Its VDD and VSS pins
 are the M8 and M9 straps of its grid, and the abstract shows nothing else on
@@ -133,14 +133,15 @@ of it, every clock-tree cell                7.6 mW       signoff-full-5      6.4
 
 The top's own figure is the block's total less eight banks at the 69.107 mW
 of the bank's own run, and the sum of the power stage's instance table gives
-the same 13.17 mW. The whole block's is the total that the IR stage used, 566.025 mW as
-in signoff-full-4: 0.7 mW over the target of below 565.3 mW and 1.7 mW over
+the same 13.17 mW. The whole block's is the total that the IR stage used,
+566.025 mW as in signoff-full-4: 0.7 mW over the target of below 565.3 mW and 1.7 mW over
 release 1.1's 564.3 mW, mostly for the retry table's flops and compares. The
 clock-tree cells are summed by instance name from the power stage's instance
 tables (the bank's tree buffers and clock gates, and at the top the trunk,
 the register roots, the delay cells, the copied ``ctrl_clk`` tree with its
 load cells, the builder's buffers and the clock gates): 0.762 mW a bank and
-1.474 mW at the top. They draw 1.34% of the block (1.12% in release-1.0). The activity comes from a simulation without
+1.474 mW at the top. They draw 1.34% of the block (1.12% in release-1.0).
+The activity comes from a simulation without
 cell delays, so glitch power is left out. The bank's SRAM power is well above
 the plan's 27 mW a bank.
 
@@ -156,7 +157,8 @@ VDD        0.314% (e)        1.54% (e)         1.86% (e)     3%
 VSS        0.314% (e)        2.22% (e)         2.53% (e)     3%
 ========== ================= ================= ============= ========
 
-Both levels' drops are from signoff-full-5, the same as signoff-full-4's, the bank's 2.20 mV on each rail
+Both levels' drops are from signoff-full-5, the same as signoff-full-4's,
+the bank's 2.20 mV on each rail
 at ``g_way[0].u_snoop_tag.u_macro``, the top's 10.8 mV on VDD and 15.5 mV on
 VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read them from the
 solver's node voltages and the run's reports (release-1.0: 1.86% and 2.54%).
@@ -210,7 +212,8 @@ corner's session (``u_fetch.g_last[6].va_q[23]`` at SS,
 signoff-full-5), and the sign-off timer, with its own extraction, clocks it at
 551.0 ps at SS, 396.3 ps at TT and 308.3 ps at FF (its late arrivals of
 578.6, 416.1 and 323.7 ps with the 5% derate taken off; 790, 588 and 468 ps
-in release-1.0). The chip's clock tree must therefore treat the ``clk`` pin as a
+in release-1.0). The chip's clock tree must therefore treat the ``clk`` pin
+as a
 sink with that insertion delay, so that the core's registers on the other
 side of each port are clocked at the same time as the cache's. Any difference
 between the two is taken directly from the port budgets below.
@@ -327,7 +330,8 @@ Lengths and inversions were measured by the scan shift simulation of
 signoff-full-5 on the final netlists of both levels, which ran without delays
 and so shows connectivity, not shift timing. Every chain matched the expected
 length and inversion, as in signoff-full-4. The floorplan check of the same
-run traces the same chains in the final DEF. Shift timing in signoff-full-5
+run traces the same chains in the placed DEF and in the routed DEF after the
+timing ECO. Shift timing in signoff-full-5
 reads +5,111 ps of setup at SS and +17.1 ps of hold at FF at the top, and
 +5,539 ps and +12.6 ps in the bank. Flat timing, on sign-off's netlists and
 extraction of both levels, holds the shift case on the scan flops' SE pins so

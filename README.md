@@ -17,10 +17,10 @@ fresh clone of 69607fd with an empty `build/` (signoff-full-4,
 the top (28 checks), with the lock checked in the working copy, and the own
 checks, the floorplan check, flat timing and the layout figures passed in
 the same run; `make handoff` and `make model-accuracy` passed on its build.
-A second `make signoff` on a fresh clone of 3e7b3c7 on another build machine
-(signoff-full-5, in `runs/signoff-full-4.rst`) passed again at both levels, its record check
-finding every recorded figure of signoff-full-4, and the hand-off views and
-model accuracy passed on its build.
+A second `make signoff` on a fresh clone of 3e7b3c7 on another build
+machine (signoff-full-5, in `runs/signoff-full-4.rst`) passed again at both
+levels, its record check finding every recorded figure of signoff-full-4, and
+the hand-off views and model accuracy passed on its build.
 Later commits change the protocol models and documents only. No release run
 has been made of this RTL: release 1.1 (da00016, `runs/release-1.1.rst`) and
 release 1.0 (8840798, `runs/release-1.0.rst`) stay the releases, each named
