@@ -2426,10 +2426,10 @@ module icache_tb;
   // Credits and set: line L of bank a fetched every period cycles (even), and
   // in every odd cycle a fetch of a new line (a new physical tag each time)
   // that misses: in bank b at the next set each time (credits), or in L's
-  // own bank and set (the set). The stream runs alone for lead cycles before
+  // own bank and set (the set). The stream runs alone for warmup cycles before
   // L's first fetch, so that L meets it in its steady state.
   task automatic retry_stream(string name, int bank_l, int set_l, int bank_s, bit same_set, int first_beat,
-                              int credit, int period, int lead, int cycles);
+                              int credit, int period, int warmup, int cycles);
     logic [47:0] l;
     logic [35:0] page;
     string       labels[$];
@@ -2444,9 +2444,9 @@ module icache_tb;
     fresh = 0;
     // cycle + 1 even, so that the fetches of L fall in even cycles
     if ((cycle + 1) % 2 != 0) step();
-    start = cycle + 1 + lead;
-    for (int t = 0; t < cycles + lead; t++) begin
-      if (t % period == 0 && t >= lead) begin
+    start = cycle + 1 + warmup;
+    for (int t = 0; t < cycles + warmup; t++) begin
+      if (t % period == 0 && t >= warmup) begin
         sched_fetch(with_word(l, (t / period) % 16), 0);
       end else if (t % 2 == 1) begin
         page = page_of(40 + bank_s, 1 + fresh, bank_s);
