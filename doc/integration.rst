@@ -8,16 +8,16 @@ spine along the south edge. The behaviour at the ports is specified in
 *Instruction cache interface*, and the microarchitecture in *Instruction
 cache plan*.
 
-Every figure names the run that produced it. The layout described here is
-that of signoff-full-4, one ``make signoff`` with ``--record`` on a fresh
-clone of commit 69607fd with an empty ``build/``. Its RTL is frozen at
-cfa5d8c and holds the sixteen-place retry table and the reservation of the
-interface note (section *Retry reservation*). The clock distribution is the
-one the plan describes (section *Clock distribution*). Both levels passed
-(SIGNOFF PASS, 27 checks at the bank and 28 at the top), and so did the own
-checks, the floorplan check, flat timing and the layout figures of the same
-run. The lock check was not applicable in the clone and passed in the working
-copy at the same commit.
+Every figure names the run that produced it. The layout described here is that
+of signoff-full-4, one ``make signoff`` with ``--record`` on a fresh clone of
+commit 69607fd with an empty ``build/``. Its RTL is the frozen RTL (the
+README, section *Status*) and holds the sixteen-place retry table and the
+reservation of the interface note (section *Retry reservation*). The clock
+distribution is the one the plan describes (section *Clock distribution*).
+Both levels passed (SIGNOFF PASS, 27 checks at the bank and 28 at the top),
+and so did the own checks, the floorplan check, flat timing and the layout
+figures of the same run. The lock check was not applicable in the clone and
+passed in the working copy at the same commit.
 
 signoff-full-5 is a second ``make signoff``, without ``--record``, on a fresh
 clone of 3e7b3c7, which changes no RTL, constraint or layout script after

@@ -33,9 +33,8 @@ bank                      icache_bank  8 (``u_bank0`` to ``u_bank7``)
 top                       icache       1
 ========================= ============ ============
 
-The RTL was frozen at commit ebbd75b, after the bench, coverage and mutant
-checks passed on it. Later RTL changes need a reason from a report, a review
-or a failing test.
+The README, section *Status*, names the commit at which the RTL is frozen
+and what an RTL change after it needs.
 
 Clocks, resets and modes
 ------------------------

@@ -3,10 +3,11 @@ Mutants
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, and the testbench must catch 26 and 14 of them. The
-draw follows each expression's text, so it stays with the RTL frozen at
-12b52bc. Figures are from ``signoff run CONFIG --only design,bench,mutants``
-at each level, before and after the testbench's ``victims`` run and its reset
-during a tag commit (commit 9594b47).
+draw follows each expression's text, so it moves when the RTL changes. The
+figures up to *What stays a survivor* are of the RTL of 12b52bc; the last two
+sections give the draws on later RTL. Figures are from ``signoff run CONFIG
+--only design,bench,mutants`` at each level, before and after the testbench's
+``victims`` run and its reset during a tag commit (commit 9594b47).
 
 =========== ======================== ========================
 Level       Before (all / control)   After (all / control)

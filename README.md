@@ -11,20 +11,20 @@ fill unit with its race table, and AXI4-Lite control registers.
 ![routed top of signoff-full-4](runs/signoff-full-4.png)
 
 **The RTL with the sixteen-place retry table is signed off at both levels.**
-Its last RTL change is cfa5d8c. One `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of 69607fd with an empty `build/` (signoff-full-4,
-`runs/signoff-full-4.rst`) gave SIGNOFF PASS at the bank (27 checks) and at
-the top (28 checks), with the lock checked in the working copy, and the own
-checks, the floorplan check, flat timing and the layout figures passed in
-the same run; `make handoff` and `make model-accuracy` passed on its build.
-A second `make signoff` on a fresh clone of 3e7b3c7 on another build
-machine (signoff-full-5, in `runs/signoff-full-4.rst`) passed again at both
-levels, its record check finding every recorded figure of signoff-full-4, and
-the hand-off views and model accuracy passed on its build.
-Later commits change the protocol models and documents only. No release run
-has been made of this RTL: release 1.1 (da00016, `runs/release-1.1.rst`) and
-release 1.0 (8840798, `runs/release-1.0.rst`) stay the releases, each named
-by its commit.
+Its RTL is the frozen RTL named under *Status*. One
+`make signoff SIGNOFF_ARGS=--record` on a fresh clone of 69607fd with an empty
+`build/` (signoff-full-4, `runs/signoff-full-4.rst`) gave SIGNOFF PASS at the
+bank (27 checks) and at the top (28 checks), with the lock checked in the
+working copy, and the own checks, the floorplan check, flat timing and the
+layout figures passed in the same run; `make handoff` and
+`make model-accuracy` passed on its build. A second `make signoff` on a fresh
+clone of 3e7b3c7 on another build machine (signoff-full-5, in
+`runs/signoff-full-4.rst`) passed again at both levels, its record check
+finding every recorded figure of signoff-full-4, and the hand-off views and
+model accuracy passed on its build. Later commits change the protocol models
+and documents only. No release run has been made of this RTL: release 1.1
+(da00016, `runs/release-1.1.rst`) and release 1.0 (8840798,
+`runs/release-1.0.rst`) stay the releases, each named by its commit.
 
 ## Releases
 
@@ -234,7 +234,8 @@ is a stage of the flow (`5_3_eco`) and ran on the new layout as on release
 
 ## Status
 
-RTL freeze is declared at commit cfa5d8c, the last change to `rtl/`. From
+RTL freeze is declared at commit cfa5d8c, the last change to `rtl/`; the
+bench, coverage and mutant checks passed on its RTL in signoff-full-4. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
