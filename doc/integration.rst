@@ -131,19 +131,18 @@ whole block, eight banks and the top        566.0 mW (e) signoff-full-5      565
 of it, every clock-tree cell                7.6 mW       signoff-full-5      6.4 mW
 =========================================== ============ =================== ============
 
-The top's own figure is the block's total less eight banks at the 69.107 mW
-of the bank's own run, and the sum of the power stage's instance table gives
-the same 13.17 mW. The whole block's is the total that the IR stage used,
-566.025 mW as in signoff-full-4: 0.7 mW over the target of below 565.3 mW and 1.7 mW over
-release 1.1's 564.3 mW, mostly for the retry table's flops and compares. The
-clock-tree cells are summed by instance name from the power stage's instance
-tables (the bank's tree buffers and clock gates, and at the top the trunk,
-the register roots, the delay cells, the copied ``ctrl_clk`` tree with its
-load cells, the builder's buffers and the clock gates): 0.762 mW a bank and
-1.474 mW at the top. They draw 1.34% of the block (1.12% in release-1.0).
-The activity comes from a simulation without
-cell delays, so glitch power is left out. The bank's SRAM power is well above
-the plan's 27 mW a bank.
+The top's own figure is the block's total less eight banks at the 69.107 mW of
+the bank's own run, and the sum of the power stage's instance table gives the
+same 13.17 mW. The whole block's is the total that the IR stage used, 566.025
+mW as in signoff-full-4: 0.7 mW over the target of below 565.3 mW and 1.7 mW
+over release 1.1's 564.3 mW, mostly for the retry table's flops and compares.
+The clock-tree cells are summed by instance name from the power stage's
+instance tables (the bank's tree buffers and clock gates, and at the top the
+trunk, the register roots, the delay cells, the copied ``ctrl_clk`` tree with
+its load cells, the builder's buffers and the clock gates): 0.762 mW a bank
+and 1.474 mW at the top. They draw 1.34% of the block (1.12% in release-1.0).
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The bank's SRAM power is well above the plan's 27 mW a bank.
 
 The 3% static drop per rail is shared as 0.5% for the bank, from its M5 pins,
 and 2.5% for the top, from the feed points to the bank pins. The two levels
@@ -157,12 +156,12 @@ VDD        0.314% (e)        1.54% (e)         1.86% (e)     3%
 VSS        0.314% (e)        2.22% (e)         2.53% (e)     3%
 ========== ================= ================= ============= ========
 
-Both levels' drops are from signoff-full-5, the same as signoff-full-4's,
-the bank's 2.20 mV on each rail
-at ``g_way[0].u_snoop_tag.u_macro``, the top's 10.8 mV on VDD and 15.5 mV on
-VSS at ``u_bank5`` and ``u_bank7``, as ``make ir-figures`` read them from the
-solver's node voltages and the run's reports (release-1.0: 1.86% and 2.54%).
-Both levels were analysed at 0.7 V. Dynamic drop was not analysed.
+Both levels' drops are from signoff-full-5, the same as signoff-full-4's, the
+bank's 2.20 mV on each rail at ``g_way[0].u_snoop_tag.u_macro``, the top's
+10.8 mV on VDD and 15.5 mV on VSS at ``u_bank5`` and ``u_bank7``, as
+``make ir-figures`` read them from the solver's node voltages and the run's
+reports (release-1.0: 1.86% and 2.54%). Both levels were analysed at 0.7 V.
+Dynamic drop was not analysed.
 
 Clocks
 ------
@@ -210,12 +209,11 @@ constraints name the register nearest the mean as the reference, in each
 corner's session (``u_fetch.g_last[6].va_q[23]`` at SS,
 ``u_fill.beat_data_q[42]`` at TT and ``u_fill.u_retry.age_q[10][2]`` at FF in
 signoff-full-5), and the sign-off timer, with its own extraction, clocks it at
-551.0 ps at SS, 396.3 ps at TT and 308.3 ps at FF (its late arrivals of
-578.6, 416.1 and 323.7 ps with the 5% derate taken off; 790, 588 and 468 ps
-in release-1.0). The chip's clock tree must therefore treat the ``clk`` pin
-as a
-sink with that insertion delay, so that the core's registers on the other
-side of each port are clocked at the same time as the cache's. Any difference
+551.0 ps at SS, 396.3 ps at TT and 308.3 ps at FF (its late arrivals of 578.6,
+416.1 and 323.7 ps with the 5% derate taken off; 790, 588 and 468 ps in
+release-1.0). The chip's clock tree must therefore treat the ``clk`` pin as a
+sink with that insertion delay, so that the core's registers on the other side
+of each port are clocked at the same time as the cache's. Any difference
 between the two is taken directly from the port budgets below.
 
 **ctrl_clk.** ``ctrl_clk`` is ``clk`` divided by two outside the block. Its
@@ -229,11 +227,10 @@ phase of the division times alike. The testbench runs one phase only, with
 The copied tree reaches the 57 registers of ``ctrl_clk`` 15.7 ps before the
 mean of ``clk``'s top registers at SS, 6.8 ps before it at TT and 1.7 ps
 before it at FF (signoff-full-5's layout figures, the same as
-signoff-full-4's). In release 1.0 a chain of
-31 buffers at the pin, matched at SS only, left ``ctrl_clk`` 0.4 ps from
-``clk`` at SS and 48 and 72.7 ps ahead at TT and FF. The copy assumes that
-both pins are driven edge-aligned, as above, with no skew of the chip's own
-between them.
+signoff-full-4's). In release 1.0 a chain of 31 buffers at the pin, matched at
+SS only, left ``ctrl_clk`` 0.4 ps from ``clk`` at SS and 48 and 72.7 ps ahead
+at TT and FF. The copy assumes that both pins are driven edge-aligned, as
+above, with no skew of the chip's own between them.
 
 We did not time the block with skew between the two pins, and any such skew
 adds to the paths between the clocks. Among the endpoints whose worst path
@@ -331,15 +328,15 @@ signoff-full-5 on the final netlists of both levels, which ran without delays
 and so shows connectivity, not shift timing. Every chain matched the expected
 length and inversion, as in signoff-full-4. The floorplan check of the same
 run traces the same chains in the placed DEF and in the routed DEF after the
-timing ECO. Shift timing in signoff-full-5
-reads +5,111 ps of setup at SS and +17.1 ps of hold at FF at the top, and
-+5,539 ps and +12.6 ps in the bank. Flat timing, on sign-off's netlists and
-extraction of both levels, holds the shift case on the scan flops' SE pins so
-that the registers behind clock gates are timed too. In signoff-full-5 it
-reads +20.9 ps of hold at SS and +12.6 ps at FF in shift mode, the former on
-the input ``rst_n`` (into ``u_reset.pin_q``) and the latter inside a bank,
-from ``u_bank0/line_q[219]`` to the scan input of ``u_bank0/line_q[31]``. Release-1.0 read +5.1 ps at FF on the input
-``snoop_addr[10]``.
+timing ECO. Shift timing in signoff-full-5 reads +5,111 ps of setup at SS and
++17.1 ps of hold at FF at the top, and +5,539 ps and +12.6 ps in the bank.
+Flat timing, on sign-off's netlists and extraction of both levels, holds the
+shift case on the scan flops' SE pins so that the registers behind clock gates
+are timed too. In signoff-full-5 it reads +20.9 ps of hold at SS and +12.6 ps
+at FF in shift mode, the former on the input ``rst_n`` (into
+``u_reset.pin_q``) and the latter inside a bank, from ``u_bank0/line_q[219]``
+to the scan input of ``u_bank0/line_q[31]``. Release-1.0 read +5.1 ps at FF on
+the input ``snoop_addr[10]``.
 
 Port budgets
 ------------
@@ -381,11 +378,12 @@ hold with no outside delay and the chip's side must bring its own hold margin.
 
 In signoff-full-5's sign-off timing the worst setup path of a port at SS is
 the scan input ``scan_in[25]``, which passes through the top to ``u_bank6``,
-at +134.1 ps in functional mode. Among the other ports it is ``itlb_hit``
-into ``u_fetch.itlb_hit_q`` at +150.0 ps. The worst hold path of a port at FF
-is an input, ``s_axi_rready`` to ``u_ctrl.s_axi_arready`` at +22.0 ps. In release-1.0 the worst setup path at SS was an input,
-``fetch_req_va[25]`` to ``u_fetch.f1_va[25]`` at +22.3 ps. The chip still
-cannot borrow from the cache's side of any port beyond these slacks.
+at +134.1 ps in functional mode. Among the other ports it is ``itlb_hit`` into
+``u_fetch.itlb_hit_q`` at +150.0 ps. The worst hold path of a port at FF is an
+input, ``s_axi_rready`` to ``u_ctrl.s_axi_arready`` at +22.0 ps. In
+release-1.0 the worst setup path at SS was an input, ``fetch_req_va[25]`` to
+``u_fetch.f1_va[25]`` at +22.3 ps. The chip still cannot borrow from the
+cache's side of any port beyond these slacks.
 
 Restricted cell list
 --------------------
@@ -425,7 +423,8 @@ Hand-off views
 them with their md5 sums in ``build/handoff/MANIFEST`` once every check has
 passed. It was last run on signoff-full-5's build (14 minutes), listed 48
 files and passed each of its checks (the run record *Hand-off views*, section
-*On signoff-full-5's build*); it passed on signoff-full-4's build too. The parasitics and the timing models of both
+*On signoff-full-4's and signoff-full-5's builds*); it passed on
+signoff-full-4's build too. The parasitics and the timing models of both
 levels were written on OpenROAD's extraction of the final DEF.
 
 =========================== ============================================ =========================================
@@ -478,18 +477,18 @@ derates.
 OpenROAD's ``write_timing_model`` leaves the derates out and gives one
 clock-to-output arc for each pin, the latest, which a timer uses for hold too:
 a bank output read +186.1 ps of hold through such a view and +82.6 ps flat at
-FF (signoff-full-1). ``make handoff`` therefore times every arc of each
-level again in OpenSTA with the derates, at each point of the tables, and
-writes both views from
-those figures (``scripts/view_timing.tcl``, ``scripts/view_derate.py``; the
-top with the banks' hand-off views). ``make model-accuracy`` compares the
-bank's views with flat timing on the 20 worst paths across the bank boundary
-and the top's views with the routed top's own timing at 34 ports, at SS and
-FF; it fails on any difference over 10 ps. On signoff-full-5's build, as on
-signoff-full-4's, the largest differences were 6.9 ps (bank, SS, the hold of
-``u_bank1/win_data[172]``), 6.5 ps (bank, FF, the setup of
-``u_bank0/win_data[8]``), 4.1 ps (top, SS) and 1.7 ps (top, FF). On release-1.0's they were 4.9, 4.6, 1.7 and 0.8 ps,
-against up to 183 ps with OpenROAD's views.
+FF (signoff-full-1). ``make handoff`` therefore times every arc of each level
+again in OpenSTA with the derates, at each point of the tables, and writes
+both views from those figures (``scripts/view_timing.tcl``,
+``scripts/view_derate.py``; the top with the banks' hand-off views).
+``make model-accuracy`` compares the bank's views with flat timing on the 20
+worst paths across the bank boundary and the top's views with the routed top's
+own timing at 34 ports, at SS and FF; it fails on any difference over 10 ps.
+On signoff-full-5's build, as on signoff-full-4's, the largest differences
+were 6.9 ps (bank, SS, the hold of ``u_bank1/win_data[172]``), 6.5 ps (bank,
+FF, the setup of ``u_bank0/win_data[8]``), 4.1 ps (top, SS) and 1.7 ps (top,
+FF). On release-1.0's they were 4.9, 4.6, 1.7 and 0.8 ps, against up to 183 ps
+with OpenROAD's views.
 
 Up to release 1.0 the views inside the flow were OpenROAD's: the top was
 closed and signed off with the banks' nominal, late-only views, which read up
@@ -528,11 +527,11 @@ setup at FF through the early one. Flat timing keeps judging those paths. In
 route-top-11 the worst hold at FF from a bank output reads +44.9 ps through
 the early view and +49.0 ps through OpenROAD's, and the sign-off command's
 slack group reads +29.6 ps of setup at SS and +16.0 ps of hold at FF. In
-signoff-full-4 and signoff-full-5 the slack group reads +70.7 ps and
-+17.1 ps, and flat timing reads +69.3 ps of setup at SS and +11.3 ps of hold
-at FF (+13.2 ps at SS) in functional mode. The hand-off views are unchanged in kind, so the chip still
-gets a late and an early view of each level at SS, TT and FF, both with the
-derates.
+signoff-full-4 and signoff-full-5 the slack group reads +70.7 ps and +17.1 ps,
+and flat timing reads +69.3 ps of setup at SS and +11.3 ps of hold at FF
+(+13.2 ps at SS) in functional mode. The hand-off views are unchanged in kind,
+so the chip still gets a late and an early view of each level at SS, TT and
+FF, both with the derates.
 
 What was not measured
 ---------------------

@@ -378,13 +378,13 @@ On signoff-full-4's and signoff-full-5's builds
 
 signoff-full-4 (commit 69607fd, the sixteen-place retry table and the fifth
 ``clk`` scan chain, run record *A place that lasts sixteen cycles between
-fetches, and its sign-off (signoff-full-4)*) ran ``make handoff`` (13
-minutes, 48 files) and ``make model-accuracy`` (3 minutes) on its build, and
-both passed; its build was lost with its machine, so its log lines are not
-quoted here beyond the figures of that record.
-signoff-full-5 is a second ``make signoff`` on a fresh clone of 3e7b3c7, which
-changes no RTL, constraint or layout script after 69607fd, on another build
-machine, followed by the same two targets on its build:
+fetches, and its sign-off (signoff-full-4)*) ran ``make handoff`` (13 minutes,
+48 files) and ``make model-accuracy`` (3 minutes) on its build, and both
+passed; its build was lost with its machine, so its log lines are not quoted
+here beyond the figures of that record. signoff-full-5 is a second
+``make signoff`` on a fresh clone of 3e7b3c7, which changes no RTL, constraint
+or layout script after 69607fd, on another build machine, followed by the same
+two targets on its build:
 
 .. code-block:: sh
 
@@ -412,9 +412,9 @@ committed from signoff-full-4. Lines from the logs:
 
 The two ``view_derate`` lines are the bank's and the top's at SS; the top's
 view has three more arcs than signoff-full-3's 1,259, with one more bit on
-each scan port; the arcs were not compared one by one. The twelve plain SDC files agreed
-with the originals within 0.001 ps. The largest difference between a view and
-the timing it stands for, in ps:
+each scan port; the arcs were not compared one by one. The twelve plain SDC
+files agreed with the originals within 0.001 ps. The largest difference
+between a view and the timing it stands for, in ps:
 
 ==== ====== ============== ============================== ====================================
 View Corner signoff-full-3 signoff-full-4, signoff-full-5 Point in signoff-full-5
@@ -426,10 +426,11 @@ top  FF     1.7            1.7                            hold of ``fetch_rsp_da
 ==== ====== ============== ============================== ====================================
 
 The bank's layout is the same in all three runs, and the top's is new; the
-cause of the change in the bank's two figures was not traced. The top's GDS was read once with KLayout's Python module:
-one top cell, ``icache``, with eight ``icache_bank`` instances of 186.192 x
-149.04 um at x = 6.048, 203.904, 401.76 and 599.616 um and y = 79.92 and
-240.84 um, none empty, the floorplan's positions.
+cause of the change in the bank's two figures was not traced. The top's GDS
+was read once with KLayout's Python module: one top cell, ``icache``, with
+eight ``icache_bank`` instances of 186.192 x 149.04 um at x = 6.048, 203.904,
+401.76 and 599.616 um and y = 79.92 and 240.84 um, none empty, the floorplan's
+positions.
 
 Not checked
 -----------

@@ -124,14 +124,14 @@ at SS and +12.6 ps at FF in ``shift`` (signoff-full-3: setup +37.5 ps, hold
 
 (e) rests on the SRAM macros' typical-only Liberty, derated 10% either way,
 and is an estimate. The top's own cells take 0.9 mW more than in
-signoff-full-3 (the table's flops and compares), which puts the block over
-the release 1.1 target of below 565.3 mW (release 1.1 read 564.310 mW). Mean ``clk`` at the top's registers is 550.1 ps at SS
-(551.0), and ``ctrl_clk``'s registers are 15.7 ps ahead of them at SS, 6.8 ps
-at TT and 1.7 ps at FF, within the 25 ps target at every corner. The own
-checks passed: scan shift through 4 and 37 chains (1,513 and 2,355 scan
-flops), the reset from X on RTL and netlist, the Vt and excluded cell count,
-``make survivors`` over the bench's twelve runs, and the floorplan check with
-its two bad inputs caught.
+signoff-full-3 (the table's flops and compares), which puts the block over the
+release 1.1 target of below 565.3 mW (release 1.1 read 564.310 mW). Mean
+``clk`` at the top's registers is 550.1 ps at SS (551.0), and ``ctrl_clk``'s
+registers are 15.7 ps ahead of them at SS, 6.8 ps at TT and 1.7 ps at FF,
+within the 25 ps target at every corner. The own checks passed: scan shift
+through 4 and 37 chains (1,513 and 2,355 scan flops), the reset from X on RTL
+and netlist, the Vt and excluded cell count, ``make survivors`` over the
+bench's twelve runs, and the floorplan check with its two bad inputs caught.
 
 ``make handoff`` wrote the 48 files of its manifest and passed its checks.
 ``make model-accuracy`` passed and rewrote ``runs/model_accuracy.csv``: the
